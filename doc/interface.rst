@@ -1,0 +1,411 @@
+Interface
+=========
+
+The tag-matching engine (top module ``tagmatch``) has three valid/ready
+interfaces, two clocks with their resets, and the scan ports. A transfer
+takes place at a rising edge of the interface's clock where both valid and
+ready are high. Every output is driven from a register, except each ready,
+which is also gated by the reset state of the logic behind it (see Resets).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``host_clk``
+     - in
+     - 1
+     -
+     - host clock, 600 MHz, asynchronous to ``core_clk``
+   * - ``host_rst_n``
+     - in
+     - 1
+     - async
+     - host reset, active low
+   * - ``hdr_valid``
+     - in
+     - 1
+     - core_clk
+     - a message header is offered
+   * - ``hdr_ready``
+     - out
+     - 1
+     - core_clk
+     - the engine takes the header at this edge
+   * - ``hdr_data``
+     - in
+     - 128
+     - core_clk
+     - header fields (table below)
+   * - ``match_valid``
+     - out
+     - 1
+     - core_clk
+     - a result is offered
+   * - ``match_ready``
+     - in
+     - 1
+     - core_clk
+     - the NIC takes the result at this edge
+   * - ``match_data``
+     - out
+     - 64
+     - core_clk
+     - result fields (table below)
+   * - ``host_cmd_valid``
+     - in
+     - 1
+     - host_clk
+     - a host command is offered
+   * - ``host_cmd_ready``
+     - out
+     - 1
+     - host_clk
+     - the engine takes the command at this edge
+   * - ``host_cmd_data``
+     - in
+     - 128
+     - host_clk
+     - command fields (tables below)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable; held low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - core_clk, host_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - core_clk, host_clk
+     - scan chain outputs; low in the RTL until the chains are stitched
+
+Message key and hash
+--------------------
+
+A key is the communicator, source rank and tag, 68 bits in all, packed as
+``key[15:0]`` communicator, ``key[35:16]`` source and ``key[67:36]`` tag.
+Headers and posts carry the key in the same bit positions, so
+``hdr_data[67:0]`` and ``host_cmd_data[67:0]`` are keys.
+
+The hash reduces a key to 16 bits under the 16-bit seed ``s``. The key is
+cut into five 16-bit words ``c0 = key[15:0]``, ``c1 = key[31:16]``,
+``c2 = key[47:32]``, ``c3 = key[63:48]`` and ``c4 = {12'b0, key[67:64]}``.
+Each word is mixed with the seed as ``t_i = (c_i ^ s) + rotl(s, i)``
+(modulo 2^16, where ``rotl(x, n)`` rotates left by ``n`` bits), and the hash
+is ``h = t0 ^ rotl(t1, 1) ^ rotl(t2, 2) ^ rotl(t3, 3) ^ rotl(t4, 4)``.
+
+With the reset seed of zero the hash is linear, so two keys that differ
+only in communicator bit ``k`` have hashes that differ only in bit ``k``.
+``h[15:8]`` selects the bin, and ``h[7:6]``, ``h[5:4]``, ``h[3:2]`` and
+``h[1:0]`` select the child slot at tree levels 1 to 4.
+
+Header-in
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - bits
+     - field
+     - meaning
+   * - ``[15:0]``
+     - communicator
+     - compared exactly
+   * - ``[35:16]``
+     - source
+     - source rank
+   * - ``[67:36]``
+     - tag
+     - message tag
+   * - ``[99:68]``
+     - message id
+     - returned unchanged in the header's result
+   * - ``[127:100]``
+     - reserved
+     - ignored by the engine; the NIC keeps these bits with the message id
+
+Every accepted header gives exactly one result on match-out, unless a core
+reset intervenes. Header results leave in acceptance order.
+
+Host commands
+-------------
+
+``host_cmd_data[127:124]`` gives the command kind. Posts produce no result
+unless they are rejected. Every other command produces one status result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - kind
+     - command
+     - action
+   * - ``4'h1``
+     - post exact
+     - append a receive with the full key to the tree
+   * - ``4'h2``
+     - post wildcard
+     - append an entry to the wildcard list
+   * - ``4'h3``
+     - configure
+     - set the enables, and the hash seed and depth limit
+   * - ``4'h4``
+     - resume
+     - end the rejection of posts after a rejected post
+   * - ``4'h5``
+     - advance
+     - skip the posting sequence counter forward (test and bring-up)
+   * - others
+     - unknown
+     - no action; status ``unknown command``
+
+Posts (kinds 1 and 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - ``[67:0]``
+     - key
+     - communicator, source, tag as in the header
+   * - ``[91:68]``
+     - handle
+     - returned in the result of the header that takes the receive
+   * - ``[92]``
+     - any source
+     - post wildcard only: the source is not compared
+   * - ``[93]``
+     - any tag
+     - post wildcard only: the tag is not compared
+   * - ``[123:94]``
+     - reserved
+     - ignored
+
+A post exact ignores bits 92 and 93. A post wildcard with both flags clear
+is a legal wildcard entry that matches its key exactly.
+
+Configure (kind 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - bits
+     - field
+     - meaning
+   * - ``[15:0]``
+     - hash seed
+     - reset value 0
+   * - ``[18:16]``
+     - depth limit
+     - 1 to 4; reset value 4
+   * - ``[19]``
+     - tree update
+     - 1: seed and depth limit are written; 0: they are left as they are
+   * - ``[20]``
+     - lookup enable
+     - 1: headers are accepted; 0: ``hdr_ready`` stays low. Reset value 1
+   * - ``[123:21]``
+     - reserved
+     - ignored
+
+A configure with tree update set is applied only while no receive is posted
+(no exact receive and no wildcard entry). Otherwise nothing in it is applied
+and its status is ``rejected, receives posted``. A depth limit outside 1 to
+4 rejects the whole command with status ``bad value``. The enables of a
+configure with tree update clear are always applied.
+
+Advance (kind 5): ``[19:0]`` is a count ``n``. The posting sequence counter
+moves forward by ``n`` values, skipping the reserved values (see Posting
+sequence). It lets a test reach a quarter boundary with receives posted. The
+command waits until no renumbering pass is running.
+
+Match-out
+---------
+
+``match_data[1:0]`` gives the result kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - kind
+     - result
+     - fields
+   * - ``2'd0``
+     - match
+     - ``[2]`` winner was a wildcard entry, ``[26:3]`` receive handle,
+       ``[58:27]`` message id
+   * - ``2'd1``
+     - miss
+     - ``[58:27]`` message id; other bits zero
+   * - ``2'd2``
+     - rejected post
+     - ``[2]`` the post was a post wildcard, ``[26:3]`` the post's handle,
+       ``[30:27]`` reason
+   * - ``2'd3``
+     - command status
+     - ``[6:3]`` command kind, ``[10:7]`` status
+
+Bits not named are zero.
+
+Rejection reasons: ``1`` no free receive row, ``2`` no free wildcard entry,
+``3`` an earlier post was rejected and no resume has arrived since.
+
+Status codes: ``0`` applied, ``1`` rejected because receives are posted,
+``2`` bad value, ``3`` unknown command.
+
+Results of headers leave in acceptance order. Results of commands leave in
+command order. Between a header result and a command result the order is
+free.
+
+Matching rules
+--------------
+
+A header matches an exact receive when all 68 key bits are equal. It matches
+a wildcard entry when the communicators are equal, and the sources are equal
+or the entry has any source, and the tags are equal or the entry has any
+tag.
+
+Each post is given a posting sequence when it is committed. A header sees
+exactly the receives committed before the edge at which it is accepted. Of
+the receives that it sees, match and are not yet taken, the header takes the
+one posted first, exact or wildcard. A taken receive is never matched again.
+When no such receive exists the result is a miss, and the header is kept by
+host software as an unexpected message.
+
+Posts are committed in command order, and a post never overtakes a command
+ahead of it.
+
+Posting sequence
+----------------
+
+The sequence counter is 24 bits and sequences compare modulo 2^24. Each
+quarter of the space (``seq[23:22]``) starts with 128 reserved values, which
+posts never take. When the counter passes the middle of a quarter, a
+renumbering pass moves every live entry of the previous quarter into the
+reserved block of the current quarter, keeping the order of every exact and
+wildcard pair. Posts are held if the pass has not finished when the counter
+reaches the end of the quarter. The pass is invisible at the ports apart
+from that hold.
+
+Capacity and rejection
+----------------------
+
+The engine holds 512 exact receives and ``WILD_ENTRIES`` wildcard entries
+(32 in this release). A post exact is rejected when 512 exact receives are
+posted, and a post wildcard when ``WILD_ENTRIES`` entries are posted. After a
+rejection every later post is rejected (reason 3) until a resume command, so
+that software can post them again in order. Tree nodes never run out before
+receive rows do, and a post never waits for a node.
+
+A receive row freed by a match may be held for a few cycles before a post can
+use it. A post that arrives in that time waits, and is not rejected.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two headers want one receive
+     - the header accepted first takes it; the later one takes the next
+       oldest match, or misses
+   * - two headers on one tree leaf with different keys
+     - each takes its own oldest match; neither result depends on the other
+   * - a header races a post of a matching receive
+     - the header takes the receive only if the post was committed before the
+       header's acceptance edge. A post is committed at least 4 core cycles
+       after its command enters the FIFO; the later bound depends on load, so
+       the order is free for a header accepted within 64 core cycles after
+       the post enters the FIFO
+   * - a match (removal) races a post to the same leaf
+     - both complete; the receive order in the leaf is posting order
+   * - a wildcard and an exact receive both match
+     - the one with the older posting sequence wins, also across a
+       renumbering pass
+   * - configure with tree update while receives are posted
+     - rejected with status 1; nothing applied
+   * - configure races a header
+     - a header accepted before the configure's status result may be looked
+       up under either setting only if no receive is posted, in which case
+       the result is a miss either way
+   * - post while posts are being rejected
+     - rejected with reason 3, also when rows are free
+   * - resume while no post is rejected
+     - no action; status 0
+   * - core reset alone
+     - headers in flight are dropped without a result; the command FIFO is
+       flushed; every table, the sequence counter, the rejection state and
+       the configuration return to their reset values. ``hdr_ready`` and
+       ``host_cmd_ready`` are low from the assertion until initialisation
+       ends (about 270 core cycles after the release), and ``match_valid``
+       is low during the reset
+   * - host reset alone
+     - commands in the FIFO that the core has not started are dropped without
+       a result; a command that the core has started completes. The tables,
+       headers in flight and match-out are not affected. ``host_cmd_ready``
+       is low from the assertion until the FIFO is empty on both sides again
+   * - valid held high across a reset's assertion
+     - no transfer happens at or after the edge where the reset is asserted,
+       because ready falls with the reset itself
+   * - first cycle after a reset ends
+     - a transfer may take place at the first edge where ready is high, and
+       is served normally
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each domain has a reset
+synchronizer that asserts at once and releases two edges of its own clock
+after the pin rises. Each ready is the AND of its port register and the
+asserted reset state of every domain behind the port, so it falls at the
+reset's assertion without a clock edge. ``host_cmd_ready`` also falls with
+``core_rst_n``, through a host-domain synchronizer that asserts on either
+reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+   * - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+   * - ``host_clk``
+     - 1.666 ns
+     - 10 ns
+
+In mode shift ``scan_en`` is 1 and both clocks run at 100 MHz.
