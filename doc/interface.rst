@@ -236,9 +236,10 @@ Configure (kind 3):
 
 A configure with tree update set is applied only while no receive is posted
 (no exact receive and no wildcard entry). Otherwise nothing in it is applied
-and its status is ``rejected, receives posted``. A depth limit outside 1 to
-4 rejects the whole command with status ``bad value``. The enables of a
-configure with tree update clear are always applied.
+and its status is ``rejected, receives posted``. With tree update set and no
+receive posted, a depth limit outside 1 to 4 rejects the whole command with
+status ``bad value``. The enables of a configure with tree update clear are
+always applied, and its depth limit field is ignored.
 
 Advance (kind 5): ``[19:0]`` is a count ``n``. The posting sequence counter
 moves forward by ``n`` values, skipping the reserved values (see Posting

@@ -243,17 +243,22 @@ Ordering rules
    and no lookup is in flight.
 8. Sequences compare modulo 2^24 (``a`` is older than ``b`` when
    ``(b - a) mod 2^24`` is between 1 and ``2^23 - 1``). Each quarter's first
-   128 values are reserved. When the counter passes the middle of quarter
-   ``q``, the renumbering pass starts. It first gives each wildcard entry of
-   quarter ``q - 1``, in list order ``i``, the new sequence
-   ``base + 2i + 1``, where ``base`` is the first value of quarter ``q``,
-   and keeps its old sequence. It then visits every live receive row. A row
-   of quarter ``q - 1`` gets ``base + 2k``, where ``k`` counts the old
-   wildcard entries older than it. While the pass runs, an exact candidate
-   whose sequence lies in the new reserved block is compared with a wildcard
-   entry's new sequence, and any other with its old one. At the end the old
-   sequences are dropped. Posts are held if the pass has not ended when the
-   counter reaches the end of quarter ``q``.
+   128 values are reserved. The renumbering pass of quarter ``q`` becomes due
+   when the counter passes the middle of ``q``, and starts once no lookup
+   whose view lies in quarter ``q - 1`` is in flight, because such a lookup
+   would see its renumbered receives as younger than its view. It first
+   gives each wildcard entry of quarter ``q - 1``, in list order ``i``, the
+   new sequence ``base + 2i + 1``, where ``base`` is the first value of
+   quarter ``q``, and keeps its old sequence. It then visits every live
+   receive row in row order. A row of quarter ``q - 1`` gets one more than
+   the new sequence of the youngest old wildcard entry older than it, or
+   ``base`` when there is none. Counting the entries still in the list
+   instead would let a row overtake a wildcard entry posted before it, once
+   an older entry has been taken during the pass. While the pass runs, an
+   exact candidate whose sequence lies in the new reserved block is compared
+   with a wildcard entry's new sequence, and any other with its old one. At
+   the end the old sequences are dropped. A post that would move the counter
+   out of quarter ``q`` waits while the pass has not ended.
 9. A post that finds no free receive row or wildcard entry is rejected, and
    so is every later post until a resume.
 
@@ -316,3 +321,625 @@ After a core reset the update engine writes every bin row empty, one a cycle
 (256 cycles), and sets every bitmap free. ``hdr_ready`` and
 ``host_cmd_ready`` stay low until it ends. Node and receive rows are never
 read before they are written, so they are not cleared.
+
+Sizes and margins
+-----------------
+
+Node capacity
+~~~~~~~~~~~~~
+
+Only nodes of levels 2 to 4 come from the pool, because the bin row is the
+level-1 node. The tree is always the one that posting the live resolved
+hashes into an empty table would build. A pool node therefore has at least
+two children or a single child that is a node, and a level-4 node has at
+least two leaves. Under one level-1 slot the most nodes per leaf are needed
+by a chain of level-2, level-3 and level-4 nodes that ends in two leaves whose
+resolved hashes differ only in ``h[1:0]``. That is three nodes for two leaves,
+and every other shape needs fewer per leaf. A leaf holds at least one receive,
+so 512 receives need at most 768 of the 1,023 nodes.
+
+The same argument bounds each bank. Every pool node has at least two leaves
+below it and the nodes of one level have disjoint leaves, so no level holds
+more than 256 nodes. Banks 1 and 2 have 256 rows each and never overflow.
+Bank 0 has 255 (row 0 is node index 0), so at most one level-2 node is taken
+from bank 3.
+
+With random keys the number of other receives that share a receive's level-1
+slot is close to Poisson with a mean of 0.5 at 512 receives. About 9% of the
+1,024 level-1 slots then hold a node, and the whole tree needs about 130 nodes.
+
+Receive and wildcard capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two receive banks hold 512 rows, which is the receive capacity. An empty
+marker keeps its row, so rows can run out while fewer than 512 receives are
+posted. A post then waits for the reclaim and is not rejected, because
+rejection counts posted receives and not rows.
+
+A wildcard entry holds 125 flop bits, which are valid, the 68-bit key, two
+flags, two 24-bit sequences and the 6-bit payload row. At the planned 32
+entries the list is 4,000 flops, the largest single share of the cell count,
+and the allowed range of 24 to 48 entries spans 3,000 to 6,000 flops. This is why
+``WILD_ENTRIES`` is the parameter that sets the cell count. The payload memory
+has 64 rows, enough for 48 entries.
+
+A renumbering pass uses ``2 * WILD_ENTRIES + 1`` values of a reserved block
+(``base`` to ``base + 2 * WILD_ENTRIES``). The block of 128 values therefore
+holds up to 63 entries.
+
+Memory bandwidth
+~~~~~~~~~~~~~~~~
+
+The heaviest case for the memories is a table filled beforehand with 512
+receives of random keys, one header every two cycles with every header
+matching an exact receive, and one post every eight cycles. The figures below
+are expected accesses per cycle in that state, with a depth limit of 4. By the
+Poisson shares given under Node capacity, 61% of the receives have their leaf
+at level 1, 30% share their level-1 slot with exactly one other receive and 9%
+with more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 24 14
+
+   * - memory
+     - lookups
+     - removals
+     - posts
+     - total
+   * - bin table
+     - 0.50 read
+     - 0.15 write
+     - 0.13 read, 0.11 write
+     - 0.89 of 1
+   * - node banks 0 to 3
+     - 0.27 read
+     - 0.05 write
+     - 0.01 read, 0.05 write
+     - 0.38 of 4
+   * - receive banks 0 and 1
+     - 0.50 read
+     - 0.30 write
+     - 0.04 read, 0.13 write
+     - 0.97 of 2
+
+A lookup reads the bin row, 0.54 node rows on average and the tail. Lists of
+more than one row need keys that collide on all 16 bits and add little.
+
+The empty markers keep most removals off the bin table. A removal from a
+level-1 list (61%) writes its marker into the receive row. A removal from a
+deeper leaf writes no receive row, but when its level-1 slot held exactly two
+receives (30%) the path collapses into the bin row, which is written. Without
+markers each removal from a level-1 list would also write the bin row, and the
+table would need about 1.19 accesses a cycle. Most of the node-bank load falls
+on bank 0, at about 0.27 a cycle.
+
+A post reads the bin row, and writes it unless the new receive lands below
+level 1 (91% write it). It reads the tail of a leaf that it splits (34%) and
+writes the new row, a new node where it splits, and the slot.
+
+Keys whose hashes agree in pairs on 14 bits put every leaf at level 4. Each
+lookup then reads three nodes (1.5 a cycle over banks 0 to 2, within their
+three ports), but each removal collapses a whole chain into the bin row. The
+bin table then needs about 1.25 accesses a cycle and limits the rate to about
+one header every 2.7 cycles. The workload uses random keys, and the rate for
+such key sets is not guaranteed.
+
+Lookup contexts
+~~~~~~~~~~~~~~~
+
+At one header every two cycles the number of busy contexts is half the number
+of cycles that each header holds one. A context is held from the acceptance
+edge until its decision is registered, one edge before the result is in
+match-out. An uncontended lookup to a level-4 leaf is decided at edge 8 and
+keeps four contexts busy. A header at the eleven-cycle bound is decided at
+edge 10, which needs five. The sixth context covers one restart at a time. A
+restart from the bin read repeats edges 1 to 8, and the spare context keeps
+``hdr_ready`` high while it runs.
+
+Latency
+~~~~~~~
+
+The worst uncontended case is a level-4 leaf whose list has two or more rows
+and whose head row matches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - cycles
+   * - hash
+     - 1
+   * - bin read
+     - 1
+   * - node reads at levels 2, 3 and 4
+     - 3
+   * - tail read
+     - 1
+   * - head read and compare
+     - 1
+   * - decision
+     - 1
+   * - match-out register
+     - 1
+   * - total
+     - 9
+
+In a list of two or more rows whose leaf is at level ``l``, a candidate in row
+``r`` of the walk (the head is row 1) is in match-out at edge ``l + 4 + r``.
+The bound of 11 is therefore met up to row ``7 - l``, the third row at level 4.
+At the reset depth limit of 4 a list holds only receives whose hashes are equal
+in all 16 bits, so a longer walk needs a 16-bit collision between different
+keys. With a lower depth limit a list collects more keys, and a candidate
+beyond row ``7 - l`` misses the bound. A wildcard result is as fast as an exact
+one, because the payload of each context's first wildcard match is read before
+its decision.
+
+Descent loop timing
+~~~~~~~~~~~~~~~~~~~
+
+A node read and the selection of the next node address complete in one
+cycle. The loop runs from a bank's read data through the slot and bank
+selection to the address pins of the next bank. At SS the budget is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - core clock period
+     - 1,111
+   * - setup uncertainty
+     - -33
+   * - SRAM clock to output, 218 x 1.092 x 1.10 (estimate)
+     - -262
+   * - SRAM address setup, 50 x 1.10 (estimate)
+     - -55
+   * - clock skew between banks
+     - -20
+   * - derate on unshared clock branches
+     - -15
+   * - wire, up to 90 um from read pins to address pins
+     - -90
+   * - left for logic
+     - 636
+
+The address pins of each macro lie near its top and the read pins near its
+foot. The longest loop wire therefore runs from a lower bank of one column to
+an upper bank of the other, across channel A. The 636 ps left is nine to
+eleven gate levels at SS. The loop uses LVT cells and SLVT where it must,
+within the 25% cap. Bank ownership and age order are registered one-hot, and
+the child select uses hash bits that are known a cycle ahead.
+
+The tail address reaches its receive bank in the cycle in which the leaf is
+found, so the path from a tree read to a receive bank's address has the same
+budget. It crosses the second column from channel A to channel B, about
+120 um of wire, which leaves about 610 ps of logic. Placed timing decides
+whether it holds. If it does not, the tail index is registered, which adds one
+cycle to the latencies above (10 at worst, still within the bound).
+
+Renumbering pass
+~~~~~~~~~~~~~~~~
+
+A pass gives the wildcard entries their new sequences in flops, then reads and
+rewrites each of the 512 receive rows with one write group per row. At one
+access a cycle this is about 1,100 cycles. The update engine reads only on
+ports that no context wants, so under the heaviest load, with half the
+receive port cycles free, the pass takes a few thousand cycles.
+
+The pass starts at the middle of a quarter and must end by the quarter's end,
+2^21 posts later. Posts cannot arrive faster than one per host cycle, so that
+is at least 3 million core cycles, more than 1,000 times what the pass needs.
+The hold of posts at the end of a quarter is therefore a guard and is not
+expected in use.
+
+A receive must leave quarter ``q - 1`` before the counter leaves quarter
+``q``. Otherwise its distance from the counter would reach 2^23 and it would
+no longer compare as older. Starting at the middle of the quarter gives the
+pass half a quarter of posts in which to finish.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 20
+
+   * - item
+     - count
+     - area (um2)
+   * - fakeram_256x64, 16.72 x 42 um
+     - 5
+     - 3,511
+   * - fakeram_256x128, 16.72 x 84 um
+     - 2
+     - 2,809
+   * - fakeram7_64x28, 14.63 x 6 um
+     - 1
+     - 88
+   * - standard cells at about 0.11 um2
+     - about 50,000
+     - 5,500
+   * - total
+     -
+     - 11,908
+
+At 52% utilization the core is about 22,900 um2, which at 1.4:1 is about
+179 x 128 um. The cell count and the average cell area are estimates until
+the first synthesis, and the macro sizes come from the kit's abstract views.
+The final outline is derived in the same way from the first synthesis and
+fixed at RTL freeze.
+
+The column of the bin table and banks 0 and 2 is 126 um tall. It fits while
+the core is at least 126 um high, that is while the first synthesis gives at
+least about 46,800 cells at 0.11 um2. A smaller count needs another
+arrangement of the macros before the outline is fixed.
+
+Clocks and modes
+----------------
+
+The block has two clocks and is timed in two modes, ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 22 22
+
+   * - clock
+     - port
+     - func period
+     - shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - 33 ps (50 ps in shift)
+     - 8 ps
+   * - ``host_clk``
+     - ``host_clk``
+     - 1.666 ns
+     - 10 ns
+     - 50 ps
+     - 8 ps
+
+The two clocks are asynchronous in both modes. In mode ``func`` ``scan_en``
+is 0. In mode ``shift`` ``scan_en`` is 1 and the tester drives both clock
+ports at 100 MHz. Both modes are timed at SS, TT and FF.
+
+End-of-life grade
+~~~~~~~~~~~~~~~~~
+
+The grade is applied by one Tcl file that every mode's SDC sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - arcs
+     - corner
+     - late
+     - early
+   * - cells and nets
+     - SS
+     - 1.092 on cells, 1.05 on nets
+     - 0.95
+   * - cells and nets
+     - TT, FF
+     - 1.05
+     - 0.95
+   * - SRAM arcs
+     - every corner
+     - the cell figure x 1.10
+     - 0.95 x 0.90
+   * - SRAM setup and hold checks
+     - every corner
+     - 1.10
+     - 0.90
+
+The late cell derate at SS is the 5% OCV times the 4% aging derate. The SRAM
+views exist only for the typical corner. Their arcs therefore get 10% more in
+both directions, so that the same view bounds the slow corner for setup and
+the fast one for hold. Every figure that rests on these views is an estimate.
+The maximum transition is 100 ps on data nets and 50 ps on clock nets.
+
+Crossings
+~~~~~~~~~
+
+Commands cross in ``tm_async_fifo``. Its eight entries of 128 bits are
+host-domain flops. The write and read pointers are Gray coded and each passes
+a two-flop synchronizer. The core reads an entry only after the synchronized
+write pointer shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - path
+     - max delay
+     - reason
+   * - read pointer, core to host
+     - 1.111 ns
+     - a Gray pointer may skew by less than one period of its launching
+       clock, or two of its changes can be sampled together
+   * - write pointer, host to core
+     - 1.666 ns
+     - same rule, host clock period
+   * - entries, host to core
+     - 1.666 ns
+     - an entry is written no later than the pointer that makes it visible
+
+These paths take ``set_max_delay -datapath_only`` and have no hold check.
+The other crossings are synchronizers of single signals, each with a written
+reason in the constraints:
+
+* the reset synchronizer of each domain, which asserts at once and releases
+  after two edges of its clock
+* the host-domain synchronizer that asserts on either reset and gates
+  ``host_cmd_ready``
+* the host reset request into the core domain and its acknowledge back to
+  the host domain
+
+A host reset alone flushes the FIFO without touching the tables. Its assertion
+is synchronized into the core domain. The core stops reading the FIFO at the
+next command boundary, so a command it has started completes, and then
+acknowledges. The host-side pointers are cleared only after the acknowledge
+arrives, so the two sides never see a pointer jump that the other did not
+make. ``host_cmd_ready`` stays low until both sides are empty again.
+
+Scan
+~~~~
+
+The design has full scan with eight chains, one for each ``scan_in`` and
+``scan_out`` bit. A chain never mixes clock domains, so the host-domain flops
+(just over 1,000, mostly the FIFO entries) fill chains of their own and the
+core flops share the rest. No chain ends on the first stage of a synchronizer,
+because that flop can be metastable in functional mode and would drive a port.
+Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
+``scan_en`` on its test enable, so every flop shifts. Flops behind the reset
+synchronizers use a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+Floorplan
+---------
+
+::
+
+              hdr_data, west to east   core_clk   match_data, west to east
+     +--------------------------------------------------------------------+
+     | host FIFO, |     | header register, hash, wildcard list            |
+     | ingress,   |     +-----+----+------+-------+------+----------------+
+     | update     | BIN |     | N1 |      |       |      | arbiter,       |
+     | engine     | N0  |  A  |    | RCV0 |   B   | RCV1 | match-out,     |
+     |            | N2  |     | N3 |      |       |      | payload        |
+     +--------------------------------------------------------------------+
+                                  scan ports
+
+Every macro sits flush with the south edge of the core, in columns whose pin
+edges face a channel of standard cells. The bin table and node banks 0 and 2
+form the western column, mirrored (MY) with their pins east, and the bin table
+is at its north end next to the hash. Banks 1 and 3 form the next column,
+unmirrored with their pins west. Channel A between the two columns holds the
+descent logic. Receive bank 0 abuts the back of the second column, mirrored
+with its pins east, and receive bank 1 faces it with its pins west. Channel B
+between them holds the key compare. The payload macro sits beside the
+arbiter. Macros either abut or leave at least 14 um between them, so that no
+short row loses its taps.
+
+The host-domain logic, the ingress and the update engine fill the west region
+next to the host pins. The header register, hash and wildcard list sit in the
+band along the north edge, close to ``hdr_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - ports
+     - edge
+     - layers
+     - order
+   * - ``hdr_*``
+     - north
+     - M5, M7
+     - bit order west to east
+   * - ``match_*``
+     - north, east of header-in
+     - M5, M7
+     - bit order west to east
+   * - ``core_clk``, ``core_rst_n``
+     - north centre
+     - M5, M7
+     -
+   * - ``host_cmd_*``, ``host_clk``, ``host_rst_n``
+     - west
+     - M4, M6
+     - bit order south to north
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5, M7
+     -
+
+The north edge carries 198 pins over about 179 um and the west edge 132 over
+about 128 um, far below the track capacity of two layers. Signals route on M1
+to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+Standard-cell rails run on M1 and M2. Straps on M5, M6 and M7 connect them
+to a mesh on M8 and M9, at a pitch set by the drop target. Each macro gets a
+grid on M5 over its M4 supply stripes.
+
+The block is fed from the NIC's bump sites on M9, taken as a 50 um pitch for
+each rail. The M9 straps are the block's supply pins over their whole length,
+so a bump can land anywhere along them, and the drop is analysed with feed
+points 50 um apart on each rail. The static drop must stay within 3% of the
+supply on each rail (18.9 mV at 0.63 V). This is the block's share, counted
+from its M9 pins to the cell rails. The drop in the NIC's bumps and grid up to
+those pins adds to it and belongs to the NIC's own share. The macro powers are
+taken as 2 mW for each 256x64, 3 mW for each 256x128 and 0.5 mW for the
+64x28, 16.5 mW in all, and are estimates. The cell power comes from the
+workload run.
+
+Clock tree
+----------
+
+The core clock enters at the north centre. Its trunk, from the root to the
+last buffer level, runs on M6 and M7 under a non-default rule, and at least
+90% of the trunk wire length must be on those layers. The leaf nets below the
+last buffer level use the lower layers. The farthest sinks lie about 220 um
+of wire from the clock pin (90 um across and 128 um down).
+
+The eight SRAM clock pins are balanced against the flops. The insertion delay
+target is 350 ps at SS, because the NIC balances the receive parser and the
+placement engine to it, and the clock transition limit is 50 ps. The host
+clock tree stays local to the west region, where every host-domain flop is
+placed.
+
+Verification
+------------
+
+Reference model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transaction-level reference model in SystemVerilog is written from the
+interface description before the RTL. It keeps the posted receives in posting
+order and knows nothing of the tree. The self-checking testbench drives the
+ports and compares every result on match-out with the model. It is written
+from the specification independently of the RTL. Header results are checked in acceptance
+order and command results in command order, in two separate queues. Where the
+interface leaves the outcome free (a header accepted within 64 core cycles
+after a matching post enters the FIFO), the model accepts either result and
+follows the one the design gave.
+
+Each run is selected with ``+test=NAME``. A case inside a run is named
+``NAME/CASE``. The runs take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``directed``
+     - hand-written cases, among them ``wildcard_back_to_back``,
+       ``wildcard_removal_race``, ``hash_low_bits``, ``tail_first_match``
+       and ``node_pool``
+   * - ``random``
+     - random posts and headers at depth limits 1 to 4 in turn, with a fill
+       to 512 receives at depth 4
+   * - ``wildcard``
+     - mixes of exact and wildcard receives that match the same headers
+   * - ``full``
+     - receive banks and wildcard list filled, rejection, a freed row, further
+       rejections until resume
+   * - ``backpressure``
+     - ``match_ready`` held low for random stretches
+   * - ``sequence``
+     - the counter advanced near each quarter boundary and through the wrap,
+       with long-lived exact and wildcard receives, cases ``two_quarters``
+       and ``pass_race``
+   * - ``config``
+     - seed and depth limit changes with and without receives posted, bad
+       values, lookup enable, unknown commands, resume without rejection
+   * - ``core_reset``
+     - a core reset alone in mid-traffic, valid held across its assertion
+       and a transfer in the first cycle after it
+   * - ``host_reset``
+     - the same for a host reset, with commands in the FIFO
+   * - ``same_key``
+     - a stream of headers on one key with forced bank conflicts, case
+       ``burst`` with 16 headers
+   * - ``workload``
+     - the sustained workload below
+
+The workload first posts receives so that most headers match. It then offers
+a header every cycle and a post every eight core cycles, with ``match_ready``
+high, and prints three figures over its window. Sign-off reads them as
+``bench_matches_per_kcycle``, ``bench_posts_per_kcycle`` and
+``bench_latency_cycles``. The run also gives the activity for the power
+analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - figure
+     - definition
+     - goal
+   * - ``matches_per_kcycle``
+     - header results per 1,000 core cycles
+     - at least 500
+   * - ``posts_per_kcycle``
+     - posts accepted per 1,000 core cycles
+     - at least 125
+   * - ``latency_cycles``
+     - largest latency from acceptance to result over uncontended headers,
+       those whose leaf and wildcard candidates no other header in flight
+       also wanted
+     - at most 11
+
+The run ``same_key`` prints its sustained match rate, which has no goal in
+this release. Every match of a one-key stream reads and writes the same rows
+of one receive bank and restarts the other contexts on that key, so the rate
+stays below one match every two cycles until a tail-row cache is built.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the ordering rules before the RTL of ``tm_descent``,
+``tm_update`` and ``tm_match_arb`` is written. One covers the messages
+between the ports and the tables, and one the lookup pipeline cycle by cycle
+with its tables, stalls and bypasses. ``make model`` runs them outside CI.
+Their scope, what they leave out and the tests taken from their
+counterexamples are described in the document on the protocol models.
+
+Mutants, coverage and gate simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants run in CI from the first landing whose testbench passes, and a
+surviving mutant is answered with a better test. Coverage joins at RTL
+freeze. The testbench also runs on the synthesized and the final netlist.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A short Icarus simulation starts every flop unknown, applies each reset alone
+and both together, and fails if ``hdr_ready``, ``host_cmd_ready`` or
+``match_valid`` is unknown after the reset.
+
+Sign-off
+~~~~~~~~
+
+The design is flat, so the sign-off run of ``tagmatch`` is the block's flat
+timing and no separate flat analysis is needed. The installed ``signoff``
+command checks function, logic, timing, layout and the decks. The project's
+own scripts cover what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - check
+   * - scan shift simulation
+     - a pattern shifted through every chain of the final netlist comes out
+       unchanged after the chain length
+   * - SLVT share
+     - SLVT cells are at most 25% of the placed cells
+   * - insertion delay
+     - core clock insertion at SS is at most 350 ps
+   * - utilization and outline
+     - starting utilization 52% at 1.4:1, then the outline fixed at RTL
+       freeze, and the placed cell count against the planned 50,000
+   * - clock trunk layers
+     - at least 90% of the trunk wire length of each clock is on M6 and M7
+   * - aged slack
+     - setup and hold slack for each clock at SS with the end-of-life grade,
+       written as the note that goes with the hand-off
+
+Each script fails when its input or report section is missing, and each is
+seen to fail once on a bad input. A figure that misses its target stands in
+``signoff/pending`` with its value until it is met.

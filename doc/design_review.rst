@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan of the engine was reviewed against the requirements before design
+work, by working concrete cases through it. Rows R1 to R12 come from the first
+reading and rows S1 to S6 from a second reading of the revised plan. Each fix
+is part of the specification. A testbench run is named as it is selected with
+``+test=NAME``, and a case inside a run as ``NAME/CASE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two headers close together both take one wildcard receive, and a
+       removal that compacts the list makes a registered match vector point
+       at an entry whose key need not match.
+     - high
+     - Each context keeps its vector until its decision. The vector drops
+       taken bits and shifts with every compaction, and the first remaining
+       bit is chosen at the decision.
+     - ``directed/wildcard_back_to_back``, ``directed/wildcard_removal_race``
+   * - R2
+     - With a bank stall, two headers on one key compare the same exact
+       receive before either decision is registered, and both take it.
+     - high
+     - Decisions are made in acceptance order and each sees the earlier
+       ones. A context whose rows are written restarts.
+     - ``same_key``
+   * - R3
+     - Removals were missing from the memory budget. With every header
+       matching, the bin table needed more than its cycles and a burst of 16
+       headers on one key took 94 cycles instead of 30.
+     - high
+     - Removals write only the rows that their lookup read, empty markers keep
+       level-1 removals off the bin table, and the budget counts removals.
+       Posts accepted per 1,000 cycles became a workload figure.
+     - ``workload``, ``same_key/burst``
+   * - R4
+     - One long-lived receive stops every later post once the counter has
+       moved half the sequence space past it.
+     - high
+     - Each quarter starts with 128 reserved values, and a renumbering pass
+       moves old entries forward in order.
+     - ``sequence``
+   * - R5
+     - A node's oldest-sequence field went stale, and an early stop on it let
+       a younger wildcard beat an older exact receive.
+     - high
+     - The early stop is dropped and nodes hold no sequence.
+     - ``sequence``
+   * - R6
+     - A rejected post followed by an accepted one on the same key breaks
+       posting order when software posts the first again.
+     - high
+     - After a rejection every post is rejected until a resume command.
+     - ``full``
+   * - R7
+     - A ready still high at the edge where a reset asserts lets a transfer
+       into logic that is being reset, and the transfer is lost unreported.
+     - high
+     - Each ready is gated by the asynchronously asserted reset state of every
+       domain behind its port.
+     - ``core_reset``, ``host_reset``
+   * - R8
+     - Four contexts and a header slot every two cycles left no slack. One
+       header in eight walking a two-row list brought the rate to 470 per
+       1,000 cycles.
+     - high
+     - Six contexts, and ``hdr_ready`` high whenever a context is free, so a
+       lost cycle is made up.
+     - ``workload``
+   * - R9
+     - At depth 4 with leaves only at the limit the node pool filled at about
+       367 random receives. At depth 3 a key behind five rows of another key
+       on the same leaf missed the latency bound.
+     - high
+     - Leaves are placed lazily and split on a post, and the reset depth
+       limit is 4.
+     - ``random`` (depth 4 fill to 512), ``directed/hash_low_bits``
+   * - R10
+     - The descent loop budget took 250 ps for SRAM clock to output instead
+       of 262 ps and left out the wire between stacked banks.
+     - medium
+     - The budget is restated with 90 um of wire. The loop uses LVT and
+       capped SLVT, one-hot bank ownership and age order, and hash bits known
+       a cycle ahead.
+     - placed timing of the descent loop at SS, kept as a run record under
+       ``runs/``
+   * - R11
+     - Both Gray pointers were bounded by the host period, so the faster
+       core-launched pointer could be sampled with two changes at once.
+     - medium
+     - Each pointer is bounded by its launching clock's period.
+     - ``constraints/func.sdc`` and the crossings check of sign-off
+   * - R12
+     - The limits allow 100,000 cells, twice the planned size.
+     - none
+     - No change. The limit is a ceiling, and the plan stays at 50,000 placed
+       cells, steered by ``WILD_ENTRIES``.
+     - placed cell count reported by the utilization and outline script
+   * - S1
+     - A removal that rewrote only the tail row lost receives when the taken
+       entry was not the head, or when a post changed the leaf while a
+       decided header waited.
+     - high
+     - A removal writes the predecessor row and, for the tail, the slot.
+       Every undecided lookup restarts when a row that it holds is written.
+     - ``directed/tail_first_match``
+   * - S2
+     - Receives more than two quarters old became invisible, because the
+       renumbering pass started only when the counter entered a new quarter.
+     - high
+     - The pass starts at the middle of each quarter and moves the previous
+       quarter into the current quarter's reserved block. Posts are held if
+       it has not ended by the quarter's end.
+     - ``sequence/two_quarters``
+   * - S3
+     - After removals the node pool could run out before the receive rows,
+       and a post then waited with every command behind it.
+     - high
+     - Removals below level 1 clear the slot and collapse single-leaf chains
+       at once, so the tree stays minimal and needs at most 768 nodes.
+     - ``directed/node_pool``
+   * - S4
+     - During a renumbering pass a younger wildcard could beat an older exact
+       receive.
+     - high
+     - Wildcard entries keep their old and new sequences until the pass ends,
+       and an exact candidate is compared with the one of its own numbering.
+     - ``sequence/pass_race``
+   * - S5
+     - A stream of headers on one key cannot reach one match every two
+       cycles, because every match reads and writes the same rows of one
+       receive bank.
+     - medium
+     - None in this release. The sustained rate of such a stream stays open
+       until a tail-row cache is built.
+     - ``same_key`` measures the rate
+   * - S6
+     - A host reset reached running core logic asynchronously and could
+       corrupt the tables.
+     - high
+     - The host reset's assertion is synchronized into the core domain. The
+       core stops reading the FIFO at a command boundary and acknowledges,
+       and only then are the host-side pointers cleared.
+     - ``host_reset``

@@ -1,0 +1,185 @@
+Integration notes
+=================
+
+The tag-matching engine is delivered as one flat hard block, ``tagmatch``, on
+ASAP7. The NIC places two instances of it, one for each network port. The
+ports, fields and outcomes are given in the interface description, and the
+structure, floorplan and clocking in the specification.
+
+Views
+-----
+
+The Makefile builds every hand-off view from one clean build of the
+repository. The views follow the final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the full layout, with each SRAM macro as an empty cell of its
+       abstract's name
+   * - LEF
+     - the abstract, with the outline, signal pins on M4 to M7, supply pins
+       on M9 and obstructions on M1 to M9 over the rest of the outline
+   * - Liberty
+     - one timing model for each corner (SS, TT, FF) in mode ``func``. The SS
+       model includes the end-of-life grade.
+   * - netlist
+     - the final Verilog netlist with the scan chains stitched
+   * - SPEF
+     - parasitics of the final layout for each corner
+   * - SDC
+     - one file for each mode (``func`` and ``shift``), with the grade file
+       that both source
+
+The kit has no layout for its SRAM macros, so their cells in the GDS are
+empty. The NIC's stream-out must accept them in the same way. The SS Liberty
+already carries the aging derate, so the NIC must not derate the block's arcs
+for aging again. The SRAM timing inside the block rests on typical-only views,
+and every figure that depends on it is an estimate.
+
+Ports
+-----
+
+Every port is registered at the boundary, except each ready, which is also
+gated by the reset state behind its port. The budget is the time outside the
+block, counted from the mean clock arrival at the block's port registers.
+The NIC must deliver inputs within it and can use outputs after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 12 26
+
+   * - ports
+     - clock
+     - edge
+     - layers
+     - outside budget
+   * - ``hdr_valid``, ``hdr_data[127:0]``, ``hdr_ready``
+     - ``core_clk``
+     - north, bit order west to east
+     - M5, M7
+     - 450 ps each way
+   * - ``match_valid``, ``match_data[63:0]``, ``match_ready``
+     - ``core_clk``
+     - north, east of header-in
+     - M5, M7
+     - 500 ps each way
+   * - ``host_cmd_valid``, ``host_cmd_data[127:0]``, ``host_cmd_ready``
+     - ``host_clk``
+     - west, bit order south to north
+     - M4, M6
+     - 750 ps each way
+   * - ``core_clk``, ``core_rst_n``
+     -
+     - north centre
+     - M5, M7
+     -
+   * - ``host_clk``, ``host_rst_n``
+     -
+     - west
+     - M4, M6
+     -
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     -
+     - south
+     - M5, M7
+     -
+
+Inputs are timed against a ``BUFx2_ASAP7_75t_R`` driver and outputs against
+a 5 fF load. The block has no feed-through, and no NIC net may be routed over
+it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - insertion delay
+   * - ``core_clk``
+     - 900 MHz
+     - target 350 ps at SS
+   * - ``host_clk``
+     - 600 MHz, asynchronous to ``core_clk``
+     - no target, local tree in the west region
+
+The NIC balances the core clock of the receive parser and the placement
+engine against 350 ps at SS. The measured insertion delay of both clocks at
+each corner comes with the hand-off, in the aged-slack note. In mode ``shift``
+the tester drives both clock ports at 100 MHz.
+
+Power
+-----
+
+The block has one supply and one ground. Their pins are the M9 straps over
+their whole length, so the NIC's bumps can land anywhere along them. The
+block is analysed with feed points 50 um apart on each rail, the pitch of the
+NIC's bump sites for one rail, and the NIC must feed it at that pitch or
+closer.
+
+The block holds the static drop within 3% per rail, counted from its M9 pins.
+The drop in the NIC's bumps, package and grid up to those pins adds to it and
+must fit in the NIC's own share of the supply budget. The block's power on
+the sustained workload is reported with the hand-off.
+
+Placement
+---------
+
+Both instances are copies of one master. The block uses no global names and
+has no dependence on its position, so an instance may be placed anywhere on
+the NIC's manufacturing grid. Any orientation that keeps the rows horizontal
+(R0, MX, MY, R180) is allowed, and the pin edges turn with it.
+
+Resets
+------
+
+Each reset may be asserted alone, in any order and at any time, and both
+clocks must run while either reset is asserted. A reset must be held low for
+at least two edges of its own clock, because the flops behind each reset
+synchronizer take their reset on clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect at the ports
+   * - ``core_rst_n``
+     - ``hdr_ready`` and ``host_cmd_ready`` fall at once. Headers in flight
+       are dropped without a result and the command FIFO is flushed. After the
+       release the tables are initialised, and both readies rise about 270
+       core cycles later.
+   * - ``host_rst_n``
+     - ``host_cmd_ready`` falls at once. Commands that the core has not
+       started are dropped. The tables, headers in flight and match-out are
+       not affected. ``host_cmd_ready`` rises once the FIFO is empty on both
+       sides, which needs the core clock running.
+
+A transfer may take place at the first edge after a reset at which ready is
+high.
+
+Scan
+----
+
+The block has full scan with eight chains, one for each ``scan_in`` and
+``scan_out`` bit. In functional use the NIC must hold ``scan_en`` low. In mode
+``shift`` ``scan_en`` is 1, and both clocks run at 100 MHz. A chain never
+mixes the two clock domains, so a tester can shift the host-domain chains on
+``host_clk`` and the others on ``core_clk``. The chain order comes with the
+netlist.
+
+Aged slack and measured figures
+-------------------------------
+
+The hand-off includes a note of the aged slack of each clock. It gives the
+worst setup slack at SS with the end-of-life grade and the worst hold slack at
+SS and FF, in each mode. The figures come from the sign-off run of the released
+build. They are collected in the table of runs under ``runs/`` and in the
+README's table of targets and results. The full figures of a run are in the
+sign-off report, ``build/signoff/tagmatch/report.json``.

@@ -1,0 +1,301 @@
+Ordering models
+===============
+
+The ordering protocol of ``tagmatch`` is checked by two Murphi models in
+``model/``, run with the rumur model checker. The messages model covers
+commit order, views, the decision rule, rejection and the renumbering pass
+of the posting sequence. The pipeline model covers the lookup pipeline cycle
+by cycle, with the bin, node and receive tables behind single-port memories.
+Both are kept at the smallest size at which requests collide, and both check
+the engine against a ghost list of untaken receives in commit order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - property
+     - check
+   * - ownership
+     - a receive is taken at most once, only by a header that sees it and
+       whose key matches it
+   * - data
+     - the handle returned belongs to the taken receive (the pipeline model
+       compares the posting sequence read by the context, which is unique
+       among live receives, so a reused row is caught)
+   * - order
+     - the header takes the first receive of the ghost list that it sees and
+       that matches, or misses when there is none
+   * - deadlock
+     - from every reachable state the engine can drain (no command waiting,
+       no lookup in flight, no removal pending, no pass running)
+
+A header sees the ghost receives committed before its acceptance edge, less
+those taken since. The ghost list never uses posting sequences, so a fault in
+the sequence compare, the view filter or the renumbering pass shows up as a
+difference from it.
+
+Messages model
+--------------
+
+The model (``model/messages.m``) has four agents. The host puts one command
+at a time into the command FIFO. The NIC offers headers, which take a lookup
+context and capture their view and wildcard match vector at acceptance. The
+match arbiter decides the oldest context, sends a removal for a taken exact
+receive and removes a taken wildcard entry at once, shifting the vectors of
+the other contexts. The update engine writes removals ahead of commands,
+commits posts, applies configuration, resume and advance, and runs the
+renumbering pass one step at a time. A removal that names no taken receive is
+an error, as is any command kind that the engine does not decode.
+
+The sequence space is reduced, and every rule of the specification is kept in
+scaled form.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - design
+     - model
+   * - sequence space
+     - 2^24
+     - 32
+   * - quarter
+     - 2^22
+     - 8
+   * - reserved values per quarter
+     - 128
+     - 5
+   * - wildcard entries
+     - 32
+     - 2
+   * - exact receives
+     - 512
+     - 1
+   * - lookup contexts
+     - 6
+     - 2
+   * - keys
+     - 2^68
+     - 2
+   * - advance step
+     - up to 2^20 - 1
+     - 2
+
+Five reserved values hold the new sequences of two wildcard entries and the
+three ranks of exact rows around them, as 128 values hold them for 48
+entries. With quarters of eight values the middle of a quarter lies inside
+its reserved block, so a pass is due as soon as the counter enters a quarter.
+This is the hardest case for the hold at the end of the quarter, which comes
+three posts later. Because every rule is the same under a shift of whole
+quarters, the state is stored with the counter in quarter 1, and the live
+values of each postable range are packed against its top. Neither step
+changes an order, a quarter or a reserved block.
+
+Pipeline model
+--------------
+
+The model (``model/pipeline.m``) has one rule per core clock edge. The inputs
+of an edge are a header on either key or none, and a post on either key, a
+marker reclaim or nothing. The tables are one bin slot, one level-2 node in
+node bank 0 and three receive rows, rows 0 and 1 in receive bank 0 and row 2
+in bank 1. The depth limit is chosen as 1 or 2 at the start. With limit 1 the
+two keys share the level-1 leaf and are told apart by the key compare. With
+limit 2 they split into two level-2 leaves under a node, which a removal
+collapses again.
+
+Every cycle follows the port arbitration of the specification. The write
+group of the update engine takes its ports first, then the contexts read in
+age order, then the update engine reads. A context whose read loses waits.
+Each context keeps its bin, its node, its tail and the current and previous
+rows of its walk, and a write group that writes or frees one of them restarts
+it from the tail read or from the bin read (rule 4). The oldest context
+decides, at most one a cycle. A decision is withdrawn when a write group of
+the same cycle hits its rows. A removal is written in the cycle after its
+decision, with the writes of the table Removals. A post descends like a
+lookup, reads again when a removal hits one of its rows (rule 5), and writes
+one group. All four leaf states of the table Posts, empty markers, their
+reclaim and the collapse of a level-2 node are reached, as is the two-cycle
+write group of a post whose new row shares a bank with its tail.
+
+Sequences are only compared with each other here, so they are stored as
+ranks.
+
+Results
+-------
+
+The figures below were produced by ``make model``, which builds both
+verifiers with ``cc -std=c11 -O2 -mcx16`` and runs each with four threads and
+a limit of five minutes. A verifier that reports an error or runs past the
+limit fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - messages
+     - 10,110,196
+     - 32,409,312
+     - 85 s
+     - no error
+   * - pipeline
+     - 63,597
+     - 763,154
+     - 15 s
+     - no error
+
+Each check was seen to fail on a faulty model. The messages model finds
+counterexamples 1 and 2 below with the pass as the specification words it,
+and reports a deadlock when the pass never starts. The pipeline model fails
+on order, ownership or the tree invariants when restarts, withdrawal or the
+post's second read are removed, and reports a deadlock when decisions
+stop.
+
+Counterexamples
+---------------
+
+Both were found by the messages model on the renumbering pass as rule 8
+words it. Each is a directed testbench case. The fixes are applied in the
+model, and the specification should take them.
+
+**1. A pass renumbers a receive under a header in flight.**
+
+#. Post exact ``E`` on key ``K`` while the counter is in quarter ``q - 1``.
+#. Accept header ``H`` on ``K``. Its view lies in quarter ``q - 1``.
+#. Before ``H`` is decided, move the counter past the middle of quarter
+   ``q``. In the design this takes two advance commands of up to
+   ``2^20 - 1`` from the end of quarter ``q - 1``.
+#. The pass starts and moves ``E`` into the reserved block of quarter ``q``.
+#. ``H`` is decided. ``E`` now compares younger than the view, the walk ends
+   and ``H`` misses, although ``E`` was committed before its acceptance.
+
+Fix: the pass of quarter ``q`` starts only when no lookup whose view lies in
+quarter ``q - 1`` is in flight. Posts are still held at the end of quarter
+``q`` while the pass has not ended. The testbench case offers ``H`` in each
+cycle of a window around the second advance and expects ``E`` every time.
+
+**2. A wildcard entry taken during the pass breaks the ranking.**
+
+#. Post wildcard ``W0`` on key ``K1`` and wildcard ``W1`` on key ``K0``
+   (both with the flags clear), then post exact ``E`` on ``K0``, all in
+   quarter ``q - 1``. Post filler receives first so that ``E`` lies in a
+   late receive row.
+#. Move the counter past the middle of quarter ``q``.
+#. Accept a header on ``K1`` and a header on ``K0``.
+#. The pass gives ``W0`` the new sequence ``base + 1`` and ``W1``
+   ``base + 3``.
+#. The header on ``K1`` takes ``W0``, which leaves the list.
+#. The pass visits ``E``. One old wildcard entry (``W1``) is older than it,
+   so ``E`` gets ``base + 2``.
+#. The header on ``K0`` compares ``E`` (``base + 2``) with the new sequence
+   of ``W1`` (``base + 3``) and takes ``E``, although ``W1`` was posted
+   first.
+
+Fix: a renumbered row gets one more than the new sequence of the youngest old
+wildcard entry older than it, or ``base`` when there is none. This equals
+``base + 2k`` with ``k`` counted over the list as it stood when the pass
+began.
+
+Decisions
+---------
+
+Where the specification is silent, the models take the readings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - subject
+     - reading
+   * - view
+     - a header accepted at an edge sees every post whose write group was
+       in the cycle before that edge, and its wildcard vector is compared
+       against the list as it stands after that edge
+   * - two-cycle write group
+     - the first cycle writes the new row and the tree row, the second the
+       old tail, and the post commits in the second. No decision is made in
+       the first cycle, so no removal is due in the second. Otherwise the
+       removal and the second half need one port in one cycle
+   * - update engine
+     - runs one post, reclaim or pass step at a time. Removals are written
+       between them, in the cycle after their decision
+   * - freed rows
+     - a row freed by a write group keeps its contents until the edge, and
+       a read in that cycle returns them. The context is restarted by the
+       free
+   * - held addresses
+     - a context holds its node from the bin read that names it, and its
+       tail from the slot read that names it
+   * - old sequences
+     - a wildcard entry that the pass does not renumber has its old sequence
+       equal to its sequence
+   * - pass start and hold
+     - the pass is due when the counter offset passes the middle of the
+       quarter. A post that would move the counter out of the pass's
+       quarter waits, so the last value of the quarter can still be given
+   * - pass order
+     - the pass visits receive rows in row order
+   * - configure
+     - a configure with tree update and no receive posted waits until no
+       lookup is in flight, and ``hdr_ready`` is held low meanwhile
+   * - marker reclaim
+     - the reclaim reads the bin row and writes it in one group, like a
+       post
+
+What the models leave out
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - item
+     - model
+     - why it is safe
+   * - tree and memories
+     - messages
+     - covered cycle by cycle in the pipeline model
+   * - order among exact receives
+     - messages
+     - one exact row is enough for the pass ranking. List order is checked
+       in the pipeline model
+   * - separate source and tag flags
+     - messages
+     - ordering depends only on which headers an entry matches, so one flag
+       stands for both. The compare itself is tested in the testbench
+   * - lookup enable, seed and depth values, unknown commands
+     - messages
+     - they gate a port or are decided locally. A tree update is modelled as
+       a setting that every live receive and lookup must share
+   * - match-out queue, back-pressure, resets
+     - both
+     - results leave in decision order through a FIFO. Resets are covered by
+       the testbench
+   * - wildcard list
+     - pipeline
+     - flops outside the arbitrated memories. Compaction, vector shifts and
+       the exact against wildcard decision are in the messages model. The
+       one-cycle hold after a wildcard decision (rule 6) is not modelled
+   * - renumbering pass
+     - pipeline
+     - covered in the messages model. Sequences here are ranks
+   * - tree levels 3 and 4, node banks 1 to 3
+     - pipeline
+     - a deeper level repeats the node read and hold. The collapse and
+       split paths are reached at level 2
+   * - other bins and slots
+     - pipeline
+     - every context holds the same bin row, so a tree write restarts every
+       context. Decisions on disjoint leaves therefore do not meet, which is
+       why the two-cycle conflict above is argued rather than shown
+   * - rejection
+     - pipeline
+     - a post that finds three receives posted is dropped. The sticky
+       rejection is in the messages model
+   * - marker reclaim threshold
+     - pipeline
+     - the reclaim may run in any idle cycle, which includes every cycle in
+       which fewer than 32 rows are free

@@ -1,0 +1,345 @@
+module tagmatch
+  import tm_pkg::*;
+#(
+  parameter int WILD_ENTRIES = 32
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         host_clk,
+  input  logic         host_rst_n,
+
+  input  logic         hdr_valid,
+  output logic         hdr_ready,
+  input  logic [127:0] hdr_data,
+
+  output logic         match_valid,
+  input  logic         match_ready,
+  output logic [63:0]  match_data,
+
+  input  logic         host_cmd_valid,
+  output logic         host_cmd_ready,
+  input  logic [127:0] host_cmd_data,
+
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  logic                                core_reset_n;
+  logic                                running;
+
+  logic                                cmd_valid;
+  logic                                cmd_ready;
+  logic [127:0]                        cmd_data;
+
+  logic                                hdr_ready_register;
+  logic                                match_valid_register;
+  logic                                accept_enable;
+  logic [15:0]                         hash_seed;
+  logic [23:0]                         view_sequence;
+  logic                                compare_block_active;
+  logic [1:0]                          renumber_quarter;
+
+  logic [67:0]                         header_key;
+  logic [CONTEXTS-1:0]                 header_load;
+  logic [CONTEXTS-1:0]                 wild_valid;
+  logic [CONTEXTS-1:0]                 wild_ok;
+  logic [CONTEXTS-1:0]                 wild_ok_next;
+  logic [CONTEXTS-1:0][23:0]           wild_sequence_new;
+  logic [CONTEXTS-1:0][23:0]           wild_sequence_old;
+
+  logic [CONTEXTS-1:0]                 context_request;
+  logic [CONTEXTS-1:0][MEMORIES-1:0]   context_memory;
+  logic [CONTEXTS-1:0][7:0]            context_address;
+  logic [CONTEXTS-1:0][CONTEXTS-1:0]   context_older;
+  logic [CONTEXTS-1:0]                 context_grant;
+  logic [4:0][63:0]                    tree_read_data;
+  logic [1:0][127:0]                   receive_read_data;
+
+  logic [MEMORIES-1:0]                 write_enable;
+  logic [MEMORIES-1:0][7:0]            write_address;
+  logic [4:0][63:0]                    tree_write_data;
+  logic [1:0][127:0]                   receive_write_data;
+  logic                                update_request;
+  logic                                update_urgent;
+  logic [MEMORIES-1:0]                 update_memory;
+  logic [7:0]                          update_address;
+  logic                                update_grant;
+
+  logic                                group_tree_valid;
+  logic                                group_tree_bin;
+  logic [9:0]                          group_tree_index;
+  logic [2:0]                          group_receive_valid;
+  logic [2:0][8:0]                     group_receive_row;
+  logic                                update_block;
+
+  logic [CONTEXTS-1:0]                 decide;
+  logic [CONTEXTS-1:0]                 busy;
+  logic [CONTEXTS-1:0]                 oldest;
+  logic [CONTEXTS-1:0]                 second;
+  logic [CONTEXTS-1:0]                 done;
+  logic [CONTEXTS-1:0]                 restart;
+  logic [CONTEXTS-1:0]                 candidate;
+  logic [CONTEXTS-1:0]                 compare_ok;
+  logic [CONTEXTS-1:0]                 exact_older;
+  logic [CONTEXTS-1:0][31:0]           message;
+  logic [CONTEXTS-1:0][23:0]           candidate_handle;
+  logic [CONTEXTS-1:0][8:0]            candidate_row;
+  logic [CONTEXTS-1:0][8:0]            candidate_next;
+  logic [CONTEXTS-1:0][8:0]            previous_row;
+  logic [CONTEXTS-1:0][125:0]          previous_data;
+  logic [CONTEXTS-1:0][8:0]            tail_row;
+  logic [CONTEXTS-1:0]                 tail_single;
+  logic [CONTEXTS-1:0][2:0]            leaf_level;
+  logic [CONTEXTS-1:0][15:0]           context_hash;
+  logic [CONTEXTS-1:0][3:0][43:0]      path_data;
+  logic [CONTEXTS-1:0][3:1][9:0]       path_node;
+
+  logic                                take_exact;
+  logic                                take_wild;
+  logic [23:0]                         payload_handle;
+
+  logic                                append;
+  logic [67:0]                         append_key;
+  logic                                append_any_source;
+  logic                                append_any_tag;
+  logic [23:0]                         append_sequence;
+  logic [23:0]                         append_handle;
+  logic [5:0]                          entry_count;
+  logic                                renumber_assign;
+  logic                                renumber_drop;
+  logic [5:0]                          probe_index;
+  logic                                probe_valid;
+  logic [23:0]                         probe_sequence_old;
+  logic [23:0]                         probe_sequence_new;
+
+  logic                                status_valid;
+  logic [63:0]                         status_data;
+  logic                                status_ready;
+
+  tm_reset_sync u_core_reset (
+    .clock        (core_clk),
+    .reset_n      (core_rst_n),
+    .sync_reset_n (core_reset_n)
+  );
+
+  // ready and valid fall with the reset pin, without a clock edge
+  assign hdr_ready = hdr_ready_register & core_reset_n;
+  assign match_valid = match_valid_register & core_reset_n;
+
+  // chains are stitched by the flow
+  assign scan_out = 8'd0;
+
+  tm_host_ingress u_host_ingress (
+    .host_clk       (host_clk),
+    .host_rst_n     (host_rst_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .core_reset_n   (core_reset_n),
+    .core_running   (running),
+    .scan_en        (scan_en),
+    .host_cmd_valid (host_cmd_valid),
+    .host_cmd_ready (host_cmd_ready),
+    .host_cmd_data  (host_cmd_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data)
+  );
+
+  tm_descent u_descent (
+    .clock               (core_clk),
+    .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
+    .hdr_valid           (hdr_valid),
+    .hdr_data            (hdr_data),
+    .hdr_ready_register  (hdr_ready_register),
+    .accept_enable       (accept_enable),
+    .hash_seed           (hash_seed),
+    .view_sequence       (view_sequence),
+    .renumber_active     (compare_block_active),
+    .renumber_quarter    (renumber_quarter),
+    .header_key          (header_key),
+    .header_load         (header_load),
+    .wild_ok             (wild_ok),
+    .wild_ok_next        (wild_ok_next),
+    .wild_sequence_new   (wild_sequence_new),
+    .wild_sequence_old   (wild_sequence_old),
+    .context_request     (context_request),
+    .context_memory      (context_memory),
+    .context_address     (context_address),
+    .context_older       (context_older),
+    .context_grant       (context_grant),
+    .tree_read_data      (tree_read_data),
+    .receive_read_data   (receive_read_data),
+    .group_tree_valid    (group_tree_valid),
+    .group_tree_bin      (group_tree_bin),
+    .group_tree_index    (group_tree_index),
+    .group_receive_valid (group_receive_valid),
+    .group_receive_row   (group_receive_row),
+    .decide              (decide),
+    .busy                (busy),
+    .oldest              (oldest),
+    .second              (second),
+    .done                (done),
+    .restart             (restart),
+    .candidate           (candidate),
+    .compare_ok          (compare_ok),
+    .exact_older         (exact_older),
+    .message             (message),
+    .candidate_handle    (candidate_handle),
+    .candidate_row       (candidate_row),
+    .candidate_next      (candidate_next),
+    .previous_row        (previous_row),
+    .previous_data       (previous_data),
+    .tail_row            (tail_row),
+    .tail_single         (tail_single),
+    .leaf_level          (leaf_level),
+    .context_hash        (context_hash),
+    .path_data           (path_data),
+    .path_node           (path_node)
+  );
+
+  tm_node_store u_node_store (
+    .clock              (core_clk),
+    .write_enable       (write_enable),
+    .write_address      (write_address),
+    .tree_write_data    (tree_write_data),
+    .receive_write_data (receive_write_data),
+    .context_request    (context_request),
+    .context_memory     (context_memory),
+    .context_address    (context_address),
+    .context_older      (context_older),
+    .context_grant      (context_grant),
+    .update_request     (update_request),
+    .update_urgent      (update_urgent),
+    .update_memory      (update_memory),
+    .update_address     (update_address),
+    .update_grant       (update_grant),
+    .tree_read_data     (tree_read_data),
+    .receive_read_data  (receive_read_data)
+  );
+
+  tm_update #(
+    .WILD_ENTRIES (WILD_ENTRIES)
+  ) u_update (
+    .clock                (core_clk),
+    .reset_n              (core_reset_n),
+    .cmd_valid            (cmd_valid),
+    .cmd_ready            (cmd_ready),
+    .cmd_data             (cmd_data),
+    .running              (running),
+    .hash_seed            (hash_seed),
+    .accept_enable        (accept_enable),
+    .view_sequence        (view_sequence),
+    .compare_block_active (compare_block_active),
+    .renumber_quarter     (renumber_quarter),
+    .busy                 (busy),
+    .oldest               (oldest),
+    .take_exact           (take_exact),
+    .take_wild            (take_wild),
+    .candidate_row        (candidate_row),
+    .candidate_next       (candidate_next),
+    .previous_row         (previous_row),
+    .previous_data        (previous_data),
+    .tail_row             (tail_row),
+    .tail_single          (tail_single),
+    .leaf_level           (leaf_level),
+    .context_hash         (context_hash),
+    .path_data            (path_data),
+    .path_node            (path_node),
+    .write_enable         (write_enable),
+    .write_address        (write_address),
+    .tree_write_data      (tree_write_data),
+    .receive_write_data   (receive_write_data),
+    .update_request       (update_request),
+    .update_urgent        (update_urgent),
+    .update_memory        (update_memory),
+    .update_address       (update_address),
+    .update_grant         (update_grant),
+    .tree_read_data       (tree_read_data),
+    .receive_read_data    (receive_read_data),
+    .group_tree_valid     (group_tree_valid),
+    .group_tree_bin       (group_tree_bin),
+    .group_tree_index     (group_tree_index),
+    .group_receive_valid  (group_receive_valid),
+    .group_receive_row    (group_receive_row),
+    .update_block         (update_block),
+    .append               (append),
+    .append_key           (append_key),
+    .append_any_source    (append_any_source),
+    .append_any_tag       (append_any_tag),
+    .append_sequence      (append_sequence),
+    .append_handle        (append_handle),
+    .entry_count          (entry_count),
+    .renumber_assign      (renumber_assign),
+    .renumber_drop        (renumber_drop),
+    .probe_index          (probe_index),
+    .probe_valid          (probe_valid),
+    .probe_sequence_old   (probe_sequence_old),
+    .probe_sequence_new   (probe_sequence_new),
+    .status_valid         (status_valid),
+    .status_data          (status_data),
+    .status_ready         (status_ready)
+  );
+
+  tm_wildcard #(
+    .WILD_ENTRIES (WILD_ENTRIES)
+  ) u_wildcard (
+    .clock              (core_clk),
+    .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
+    .header_key         (header_key),
+    .header_load        (header_load),
+    .append             (append),
+    .append_key         (append_key),
+    .append_any_source  (append_any_source),
+    .append_any_tag     (append_any_tag),
+    .append_sequence    (append_sequence),
+    .append_handle      (append_handle),
+    .entry_count        (entry_count),
+    .oldest             (oldest),
+    .second             (second),
+    .take               (take_wild),
+    .take_context       (decide),
+    .payload_handle     (payload_handle),
+    .wild_valid         (wild_valid),
+    .wild_ok            (wild_ok),
+    .wild_ok_next       (wild_ok_next),
+    .wild_sequence_new  (wild_sequence_new),
+    .wild_sequence_old  (wild_sequence_old),
+    .renumber_assign    (renumber_assign),
+    .renumber_drop      (renumber_drop),
+    .renumber_quarter   (renumber_quarter),
+    .probe_index        (probe_index),
+    .probe_valid        (probe_valid),
+    .probe_sequence_old (probe_sequence_old),
+    .probe_sequence_new (probe_sequence_new)
+  );
+
+  tm_match_arb u_match_arb (
+    .clock                (core_clk),
+    .reset_n              (core_reset_n),
+    .oldest               (oldest),
+    .done                 (done),
+    .restart              (restart),
+    .candidate            (candidate),
+    .compare_ok           (compare_ok),
+    .exact_older          (exact_older),
+    .message              (message),
+    .candidate_handle     (candidate_handle),
+    .wild_valid           (wild_valid),
+    .wild_ok              (wild_ok),
+    .update_block         (update_block),
+    .decide               (decide),
+    .take_exact           (take_exact),
+    .take_wild            (take_wild),
+    .payload_handle       (payload_handle),
+    .status_valid         (status_valid),
+    .status_data          (status_data),
+    .status_ready         (status_ready),
+    .match_valid_register (match_valid_register),
+    .match_data           (match_data),
+    .match_ready          (match_ready)
+  );
+
+endmodule

@@ -1,0 +1,144 @@
+module tm_match_arb
+  import tm_pkg::*;
+(
+  input  logic                        clock,
+  input  logic                        reset_n,
+
+  input  logic [CONTEXTS-1:0]         oldest,
+  input  logic [CONTEXTS-1:0]         done,
+  input  logic [CONTEXTS-1:0]         restart,
+  input  logic [CONTEXTS-1:0]         candidate,
+  input  logic [CONTEXTS-1:0]         compare_ok,
+  input  logic [CONTEXTS-1:0]         exact_older,
+  input  logic [CONTEXTS-1:0][31:0]   message,
+  input  logic [CONTEXTS-1:0][23:0]   candidate_handle,
+  input  logic [CONTEXTS-1:0]         wild_valid,
+  input  logic [CONTEXTS-1:0]         wild_ok,
+  input  logic                        update_block,
+
+  output logic [CONTEXTS-1:0]         decide,
+  output logic                        take_exact,
+  output logic                        take_wild,
+  input  logic [23:0]                 payload_handle,
+
+  input  logic                        status_valid,
+  input  logic [63:0]                 status_data,
+  output logic                        status_ready,
+
+  output logic                        match_valid_register,
+  output logic [63:0]                 match_data,
+  input  logic                        match_ready
+);
+
+  localparam int DEPTH = 4;
+
+  logic [CONTEXTS-1:0] ready;
+  logic [CONTEXTS-1:0] exact_wins;
+  logic                decision;
+  logic                wild_hold;
+  logic                room;
+
+  logic                stage_valid;
+  logic                stage_match;
+  logic                stage_wild;
+  logic [23:0]         stage_handle;
+  logic [31:0]         stage_message;
+  logic [63:0]         stage_result;
+
+  logic [DEPTH-1:0][63:0] queue;
+  logic [1:0]          queue_read;
+  logic [1:0]          queue_write;
+  logic [2:0]          queue_count;
+  logic                push;
+  logic [63:0]         push_data;
+  logic                out_free;
+  logic                bypass;
+  logic                pop;
+
+  // oldest context decides when its walk and wildcard view are settled
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      exact_wins[c] = candidate[c] && (!wild_valid[c] || exact_older[c]);
+      ready[c] = oldest[c] && done[c] && !restart[c] && wild_ok[c]
+              && (!candidate[c] || !wild_valid[c] || compare_ok[c]);
+    end
+  end
+
+  assign room = (queue_count + {2'd0, stage_valid}) <= 3'(DEPTH - 2);
+  assign decision = (|ready) && !wild_hold && !update_block && room;
+  assign decide = decision ? ready : '0;
+  assign take_exact = decision && |(ready & exact_wins);
+  assign take_wild = decision && |(ready & wild_valid & ~exact_wins);
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      wild_hold <= 1'b0;
+      stage_valid <= 1'b0;
+    end
+    else begin
+      wild_hold <= take_wild;
+      stage_valid <= decision;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (decision) begin
+      stage_match <= take_exact | take_wild;
+      stage_wild <= take_wild;
+      stage_handle <= '0;
+      stage_message <= '0;
+      for (int c = 0; c < CONTEXTS; c++)
+        if (ready[c]) begin
+          stage_handle <= exact_wins[c] ? candidate_handle[c] : 24'd0;
+          stage_message <= message[c];
+        end
+    end
+  end
+
+  // the wildcard payload is read at the decision edge
+  always_comb begin
+    stage_result = '0;
+    stage_result[1:0] = stage_match ? RESULT_MATCH : RESULT_MISS;
+    stage_result[2] = stage_wild;
+    if (stage_match)
+      stage_result[26:3] = stage_wild ? payload_handle : stage_handle;
+    stage_result[58:27] = stage_message;
+  end
+
+  // match-out register and queue
+  assign status_ready = !stage_valid && queue_count < 3'(DEPTH);
+  assign push = stage_valid || status_valid && status_ready;
+  assign push_data = stage_valid ? stage_result : status_data;
+  assign out_free = !match_valid_register || match_ready;
+  assign pop = out_free && queue_count != 3'd0;
+  assign bypass = out_free && queue_count == 3'd0 && push;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      match_valid_register <= 1'b0;
+      queue_read <= '0;
+      queue_write <= '0;
+      queue_count <= '0;
+    end
+    else begin
+      if (out_free)
+        match_valid_register <= pop || bypass;
+      if (push && !bypass) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (pop)
+        queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count + {2'd0, push && !bypass} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (pop)
+      match_data <= queue[queue_read];
+    else if (bypass)
+      match_data <= push_data;
+    if (push && !bypass)
+      queue[queue_write] <= push_data;
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+module tm_node_store
+  import tm_pkg::*;
+(
+  input  logic                                   clock,
+
+  input  logic [MEMORIES-1:0]                    write_enable,
+  input  logic [MEMORIES-1:0][7:0]               write_address,
+  input  logic [4:0][63:0]                       tree_write_data,
+  input  logic [1:0][127:0]                      receive_write_data,
+
+  input  logic [CONTEXTS-1:0]                    context_request,
+  input  logic [CONTEXTS-1:0][MEMORIES-1:0]      context_memory,
+  input  logic [CONTEXTS-1:0][7:0]               context_address,
+  input  logic [CONTEXTS-1:0][CONTEXTS-1:0]      context_older,
+  output logic [CONTEXTS-1:0]                    context_grant,
+
+  input  logic                                   update_request,
+  input  logic                                   update_urgent,
+  input  logic [MEMORIES-1:0]                    update_memory,
+  input  logic [7:0]                             update_address,
+  output logic                                   update_grant,
+
+  output logic [4:0][63:0]                       tree_read_data,
+  output logic [1:0][127:0]                      receive_read_data
+);
+
+  logic [CONTEXTS-1:0]               wants [MEMORIES];
+  logic [CONTEXTS-1:0]               wins [MEMORIES];
+  logic [MEMORIES-1:0]               update_wins;
+  logic [MEMORIES-1:0]               enable;
+  logic [MEMORIES-1:0][7:0]          address;
+
+  // oldest requesting context first, writes ahead of all reads
+  always_comb begin
+    logic [MEMORIES-1:0] memory;
+    logic [CONTEXTS-1:0] younger;
+    for (int m = 0; m < MEMORIES; m++) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        memory = context_memory[c];
+        wants[m][c] = context_request[c] & memory[m];
+      end
+      wins[m] = wants[m];
+      if (write_enable[m] || (update_urgent && update_memory[m]))
+        wins[m] = '0;
+      for (int d = 0; d < CONTEXTS; d++) begin
+        younger = context_older[d];
+        if (wants[m][d])
+          wins[m] = wins[m] & ~younger;
+      end
+      update_wins[m] = update_request & update_memory[m] & !write_enable[m] & (update_urgent | !(|wants[m]));
+      enable[m] = write_enable[m] | (|wants[m]) | update_wins[m];
+      address[m] = write_address[m];
+      if (!write_enable[m]) begin
+        address[m] = update_wins[m] ? update_address : 8'd0;
+        for (int c = 0; c < CONTEXTS; c++)
+          if (wins[m][c])
+            address[m] = address[m] | context_address[c];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_grant[c] = 1'b0;
+      for (int m = 0; m < MEMORIES; m++)
+        context_grant[c] = context_grant[c] | wins[m][c];
+    end
+  end
+
+  assign update_grant = |update_wins;
+
+  tm_sram_256x64 u_bin_table (
+    .clock      (clock),
+    .enable     (enable[MEMORY_BIN]),
+    .write      (write_enable[MEMORY_BIN]),
+    .address    (address[MEMORY_BIN]),
+    .write_data (tree_write_data[0]),
+    .read_data  (tree_read_data[0])
+  );
+
+  tm_sram_256x64 u_node_bank0 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_NODE]),
+    .write      (write_enable[MEMORY_NODE]),
+    .address    (address[MEMORY_NODE]),
+    .write_data (tree_write_data[1]),
+    .read_data  (tree_read_data[1])
+  );
+
+  tm_sram_256x64 u_node_bank1 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_NODE + 1]),
+    .write      (write_enable[MEMORY_NODE + 1]),
+    .address    (address[MEMORY_NODE + 1]),
+    .write_data (tree_write_data[2]),
+    .read_data  (tree_read_data[2])
+  );
+
+  tm_sram_256x64 u_node_bank2 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_NODE + 2]),
+    .write      (write_enable[MEMORY_NODE + 2]),
+    .address    (address[MEMORY_NODE + 2]),
+    .write_data (tree_write_data[3]),
+    .read_data  (tree_read_data[3])
+  );
+
+  tm_sram_256x64 u_node_bank3 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_NODE + 3]),
+    .write      (write_enable[MEMORY_NODE + 3]),
+    .address    (address[MEMORY_NODE + 3]),
+    .write_data (tree_write_data[4]),
+    .read_data  (tree_read_data[4])
+  );
+
+  tm_sram_256x128 u_receive_bank0 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_RECEIVE]),
+    .write      (write_enable[MEMORY_RECEIVE]),
+    .address    (address[MEMORY_RECEIVE]),
+    .write_data (receive_write_data[0]),
+    .read_data  (receive_read_data[0])
+  );
+
+  tm_sram_256x128 u_receive_bank1 (
+    .clock      (clock),
+    .enable     (enable[MEMORY_RECEIVE + 1]),
+    .write      (write_enable[MEMORY_RECEIVE + 1]),
+    .address    (address[MEMORY_RECEIVE + 1]),
+    .write_data (receive_write_data[1]),
+    .read_data  (receive_read_data[1])
+  );
+
+endmodule

@@ -1,0 +1,107 @@
+package tm_pkg;
+
+  localparam int CONTEXTS = 6;
+
+  // memory ports of the node store
+  localparam int MEMORIES = 7;
+  localparam int MEMORY_BIN = 0;
+  localparam int MEMORY_NODE = 1;
+  localparam int MEMORY_RECEIVE = 5;
+
+  // receive row fields
+  localparam int ROW_VALID = 0;
+  localparam int ROW_KEY = 1;
+  localparam int ROW_SEQUENCE = 69;
+  localparam int ROW_HANDLE = 93;
+  localparam int ROW_NEXT = 117;
+
+  // context read kinds
+  localparam logic [1:0] READ_TREE = 2'd0;
+  localparam logic [1:0] READ_TAIL = 2'd1;
+  localparam logic [1:0] READ_WALK = 2'd2;
+
+  // command kinds and result codes
+  localparam logic [3:0] COMMAND_POST_EXACT = 4'h1;
+  localparam logic [3:0] COMMAND_POST_WILDCARD = 4'h2;
+  localparam logic [3:0] COMMAND_CONFIGURE = 4'h3;
+  localparam logic [3:0] COMMAND_RESUME = 4'h4;
+  localparam logic [3:0] COMMAND_ADVANCE = 4'h5;
+
+  localparam logic [1:0] RESULT_MATCH = 2'd0;
+  localparam logic [1:0] RESULT_MISS = 2'd1;
+  localparam logic [1:0] RESULT_REJECTED = 2'd2;
+  localparam logic [1:0] RESULT_STATUS = 2'd3;
+
+  localparam logic [3:0] REASON_NO_ROW = 4'd1;
+  localparam logic [3:0] REASON_NO_ENTRY = 4'd2;
+  localparam logic [3:0] REASON_REJECTING = 4'd3;
+
+  localparam logic [3:0] STATUS_APPLIED = 4'd0;
+  localparam logic [3:0] STATUS_POSTED = 4'd1;
+  localparam logic [3:0] STATUS_BAD_VALUE = 4'd2;
+  localparam logic [3:0] STATUS_UNKNOWN = 4'd3;
+
+  // a is older than b when (b - a) mod 2^24 lies in 1 .. 2^23 - 1
+  function automatic logic sequence_older(input logic [23:0] a, input logic [23:0] b);
+    logic [23:0] distance;
+    distance = b - a;
+    return (distance != 24'd0) && !distance[23];
+  endfunction
+
+  // the first value of every quarter, 128 reserved values skipped
+  function automatic logic [23:0] sequence_step(input logic [23:0] value);
+    logic [23:0] next;
+    next = value + 24'd1;
+    if (next[21:0] == 22'd0)
+      next[7] = 1'b1;
+    return next;
+  endfunction
+
+  function automatic logic [10:0] tree_slot(input logic [43:0] row, input logic [1:0] select);
+    return row[select*11 +: 11];
+  endfunction
+
+  function automatic logic [43:0] tree_slot_write(input logic [43:0] row, input logic [1:0] select, input logic [10:0] value);
+    logic [43:0] result;
+    result = row;
+    result[select*11 +: 11] = value;
+    return result;
+  endfunction
+
+  // child slot of level 1 to 4
+  function automatic logic [1:0] hash_select(input logic [7:0] hash, input logic [2:0] level);
+    logic [1:0] result;
+    case (level)
+      3'd1: result = hash[7:6];
+      3'd2: result = hash[5:4];
+      3'd3: result = hash[3:2];
+      default: result = hash[1:0];
+    endcase
+    return result;
+  endfunction
+
+  // two-level find-first over 256 bits
+  function automatic logic [8:0] first_set_256(input logic [255:0] bits);
+    logic [15:0] group_any;
+    logic [3:0] group;
+    logic [15:0] group_bits;
+    logic [3:0] offset;
+    logic found;
+    for (int g = 0; g < 16; g++)
+      group_any[g] = |bits[g*16 +: 16];
+    group = 4'd0;
+    found = 1'b0;
+    for (int g = 15; g >= 0; g--)
+      if (group_any[g]) begin
+        group = 4'(g);
+        found = 1'b1;
+      end
+    group_bits = bits[group*16 +: 16];
+    offset = 4'd0;
+    for (int b = 15; b >= 0; b--)
+      if (group_bits[b])
+        offset = 4'(b);
+    return {found, group, offset};
+  endfunction
+
+endpackage

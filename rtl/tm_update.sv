@@ -1,0 +1,1172 @@
+module tm_update
+  import tm_pkg::*;
+#(
+  parameter int WILD_ENTRIES = 32
+) (
+  input  logic                                 clock,
+  input  logic                                 reset_n,
+
+  input  logic                                 cmd_valid,
+  output logic                                 cmd_ready,
+  input  logic [127:0]                         cmd_data,
+  output logic                                 running,
+
+  output logic [15:0]                          hash_seed,
+  output logic                                 accept_enable,
+  output logic [23:0]                          view_sequence,
+  output logic                                 compare_block_active,
+  output logic [1:0]                           renumber_quarter,
+
+  input  logic [CONTEXTS-1:0]                  busy,
+  input  logic [CONTEXTS-1:0]                  oldest,
+  input  logic                                 take_exact,
+  input  logic                                 take_wild,
+  input  logic [CONTEXTS-1:0][8:0]             candidate_row,
+  input  logic [CONTEXTS-1:0][8:0]             candidate_next,
+  input  logic [CONTEXTS-1:0][8:0]             previous_row,
+  input  logic [CONTEXTS-1:0][125:0]           previous_data,
+  input  logic [CONTEXTS-1:0][8:0]             tail_row,
+  input  logic [CONTEXTS-1:0]                  tail_single,
+  input  logic [CONTEXTS-1:0][2:0]             leaf_level,
+  input  logic [CONTEXTS-1:0][15:0]            context_hash,
+  input  logic [CONTEXTS-1:0][3:0][43:0]       path_data,
+  input  logic [CONTEXTS-1:0][3:1][9:0]        path_node,
+
+  output logic [MEMORIES-1:0]                  write_enable,
+  output logic [MEMORIES-1:0][7:0]             write_address,
+  output logic [4:0][63:0]                     tree_write_data,
+  output logic [1:0][127:0]                    receive_write_data,
+  output logic                                 update_request,
+  output logic                                 update_urgent,
+  output logic [MEMORIES-1:0]                  update_memory,
+  output logic [7:0]                           update_address,
+  input  logic                                 update_grant,
+  input  logic [4:0][63:0]                     tree_read_data,
+  input  logic [1:0][127:0]                    receive_read_data,
+
+  output logic                                 group_tree_valid,
+  output logic                                 group_tree_bin,
+  output logic [9:0]                           group_tree_index,
+  output logic [2:0]                           group_receive_valid,
+  output logic [2:0][8:0]                      group_receive_row,
+  output logic                                 update_block,
+
+  output logic                                 append,
+  output logic [67:0]                          append_key,
+  output logic                                 append_any_source,
+  output logic                                 append_any_tag,
+  output logic [23:0]                          append_sequence,
+  output logic [23:0]                          append_handle,
+  input  logic [5:0]                           entry_count,
+  output logic                                 renumber_assign,
+  output logic                                 renumber_drop,
+  output logic [5:0]                           probe_index,
+  input  logic                                 probe_valid,
+  input  logic [23:0]                          probe_sequence_old,
+  input  logic [23:0]                          probe_sequence_new,
+
+  output logic                                 status_valid,
+  output logic [63:0]                          status_data,
+  input  logic                                 status_ready
+);
+
+  typedef enum logic [3:0] {
+    STATE_INIT,
+    STATE_IDLE,
+    STATE_DECODE,
+    STATE_READ,
+    STATE_DATA,
+    STATE_RANK,
+    STATE_RESERVE,
+    STATE_WRITE,
+    STATE_RESULT,
+    STATE_CONFIGURE
+  } state_t;
+
+  typedef enum logic [2:0] {
+    JOB_POST,
+    JOB_WILD,
+    JOB_RECLAIM,
+    JOB_RENUMBER,
+    JOB_ASSIGN,
+    JOB_DROP
+  } job_t;
+
+  typedef enum logic [2:0] {
+    PURPOSE_TREE,
+    PURPOSE_TAIL,
+    PURPOSE_MARKER,
+    PURPOSE_RECLAIM_BIN,
+    PURPOSE_RENUMBER
+  } purpose_t;
+
+  typedef enum logic [1:0] {
+    LEAF_EMPTY,
+    LEAF_MARKER,
+    LEAF_APPEND,
+    LEAF_SPLIT
+  } leaf_case_t;
+
+  state_t        state;
+  job_t          job;
+  purpose_t      purpose;
+  leaf_case_t    leaf_case;
+
+  logic [93:0]   command;
+  logic [3:0]    command_kind;
+  logic [7:0]    init_row;
+  logic [15:0]   seed;
+  logic [2:0]    depth_limit;
+  logic          lookup_enable;
+  logic          hold_lookups;
+  logic [1:0]    hold_count;
+  logic [23:0]   sequence_counter;
+  logic [23:0]   sequence_next;
+  logic          rejecting;
+  logic [9:0]    posted_exact;
+  logic [9:0]    free_count;
+  logic [511:0]  receive_free;
+  logic [1023:0] node_free;
+  logic [511:0]  marker;
+  logic [1:0][8:0] receive_first;
+  logic [3:0][8:0] node_first;
+
+  logic [15:0]        post_hash;
+  logic [15:0]        incoming_hash;
+  logic [15:0]        tail_hash;
+  logic [7:0]         tail_select;
+  logic [2:0]         level;
+  logic [43:0]        leaf_row;
+  logic [3:1][9:0]    path_index;
+  logic [3:1]         path_valid;
+  logic [2:0]         post_leaf_level;
+  logic               tail_valid;
+  logic [8:0]         tail;
+  logic [125:0]       tail_data;
+  logic [2:0]         split_level;
+  logic [8:0]         new_row;
+  logic [1:0]         new_node_needed;
+  logic [2:0][9:0]    new_node;
+  logic               job_hit;
+  logic               bin_read;
+  logic [MEMORIES-1:0] read_memory;
+  logic [7:0]         read_address;
+  logic [5:0]         write_pending;
+  logic               bank_toggle;
+
+  logic [7:0]         reclaim_bin;
+  logic [1:0]         reclaim_slot;
+  logic [8:0]         reclaim_row;
+
+  logic               renumber_active;
+  logic [1:0]         pass_quarter;
+  logic [1:0]         drop_tail;
+  logic               pass_turn;
+  logic               pass_assigned;
+  logic [9:0]         pass_index;
+  logic [6:0]         rank_low;
+  logic [6:0]         rank_high;
+  logic               rank_final;
+  logic [23:0]        renumber_sequence;
+
+  logic               group_removal;
+  logic               release_receive_valid;
+  logic [8:0]         release_receive_row;
+  logic [3:1]         release_node_valid;
+  logic [3:1][9:0]    release_node;
+  logic               marker_set_valid;
+  logic [8:0]         marker_set_row;
+
+  assign hash_seed = seed;
+  assign accept_enable = running && lookup_enable && !hold_lookups;
+  assign view_sequence = sequence_next;
+  assign renumber_quarter = pass_quarter;
+  assign compare_block_active = renumber_active || drop_tail != 2'd0;
+
+  // removal of the oldest context's candidate
+  logic [8:0]       taken_row;
+  logic [8:0]       taken_next;
+  logic [8:0]       taken_previous;
+  logic [125:0]     taken_previous_data;
+  logic [8:0]       taken_tail;
+  logic             taken_single;
+  logic [2:0]       taken_level;
+  logic [15:0]      taken_hash;
+  logic [3:0][43:0] taken_path;
+  logic [3:1][9:0]  taken_node;
+
+  always_comb begin
+    taken_row = '0;
+    taken_next = '0;
+    taken_previous = '0;
+    taken_previous_data = '0;
+    taken_tail = '0;
+    taken_single = 1'b0;
+    taken_level = '0;
+    taken_hash = '0;
+    taken_path = '0;
+    taken_node = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (oldest[c]) begin
+        taken_row = candidate_row[c];
+        taken_next = candidate_next[c];
+        taken_previous = previous_row[c];
+        taken_previous_data = previous_data[c];
+        taken_tail = tail_row[c];
+        taken_single = tail_single[c];
+        taken_level = leaf_level[c];
+        taken_hash = context_hash[c];
+        taken_path = path_data[c];
+        taken_node = path_node[c];
+      end
+  end
+
+  logic             removal_only;
+  logic             removal_marker;
+  logic             removal_collapse;
+  logic             removal_tail_move;
+  logic [2:0]       collapse_level;
+  logic [43:0]      collapse_data;
+  logic [3:1]       collapse_free;
+  logic [2:0]       removal_tree_level;
+  logic [43:0]      removal_tree_data;
+  logic [125:0]     removal_receive_data;
+  logic [8:0]       removal_receive_row;
+  logic [MEMORIES-1:0] removal_tree_memory;
+  logic [7:0]       removal_tree_address;
+
+  assign removal_only = taken_row == taken_tail && taken_single;
+  assign removal_marker = removal_only && taken_level == 3'd1;
+  assign removal_collapse = removal_only && taken_level != 3'd1;
+  assign removal_tail_move = !removal_only && taken_row == taken_tail;
+
+  // collapse the path above an emptied leaf
+  always_comb begin
+    logic        travelling;
+    logic [10:0] value;
+    logic [1:0]  select;
+    logic [43:0] row;
+    logic [2:0]  others;
+    logic [10:0] other;
+    travelling = 1'b1;
+    value = '0;
+    collapse_level = 3'd1;
+    collapse_data = '0;
+    collapse_free = '0;
+    for (int l = 4; l >= 1; l--) begin
+      row = taken_path[l - 1];
+      select = hash_select(taken_hash[7:0], 3'(l));
+      others = '0;
+      other = '0;
+      for (int s = 0; s < 4; s++)
+        if (2'(s) != select && row[s*11 +: 11] != 11'd0) begin
+          others = others + 3'd1;
+          other = row[s*11 +: 11];
+        end
+      if (3'(l) <= taken_level && travelling) begin
+        if (l > 1 && others == 3'd0)
+          collapse_free[l - 1] = 1'b1;
+        else if (l > 1 && value == 11'd0 && others == 3'd1 && other[10]) begin
+          collapse_free[l - 1] = 1'b1;
+          value = other;
+        end
+        else begin
+          collapse_level = 3'(l);
+          collapse_data = tree_slot_write(row, select, value);
+          travelling = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [9:0] removal_node;
+
+  always_comb begin
+    removal_tree_level = removal_collapse ? collapse_level : taken_level;
+    removal_node = taken_node[removal_tree_level - 3'd1];
+    removal_tree_data = removal_collapse ? collapse_data
+                      : tree_slot_write(taken_path[taken_level - 3'd1], hash_select(taken_hash[7:0], taken_level), {2'b10, taken_previous});
+    removal_tree_memory = '0;
+    removal_tree_address = taken_hash[15:8];
+    if (removal_tree_level == 3'd1)
+      removal_tree_memory[MEMORY_BIN] = 1'b1;
+    else begin
+      removal_tree_memory[MEMORY_NODE + int'(removal_node[9:8])] = 1'b1;
+      removal_tree_address = removal_node[7:0];
+    end
+    if (removal_marker) begin
+      removal_receive_row = taken_row;
+      removal_receive_data = '0;
+      removal_receive_data[8:1] = taken_hash[15:8];
+      removal_receive_data[10:9] = taken_hash[7:6];
+    end
+    else begin
+      removal_receive_row = taken_previous;
+      removal_receive_data = taken_previous_data;
+      removal_receive_data[ROW_NEXT +: 9] = taken_next;
+    end
+  end
+
+  // returned rows and the read that follows
+  logic [43:0]         tree_row;
+  logic [125:0]        receive_row;
+  logic [10:0]         post_slot;
+  logic                step_request;
+  logic [MEMORIES-1:0] step_memory;
+  logic [7:0]          step_address;
+
+  always_comb begin
+    logic [43:0]  tree_word;
+    logic [125:0] receive_word;
+    tree_row = '0;
+    for (int m = 0; m < 5; m++) begin
+      tree_word = 44'(tree_read_data[m]);
+      if (read_memory[m])
+        tree_row = tree_row | tree_word;
+    end
+    receive_row = '0;
+    for (int b = 0; b < 2; b++) begin
+      receive_word = 126'(receive_read_data[b]);
+      if (read_memory[MEMORY_RECEIVE + b])
+        receive_row = receive_row | receive_word;
+    end
+  end
+
+  assign post_slot = tree_slot(tree_row, hash_select(post_hash[7:0], level));
+
+  always_comb begin
+    step_request = 1'b0;
+    step_memory = '0;
+    step_address = '0;
+    if (state == STATE_DATA) begin
+      if (purpose == PURPOSE_TREE && post_slot[10]) begin
+        step_request = 1'b1;
+        step_memory[MEMORY_RECEIVE + int'(post_slot[8])] = 1'b1;
+        step_address = post_slot[7:0];
+      end
+      else if (purpose == PURPOSE_TREE && post_slot != 11'd0 && level != 3'd4) begin
+        step_request = 1'b1;
+        step_memory[MEMORY_NODE + int'(post_slot[9:8])] = 1'b1;
+        step_address = post_slot[7:0];
+      end
+      else if (purpose == PURPOSE_MARKER) begin
+        step_request = 1'b1;
+        step_memory[MEMORY_BIN] = 1'b1;
+        step_address = receive_row[8:1];
+      end
+    end
+  end
+
+  // A read that has lost to the contexts once goes ahead of them on its next try, so that
+  // posts are not starved by a stream of lookups on one bin.
+  logic [2:0] read_wait;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || state != STATE_READ || update_grant)
+      read_wait <= '0;
+    else if (read_wait != 3'd7)
+      read_wait <= read_wait + 3'd1;
+  end
+
+  assign update_urgent = state == STATE_READ && read_wait >= 3'd1;
+  assign update_request = state == STATE_READ || step_request;
+  assign update_memory = (state == STATE_READ) ? read_memory : step_memory;
+  assign update_address = (state == STATE_READ) ? read_address : step_address;
+
+  // split or append, from the tail's own hash
+  logic [15:0]  resolved_mask;
+  logic         resolved_equal;
+  logic [2:0]   first_difference;
+
+  tm_hash u_incoming_hash (
+    .key  (cmd_data[67:0]),
+    .seed (seed),
+    .hash (incoming_hash)
+  );
+
+  tm_hash u_tail_hash (
+    .key  (receive_row[ROW_KEY +: 68]),
+    .seed (seed),
+    .hash (tail_hash)
+  );
+
+  assign resolved_mask = 16'hFFFF << (5'd8 - {1'b0, depth_limit, 1'b0});
+  assign resolved_equal = ((post_hash ^ tail_hash) & resolved_mask) == 16'd0;
+
+  always_comb begin
+    first_difference = depth_limit;
+    for (int l = 4; l >= 2; l--)
+      if (3'(l) > post_leaf_level && 3'(l) <= depth_limit && hash_select(post_hash[7:0], 3'(l)) != hash_select(tail_hash[7:0], 3'(l)))
+        first_difference = 3'(l);
+  end
+
+  // free rows, registered a cycle ahead of use
+  always_ff @(posedge clock) begin
+    receive_first[0] <= first_set_256(receive_free[255:0]);
+    receive_first[1] <= first_set_256(receive_free[511:256]);
+    for (int b = 0; b < 4; b++)
+      node_first[b] <= first_set_256(node_free[b*256 +: 256]);
+  end
+
+  logic       receive_bank;
+  logic [8:0] receive_choice;
+  logic [2:0][9:0] node_choice;
+
+  always_comb begin
+    logic [8:0] first;
+    logic [1:0] bank;
+    receive_bank = (purpose == PURPOSE_TAIL) ? !tail[8] : bank_toggle;
+    first = receive_first[receive_bank];
+    if (!first[8]) begin
+      receive_bank = !receive_bank;
+      first = receive_first[receive_bank];
+    end
+    receive_choice = {receive_bank, first[7:0]};
+    for (int n = 0; n < 3; n++) begin
+      bank = 2'(post_leaf_level + 3'(n) - 3'd1);
+      first = node_first[bank];
+      if (!first[8] || post_leaf_level + 3'(n) > 3'd3) begin
+        bank = 2'd3;
+        first = node_first[3];
+      end
+      node_choice[n] = {bank, first[7:0]};
+    end
+  end
+
+  // writes of one group
+  logic [5:0]                 job_write;
+  logic [5:0][2:0]            job_memory;
+  logic [5:0][7:0]            job_address;
+  logic [3:0][43:0]           job_tree_data;
+  logic [1:0][125:0]          job_receive_data;
+  logic [5:0]                 phase_issue;
+  logic [5:0]                 phase_pending;
+
+  logic [9:0] leaf_node;
+
+  assign leaf_node = path_index[post_leaf_level - 3'd1];
+
+  always_comb begin
+    logic [9:0] node;
+    job_write = '0;
+    job_memory = '0;
+    job_address = '0;
+    job_tree_data = '0;
+    job_receive_data = '0;
+    case (job)
+      JOB_POST: begin
+        if (leaf_case != LEAF_MARKER) begin
+          job_write[0] = 1'b1;
+          job_memory[0] = (post_leaf_level == 3'd1) ? 3'(MEMORY_BIN) : 3'(MEMORY_NODE + leaf_node[9:8]);
+          job_address[0] = (post_leaf_level == 3'd1) ? post_hash[15:8] : leaf_node[7:0];
+        end
+        if (leaf_case == LEAF_SPLIT)
+          job_tree_data[0] = tree_slot_write(leaf_row, hash_select(post_hash[7:0], post_leaf_level), {1'b0, new_node[0]});
+        else
+          job_tree_data[0] = tree_slot_write(leaf_row, hash_select(post_hash[7:0], post_leaf_level), {2'b10, new_row});
+        for (int n = 0; n < 3; n++)
+          if (leaf_case == LEAF_SPLIT && 2'(n) < new_node_needed) begin
+            node = new_node[n];
+            job_write[1 + n] = 1'b1;
+            job_memory[1 + n] = 3'(MEMORY_NODE + node[9:8]);
+            job_address[1 + n] = node[7:0];
+            if (2'(n + 1) < new_node_needed)
+              job_tree_data[1 + n] = tree_slot_write(44'd0, hash_select(post_hash[7:0], post_leaf_level + 3'(n + 1)), {1'b0, new_node[(n + 1) % 3]});
+            else
+              job_tree_data[1 + n] = tree_slot_write(
+                tree_slot_write(44'd0, hash_select(tail_select, split_level), {2'b10, tail}),
+                hash_select(post_hash[7:0], split_level), {2'b10, new_row});
+          end
+        job_write[4] = 1'b1;
+        job_memory[4] = 3'(MEMORY_RECEIVE + new_row[8]);
+        job_address[4] = new_row[7:0];
+        job_receive_data[0][ROW_VALID] = 1'b1;
+        job_receive_data[0][ROW_KEY +: 68] = command[67:0];
+        job_receive_data[0][ROW_SEQUENCE +: 24] = sequence_counter;
+        job_receive_data[0][ROW_HANDLE +: 24] = command[91:68];
+        job_receive_data[0][ROW_NEXT +: 9] = (leaf_case == LEAF_APPEND) ? tail_data[ROW_NEXT +: 9] : new_row;
+        if (leaf_case == LEAF_APPEND) begin
+          job_write[5] = 1'b1;
+          job_memory[5] = 3'(MEMORY_RECEIVE + tail[8]);
+          job_address[5] = tail[7:0];
+          job_receive_data[1] = tail_data;
+          job_receive_data[1][ROW_NEXT +: 9] = new_row;
+        end
+      end
+      JOB_RECLAIM: begin
+        job_write[0] = 1'b1;
+        job_memory[0] = 3'(MEMORY_BIN);
+        job_address[0] = reclaim_bin;
+        job_tree_data[0] = tree_slot_write(leaf_row, reclaim_slot, 11'd0);
+      end
+      JOB_RENUMBER: begin
+        job_write[4] = 1'b1;
+        job_memory[4] = 3'(MEMORY_RECEIVE + pass_index[8]);
+        job_address[4] = pass_index[7:0];
+        job_receive_data[0] = tail_data;
+        job_receive_data[0][ROW_SEQUENCE +: 24] = renumber_sequence;
+      end
+      default: ;
+    endcase
+  end
+
+  // one write a memory in each cycle of the group
+  assign phase_pending = (state == STATE_RESERVE) ? job_write : write_pending;
+
+  always_comb begin
+    logic [MEMORIES-1:0] used;
+    used = '0;
+    phase_issue = '0;
+    for (int w = 0; w < 6; w++)
+      if (phase_pending[w] && !used[job_memory[w]]) begin
+        phase_issue[w] = 1'b1;
+        used[job_memory[w]] = 1'b1;
+      end
+  end
+
+  // rows that a removal may change under a job
+  logic hit_now;
+
+  always_comb begin
+    hit_now = 1'b0;
+    if (group_removal) begin
+      if (group_tree_valid && group_tree_bin && bin_read) begin
+        if (job == JOB_POST && group_tree_index[7:0] == post_hash[15:8])
+          hit_now = 1'b1;
+        if (job == JOB_RECLAIM && group_tree_index[7:0] == reclaim_bin)
+          hit_now = 1'b1;
+      end
+      for (int l = 1; l <= 3; l++)
+        if (group_tree_valid && !group_tree_bin && path_valid[l] && path_index[l] == group_tree_index && job == JOB_POST)
+          hit_now = 1'b1;
+      for (int r = 0; r < 3; r++)
+        if (group_receive_valid[r]) begin
+          if (job == JOB_POST && tail_valid && tail == group_receive_row[r])
+            hit_now = 1'b1;
+          if (job == JOB_RENUMBER && pass_index[8:0] == group_receive_row[r])
+            hit_now = 1'b1;
+        end
+    end
+  end
+
+  // sequence counter
+  logic         group_last;
+  logic         post_commit;
+  logic         pass_start;
+  logic [23:0]  advance_sum;
+
+  assign group_last = state == STATE_WRITE && write_pending == '0;
+  assign post_commit = group_last && job == JOB_POST;
+  assign advance_sum = sequence_counter + {4'd0, command[19:0]};
+
+  always_comb begin
+    sequence_next = sequence_counter;
+    if (group_last && (job == JOB_POST || job == JOB_WILD))
+      sequence_next = sequence_step(sequence_counter);
+    if (state == STATE_DECODE && command_kind == COMMAND_ADVANCE) begin
+      sequence_next = advance_sum;
+      if (advance_sum[23:22] != sequence_counter[23:22])
+        sequence_next = advance_sum + 24'd128;
+    end
+    pass_start = sequence_next[23:22] == sequence_counter[23:22] && !sequence_counter[21] && sequence_next[21];
+  end
+
+  // counts changed by removals and commits in the same cycle
+  logic [9:0] free_count_next;
+  logic [9:0] posted_exact_next;
+  logic [5:0] entry_count_next;
+
+  always_comb begin
+    free_count_next = free_count;
+    if (release_receive_valid)
+      free_count_next = free_count_next + 10'd1;
+    if (group_last && job == JOB_RECLAIM)
+      free_count_next = free_count_next + 10'd1;
+    if (post_commit && leaf_case != LEAF_MARKER)
+      free_count_next = free_count_next - 10'd1;
+    posted_exact_next = posted_exact;
+    if (take_exact)
+      posted_exact_next = posted_exact_next - 10'd1;
+    if (post_commit)
+      posted_exact_next = posted_exact_next + 10'd1;
+    entry_count_next = entry_count + {5'd0, append};
+  end
+
+  // command scheduling
+  logic need_reclaim;
+  logic hold_posts;
+  logic head_post;
+  logic head_blocked;
+  logic do_pass;
+  logic take_command;
+  logic fast_post;
+  logic fast_wild;
+
+  assign need_reclaim = (|marker) && free_count_next < 10'd32;
+  assign hold_posts = renumber_active && sequence_next[21:0] == 22'h3FFFFF;
+  assign head_post = cmd_data[127:124] == COMMAND_POST_EXACT || cmd_data[127:124] == COMMAND_POST_WILDCARD;
+  assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && renumber_active));
+  assign do_pass = renumber_active && (pass_turn || !cmd_valid || head_blocked);
+  assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked;
+  assign take_command = cmd_valid && cmd_ready;
+  assign fast_post = cmd_data[127:124] == COMMAND_POST_EXACT && !rejecting && posted_exact_next != 10'd512;
+  assign fast_wild = cmd_data[127:124] == COMMAND_POST_WILDCARD && !rejecting && entry_count_next != 6'(WILD_ENTRIES);
+
+  // a removal decided in the reserve cycle writes first and the post's group waits a cycle
+  logic group_issue;
+
+  assign group_issue = (state == STATE_RESERVE && !(job_hit || (group_removal && hit_now)) && !(job == JOB_POST && take_exact))
+                    || (state == STATE_WRITE && write_pending != '0);
+  assign update_block = ((state == STATE_RESERVE || state == STATE_WRITE) && job != JOB_POST)
+                     || (state == STATE_WRITE && write_pending != '0);
+
+  assign append = state == STATE_WRITE && job == JOB_WILD;
+  assign append_key = command[67:0];
+  assign append_any_source = command[92];
+  assign append_any_tag = command[93];
+  assign append_sequence = sequence_counter;
+  assign append_handle = command[91:68];
+  assign renumber_assign = state == STATE_WRITE && job == JOB_ASSIGN;
+  assign renumber_drop = state == STATE_WRITE && job == JOB_DROP;
+  assign probe_index = rank_final ? 6'(rank_low - 7'd1) : 6'((rank_low + rank_high) >> 1);
+
+  // Free rows and markers change at one row each way a cycle, and nodes at one each way
+  // a bank, because the nodes of one path or one post never share a bank.
+  logic         receive_set;
+  logic [8:0]   receive_set_row;
+  logic         receive_clear;
+  logic         marker_clear;
+  logic [8:0]   marker_clear_row;
+  logic [3:0]   node_set;
+  logic [3:0][7:0] node_set_row;
+  logic [3:0]   node_clear;
+  logic [3:0][7:0] node_clear_row;
+
+  assign receive_set = release_receive_valid || (group_last && job == JOB_RECLAIM);
+  assign receive_set_row = release_receive_valid ? release_receive_row : reclaim_row;
+  assign receive_clear = post_commit && leaf_case != LEAF_MARKER;
+  assign marker_clear = (post_commit && leaf_case == LEAF_MARKER) || (group_last && job == JOB_RECLAIM);
+  assign marker_clear_row = (job == JOB_RECLAIM) ? reclaim_row : new_row;
+
+  always_comb begin
+    logic [9:0] node;
+    node_set = '0;
+    node_set_row = '0;
+    node_clear = '0;
+    node_clear_row = '0;
+    for (int n = 1; n <= 3; n++) begin
+      node = release_node[n];
+      if (release_node_valid[n]) begin
+        node_set[node[9:8]] = 1'b1;
+        node_set_row[node[9:8]] = node[7:0];
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      node = new_node[n];
+      if (post_commit && 2'(n) < new_node_needed) begin
+        node_clear[node[9:8]] = 1'b1;
+        node_clear_row[node[9:8]] = node[7:0];
+      end
+    end
+  end
+
+  // row decoders, predecoded in groups of 16
+  logic [511:0]  receive_set_mask;
+  logic [511:0]  receive_clear_mask;
+  logic [511:0]  marker_set_mask;
+  logic [511:0]  marker_clear_mask;
+  logic [1023:0] node_set_mask;
+  logic [1023:0] node_clear_mask;
+  logic [3:0][31:0] group_select;
+  logic [3:0][15:0] member_select;
+  logic [7:0][15:0] node_group_select;
+  logic [7:0][15:0] node_member_select;
+
+  assign group_select[0] = 32'(receive_set) << receive_set_row[8:4];
+  assign member_select[0] = 16'd1 << receive_set_row[3:0];
+  assign group_select[1] = 32'(receive_clear) << new_row[8:4];
+  assign member_select[1] = 16'd1 << new_row[3:0];
+  assign group_select[2] = 32'(marker_set_valid) << marker_set_row[8:4];
+  assign member_select[2] = 16'd1 << marker_set_row[3:0];
+  assign group_select[3] = 32'(marker_clear) << marker_clear_row[8:4];
+  assign member_select[3] = 16'd1 << marker_clear_row[3:0];
+
+  for (genvar b = 0; b < 4; b++) begin : g_node_select
+    assign node_group_select[b] = 16'(node_set[b]) << node_set_row[b][7:4];
+    assign node_member_select[b] = 16'd1 << node_set_row[b][3:0];
+    assign node_group_select[4 + b] = 16'(node_clear[b]) << node_clear_row[b][7:4];
+    assign node_member_select[4 + b] = 16'd1 << node_clear_row[b][3:0];
+  end
+
+  for (genvar i = 0; i < 512; i++) begin : g_row_select
+    assign receive_set_mask[i] = group_select[0][i / 16] & member_select[0][i % 16];
+    assign receive_clear_mask[i] = group_select[1][i / 16] & member_select[1][i % 16];
+    assign marker_set_mask[i] = group_select[2][i / 16] & member_select[2][i % 16];
+    assign marker_clear_mask[i] = group_select[3][i / 16] & member_select[3][i % 16];
+  end
+
+  for (genvar i = 0; i < 1024; i++) begin : g_node_row_select
+    assign node_set_mask[i] = node_group_select[i / 256][(i / 16) % 16] & node_member_select[i / 256][i % 16];
+    assign node_clear_mask[i] = node_group_select[4 + i / 256][(i / 16) % 16] & node_member_select[4 + i / 256][i % 16];
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      receive_free <= '1;
+      marker <= '0;
+      node_free <= {{1023{1'b1}}, 1'b0};
+    end
+    else begin
+      receive_free <= (receive_free | receive_set_mask) & ~receive_clear_mask;
+      marker <= (marker | marker_set_mask) & ~marker_clear_mask;
+      node_free <= (node_free | node_set_mask) & ~node_clear_mask;
+    end
+  end
+
+  // first marker for the reclaim
+  logic [8:0] marker_first0;
+  logic [8:0] marker_first1;
+  logic [8:0] marker_first;
+
+  assign marker_first0 = first_set_256(marker[255:0]);
+  assign marker_first1 = first_set_256(marker[511:256]);
+  assign marker_first = marker_first0[8] ? {1'b0, marker_first0[7:0]} : {marker_first1[8], marker_first1[7:0]};
+
+  function automatic logic [63:0] status_word(input logic [3:0] kind, input logic [3:0] status);
+    return {53'd0, status, kind, 1'b0, RESULT_STATUS};
+  endfunction
+
+  function automatic logic [63:0] reject_word(input logic wild_flag, input logic [23:0] handle, input logic [3:0] reason);
+    return {33'd0, reason, handle, wild_flag, RESULT_REJECTED};
+  endfunction
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      drop_tail <= '0;
+    else
+      drop_tail <= {drop_tail[0], renumber_drop};
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      state <= STATE_INIT;
+      job <= JOB_POST;
+      purpose <= PURPOSE_TREE;
+      leaf_case <= LEAF_EMPTY;
+      init_row <= '0;
+      running <= 1'b0;
+      seed <= '0;
+      depth_limit <= 3'd4;
+      lookup_enable <= 1'b1;
+      hold_lookups <= 1'b0;
+      hold_count <= '0;
+      sequence_counter <= 24'd128;
+      rejecting <= 1'b0;
+      posted_exact <= '0;
+      free_count <= 10'd512;
+      renumber_active <= 1'b0;
+      pass_quarter <= '0;
+      pass_turn <= 1'b0;
+      pass_assigned <= 1'b0;
+      pass_index <= '0;
+      status_valid <= 1'b0;
+      write_enable <= '0;
+      write_pending <= '0;
+      group_tree_valid <= 1'b0;
+      group_receive_valid <= '0;
+      group_removal <= 1'b0;
+      release_receive_valid <= 1'b0;
+      release_node_valid <= '0;
+      marker_set_valid <= 1'b0;
+      job_hit <= 1'b0;
+      bin_read <= 1'b0;
+      path_valid <= '0;
+      tail_valid <= 1'b0;
+      bank_toggle <= 1'b0;
+      rank_final <= 1'b0;
+      new_node_needed <= '0;
+    end
+    else begin
+      sequence_counter <= sequence_next;
+      free_count <= free_count_next;
+      posted_exact <= posted_exact_next;
+      if (pass_start) begin
+        renumber_active <= 1'b1;
+        pass_quarter <= sequence_next[23:22];
+        pass_assigned <= 1'b0;
+        pass_index <= '0;
+      end
+
+      if (group_removal && hit_now)
+        job_hit <= 1'b1;
+
+      write_enable <= '0;
+      group_tree_valid <= 1'b0;
+      group_receive_valid <= '0;
+      group_removal <= 1'b0;
+      release_receive_valid <= 1'b0;
+      release_node_valid <= '0;
+      marker_set_valid <= 1'b0;
+
+      // removal write group, one cycle after the decision
+      if (take_exact) begin
+        group_removal <= 1'b1;
+        if (!removal_only || removal_marker) begin
+          write_enable[MEMORY_RECEIVE + int'(removal_receive_row[8])] <= 1'b1;
+          write_address[MEMORY_RECEIVE + int'(removal_receive_row[8])] <= removal_receive_row[7:0];
+          receive_write_data[removal_receive_row[8]] <= {2'b00, removal_receive_data};
+          group_receive_valid[0] <= 1'b1;
+          group_receive_row[0] <= removal_receive_row;
+        end
+        if (removal_collapse || removal_tail_move) begin
+          for (int m = 0; m < 5; m++)
+            if (removal_tree_memory[m]) begin
+              write_enable[m] <= 1'b1;
+              write_address[m] <= removal_tree_address;
+              tree_write_data[m] <= {20'd0, removal_tree_data};
+            end
+          group_tree_valid <= 1'b1;
+          group_tree_bin <= removal_tree_level == 3'd1;
+          group_tree_index <= (removal_tree_level == 3'd1) ? {2'b00, taken_hash[15:8]} : taken_node[removal_tree_level - 3'd1];
+        end
+        if (removal_marker) begin
+          marker_set_valid <= 1'b1;
+          marker_set_row <= taken_row;
+        end
+        else begin
+          release_receive_valid <= 1'b1;
+          release_receive_row <= taken_row;
+          group_receive_valid[2] <= 1'b1;
+          group_receive_row[2] <= taken_row;
+        end
+        if (removal_collapse) begin
+          release_node_valid <= collapse_free;
+          release_node <= taken_node;
+        end
+      end
+
+      // one phase of the job's own write group
+      if (group_issue) begin
+        for (int w = 0; w < 6; w++)
+          for (int m = 0; m < MEMORIES; m++)
+            if (phase_issue[w] && job_memory[w] == 3'(m)) begin
+              write_enable[m] <= 1'b1;
+              write_address[m] <= job_address[w];
+              if (w < 4 && m < 5)
+                tree_write_data[m % 5] <= {20'd0, job_tree_data[w % 4]};
+              if (w >= 4 && m >= 5)
+                receive_write_data[(m - 5) % 2] <= {2'b00, job_receive_data[w % 2]};
+            end
+        write_pending <= phase_pending & ~phase_issue;
+        group_tree_valid <= job_write[0];
+        group_tree_bin <= job == JOB_RECLAIM || post_leaf_level == 3'd1;
+        group_tree_index <= (job == JOB_RECLAIM) ? {2'b00, reclaim_bin}
+                          : (post_leaf_level == 3'd1) ? {2'b00, post_hash[15:8]} : path_index[post_leaf_level - 3'd1];
+        group_receive_valid[0] <= job_write[4];
+        group_receive_row[0] <= (job == JOB_RENUMBER) ? pass_index[8:0] : new_row;
+        group_receive_valid[1] <= job_write[5];
+        group_receive_row[1] <= tail;
+        group_receive_valid[2] <= job == JOB_RECLAIM;
+        group_receive_row[2] <= reclaim_row;
+      end
+
+      // commit at the end of the group
+      if (group_last) begin
+        state <= STATE_IDLE;
+        case (job)
+          JOB_POST:
+            bank_toggle <= !new_row[8];
+          JOB_RENUMBER:
+            pass_index <= pass_index + 10'd1;
+          JOB_ASSIGN:
+            pass_assigned <= 1'b1;
+          JOB_DROP:
+            renumber_active <= 1'b0;
+          default: ;
+        endcase
+      end
+
+      // next job
+      if (state == STATE_IDLE || group_last) begin
+        job_hit <= 1'b0;
+        bin_read <= 1'b0;
+        path_valid <= '0;
+        tail_valid <= 1'b0;
+        new_node_needed <= '0;
+        rank_final <= 1'b0;
+      end
+
+      if (take_command) begin
+        command <= cmd_data[93:0];
+        command_kind <= cmd_data[127:124];
+        post_hash <= incoming_hash;
+        pass_turn <= renumber_active;
+        if (fast_post) begin
+          job <= JOB_POST;
+          purpose <= PURPOSE_TREE;
+          level <= 3'd1;
+          read_memory <= MEMORIES'(1) << MEMORY_BIN;
+          read_address <= incoming_hash[15:8];
+          bin_read <= 1'b1;
+          state <= STATE_READ;
+        end
+        else if (fast_wild) begin
+          job <= JOB_WILD;
+          state <= STATE_RESERVE;
+        end
+        else
+          state <= STATE_DECODE;
+      end
+      else if (state == STATE_IDLE && need_reclaim) begin
+        job <= JOB_RECLAIM;
+        purpose <= PURPOSE_MARKER;
+        reclaim_row <= marker_first;
+        read_memory <= '0;
+        read_memory[MEMORY_RECEIVE + int'(marker_first[8])] <= 1'b1;
+        read_address <= marker_first[7:0];
+        state <= STATE_READ;
+      end
+      else if (state == STATE_IDLE && do_pass) begin
+        pass_turn <= 1'b0;
+        if (!pass_assigned) begin
+          job <= JOB_ASSIGN;
+          state <= STATE_RESERVE;
+        end
+        else if (pass_index == 10'd512) begin
+          job <= JOB_DROP;
+          state <= STATE_RESERVE;
+        end
+        else begin
+          job <= JOB_RENUMBER;
+          purpose <= PURPOSE_RENUMBER;
+          read_memory <= '0;
+          read_memory[MEMORY_RECEIVE + int'(pass_index[8])] <= 1'b1;
+          read_address <= pass_index[7:0];
+          state <= STATE_READ;
+        end
+      end
+
+      case (state)
+        STATE_INIT: begin
+          write_enable[MEMORY_BIN] <= 1'b1;
+          write_address[MEMORY_BIN] <= init_row;
+          tree_write_data[0] <= '0;
+          init_row <= init_row + 8'd1;
+          if (init_row == 8'd255) begin
+            state <= STATE_IDLE;
+            running <= 1'b1;
+          end
+        end
+
+        STATE_DECODE: begin
+          status_data <= status_word(command_kind, STATUS_APPLIED);
+          state <= STATE_RESULT;
+          status_valid <= 1'b1;
+          case (command_kind)
+            COMMAND_POST_EXACT: begin
+              if (rejecting)
+                status_data <= reject_word(1'b0, command[91:68], REASON_REJECTING);
+              else if (posted_exact == 10'd512) begin
+                rejecting <= 1'b1;
+                status_data <= reject_word(1'b0, command[91:68], REASON_NO_ROW);
+              end
+              else begin
+                job <= JOB_POST;
+                purpose <= PURPOSE_TREE;
+                level <= 3'd1;
+                read_memory <= MEMORIES'(1) << MEMORY_BIN;
+                read_address <= post_hash[15:8];
+                bin_read <= 1'b1;
+                status_valid <= 1'b0;
+                state <= STATE_READ;
+              end
+            end
+            COMMAND_POST_WILDCARD: begin
+              if (rejecting)
+                status_data <= reject_word(1'b1, command[91:68], REASON_REJECTING);
+              else if (entry_count == 6'(WILD_ENTRIES)) begin
+                rejecting <= 1'b1;
+                status_data <= reject_word(1'b1, command[91:68], REASON_NO_ENTRY);
+              end
+              else begin
+                job <= JOB_WILD;
+                status_valid <= 1'b0;
+                state <= STATE_RESERVE;
+              end
+            end
+            COMMAND_CONFIGURE: begin
+              if (!command[19])
+                lookup_enable <= command[20];
+              else if (command[18:16] == 3'd0 || command[18:16] > 3'd4)
+                status_data <= status_word(command_kind, STATUS_BAD_VALUE);
+              else if (posted_exact != 10'd0 || entry_count != 6'd0)
+                status_data <= status_word(command_kind, STATUS_POSTED);
+              else begin
+                hold_lookups <= 1'b1;
+                hold_count <= '0;
+                status_valid <= 1'b0;
+                state <= STATE_CONFIGURE;
+              end
+            end
+            COMMAND_RESUME:
+              rejecting <= 1'b0;
+            COMMAND_ADVANCE: ;
+            default:
+              status_data <= status_word(command_kind, STATUS_UNKNOWN);
+          endcase
+        end
+
+        STATE_RESULT: begin
+          if (status_ready) begin
+            status_valid <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+
+        STATE_CONFIGURE: begin
+          if (hold_count != 2'd3)
+            hold_count <= hold_count + 2'd1;
+          else if (busy == '0) begin
+            seed <= command[15:0];
+            depth_limit <= command[18:16];
+            lookup_enable <= command[20];
+            hold_lookups <= 1'b0;
+            status_valid <= 1'b1;
+            status_data <= status_word(command_kind, STATUS_APPLIED);
+            state <= STATE_RESULT;
+          end
+        end
+
+        STATE_READ: begin
+          if (update_grant)
+            state <= STATE_DATA;
+        end
+
+        STATE_DATA: begin
+          if (step_request) begin
+            read_memory <= step_memory;
+            read_address <= step_address;
+            if (!update_grant)
+              state <= STATE_READ;
+          end
+          case (purpose)
+            PURPOSE_TREE: begin
+              leaf_row <= tree_row;
+              if (post_slot[10]) begin
+                post_leaf_level <= level;
+                tail <= post_slot[8:0];
+                tail_valid <= 1'b1;
+                purpose <= PURPOSE_TAIL;
+              end
+              else if (post_slot != 11'd0 && level != 3'd4) begin
+                path_valid[level] <= 1'b1;
+                path_index[level] <= post_slot[9:0];
+                level <= level + 3'd1;
+              end
+              else begin
+                post_leaf_level <= level;
+                leaf_case <= LEAF_EMPTY;
+                new_row <= receive_choice;
+                state <= STATE_RESERVE;
+              end
+            end
+            PURPOSE_TAIL: begin
+              tail_data <= receive_row;
+              tail_select <= tail_hash[7:0];
+              new_row <= receive_choice;
+              for (int n = 0; n < 3; n++)
+                new_node[n] <= node_choice[n];
+              if (!receive_row[ROW_VALID]) begin
+                leaf_case <= LEAF_MARKER;
+                new_row <= tail;
+              end
+              else if (post_leaf_level == depth_limit || resolved_equal)
+                leaf_case <= LEAF_APPEND;
+              else begin
+                leaf_case <= LEAF_SPLIT;
+                split_level <= first_difference;
+                new_node_needed <= 2'(first_difference - post_leaf_level);
+              end
+              state <= STATE_RESERVE;
+            end
+            PURPOSE_MARKER: begin
+              reclaim_bin <= receive_row[8:1];
+              reclaim_slot <= receive_row[10:9];
+              bin_read <= 1'b1;
+              purpose <= PURPOSE_RECLAIM_BIN;
+            end
+            PURPOSE_RECLAIM_BIN: begin
+              leaf_row <= tree_row;
+              state <= STATE_RESERVE;
+            end
+            default: begin
+              tail_data <= receive_row;
+              if (receive_row[ROW_VALID] && receive_row[ROW_SEQUENCE + 22 +: 2] == pass_quarter - 2'd1) begin
+                rank_low <= '0;
+                rank_high <= 7'(WILD_ENTRIES);
+                rank_final <= 1'b0;
+                state <= STATE_RANK;
+              end
+              else begin
+                pass_index <= pass_index + 10'd1;
+                state <= STATE_IDLE;
+              end
+            end
+          endcase
+        end
+
+        // The rank is the new sequence of the youngest older entry plus one rather than a
+        // count, because a compaction during the pass moves list positions under it.
+        STATE_RANK: begin
+          if (take_wild) begin
+            rank_low <= '0;
+            rank_high <= 7'(WILD_ENTRIES);
+            rank_final <= 1'b0;
+          end
+          else if (rank_final) begin
+            renumber_sequence <= probe_sequence_new + 24'd1;
+            state <= STATE_RESERVE;
+          end
+          else if (rank_low == rank_high) begin
+            if (rank_low == 7'd0) begin
+              renumber_sequence <= {pass_quarter, 22'd0};
+              state <= STATE_RESERVE;
+            end
+            else
+              rank_final <= 1'b1;
+          end
+          else if (probe_valid && sequence_older(probe_sequence_old, tail_data[ROW_SEQUENCE +: 24]))
+            rank_low <= 7'(probe_index) + 7'd1;
+          else
+            rank_high <= 7'(probe_index);
+        end
+
+        STATE_RESERVE: begin
+          if (job == JOB_POST && take_exact && !(job_hit || (group_removal && hit_now))) begin
+          end
+          else if (job_hit || (group_removal && hit_now)) begin
+            // a removal changed a row that the job read, so it reads again
+            job_hit <= 1'b0;
+            if (job == JOB_POST) begin
+              path_valid <= '0;
+              tail_valid <= 1'b0;
+              new_node_needed <= '0;
+              purpose <= PURPOSE_TREE;
+              level <= 3'd1;
+              read_memory <= MEMORIES'(1) << MEMORY_BIN;
+              read_address <= post_hash[15:8];
+              state <= STATE_READ;
+            end
+            else
+              state <= STATE_IDLE;
+          end
+          else
+            state <= STATE_WRITE;
+        end
+
+        default: ;
+      endcase
+    end
+  end
+
+endmodule
