@@ -149,6 +149,12 @@ Header-in
 Every accepted header gives exactly one result on match-out, unless a core
 reset intervenes. Header results leave in acceptance order.
 
+``hdr_ready`` is high only when the engine can start the header's lookup at
+once, that is when a lookup context is free and no other read is waiting for
+the bin table. It can therefore be low for single cycles while contexts are
+free, for example when a post or a marker reclaim reads the bin table. Headers
+offered every cycle are taken at more than one every two cycles on average.
+
 Host commands
 -------------
 
@@ -319,7 +325,7 @@ Capacity and rejection
 ----------------------
 
 The engine holds 512 exact receives and ``WILD_ENTRIES`` wildcard entries
-(32 in this release). A post exact is rejected when 512 exact receives are
+(24 in this release). A post exact is rejected when 512 exact receives are
 posted, and a post wildcard when ``WILD_ENTRIES`` entries are posted. After a
 rejection every later post is rejected (reason 3) until a resume command, so
 that software can post them again in order. Tree nodes never run out before
@@ -344,10 +350,12 @@ Where requests meet
      - each takes its own oldest match; neither result depends on the other
    * - a header races a post of a matching receive
      - the header takes the receive only if the post was committed before the
-       header's acceptance edge. A post is committed at least 4 core cycles
-       after its command enters the FIFO; the later bound depends on load, so
-       the order is free for a header accepted within 64 core cycles after
-       the post enters the FIFO
+       header's acceptance edge. A post is committed no earlier than 4 core
+       cycles after its command is written into the FIFO, and no later than
+       48 core cycles after the later of that write and the end of the
+       command before it. A command that gives a status result ends with
+       that result, and a post ends when it is committed. Between these
+       bounds the order is free
    * - a match (removal) races a post to the same leaf
      - both complete; the receive order in the leaf is posting order
    * - a wildcard and an exact receive both match

@@ -87,7 +87,9 @@ empties a level-1 list writes the marker into the receive row instead of
 writing the bin table, because the bin table is the busiest memory. A
 lookup that reaches a marker misses. A post that reaches a marker takes its
 row. Markers are reclaimed (the bin slot cleared and the row freed) by the
-update engine while fewer than 32 receive rows are free.
+update engine while fewer than 8 receive rows are free. A reclaim reads and
+writes the bin row, so it runs only in cycles in which no command is waiting,
+and goes ahead of a command only when no free row is left.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -109,9 +111,11 @@ Free receive rows, free nodes, free payload rows and empty markers are kept
 in flop bitmaps.
 
 Wildcard entries sit in ``WILD_ENTRIES`` flop entries in posting order: valid,
-communicator, source, tag, the two wildcard flags, sequence, the sequence of
-the entry before a running renumbering pass, and a 6-bit payload row. The
-list compacts on removal, so the first matching entry is the oldest.
+communicator, source, tag, the two wildcard flags, sequence, a moved flag with
+a 7-bit rank, and a 6-bit payload row. An entry that a running renumbering
+pass has moved keeps its old sequence, and its new sequence is
+``base + rank``. The list compacts on removal, so the first matching entry is
+the oldest.
 
 Units
 -----
@@ -186,10 +190,10 @@ which its result is in the match-out register. Without contention:
      - tail compared
    * - 4
      - level-4 node address
-     - decision registered
+     - result in match-out (a wildcard match: decision registered)
    * - 5
      - leaf found, tail address at its receive bank
-     - result in match-out
+     - wildcard match in match-out
    * - 6
      - tail compared, or head address at its bank
      -
@@ -197,21 +201,54 @@ which its result is in the match-out register. Without contention:
      - head compared (longer list)
      -
    * - 8
-     - decision registered
+     - result in match-out (a wildcard match: decision registered)
      -
    * - 9
-     - result in match-out
+     - wildcard match in match-out
      -
 
-Six contexts cover the eleven-cycle bound and one restart per header.
-``hdr_ready`` is high whenever a context is free, so a lost cycle is made up.
+Six contexts cover the eleven-cycle bound and one restart at one header
+every two cycles.
+Every lookup and every post starts with a read of the bin table, so the bin
+table sets the pace. If headers were taken whenever a context is free, the
+contexts would fill faster than the bin table serves them, and a header would
+wait for its bin read behind the others. ``hdr_ready`` is therefore high in a
+cycle only when, in the cycle before, all of the following held:
+
+* lookups were enabled and a context was free, not counting one that a
+  decision frees in that cycle or that a header accepted at its end takes
+* no bin read of a context lost its port
+* no context restarted from its bin read
+* the update engine had no bin read claimed (see Port arbitration)
+
+``hdr_ready`` is a register, so the header that it admits makes its bin read
+two cycles after these conditions were seen. That read is then served at once
+unless a write group takes the bin table in the same cycle. ``hdr_ready`` can
+therefore be low for a cycle while contexts are free.
 
 Port arbitration
 ----------------
 
-Each memory has one port. In each cycle the write group of the update engine
-goes first, then reads of contexts in age order, then reads of the update
-engine. A context whose read loses waits and asks again.
+Each memory has one port. In each cycle it is given in this order:
+
+#. the write group of the update engine
+#. a read of the update engine that has lost once, on the bin table one that
+   was claimed two cycles before
+#. reads of contexts, oldest first
+#. any other read of the update engine
+
+A read that loses waits and asks again. A read of the update engine goes ahead
+of the contexts after one loss because a stream of lookups can keep a port busy
+for many cycles, and posts must still be committed within the bound of the
+interface description and the renumbering pass must end within its quarter. A
+context therefore loses at most one cycle to each read of the update engine.
+
+On the bin table the update engine claims its read first. A claim is raised in
+the cycle in which the engine takes a post exact from the command stream, in
+the decode cycle of a post exact, and in every cycle in which its bin read has
+lost. The claim takes ``hdr_ready`` low (see Lookup pipeline), so two cycles
+later no newly accepted header starts a bin read, and the claimed read goes
+ahead of the contexts in that cycle without delaying one.
 
 Ordering rules
 --------------
@@ -356,12 +393,13 @@ marker keeps its row, so rows can run out while fewer than 512 receives are
 posted. A post then waits for the reclaim and is not rejected, because
 rejection counts posted receives and not rows.
 
-A wildcard entry holds 125 flop bits, which are valid, the 68-bit key, two
-flags, two 24-bit sequences and the 6-bit payload row. At the planned 32
-entries the list is 4,000 flops, the largest single share of the cell count,
-and the allowed range of 24 to 48 entries spans 3,000 to 6,000 flops. This is why
-``WILD_ENTRIES`` is the parameter that sets the cell count. The payload memory
-has 64 rows, enough for 48 entries.
+A wildcard entry holds 109 flop bits, which are valid, the 68-bit key, two
+flags, the 24-bit sequence, the moved flag, the 7-bit rank and the 6-bit
+payload row. At the planned 32 entries the list is 3,488 flops, the largest
+single share of the cell count, and the allowed range of 24 to 48 entries
+spans 2,600 to 5,200 flops. This is why ``WILD_ENTRIES`` is the parameter that
+sets the cell count. The payload memory has 64 rows, enough for 48 entries,
+and its free bitmap has one bit for each entry.
 
 A renumbering pass uses ``2 * WILD_ENTRIES + 1`` values of a reserved block
 (``base`` to ``base + 2 * WILD_ENTRIES``). The block of 128 values therefore
@@ -430,18 +468,30 @@ Lookup contexts
 
 At one header every two cycles the number of busy contexts is half the number
 of cycles that each header holds one. A context is held from the acceptance
-edge until its decision is registered, one edge before the result is in
-match-out. An uncontended lookup to a level-4 leaf is decided at edge 8 and
-keeps four contexts busy. A header at the eleven-cycle bound is decided at
-edge 10, which needs five. The sixth context covers one restart at a time. A
-restart from the bin read repeats edges 1 to 8, and the spare context keeps
-``hdr_ready`` high while it runs.
+edge until its decision is registered, which is the edge at which an exact
+match or a miss enters match-out and one edge before a wildcard match does.
+An uncontended lookup to a level-4 leaf is decided at edge 8 and keeps four
+contexts busy. A header at the eleven-cycle bound is decided at edge 10, which
+needs five. A restart keeps its context, repeats edges 1 to 8 when it starts
+from the bin read, and holds ``hdr_ready`` low for one cycle.
+
+A sixth context covers one restart of a header at the bound, as design
+review R8 requires. It also raises the rate, because a header can be taken
+while five are in flight, but each lookup then meets more port contention. In
+the workload run with six contexts, 575 to 592 results per 1,000 cycles were
+decided and the slowest uncontended header took 13 cycles. With five, 559
+results and 12 cycles were measured. Six are built, and the latency bound
+under the workload stays open until the receive-bank write bursts and the
+in-order decisions behind a restarted header are shortened.
 
 Latency
 ~~~~~~~
 
-The worst uncontended case is a level-4 leaf whose list has two or more rows
-and whose head row matches:
+An exact match or a miss goes from the decision straight into the match-out
+register when no older result is waiting there. A wildcard match waits one
+cycle in a stage register while its payload is read. The exact case at its
+worst is a level-4 leaf whose list has two or more rows and whose head row
+matches:
 
 .. list-table::
    :header-rows: 1
@@ -459,22 +509,25 @@ and whose head row matches:
      - 1
    * - head read and compare
      - 1
-   * - decision
-     - 1
-   * - match-out register
+   * - decision into the match-out register
      - 1
    * - total
-     - 9
+     - 8
 
-In a list of two or more rows whose leaf is at level ``l``, a candidate in row
-``r`` of the walk (the head is row 1) is in match-out at edge ``l + 4 + r``.
-The bound of 11 is therefore met up to row ``7 - l``, the third row at level 4.
-At the reset depth limit of 4 a list holds only receives whose hashes are equal
-in all 16 bits, so a longer walk needs a 16-bit collision between different
-keys. With a lower depth limit a list collects more keys, and a candidate
-beyond row ``7 - l`` misses the bound. A wildcard result is as fast as an exact
-one, because the payload of each context's first wildcard match is read before
-its decision.
+When a header has both an exact candidate and a wildcard match, their
+sequences are compared in the cycle after the candidate is registered, so that
+the order stays off the receive read path, and the decision comes one cycle
+later. The worst uncontended case is therefore 10 cycles, a wildcard match
+older than an exact candidate at the head of a level-4 list.
+
+In a list of two or more rows whose leaf is at level ``l``, an exact candidate
+in row ``r`` of the walk (the head is row 1) is in match-out at edge
+``l + 3 + r``, or two edges later when a wildcard entry also matches. The bound
+of 11 is therefore met up to row ``6 - l``, the second row at level 4, in every
+case. At the reset depth limit of 4 a list holds only receives whose hashes are
+equal in all 16 bits, so a longer walk needs a 16-bit collision between
+different keys. With a lower depth limit a list collects more keys, and a
+candidate beyond row ``6 - l`` can miss the bound.
 
 Descent loop timing
 ~~~~~~~~~~~~~~~~~~~
@@ -513,6 +566,12 @@ eleven gate levels at SS. The loop uses LVT cells and SLVT where it must,
 within the 25% cap. Bank ownership and age order are registered one-hot, and
 the child select uses hash bits that are known a cycle ahead.
 
+The next read is requested from the slot's leaf and bank bits before the slot
+is known to be empty, which keeps the 10-bit zero test out of the loop. An
+empty slot above level 4 therefore reads node row 0, which is never
+allocated, and can cost a younger context one cycle. The arbiter compares each
+request only with the requests of older contexts, in parallel.
+
 The tail address reaches its receive bank in the cycle in which the leaf is
 found, so the path from a tree read to a receive bank's address has the same
 budget. It crosses the second column from channel A to channel B, about
@@ -525,9 +584,9 @@ Renumbering pass
 
 A pass gives the wildcard entries their new sequences in flops, then reads and
 rewrites each of the 512 receive rows with one write group per row. At one
-access a cycle this is about 1,100 cycles. The update engine reads only on
-ports that no context wants, so under the heaviest load, with half the
-receive port cycles free, the pass takes a few thousand cycles.
+access a cycle this is about 1,100 cycles. A read of the pass waits at most
+one cycle for the contexts (see Port arbitration), so under the heaviest load
+the pass takes a few thousand cycles.
 
 The pass starts at the middle of a quarter and must end by the quarter's end,
 2^21 posts later. Posts cannot arrive faster than one per host cycle, so that

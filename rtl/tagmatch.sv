@@ -1,7 +1,7 @@
 module tagmatch
   import tm_pkg::*;
 #(
-  parameter int WILD_ENTRIES = 32
+  parameter int WILD_ENTRIES = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -65,6 +65,8 @@ module tagmatch
   logic [MEMORIES-1:0]                 update_memory;
   logic [7:0]                          update_address;
   logic                                update_grant;
+  logic                                bin_refused;
+  logic                                update_bin_refused;
 
   logic                                group_tree_valid;
   logic                                group_tree_bin;
@@ -72,6 +74,7 @@ module tagmatch
   logic [2:0]                          group_receive_valid;
   logic [2:0][8:0]                     group_receive_row;
   logic                                update_block;
+  logic                                update_bin_claim;
 
   logic [CONTEXTS-1:0]                 decide;
   logic [CONTEXTS-1:0]                 busy;
@@ -92,6 +95,7 @@ module tagmatch
   logic [CONTEXTS-1:0]                 tail_single;
   logic [CONTEXTS-1:0][2:0]            leaf_level;
   logic [CONTEXTS-1:0][15:0]           context_hash;
+  logic [CONTEXTS-1:0][1:0]            view_quarter;
   logic [CONTEXTS-1:0][3:0][43:0]      path_data;
   logic [CONTEXTS-1:0][3:1][9:0]       path_node;
 
@@ -169,6 +173,8 @@ module tagmatch
     .context_address     (context_address),
     .context_older       (context_older),
     .context_grant       (context_grant),
+    .bin_refused         (bin_refused),
+    .update_bin_claim    (update_bin_claim),
     .tree_read_data      (tree_read_data),
     .receive_read_data   (receive_read_data),
     .group_tree_valid    (group_tree_valid),
@@ -195,6 +201,7 @@ module tagmatch
     .tail_single         (tail_single),
     .leaf_level          (leaf_level),
     .context_hash        (context_hash),
+    .view_quarter        (view_quarter),
     .path_data           (path_data),
     .path_node           (path_node)
   );
@@ -215,6 +222,8 @@ module tagmatch
     .update_memory      (update_memory),
     .update_address     (update_address),
     .update_grant       (update_grant),
+    .bin_refused        (bin_refused),
+    .update_bin_refused (update_bin_refused),
     .tree_read_data     (tree_read_data),
     .receive_read_data  (receive_read_data)
   );
@@ -234,6 +243,7 @@ module tagmatch
     .compare_block_active (compare_block_active),
     .renumber_quarter     (renumber_quarter),
     .busy                 (busy),
+    .view_quarter         (view_quarter),
     .oldest               (oldest),
     .take_exact           (take_exact),
     .take_wild            (take_wild),
@@ -256,6 +266,7 @@ module tagmatch
     .update_memory        (update_memory),
     .update_address       (update_address),
     .update_grant         (update_grant),
+    .update_bin_refused   (update_bin_refused),
     .tree_read_data       (tree_read_data),
     .receive_read_data    (receive_read_data),
     .group_tree_valid     (group_tree_valid),
@@ -264,6 +275,7 @@ module tagmatch
     .group_receive_valid  (group_receive_valid),
     .group_receive_row    (group_receive_row),
     .update_block         (update_block),
+    .update_bin_claim     (update_bin_claim),
     .append               (append),
     .append_key           (append_key),
     .append_any_source    (append_any_source),

@@ -27,6 +27,8 @@ module tm_descent
   output logic [CONTEXTS-1:0][7:0]                context_address,
   output logic [CONTEXTS-1:0][CONTEXTS-1:0]       context_older,
   input  logic [CONTEXTS-1:0]                     context_grant,
+  input  logic                                    bin_refused,
+  input  logic                                    update_bin_claim,
   input  logic [4:0][63:0]                        tree_read_data,
   input  logic [1:0][127:0]                       receive_read_data,
 
@@ -56,16 +58,17 @@ module tm_descent
   output logic [CONTEXTS-1:0]                     tail_single,
   output logic [CONTEXTS-1:0][2:0]                leaf_level,
   output logic [CONTEXTS-1:0][15:0]               context_hash,
+  output logic [CONTEXTS-1:0][1:0]                view_quarter,
   output logic [CONTEXTS-1:0][3:0][43:0]          path_data,
   output logic [CONTEXTS-1:0][3:1][9:0]           path_node
 );
 
   logic                              accept;
   logic [CONTEXTS-1:0]               allocate;
-  logic [CONTEXTS-1:0]               busy_next;
   logic [15:0]                       header_hash;
 
   logic [CONTEXTS-1:0]               starting;
+  logic [CONTEXTS-1:0]               bin_restart;
 
   // header register and allocation
   assign accept = hdr_valid & hdr_ready_register;
@@ -77,19 +80,16 @@ module tm_descent
         allocate = CONTEXTS'(1) << c;
   end
 
-  always_comb begin
-    busy_next = busy & ~decide;
-    if (accept)
-      busy_next = busy_next | allocate;
-  end
-
+  // A header is taken only when a context is already free and nothing will still be waiting
+  // for the bin table, so that its own bin read two cycles later is served at once unless a
+  // write takes the port.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       hdr_ready_register <= 1'b0;
       header_load <= '0;
     end
     else begin
-      hdr_ready_register <= accept_enable & !(&busy_next);
+      hdr_ready_register <= accept_enable & !(&(busy | (accept ? allocate : '0))) & !bin_refused & !(|bin_restart) & !update_bin_claim;
       header_load <= accept ? allocate : '0;
     end
   end
@@ -192,7 +192,6 @@ module tm_descent
     logic                    hit_receive;
     logic                    restart_from_bin;
 
-    logic [23:0]             compare_sequence;
     logic                    compare_in_block;
     logic [23:0]             compare_wild;
     logic                    context_clock;
@@ -245,19 +244,18 @@ module tm_descent
       if (inflight_q) begin
         case (inflight_kind_q)
           READ_TREE: begin
+            // The next read is asked for from the slot's bank bits alone, before the slot is
+            // known to be empty, to keep the 10-bit zero test out of the descent loop. An
+            // empty slot above level 4 then reads node row 0, which is never allocated.
+            live_request = slot_leaf || inflight_level_q != 3'd4;
+            live_address = slot[7:0];
             if (slot_leaf) begin
-              live_request = 1'b1;
               live_memory[MEMORY_RECEIVE + int'(slot[8])] = 1'b1;
-              live_address = slot[7:0];
               live_kind = READ_TAIL;
             end
-            else if (slot_node && inflight_level_q != 3'd4) begin
-              live_request = 1'b1;
-              live_memory[MEMORY_NODE + int'(slot[9:8])] = 1'b1;
-              live_address = slot[7:0];
-            end
             else
-              finish = 1'b1;
+              live_memory[MEMORY_NODE + int'(slot[9:8])] = 1'b1;
+            finish = !slot_leaf && !(slot_node && inflight_level_q != 3'd4);
           end
           READ_TAIL: begin
             if (row_valid && row_next != tail_row_q) begin
@@ -333,9 +331,11 @@ module tm_descent
     assign restart[c] = busy_q && !starting[c] && (hit_tree || hit_receive);
     assign restart_from_bin = hit_tree || !leaf_found_q;
 
-    // exact candidate against the first wildcard match
-    assign compare_sequence = (found && !candidate_q) ? row_sequence : candidate_sequence_q;
-    assign compare_in_block = renumber_active && compare_sequence[23:22] == renumber_quarter && compare_sequence[21:7] == 15'd0;
+    assign bin_restart[c] = restart[c] && restart_from_bin;
+
+    // The exact candidate is ordered against the first wildcard match from its registered
+    // sequence, a cycle after the compare, to keep the order off the receive read path.
+    assign compare_in_block = renumber_active && candidate_sequence_q[23:22] == renumber_quarter && candidate_sequence_q[21:7] == 15'd0;
     assign compare_wild = compare_in_block ? wild_sequence_new[c] : wild_sequence_old[c];
 
     always_ff @(posedge context_clock) begin
@@ -472,8 +472,8 @@ module tm_descent
           candidate_next_q <= row_next;
         end
 
-        exact_older_q <= sequence_older(compare_sequence, compare_wild);
-        compare_ok_q <= (found || candidate_q) && wild_ok[c] && wild_ok_next[c];
+        exact_older_q <= sequence_older(candidate_sequence_q, compare_wild);
+        compare_ok_q <= candidate_q && wild_ok[c] && wild_ok_next[c];
       end
     end
 
@@ -504,6 +504,7 @@ module tm_descent
     assign exact_older[c] = exact_older_q;
     assign message[c] = message_q;
     assign context_hash[c] = context_hash_q;
+    assign view_quarter[c] = view_q[23:22];
 
   end
 

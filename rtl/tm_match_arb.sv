@@ -54,6 +54,8 @@ module tm_match_arb
   logic                out_free;
   logic                bypass;
   logic                pop;
+  logic                direct;
+  logic [63:0]         direct_result;
 
   // oldest context decides when its walk and wildcard view are settled
   always_comb begin
@@ -70,6 +72,20 @@ module tm_match_arb
   assign take_exact = decision && |(ready & exact_wins);
   assign take_wild = decision && |(ready & wild_valid & ~exact_wins);
 
+  // An exact match or a miss goes straight to match-out when nothing older is waiting
+  // there. A wildcard match waits a cycle in the stage for its payload read.
+  assign direct = decision && !take_wild && !stage_valid && queue_count == 3'd0 && out_free;
+
+  always_comb begin
+    direct_result = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (ready[c]) begin
+        direct_result[1:0] = exact_wins[c] ? RESULT_MATCH : RESULT_MISS;
+        direct_result[26:3] = exact_wins[c] ? candidate_handle[c] : 24'd0;
+        direct_result[58:27] = message[c];
+      end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       wild_hold <= 1'b0;
@@ -77,7 +93,7 @@ module tm_match_arb
     end
     else begin
       wild_hold <= take_wild;
-      stage_valid <= decision;
+      stage_valid <= decision && !direct;
     end
   end
 
@@ -111,7 +127,7 @@ module tm_match_arb
   assign push_data = stage_valid ? stage_result : status_data;
   assign out_free = !match_valid_register || match_ready;
   assign pop = out_free && queue_count != 3'd0;
-  assign bypass = out_free && queue_count == 3'd0 && push;
+  assign bypass = out_free && queue_count == 3'd0 && push && !direct;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -122,7 +138,7 @@ module tm_match_arb
     end
     else begin
       if (out_free)
-        match_valid_register <= pop || bypass;
+        match_valid_register <= pop || bypass || direct;
       if (push && !bypass) begin
         queue_write <= queue_write + 2'd1;
       end
@@ -133,10 +149,17 @@ module tm_match_arb
   end
 
   always_ff @(posedge clock) begin
-    if (pop)
+    if (!reset_n)
+      match_data <= '0;
+    else if (pop)
       match_data <= queue[queue_read];
     else if (bypass)
       match_data <= push_data;
+    else if (direct)
+      match_data <= direct_result;
+  end
+
+  always_ff @(posedge clock) begin
     if (push && !bypass)
       queue[queue_write] <= push_data;
   end

@@ -19,6 +19,8 @@ module tm_node_store
   input  logic [MEMORIES-1:0]                    update_memory,
   input  logic [7:0]                             update_address,
   output logic                                   update_grant,
+  output logic                                   bin_refused,
+  output logic                                   update_bin_refused,
 
   output logic [4:0][63:0]                       tree_read_data,
   output logic [1:0][127:0]                      receive_read_data
@@ -30,24 +32,27 @@ module tm_node_store
   logic [MEMORIES-1:0]               enable;
   logic [MEMORIES-1:0][7:0]          address;
 
-  // oldest requesting context first, writes ahead of all reads
+  // writes, then an urgent update read, then the oldest requesting context
+  logic [CONTEXTS-1:0][CONTEXTS-1:0] older_than;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int d = 0; d < CONTEXTS; d++)
+        older_than[c][d] = context_older[d][c];
+  end
+
   always_comb begin
     logic [MEMORIES-1:0] memory;
-    logic [CONTEXTS-1:0] younger;
+    logic                blocked;
     for (int m = 0; m < MEMORIES; m++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
         memory = context_memory[c];
         wants[m][c] = context_request[c] & memory[m];
       end
-      wins[m] = wants[m];
-      if (write_enable[m] || (update_urgent && update_memory[m]))
-        wins[m] = '0;
-      for (int d = 0; d < CONTEXTS; d++) begin
-        younger = context_older[d];
-        if (wants[m][d])
-          wins[m] = wins[m] & ~younger;
-      end
       update_wins[m] = update_request & update_memory[m] & !write_enable[m] & (update_urgent | !(|wants[m]));
+      blocked = write_enable[m] | (update_urgent & update_memory[m]);
+      for (int c = 0; c < CONTEXTS; c++)
+        wins[m][c] = wants[m][c] & !blocked & !(|(wants[m] & older_than[c]));
       enable[m] = write_enable[m] | (|wants[m]) | update_wins[m];
       address[m] = write_address[m];
       if (!write_enable[m]) begin
@@ -68,6 +73,8 @@ module tm_node_store
   end
 
   assign update_grant = |update_wins;
+  assign bin_refused = |(wants[MEMORY_BIN] & ~wins[MEMORY_BIN]);
+  assign update_bin_refused = update_request & update_memory[MEMORY_BIN] & !update_wins[MEMORY_BIN];
 
   tm_sram_256x64 u_bin_table (
     .clock      (clock),

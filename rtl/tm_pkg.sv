@@ -57,14 +57,27 @@ package tm_pkg;
     return next;
   endfunction
 
+  // plain 4:1 selects, because a part-select at select*11 maps to a shifter
   function automatic logic [10:0] tree_slot(input logic [43:0] row, input logic [1:0] select);
-    return row[select*11 +: 11];
+    logic [10:0] result;
+    case (select)
+      2'd0: result = row[10:0];
+      2'd1: result = row[21:11];
+      2'd2: result = row[32:22];
+      default: result = row[43:33];
+    endcase
+    return result;
   endfunction
 
   function automatic logic [43:0] tree_slot_write(input logic [43:0] row, input logic [1:0] select, input logic [10:0] value);
     logic [43:0] result;
     result = row;
-    result[select*11 +: 11] = value;
+    case (select)
+      2'd0: result[10:0] = value;
+      2'd1: result[21:11] = value;
+      2'd2: result[32:22] = value;
+      default: result[43:33] = value;
+    endcase
     return result;
   endfunction
 

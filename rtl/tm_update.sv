@@ -18,6 +18,7 @@ module tm_update
   output logic [1:0]                           renumber_quarter,
 
   input  logic [CONTEXTS-1:0]                  busy,
+  input  logic [CONTEXTS-1:0][1:0]             view_quarter,
   input  logic [CONTEXTS-1:0]                  oldest,
   input  logic                                 take_exact,
   input  logic                                 take_wild,
@@ -41,6 +42,7 @@ module tm_update
   output logic [MEMORIES-1:0]                  update_memory,
   output logic [7:0]                           update_address,
   input  logic                                 update_grant,
+  input  logic                                 update_bin_refused,
   input  logic [4:0][63:0]                     tree_read_data,
   input  logic [1:0][127:0]                    receive_read_data,
 
@@ -50,6 +52,7 @@ module tm_update
   output logic [2:0]                           group_receive_valid,
   output logic [2:0][8:0]                      group_receive_row,
   output logic                                 update_block,
+  output logic                                 update_bin_claim,
 
   output logic                                 append,
   output logic [67:0]                          append_key,
@@ -159,6 +162,8 @@ module tm_update
   logic [8:0]         reclaim_row;
 
   logic               renumber_active;
+  logic               pass_due;
+  logic               old_view_busy;
   logic [1:0]         pass_quarter;
   logic [1:0]         drop_tail;
   logic               pass_turn;
@@ -357,18 +362,26 @@ module tm_update
     end
   end
 
-  // A read that has lost to the contexts once goes ahead of them on its next try, so that
-  // posts are not starved by a stream of lookups on one bin.
-  logic [2:0] read_wait;
+  // A read that has lost once goes ahead of the contexts on its next try, so that a
+  // stream of lookups cannot starve posts. A bin read is claimed first, because hdr_ready
+  // drops two cycles ahead of the header's own bin read, and it goes ahead only two
+  // cycles after its claim, when no new header can be starting.
+  logic       read_wait;
+  logic       bin_claim;
+  logic [1:0] bin_claim_history;
 
   always_ff @(posedge clock) begin
-    if (!reset_n || state != STATE_READ || update_grant)
-      read_wait <= '0;
-    else if (read_wait != 3'd7)
-      read_wait <= read_wait + 3'd1;
+    if (!reset_n) begin
+      read_wait <= 1'b0;
+      bin_claim_history <= '0;
+    end
+    else begin
+      read_wait <= update_request && !update_grant;
+      bin_claim_history <= {bin_claim_history[0], bin_claim};
+    end
   end
 
-  assign update_urgent = state == STATE_READ && read_wait >= 3'd1;
+  assign update_urgent = state == STATE_READ && (read_memory[MEMORY_BIN] ? bin_claim_history[1] : read_wait);
   assign update_request = state == STATE_READ || step_request;
   assign update_memory = (state == STATE_READ) ? read_memory : step_memory;
   assign update_address = (state == STATE_READ) ? read_address : step_address;
@@ -448,6 +461,7 @@ module tm_update
 
   always_comb begin
     logic [9:0] node;
+    node = '0;
     job_write = '0;
     job_memory = '0;
     job_address = '0;
@@ -552,7 +566,7 @@ module tm_update
   // sequence counter
   logic         group_last;
   logic         post_commit;
-  logic         pass_start;
+  logic         pass_middle;
   logic [23:0]  advance_sum;
 
   assign group_last = state == STATE_WRITE && write_pending == '0;
@@ -568,7 +582,16 @@ module tm_update
       if (advance_sum[23:22] != sequence_counter[23:22])
         sequence_next = advance_sum + 24'd128;
     end
-    pass_start = sequence_next[23:22] == sequence_counter[23:22] && !sequence_counter[21] && sequence_next[21];
+    pass_middle = sequence_next[23:22] == sequence_counter[23:22] && !sequence_counter[21] && sequence_next[21];
+  end
+
+  // A due pass waits for the lookups that captured their view in the quarter before,
+  // because they would see its renumbered rows as younger than the view.
+  always_comb begin
+    old_view_busy = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (busy[c] && view_quarter[c] == pass_quarter - 2'd1)
+        old_view_busy = 1'b1;
   end
 
   // counts changed by removals and commits in the same cycle
@@ -593,6 +616,7 @@ module tm_update
   end
 
   // command scheduling
+  logic reclaim_due;
   logic need_reclaim;
   logic hold_posts;
   logic head_post;
@@ -602,15 +626,23 @@ module tm_update
   logic fast_post;
   logic fast_wild;
 
-  assign need_reclaim = (|marker) && free_count_next < 10'd32;
-  assign hold_posts = renumber_active && sequence_next[21:0] == 22'h3FFFFF;
+  // Markers are reclaimed while no command waits, and ahead of a command only once no
+  // free row is left, because each reclaim costs a bin read and a bin write.
+  assign reclaim_due = (|marker) && free_count_next < 10'd8;
+  assign need_reclaim = reclaim_due && (free_count_next == 10'd0 || !cmd_valid);
+  assign hold_posts = (pass_due || renumber_active) && sequence_next[21:0] == 22'h3FFFFF;
   assign head_post = cmd_data[127:124] == COMMAND_POST_EXACT || cmd_data[127:124] == COMMAND_POST_WILDCARD;
-  assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && renumber_active));
+  assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && (pass_due || renumber_active)));
   assign do_pass = renumber_active && (pass_turn || !cmd_valid || head_blocked);
   assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked;
   assign take_command = cmd_valid && cmd_ready;
   assign fast_post = cmd_data[127:124] == COMMAND_POST_EXACT && !rejecting && posted_exact_next != 10'd512;
   assign fast_wild = cmd_data[127:124] == COMMAND_POST_WILDCARD && !rejecting && entry_count_next != 6'(WILD_ENTRIES);
+
+  assign bin_claim = (take_command && cmd_data[127:124] == COMMAND_POST_EXACT)
+                  || (state == STATE_DECODE && command_kind == COMMAND_POST_EXACT)
+                  || update_bin_refused;
+  assign update_bin_claim = bin_claim;
 
   // a removal decided in the reserve cycle writes first and the post's group waits a cycle
   logic group_issue;
@@ -765,6 +797,7 @@ module tm_update
       posted_exact <= '0;
       free_count <= 10'd512;
       renumber_active <= 1'b0;
+      pass_due <= 1'b0;
       pass_quarter <= '0;
       pass_turn <= 1'b0;
       pass_assigned <= 1'b0;
@@ -790,9 +823,13 @@ module tm_update
       sequence_counter <= sequence_next;
       free_count <= free_count_next;
       posted_exact <= posted_exact_next;
-      if (pass_start) begin
-        renumber_active <= 1'b1;
+      if (pass_middle) begin
+        pass_due <= 1'b1;
         pass_quarter <= sequence_next[23:22];
+      end
+      else if (pass_due && !old_view_busy) begin
+        pass_due <= 1'b0;
+        renumber_active <= 1'b1;
         pass_assigned <= 1'b0;
         pass_index <= '0;
       end

@@ -47,10 +47,10 @@ module tm_wildcard
   logic [W-1:0][31:0]   tag;
   logic [W-1:0]         any_source;
   logic [W-1:0]         any_tag;
-  logic [W-1:0][23:0]   sequence_new;
   logic [W-1:0][23:0]   sequence_old;
+  logic [W-1:0][6:0]    rank;
+  logic [W-1:0]         moved;
   logic [W-1:0][5:0]    payload_row;
-  logic [1:0]           entry_quarter [W];
 
   logic [W-1:0]         header_match;
   logic [W-1:0]         take_entry;
@@ -66,18 +66,21 @@ module tm_wildcard
   logic [CONTEXTS-1:0]        slot_context [2];
   logic [W-1:0]               slot_first_now [2];
   logic [W-1:0]               slot_first [2];
-  logic [23:0]                slot_sequence_new [2];
+  logic [W-1:0]               slot_shift [2];
   logic [23:0]                slot_sequence_old [2];
+  logic [6:0]                 slot_rank [2];
+  logic [1:0]                 slot_moved;
   logic [5:0]                 slot_payload [2];
   logic [1:0]                 slot_ok;
 
-  logic [63:0]          payload_free;
+  logic [W-1:0]         payload_free;
   logic [5:0]           free_row;
 
-  always_comb begin
-    for (int j = 0; j < W; j++)
-      entry_quarter[j] = 2'(sequence_new[j] >> 22);
-  end
+  // An entry moved by a running pass keeps its old sequence and its rank in the list when
+  // the pass began. Its new sequence is the odd value of that rank in the reserved block.
+  function automatic logic [23:0] moved_sequence(input logic [1:0] quarter, input logic [6:0] position);
+    return {quarter, 15'd0, position};
+  endfunction
 
   // compare every entry with the header
   always_comb begin
@@ -88,27 +91,34 @@ module tm_wildcard
                       && (any_tag[j] || tag[j] == header_key[67:36]);
   end
 
+  // The entries at and above each slot's first match are found from the registered slot,
+  // so that a decision only selects one of two masks for the compaction.
+  always_comb begin
+    logic below;
+    for (int s = 0; s < 2; s++) begin
+      below = 1'b0;
+      for (int j = 0; j < W; j++) begin
+        below = below | slot_first[s][j];
+        slot_shift[s][j] = below;
+      end
+    end
+  end
+
   // taken entry and compaction
   always_comb begin
     if ((slot_context[0] & take_context) != '0) begin
       take_entry = slot_first[0];
+      shift = slot_shift[0];
       take_row = slot_payload[0];
     end
     else begin
       take_entry = slot_first[1];
+      shift = slot_shift[1];
       take_row = slot_payload[1];
     end
-    if (!take)
+    if (!take) begin
       take_entry = '0;
-  end
-
-  // entries at and above the taken one move down
-  always_comb begin
-    logic below;
-    below = 1'b0;
-    for (int j = 0; j < W; j++) begin
-      below = below | take_entry[j];
-      shift[j] = below;
+      shift = '0;
     end
   end
 
@@ -134,8 +144,9 @@ module tm_wildcard
     logic [31:0] tag_q;
     logic        any_source_q;
     logic        any_tag_q;
-    logic [23:0] sequence_new_q;
     logic [23:0] sequence_old_q;
+    logic [6:0]  rank_q;
+    logic        moved_q;
     logic [5:0]  payload_row_q;
 
     assign load = (take & shift[j]) | (append && entry_count == 6'(j)) | renumber_assign | renumber_drop | !reset_n;
@@ -157,8 +168,9 @@ module tm_wildcard
         tag_q <= tag[ABOVE];
         any_source_q <= any_source[ABOVE];
         any_tag_q <= any_tag[ABOVE];
-        sequence_new_q <= sequence_new[ABOVE];
         sequence_old_q <= sequence_old[ABOVE];
+        rank_q <= rank[ABOVE];
+        moved_q <= moved[ABOVE];
         payload_row_q <= payload_row[ABOVE];
       end
       else if (append) begin
@@ -168,17 +180,22 @@ module tm_wildcard
         tag_q <= append_key[67:36];
         any_source_q <= append_any_source;
         any_tag_q <= append_any_tag;
-        sequence_new_q <= append_sequence;
         sequence_old_q <= append_sequence;
+        moved_q <= 1'b0;
         payload_row_q <= free_row;
       end
       else if (renumber_assign) begin
         // old entries take the odd values of the new reserved block in list order
-        if (valid_q && entry_quarter[j] == renumber_quarter - 2'd1)
-          sequence_new_q <= {renumber_quarter, 15'd0, 7'(2 * j + 1)};
+        if (valid_q && sequence_old_q[23:22] == renumber_quarter - 2'd1) begin
+          rank_q <= 7'(2 * j + 1);
+          moved_q <= 1'b1;
+        end
       end
-      else
-        sequence_old_q <= sequence_new_q;
+      else begin
+        if (moved_q)
+          sequence_old_q <= moved_sequence(renumber_quarter, rank_q);
+        moved_q <= 1'b0;
+      end
     end
 
     assign entry_valid[j] = valid_q;
@@ -187,8 +204,9 @@ module tm_wildcard
     assign tag[j] = tag_q;
     assign any_source[j] = any_source_q;
     assign any_tag[j] = any_tag_q;
-    assign sequence_new[j] = sequence_new_q;
     assign sequence_old[j] = sequence_old_q;
+    assign rank[j] = rank_q;
+    assign moved[j] = moved_q;
     assign payload_row[j] = payload_row_q;
   end
 
@@ -243,13 +261,15 @@ module tm_wildcard
         slot_context[s] <= slot_select[s];
         slot_first[s] <= slot_first_now[s];
         slot_ok[s] <= (slot_select[s] & loaded & ~header_load) != '0 && (slot_first_now[s] & take_entry) == '0;
-        slot_sequence_new[s] <= '0;
         slot_sequence_old[s] <= '0;
+        slot_rank[s] <= '0;
+        slot_moved[s] <= 1'b0;
         slot_payload[s] <= '0;
         for (int j = 0; j < W; j++)
           if (slot_first_now[s][j]) begin
-            slot_sequence_new[s] <= sequence_new[j];
             slot_sequence_old[s] <= sequence_old[j];
+            slot_rank[s] <= rank[j];
+            slot_moved[s] <= moved[j];
             slot_payload[s] <= payload_row[j];
           end
       end
@@ -259,8 +279,14 @@ module tm_wildcard
     logic [W-1:0] context_first;
     for (int c = 0; c < CONTEXTS; c++) begin
       wild_valid[c] = matching[c];
-      wild_sequence_new[c] = slot_context[0][c] ? slot_sequence_new[0] : slot_sequence_new[1];
-      wild_sequence_old[c] = slot_context[0][c] ? slot_sequence_old[0] : slot_sequence_old[1];
+      if (slot_context[0][c]) begin
+        wild_sequence_old[c] = slot_sequence_old[0];
+        wild_sequence_new[c] = slot_moved[0] ? moved_sequence(renumber_quarter, slot_rank[0]) : slot_sequence_old[0];
+      end
+      else begin
+        wild_sequence_old[c] = slot_sequence_old[1];
+        wild_sequence_new[c] = slot_moved[1] ? moved_sequence(renumber_quarter, slot_rank[1]) : slot_sequence_old[1];
+      end
       wild_ok[c] = settled[c] && (!matching[c] || (slot_context[0][c] && slot_ok[0]) || (slot_context[1][c] && slot_ok[1]));
       context_first = '0;
       if (slot_context[0][c])
@@ -274,7 +300,7 @@ module tm_wildcard
   // payload rows
   always_comb begin
     free_row = '0;
-    for (int r = 63; r >= 0; r--)
+    for (int r = W - 1; r >= 0; r--)
       if (payload_free[r])
         free_row = 6'(r);
   end
@@ -284,9 +310,9 @@ module tm_wildcard
       payload_free <= '1;
     else begin
       if (append)
-        payload_free[free_row] <= 1'b0;
+        payload_free[free_row[$clog2(W)-1:0]] <= 1'b0;
       if (take)
-        payload_free[take_row] <= 1'b1;
+        payload_free[take_row[$clog2(W)-1:0]] <= 1'b1;
     end
   end
 
@@ -312,7 +338,7 @@ module tm_wildcard
       if (probe_index == 6'(j)) begin
         probe_valid = entry_valid[j];
         probe_sequence_old = sequence_old[j];
-        probe_sequence_new = sequence_new[j];
+        probe_sequence_new = moved[j] ? moved_sequence(renumber_quarter, rank[j]) : sequence_old[j];
       end
   end
 
