@@ -1,0 +1,56 @@
+export DESIGN_NAME = tagmatch
+export PLATFORM = asap7
+export FLOW = $(PROJECT_ROOT)/flow
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export TAGMATCH_SDC = $(SDC_FILE)
+
+# kit memories
+SRAMS = fakeram_256x64 fakeram_256x128 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# every stage
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+# The stock adder map (FAx1, HAxp5) leaves slow carry chains at this clock,
+# so adders are left to ABC.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# floorplan
+# The outline follows the synthesized area at 52% utilization with the width
+# 1.4 times the height until the RTL is frozen. The margin of 2.16 um is a
+# whole number of rows and of M4 tracks, so the SRAM pins land on tracks.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.714286
+export CORE_MARGIN = 2.16
+export FOOTPRINT_TCL = $(FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW)/pdn.tcl
+
+# The scan swap rebuilds every flop, which drops the instances that the
+# crossing exceptions name from the timer's copy of the constraints. It runs in
+# the macro step, which writes no SDC, so later steps read the names afresh.
+export PRE_MACRO_PLACE_TCL = $(FLOW)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW)/detail_place.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW)/layer_rc.tcl

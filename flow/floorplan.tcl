@@ -1,0 +1,95 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+
+# macro roles by instance name
+set roles {
+    bin      u_node_store.u_bin_table.*
+    node0    u_node_store.u_node_bank0.*
+    node1    u_node_store.u_node_bank1.*
+    node2    u_node_store.u_node_bank2.*
+    node3    u_node_store.u_node_bank3.*
+    receive0 u_node_store.u_receive_bank0.*
+    receive1 u_node_store.u_receive_bank1.*
+    payload  u_wildcard.u_payloads.*
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach {role pattern} $roles {
+    set found [lmap inst $macros {
+        expr {[string match $pattern [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        error "floorplan: $role ($pattern) matches [llength $found] macros"
+    }
+    set macro($role) [lindex $found 0]
+}
+if {[llength $macros] != [llength $roles] / 2} {
+    error "floorplan: [llength $macros] macros for [expr {[llength $roles] / 2}] roles"
+}
+
+proc width_of {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc height_of {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Column widths. The free width goes to the host region in the west, channel A
+# (descent), channel B (key compare) and the arbiter region in the east.
+set column [width_of $macro(node0)]
+set free [expr {$core_width - 4 * $column}]
+set site 0.054
+set west_region [expr {$site * round(0.22 * $free / $site)}]
+set channel_a [expr {$site * round(0.30 * $free / $site)}]
+set channel_b [expr {$site * round(0.20 * $free / $site)}]
+foreach {name gap} [list west $west_region "channel A" $channel_a "channel B" $channel_b] {
+    if {$gap < 14.0} {
+        error "floorplan: $name is $gap um wide, under the 14 um that keeps its rows tapped"
+    }
+}
+
+# bin table and banks 0 and 2, mirrored with pins east into channel A
+set x [expr {$core_west + $west_region}]
+set y $core_south
+foreach role {node2 node0 bin} {
+    place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation MY
+    set y [expr {$y + [height_of $macro($role)]}]
+}
+
+# banks 1 and 3 with pins west into channel A
+set x [expr {$x + $column + $channel_a}]
+set y $core_south
+foreach role {node3 node1} {
+    place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation R0
+    set y [expr {$y + [height_of $macro($role)]}]
+}
+
+# receive bank 0 abutting bank 1, pins east into channel B
+set x [expr {$x + $column}]
+place_macro -macro_name [$macro(receive0) getName] -location [list $x $core_south] -orientation MY
+
+# receive bank 1 with pins west into channel B
+set x [expr {$x + [width_of $macro(receive0)] + $channel_b}]
+place_macro -macro_name [$macro(receive1) getName] -location [list $x $core_south] -orientation R0
+
+# payload abutting receive bank 1, pins east towards the arbiter
+set x [expr {$x + [width_of $macro(receive1)]}]
+place_macro -macro_name [$macro(payload) getName] -location [list $x $core_south] -orientation MY
+
+foreach inst $macros {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %-40s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}

@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+synth-1,2026-12-20,uncommitted,synth,n/a,n/a,n/a,n/a,n/a,13444,107627
+place-1,2026-12-20,uncommitted,place,-367.5,-1097604,n/a,0.82%,n/a,16070,120271
+place-2,2026-12-20,uncommitted,place,-439.5,-1114510,n/a,0.40%,n/a,13974,101828
+place-3,2026-12-20,uncommitted,place,-429.8,-1248057,n/a,0.83%,n/a,13890,101367
+place-4,2026-12-20,uncommitted,place,-432.6,-1241978,n/a,0.83%,n/a,13884,101299
+place-6,2026-12-20,b83582b,place,-281.8,-773676,n/a,n/a,n/a,12146,87261
