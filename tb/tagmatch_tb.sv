@@ -1,0 +1,2011 @@
+module tagmatch_tb;
+
+  import tm_reference::*;
+
+  typedef struct {
+    logic [127:0] data;
+    int gap;
+  } transfer_t;
+
+  localparam int EXPECT_NONE = -1;
+  localparam int EXPECT_MISS = -2;
+  localparam int INIT_CYCLES_MIN = 256;
+  localparam int INIT_CYCLES_MAX = 400;
+  localparam int HOST_READY_LIMIT = 200;
+  localparam int ERROR_LIMIT = 10;
+
+  real core_period_ns = 1.111;
+  real host_period_ns = 1.666;
+
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+
+  logic hdr_valid = 1'b0;
+  logic hdr_ready;
+  logic [127:0] hdr_data = '0;
+  logic match_valid;
+  logic match_ready = 1'b0;
+  logic [63:0] match_data;
+  logic host_cmd_valid = 1'b0;
+  logic host_cmd_ready;
+  logic [127:0] host_cmd_data = '0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  tagmatch dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .host_clk(host_clk),
+    .host_rst_n(host_rst_n),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .match_valid(match_valid),
+    .match_ready(match_ready),
+    .match_data(match_data),
+    .host_cmd_valid(host_cmd_valid),
+    .host_cmd_ready(host_cmd_ready),
+    .host_cmd_data(host_cmd_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tm_model model = new();
+
+  string test_name = "directed";
+  string case_name = "";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit trace = 0;
+  int cycle = 0;
+  int host_cycle = 0;
+
+  // clocks
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      core_period_ns = value;
+    if ($value$plusargs("host_period_ns=%f", value))
+      host_period_ns = value;
+  end
+
+  always begin
+    #(core_period_ns / 2.0);
+    core_clk = 1'b1;
+    #(core_period_ns / 2.0);
+    core_clk = 1'b0;
+  end
+
+  // start the host clock out of phase so that its edges rarely meet core edges
+  always begin
+    #(host_period_ns * 0.37);
+    forever begin
+      host_clk = 1'b1;
+      #(host_period_ns / 2.0);
+      host_clk = 1'b0;
+      #(host_period_ns / 2.0);
+    end
+  end
+
+  // random numbers
+
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random32();
+    longint unsigned product;
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    product = random_state * 64'h2545_f491_4f6c_dd1d;
+    return product[63:32];
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic logic [67:0] random_key();
+    return {4'(random32()), random32(), random32()};
+  endfunction
+
+  function automatic logic [67:0] key_for_hash(logic [15:0] hash);
+    return key_with_hash(20'(random32()), random32(), hash, model.seed);
+  endfunction
+
+  function automatic logic [15:0] hash_of(logic [67:0] key);
+    return key_hash(key, model.seed);
+  endfunction
+
+  function automatic logic [67:0] key_matching(tm_command receive);
+    logic [67:0] key;
+    key = receive.key;
+    if (receive.any_source)
+      key[35:16] = 20'(random32());
+    if (receive.any_tag)
+      key[67:36] = random32();
+    return key;
+  endfunction
+
+  // run end and errors
+
+  function automatic void begin_case(string name);
+    case_name = name;
+    $display("case %s/%s at cycle %0d", test_name, name, cycle);
+  endfunction
+
+  function automatic void finish_run();
+    $display("summary: %0d core cycles, %0d exact and %0d wildcard posts, %0d rejected posts, %0d command results",
+             cycle, model.exact_posts, model.wild_posts, model.rejections, model.statuses);
+    $display("summary: %0d headers, %0d matched, %0d missed", model.header_count, model.matched, model.missed);
+    $display("headers racing a post: %0d took it, %0d did not", model.raced_taken, model.raced_missed);
+    if (errors > 0)
+      $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %s%s%s cycle %0d (%0.3f ns): %s", test_name, case_name == "" ? "" : "/", case_name, cycle,
+             $realtime, text);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endfunction
+
+  function automatic void check(string problem);
+    if (problem != "")
+      fail(problem);
+  endfunction
+
+  // stimulus queues
+
+  transfer_t header_queue[$];
+  transfer_t command_queue[$];
+  bit header_presenting = 0;
+  bit command_presenting = 0;
+  int header_idle = -1;
+  int command_idle = -1;
+  int unsigned handle_count = 0;
+  int unsigned message_count = 0;
+  int expect_by_message[int unsigned];
+  int latency_limit_by_message[int unsigned];
+
+  // odd multipliers spread the counts over every bit and keep them distinct
+  function automatic logic [23:0] next_handle();
+    handle_count++;
+    return 24'(handle_count * 32'h0079_b5c3);
+  endfunction
+
+  function automatic logic [31:0] next_message();
+    message_count++;
+    return message_count * 32'h9e37_79b1;
+  endfunction
+
+  function automatic int send_header(logic [67:0] key, int gap = 0, int expected = EXPECT_NONE,
+                                     int latency_limit = 0);
+    transfer_t item;
+    int unsigned message;
+    message = next_message();
+    item.data = {28'(random32()), message, key};
+    item.gap = gap;
+    header_queue.push_back(item);
+    if (expected != EXPECT_NONE)
+      expect_by_message[message] = expected;
+    if (latency_limit > 0)
+      latency_limit_by_message[message] = latency_limit;
+    return message;
+  endfunction
+
+  function automatic void send_command(logic [127:0] data, int gap = 0);
+    transfer_t item;
+    item.data = data;
+    item.gap = gap;
+    command_queue.push_back(item);
+  endfunction
+
+  function automatic int post_exact(logic [67:0] key, int gap = 0);
+    logic [127:0] data;
+    data = random128();
+    data[127:124] = KIND_POST_EXACT;
+    data[91:68] = next_handle();
+    data[67:0] = key;
+    send_command(data, gap);
+    return data[91:68];
+  endfunction
+
+  function automatic int post_wild(logic [67:0] key, bit any_source, bit any_tag, int gap = 0);
+    logic [127:0] data;
+    data = random128();
+    data[127:124] = KIND_POST_WILD;
+    data[93] = any_tag;
+    data[92] = any_source;
+    data[91:68] = next_handle();
+    data[67:0] = key;
+    send_command(data, gap);
+    return data[91:68];
+  endfunction
+
+  function automatic void configure(logic [15:0] hash_seed, int depth, bit tree_update, bit lookup_enable,
+                                    int gap = 0);
+    logic [127:0] data;
+    data = random128();
+    data[127:124] = KIND_CONFIGURE;
+    data[20] = lookup_enable;
+    data[19] = tree_update;
+    data[18:16] = depth[2:0];
+    data[15:0] = hash_seed;
+    send_command(data, gap);
+  endfunction
+
+  function automatic void resume(int gap = 0);
+    send_command({KIND_RESUME, 124'h0}, gap);
+  endfunction
+
+  function automatic void advance(int unsigned count, int gap = 0);
+    send_command({KIND_ADVANCE, 104'h0, count[19:0]}, gap);
+  endfunction
+
+  function automatic void unknown_command(logic [3:0] kind, int gap = 0);
+    logic [127:0] data;
+    data = random128();
+    data[127:124] = kind;
+    send_command(data, gap);
+  endfunction
+
+  // core side
+
+  int core_release_cycle = 0;
+  bit ready_seen = 0;
+  int reset_edges = 0;
+  bit result_holding = 0;
+  logic [63:0] result_held = '0;
+  int result_first_seen = 0;
+  int stall_percent = 0;
+  bit stall_hold = 0;
+  int latency_max = 0;
+  int latency_contended_max = 0;
+  int slow_reports = 0;
+  int last_stall_cycle = -1;
+
+  bit stream_headers = 0;
+  tm_command stream_target = null;
+  bit workload_posting = 0;
+  int posts_due = 0;
+  int window_start = -1;
+  int window_end = -1;
+  int window_results = 0;
+  int window_posts = 0;
+  int window_latency_max = 0;
+  int window_uncontended = 0;
+  int window_latency_count[int];
+
+  always @(posedge core_clk) begin
+    cycle++;
+    watch_resets();
+    watch_headers();
+    watch_results();
+    if (!match_ready)
+      last_stall_cycle = cycle;
+    drive_headers();
+    match_ready <= !stall_hold && !chance(stall_percent);
+    if (workload_posting && cycle % 8 == 4)
+      posts_due++;
+  end
+
+  function automatic void watch_resets();
+    if (!core_rst_n) begin
+      if (hdr_ready)
+        fail("hdr_ready high while core_rst_n is asserted");
+      if (match_valid && reset_edges > 0)
+        fail("match_valid high during core reset");
+      reset_edges++;
+      return;
+    end
+    reset_edges = 0;
+    if (!ready_seen) begin
+      if (hdr_ready) begin
+        ready_seen = 1;
+        if (cycle - core_release_cycle < INIT_CYCLES_MIN)
+          fail($sformatf("hdr_ready high %0d cycles after core reset, before the bin table can be initialised",
+                         cycle - core_release_cycle));
+      end else if (cycle - core_release_cycle > INIT_CYCLES_MAX) begin
+        fail($sformatf("hdr_ready still low %0d cycles after core reset", cycle - core_release_cycle));
+        ready_seen = 1;
+      end
+    end
+    if (model.lookups_confirmed_off && hdr_ready)
+      fail("hdr_ready high after lookups were disabled");
+  endfunction
+
+  function automatic void watch_headers();
+    if (core_rst_n && hdr_valid && hdr_ready) begin
+      check(model.header_accepted(hdr_data, cycle));
+      if (trace)
+        $display("%0d: header %h key %h", cycle, hdr_data[99:68], hdr_data[67:0]);
+    end
+  endfunction
+
+  function automatic void watch_results();
+    if (!core_rst_n) begin
+      result_holding = 0;
+      return;
+    end
+    if (result_holding && (!match_valid || match_data !== result_held))
+      fail($sformatf("match-out changed while not taken: held %s, now valid %b %s",
+                     describe_result(result_held), match_valid, describe_result(match_data)));
+    if (match_valid && !result_holding)
+      result_first_seen = cycle - 1;
+    if (match_valid && match_ready) begin
+      string problem;
+      if (trace)
+        $display("%0d: result %s", cycle, describe_result(match_data));
+      problem = model.result_seen(match_data, cycle);
+      check(problem);
+      if (problem == "" && match_data[1:0] <= RESULT_MISS)
+        header_done(model.last_header, match_data);
+      result_holding = 0;
+    end else begin
+      result_holding = match_valid;
+      result_held = match_data;
+    end
+  endfunction
+
+  function automatic void header_done(tm_header header, logic [63:0] word);
+    int latency;
+    int unsigned message;
+    latency = result_first_seen - header.accept_cycle;
+    message = header.message;
+    if (last_stall_cycle >= header.accept_cycle) begin
+      latency_limit_by_message.delete(message);
+    end else if (header.contended) begin
+      if (latency > latency_contended_max)
+        latency_contended_max = latency;
+    end else begin
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency > 11 && slow_reports < 6 && header.accept_cycle >= window_start && header.accept_cycle < window_end)
+      begin
+        slow_reports++;
+        $display("uncontended header over 11 cycles: message %h key %h hash %h accepted at cycle %0d, %0d cycles, %s",
+                 message, header.key, hash_of(header.key), header.accept_cycle, latency, describe_result(word));
+      end
+    end
+    if (expect_by_message.exists(message)) begin
+      int expected;
+      expected = expect_by_message[message];
+      if (expected == EXPECT_MISS && word[1:0] != RESULT_MISS)
+        fail($sformatf("header message %h: directed case expects a miss, seen %s", message, describe_result(word)));
+      if (expected >= 0 && (word[1:0] != RESULT_MATCH || word[26:3] != expected[23:0]))
+        fail($sformatf("header message %h: directed case expects handle %h, seen %s", message, expected[23:0],
+                       describe_result(word)));
+      expect_by_message.delete(message);
+    end
+    if (latency_limit_by_message.exists(message)) begin
+      if (latency > latency_limit_by_message[message])
+        fail($sformatf("header message %h: latency %0d cycles, limit %0d", message, latency,
+                       latency_limit_by_message[message]));
+      latency_limit_by_message.delete(message);
+    end
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+      window_results++;
+    if (window_start >= 0 && header.accept_cycle >= window_start && header.accept_cycle < window_end &&
+        !header.contended) begin
+      window_uncontended++;
+      if (window_latency_count.exists(latency))
+        window_latency_count[latency]++;
+      else
+        window_latency_count[latency] = 1;
+      if (latency > window_latency_max)
+        window_latency_max = latency;
+    end
+  endfunction
+
+  function automatic void drive_headers();
+    if (hdr_valid && hdr_ready && core_rst_n) begin
+      header_presenting = 0;
+      if (stream_target != null)
+        stream_target.wanted_by--;
+      stream_target = null;
+    end
+    if (header_presenting)
+      return;
+    if (stream_headers) begin
+      hdr_valid <= 1'b1;
+      hdr_data <= {28'(random32()), next_message(), stream_key()};
+      header_presenting = 1;
+      return;
+    end
+    if (header_queue.size() == 0) begin
+      hdr_valid <= 1'b0;
+      return;
+    end
+    if (header_idle < 0)
+      header_idle = header_queue[0].gap;
+    if (header_idle > 0) begin
+      header_idle--;
+      hdr_valid <= 1'b0;
+      return;
+    end
+    hdr_valid <= 1'b1;
+    hdr_data <= header_queue[0].data;
+    void'(header_queue.pop_front());
+    header_presenting = 1;
+    header_idle = -1;
+  endfunction
+
+  // workload headers
+  function automatic logic [67:0] stream_key();
+    tm_command eligible[$];
+    foreach (model.receives[i])
+      if (model.receives[i].wanted_by == 0 && model.surely_visible(model.receives[i], cycle))
+        eligible.push_back(model.receives[i]);
+    if (eligible.size() == 0)
+      return random_key();
+    stream_target = eligible[random_below(eligible.size())];
+    stream_target.wanted_by++;
+    return key_matching(stream_target);
+  endfunction
+
+  // host side
+
+  always @(posedge host_clk) begin
+    host_cycle++;
+    watch_commands();
+    drive_commands();
+  end
+
+  function automatic void watch_commands();
+    if ((!core_rst_n || !host_rst_n) && host_cmd_ready)
+      fail($sformatf("host_cmd_ready high while %s is asserted", core_rst_n ? "host_rst_n" : "core_rst_n"));
+    if (core_rst_n && host_cmd_ready && cycle - core_release_cycle < INIT_CYCLES_MIN)
+      fail($sformatf("host_cmd_ready high %0d core cycles after core reset", cycle - core_release_cycle));
+    if (host_cmd_valid && host_cmd_ready && core_rst_n && host_rst_n) begin
+      if (trace)
+        $display("%0d: command %0d kind %0d handle %h key %h", cycle, model.command_count + 1,
+                 host_cmd_data[127:124], host_cmd_data[91:68], host_cmd_data[67:0]);
+      check(model.command_entered(host_cmd_data, cycle));
+      if (window_start >= 0 && cycle >= window_start && cycle < window_end &&
+          model.last_command.accepted)
+        window_posts++;
+    end
+  endfunction
+
+  function automatic void drive_commands();
+    if (host_cmd_valid && host_cmd_ready && core_rst_n && host_rst_n)
+      command_presenting = 0;
+    if (command_presenting)
+      return;
+    if (workload_posting && posts_due > 0 && command_queue.size() == 0) begin
+      workload_post();
+      posts_due--;
+    end
+    if (command_queue.size() == 0) begin
+      host_cmd_valid <= 1'b0;
+      return;
+    end
+    if (command_idle < 0)
+      command_idle = command_queue[0].gap;
+    if (command_idle > 0) begin
+      command_idle--;
+      host_cmd_valid <= 1'b0;
+      return;
+    end
+    host_cmd_valid <= 1'b1;
+    host_cmd_data <= command_queue[0].data;
+    void'(command_queue.pop_front());
+    command_presenting = 1;
+    command_idle = -1;
+  endfunction
+
+  // workload posts
+  function automatic void workload_post();
+    if (model.live_count(1, 0) < WILD_ENTRIES - 6 && chance(8)) begin
+      void'(post_wild(random_key(), chance(50), chance(50)));
+    end else if (model.receives.size() > 0 && chance(15)) begin
+      tm_command partner;
+      partner = model.receives[random_below(model.receives.size())];
+      void'(post_exact(key_for_hash(hash_of(partner.key))));
+    end else begin
+      void'(post_exact(random_key()));
+    end
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_until_sent(int limit = 20000);
+    int start;
+    start = cycle;
+    while (header_queue.size() > 0 || header_presenting || command_queue.size() > 0 || command_presenting) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("stimulus not taken within %0d cycles: %0d headers and %0d commands waiting, hdr_ready %b host_cmd_ready %b",
+                       limit, header_queue.size() + header_presenting, command_queue.size() + command_presenting,
+                       hdr_ready, host_cmd_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  // drain is served by one process, because Verilator copies a task body into every call site
+  int drain_requests = 0;
+  int drains_done = 0;
+
+  task automatic drain();
+    drain_requests++;
+    wait (drains_done == drain_requests);
+  endtask
+
+  initial forever begin
+    int start;
+    wait (drain_requests != drains_done);
+    wait_until_sent();
+    start = cycle;
+    while (model.results_owed() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%0d headers and %0d commands without a result after 8000 cycles",
+                       model.in_flight.size(), model.results_owed() - model.in_flight.size()));
+        finish_run();
+      end
+    end
+    wait_visible();
+    drains_done = drain_requests;
+  end
+
+  // send an unknown command as a fence when the bound is far, since it ends only after every post ahead of it
+  task automatic wait_visible(int limit = 8000);
+    int start;
+    wait_until_sent();
+    start = cycle;
+    if (model.all_visible_cycle() > cycle + 400) begin
+      unknown_command(4'hf);
+      wait_until_sent();
+      while (model.results_owed() > 0) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%0d results missing after %0d cycles", model.results_owed(), limit));
+          finish_run();
+        end
+      end
+    end
+    while (cycle < model.all_visible_cycle()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("posts still not surely committed after %0d cycles", limit));
+        finish_run();
+      end
+    end
+    @(posedge core_clk);
+  endtask
+
+  task automatic throttle(int depth = 4);
+    while (header_queue.size() > depth || command_queue.size() > depth)
+      @(posedge core_clk);
+  endtask
+
+  // sweep
+  task automatic sweep();
+    for (int round = 0; round < 6 && model.receives.size() > 0; round++) begin
+      logic [67:0] keys[$];
+      drain();
+      foreach (model.receives[i])
+        keys.push_back(key_matching(model.receives[i]));
+      foreach (keys[i]) begin
+        void'(send_header(keys[i], random_below(2)));
+        throttle(8);
+      end
+    end
+    drain();
+    if (model.receives.size() > 0)
+      fail($sformatf("%0d receives left after sweeping, the first command %0d handle %h key %h entered at cycle %0d",
+                     model.receives.size(), model.receives[0].index, model.receives[0].handle, model.receives[0].key,
+                     model.receives[0].entry_cycle));
+  endtask
+
+  // resets
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    model.core_reset();
+    stall_percent = 0;
+    stall_hold = 0;
+    wait_cycles(6);
+    #(core_period_ns * 0.3);
+    host_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    ready_seen = 0;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int start;
+    start = cycle;
+    while (!(hdr_ready && host_cmd_ready)) begin
+      @(posedge core_clk);
+      if (cycle - start > INIT_CYCLES_MAX + 50) begin
+        fail($sformatf("ready low %0d cycles after reset: hdr_ready %b host_cmd_ready %b", cycle - start,
+                       hdr_ready, host_cmd_ready));
+        finish_run();
+      end
+    end
+  endtask
+
+  // reset pulses
+  task automatic core_reset_pulse(real after_edge_ns, int length);
+    for (int tries = 0; ; tries++) begin
+      @(posedge core_clk);
+      #(after_edge_ns);
+      if (hdr_valid && host_cmd_valid)
+        break;
+      if (tries > 4000) begin
+        fail("no traffic to hold across the core reset");
+        break;
+      end
+    end
+    core_rst_n = 1'b0;
+    model.core_reset();
+    $display("core reset asserted %0.3f ns after edge %0d with hdr_valid and host_cmd_valid high", after_edge_ns,
+             cycle);
+    wait_cycles(length);
+    #(core_period_ns * random_below(90) / 100.0);
+    core_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    ready_seen = 0;
+  endtask
+
+  task automatic host_reset_pulse(real after_edge_ns, int length);
+    int start;
+    for (int tries = 0; ; tries++) begin
+      @(posedge host_clk);
+      #(after_edge_ns);
+      if (host_cmd_valid)
+        break;
+      if (tries > 4000) begin
+        fail("no command to hold across the host reset");
+        break;
+      end
+    end
+    host_rst_n = 1'b0;
+    model.host_reset(cycle);
+    $display("host reset asserted %0.3f ns after a host edge with host_cmd_valid high, %0d commands with an open fate",
+             after_edge_ns, model.unsure.size());
+    repeat (length) @(posedge host_clk);
+    #(host_period_ns * random_below(90) / 100.0);
+    host_rst_n = 1'b1;
+    start = host_cycle;
+    while (!host_cmd_ready) begin
+      @(posedge host_clk);
+      if (host_cycle - start > HOST_READY_LIMIT) begin
+        fail("host_cmd_ready still low after host reset");
+        break;
+      end
+    end
+    $display("host_cmd_ready back %0d host cycles after host reset", host_cycle - start);
+  endtask
+
+  // random traffic
+
+  logic [67:0] pool[$];
+
+  function automatic void build_pool(int bin_count, int singles);
+    pool.delete();
+    for (int b = 0; b < bin_count; b++) begin
+      logic [15:0] base;
+      logic [67:0] twin;
+      base = 16'(random32());
+      twin = key_for_hash(base);
+      pool.push_back(twin);
+      pool.push_back(key_for_hash(base));
+      pool.push_back(key_for_hash(base ^ 16'h0001));
+      pool.push_back(key_for_hash(base ^ 16'h0003));
+      pool.push_back(key_for_hash(base ^ 16'h0004));
+      pool.push_back(key_for_hash(base ^ 16'h0010));
+      pool.push_back(key_for_hash(base ^ 16'h0040));
+      pool.push_back(key_for_hash(base ^ 16'h00c0));
+    end
+    for (int i = 0; i < singles; i++)
+      pool.push_back(random_key());
+  endfunction
+
+  function automatic logic [67:0] pool_key();
+    return pool[random_below(pool.size())];
+  endfunction
+
+  function automatic logic [67:0] traffic_header_key();
+    int pick;
+    pick = random_below(100);
+    if (pick < 50)
+      return pool_key();
+    if (pick < 75 && model.receives.size() > 0)
+      return key_matching(model.receives[random_below(model.receives.size())]);
+    if (pick < 88) begin
+      logic [67:0] key;
+      int bit_index;
+      key = pool_key();
+      bit_index = random_below(68);
+      key[bit_index] = !key[bit_index];
+      return key;
+    end
+    return random_key();
+  endfunction
+
+  function automatic void traffic_post(int wild_percent, int exact_room, int wild_room);
+    logic [67:0] key;
+    key = pool_key();
+    if (chance(wild_percent)) begin
+      if (model.live_count(1, 0) >= wild_room)
+        return;
+      if (chance(50))
+        key[35:16] = 20'(random32());
+      if (chance(50))
+        key[67:36] = random32();
+      void'(post_wild(key, chance(50), chance(50), random_below(3)));
+    end else begin
+      if (model.live_count(0, 0) >= exact_room)
+        return;
+      void'(post_exact(key, random_below(3)));
+    end
+  endfunction
+
+  task automatic traffic(int steps, int header_percent, int post_percent, int wild_percent,
+                         int exact_room = 400, int wild_room = WILD_ENTRIES - 8, int status_percent = 3);
+    for (int step = 0; step < steps; step++) begin
+      int pick;
+      pick = random_below(100);
+      if (pick < header_percent) begin
+        void'(send_header(traffic_header_key(), random_below(3) == 0 ? random_below(4) : 0));
+      end else if (pick < header_percent + post_percent) begin
+        traffic_post(wild_percent, exact_room, wild_room);
+      end else if (pick < header_percent + post_percent + status_percent) begin
+        case (random_below(3))
+          0: unknown_command(random_below(2) == 0 ? 4'h0 : 4'(6 + random_below(10)));
+          1: resume();
+          default: advance(random_below(64));
+        endcase
+      end
+      throttle(3);
+    end
+  endtask
+
+  // directed cases
+
+  task automatic case_basic();
+    logic [67:0] key;
+    int first;
+    int second;
+    int third;
+    begin_case("basic");
+    key = random_key();
+    first = post_exact(key);
+    drain();
+    void'(send_header(key, 0, first));
+    void'(send_header(key, 0, EXPECT_MISS));
+    drain();
+    first = post_exact(key);
+    second = post_exact(key);
+    third = post_exact(key);
+    drain();
+    void'(send_header(key, 0, first));
+    void'(send_header(key, 0, second));
+    void'(send_header(key, 0, third));
+    void'(send_header(key, 0, EXPECT_MISS));
+    drain();
+  endtask
+
+  task automatic case_exact_against_wildcard();
+    logic [67:0] key;
+    int exact;
+    int wild;
+    begin_case("exact_against_wildcard");
+    key = random_key();
+    wild = post_wild(key, 1, 0);
+    exact = post_exact(key);
+    drain();
+    void'(send_header(key, 0, wild));
+    void'(send_header(key, 0, exact));
+    drain();
+    exact = post_exact(key);
+    wild = post_wild(key, 0, 1);
+    drain();
+    void'(send_header(key, 0, exact));
+    void'(send_header(key, 0, wild));
+    void'(send_header(key, 0, EXPECT_MISS));
+    drain();
+  endtask
+
+  task automatic case_wildcard_flags();
+    begin_case("wildcard_flags");
+    for (int flags = 0; flags < 4; flags++)
+      for (int probe = 0; probe < 5; probe++) begin
+        logic [67:0] key;
+        logic [67:0] header_key;
+        bit hit;
+        int handle;
+        key = random_key();
+        header_key = key;
+        if (probe == 1 || probe == 3)
+          header_key[35:16] ^= 20'h00001 << random_below(20);
+        if (probe == 2 || probe == 3)
+          header_key[67:36] ^= 32'h1 << random_below(32);
+        if (probe == 4)
+          header_key[15:0] ^= 16'h1 << random_below(16);
+        hit = probe == 0 || (probe == 1 && flags[0]) || (probe == 2 && flags[1]) || (probe == 3 && flags == 3);
+        handle = post_wild(key, flags[0], flags[1]);
+        drain();
+        void'(send_header(header_key, 0, hit ? handle : EXPECT_MISS));
+        if (!hit)
+          void'(send_header(key, 0, handle));
+        drain();
+      end
+  endtask
+
+  task automatic case_commands();
+    begin_case("commands");
+    unknown_command(4'h0);
+    for (int kind = 6; kind < 16; kind++)
+      unknown_command(kind[3:0]);
+    resume();
+    advance(0);
+    advance(7);
+    resume();
+    drain();
+  endtask
+
+  task automatic case_wildcard_back_to_back();
+    logic [67:0] key;
+    int first;
+    int second;
+    begin_case("wildcard_back_to_back");
+    for (int gap = 0; gap < 3; gap++) begin
+      key = random_key();
+      first = post_wild(key, 1, 0);
+      second = post_wild(key, 1, 0);
+      drain();
+      key[35:16] = 20'(random32());
+      void'(send_header(key, 0, first));
+      key[35:16] = 20'(random32());
+      void'(send_header(key, gap, second));
+      void'(send_header(key, gap, EXPECT_MISS));
+      drain();
+    end
+  endtask
+
+  task automatic case_wildcard_compaction();
+    logic [67:0] base;
+    logic [67:0] key_a;
+    logic [67:0] key_b;
+    int taken_a;
+    int other;
+    int wanted_b;
+    int later_b;
+    begin_case("wildcard_removal_race");
+    for (int gap = 0; gap < 4; gap++)
+      for (int shape = 0; shape < 2; shape++) begin
+        base = random_key();
+        key_a = base;
+        key_a[67:36] = 32'h0000_0007;
+        key_b = base;
+        key_b[67:36] = 32'h0000_0009;
+        taken_a = post_wild(key_a, 1, 0);
+        if (shape == 0) begin
+          wanted_b = post_wild(key_b, 1, 0);
+          other = post_wild({32'h0000_0008, base[35:0]}, 1, 0);
+          later_b = post_wild(key_b, 1, 0);
+        end else begin
+          other = post_wild({32'h0000_0008, base[35:0]}, 1, 0);
+          wanted_b = post_wild(key_b, 1, 0);
+          later_b = post_wild(key_b, 0, 1);
+        end
+        drain();
+        key_a[35:16] = 20'(random32());
+        void'(send_header(key_a, 0, taken_a));
+        key_b[35:16] = shape == 0 ? 20'(random32()) : base[35:16];
+        void'(send_header(key_b, gap, wanted_b));
+        void'(send_header(key_b, 0, later_b));
+        void'(send_header({32'h0000_0008, base[35:0]}, 0, other));
+        drain();
+      end
+  endtask
+
+  task automatic case_shared_leaf_post();
+    logic [15:0] hash;
+    logic [67:0] key_a;
+    logic [67:0] key_b;
+    logic [67:0] key_c;
+    int head;
+    int tail;
+    int late_a;
+    int late_c;
+    begin_case("tail_first_match");
+    for (int variant = 0; variant < 3; variant++) begin
+      hash = 16'(random32());
+      key_a = key_for_hash(hash);
+      key_b = key_for_hash(hash);
+      key_c = key_for_hash(hash);
+      head = post_exact(key_a);
+      tail = post_exact(key_b);
+      drain();
+      void'(send_header(key_b, 0, tail));
+      drain();
+      stall_hold = 1;
+      if (variant == 2)
+        void'(send_header(key_b, 0, EXPECT_MISS));
+      void'(send_header(key_a, 0, head));
+      wait_cycles(12);
+      late_a = post_exact(key_a);
+      late_c = post_exact(key_c);
+      if (variant == 1)
+        void'(send_header(key_c, 20));
+      wait_cycles(90);
+      stall_hold = 0;
+      drain();
+      void'(send_header(key_a, 0, late_a));
+      if (variant != 1)
+        void'(send_header(key_c, 0, late_c));
+      void'(send_header(key_b, 0, EXPECT_MISS));
+      drain();
+      sweep();
+    end
+  endtask
+
+  task automatic case_deep_leaf_latency();
+    logic [15:0] hash;
+    logic [67:0] key_a;
+    logic [67:0] key_b;
+    int receives_a[5];
+    int receive_b;
+    logic [15:0] differences[4] = '{16'h0001, 16'h0002, 16'h0003, 16'h0001};
+    begin_case("hash_low_bits");
+    for (int variant = 0; variant < 4; variant++) begin
+      hash = 16'(random32());
+      key_a = key_for_hash(hash);
+      key_b = key_for_hash(hash ^ differences[variant]);
+      foreach (receives_a[i])
+        receives_a[i] = post_exact(key_a);
+      receive_b = post_exact(key_b);
+      drain();
+      void'(send_header(key_b, 0, receive_b, 11));
+      drain();
+      foreach (receives_a[i])
+        void'(send_header(key_a, 0, receives_a[i]));
+      drain();
+    end
+  endtask
+
+  task automatic case_split_and_collapse();
+    begin_case("split_and_collapse");
+    for (int level = 1; level <= 4; level++)
+      for (int order = 0; order < 2; order++) begin
+        logic [15:0] hash;
+        logic [67:0] key_p;
+        logic [67:0] key_q;
+        int first;
+        int second;
+        hash = 16'(random32());
+        key_p = key_for_hash(hash);
+        key_q = key_for_hash(hash ^ (16'h0001 << (2 * (4 - level))));
+        first = post_exact(key_p);
+        second = post_exact(key_q);
+        drain();
+        if (order == 0) begin
+          void'(send_header(key_p, 0, first));
+          void'(send_header(key_q, 0, second));
+        end else begin
+          void'(send_header(key_q, 0, second));
+          void'(send_header(key_p, 0, first));
+        end
+        void'(send_header(key_p, 0, EXPECT_MISS));
+        drain();
+        first = post_exact(key_q);
+        drain();
+        void'(send_header(key_p, 0, EXPECT_MISS));
+        void'(send_header(key_q, 0, first));
+        void'(send_header(key_q, 0, EXPECT_MISS));
+        drain();
+      end
+  endtask
+
+  task automatic case_list_removals();
+    logic [15:0] hash;
+    logic [67:0] keys[5];
+    int handles[5];
+    int extra;
+    begin_case("list_removals");
+    hash = 16'(random32());
+    foreach (keys[i])
+      keys[i] = key_for_hash(hash);
+    for (int i = 0; i < 4; i++)
+      handles[i] = post_exact(keys[i]);
+    drain();
+    void'(send_header(keys[2], 0, handles[2]));
+    void'(send_header(keys[3], 0, handles[3]));
+    void'(send_header(keys[0], 0, handles[0]));
+    drain();
+    handles[4] = post_exact(keys[4]);
+    extra = post_exact(keys[1]);
+    drain();
+    void'(send_header(keys[1], 0, handles[1]));
+    void'(send_header(keys[4], 1, handles[4]));
+    void'(send_header(keys[1], 0, extra));
+    void'(send_header(keys[3], 0, EXPECT_MISS));
+    drain();
+    for (int i = 0; i < 4; i++)
+      handles[i] = post_exact(keys[i]);
+    drain();
+    void'(send_header(keys[0], 0, handles[0]));
+    void'(send_header(keys[1], 0, handles[1]));
+    void'(send_header(keys[2], 0, handles[2]));
+    void'(send_header(keys[3], 0, handles[3]));
+    drain();
+  endtask
+
+  task automatic case_header_races_post();
+    begin_case("post_race");
+    for (int delay = 0; delay < 80; delay += (delay < 10 ? 1 : 7)) begin
+      logic [67:0] key;
+      key = random_key();
+      void'(post_exact(key));
+      wait_until_sent();
+      wait_cycles(delay);
+      void'(send_header(key));
+      drain();
+      void'(send_header(key));
+      drain();
+      if (model.receives.size() > 0)
+        fail("racing post neither taken nor reported");
+    end
+  endtask
+
+  task automatic case_crowded_leaf();
+    logic [15:0] hash;
+    logic [67:0] keys[6];
+    begin_case("crowded_leaf");
+    hash = 16'(random32());
+    foreach (keys[i])
+      keys[i] = key_for_hash(hash);
+    for (int round = 0; round < 3; round++)
+      foreach (keys[i])
+        void'(post_exact(keys[i]));
+    drain();
+    for (int step = 0; step < 120; step++) begin
+      if (chance(70))
+        void'(send_header(keys[random_below(6)], chance(80) ? 0 : random_below(3)));
+      else
+        void'(post_exact(keys[random_below(6)]));
+      throttle(4);
+    end
+    drain();
+    for (int round = 0; round < 4; round++)
+      foreach (keys[i])
+        void'(post_exact(keys[(i + round) % 6]));
+    drain();
+    for (int i = 0; i < 30; i++)
+      void'(send_header(keys[random_below(6)]));
+    sweep();
+  endtask
+
+  task automatic test_directed();
+    start_up();
+    stall_percent = 0;
+    case_basic();
+    case_exact_against_wildcard();
+    case_wildcard_flags();
+    case_commands();
+    case_wildcard_back_to_back();
+    case_wildcard_compaction();
+    case_shared_leaf_post();
+    case_deep_leaf_latency();
+    case_split_and_collapse();
+    case_list_removals();
+    case_header_races_post();
+    case_crowded_leaf();
+    case_node_pool();
+    stall_percent = 20;
+    case_basic();
+    case_wildcard_compaction();
+    case_list_removals();
+  endtask
+
+  // depth limits
+
+  task automatic test_random();
+    int depths[4] = '{4, 1, 3, 2};
+    start_up();
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [15:0] hash_seed;
+      hash_seed = phase == 0 ? 16'h0000 : 16'(random32());
+      drain();
+      configure(hash_seed, depths[phase], 1, 1);
+      drain();
+      begin_case($sformatf("depth_%0d", depths[phase]));
+      if (depths[phase] == 4) begin
+        begin_case("fill_512");
+        fill_exact(EXACT_ROWS);
+        void'(post_exact(random_key()));
+        drain();
+        resume();
+        sweep();
+        begin_case("depth_4");
+      end
+      build_pool(6, 16);
+      stall_percent = 10 * phase;
+      traffic(700, 55, 35, 15);
+      stall_percent = 0;
+      sweep();
+    end
+  endtask
+
+  // wildcard mixes
+
+  task automatic case_list_churn();
+    begin_case("list_churn");
+    for (int round = 0; round < 4; round++) begin
+      logic [67:0] keys[$];
+      for (int i = 0; i < WILD_ENTRIES; i++)
+        void'(post_wild(random_key(), chance(50), chance(50)));
+      drain();
+      foreach (model.receives[i])
+        if (model.receives[i].is_wildcard)
+          keys.push_back(key_matching(model.receives[i]));
+      keys.shuffle();
+      foreach (keys[i]) begin
+        void'(send_header(keys[i], i % 7 == 6 ? random_below(3) : 0));
+        if (i % 9 == 8)
+          void'(send_header(random_key()));
+        if (i == WILD_ENTRIES / 2) begin
+          drain();
+          for (int j = 0; j < 6; j++)
+            void'(post_wild(random_key(), chance(50), chance(50)));
+        end
+        throttle(12);
+      end
+      sweep();
+    end
+  endtask
+
+  task automatic test_wildcard();
+    logic [15:0] communicators[2];
+    logic [19:0] sources[3];
+    logic [31:0] tags[3];
+    start_up();
+    foreach (communicators[i])
+      communicators[i] = 16'(random32());
+    foreach (sources[i])
+      sources[i] = 20'(random32());
+    foreach (tags[i])
+      tags[i] = random32();
+    for (int phase = 0; phase < 3; phase++) begin
+      begin_case($sformatf("mix_%0d", phase));
+      stall_percent = 15 * phase;
+      for (int step = 0; step < 900; step++) begin
+        logic [67:0] key;
+        int pick;
+        key = {tags[random_below(3)], sources[random_below(3)], communicators[random_below(2)]};
+        pick = random_below(100);
+        if (pick < 50) begin
+          if (chance(5))
+            key[15:0] = 16'(random32());
+          void'(send_header(key, chance(60) ? 0 : random_below(4)));
+        end else if (pick < 72) begin
+          if (model.live_count(1, 0) < WILD_ENTRIES - 8)
+            void'(post_wild(key, chance(50), chance(50), random_below(2)));
+        end else if (pick < 95) begin
+          if (model.live_count(0, 0) < 400)
+            void'(post_exact(key, random_below(2)));
+        end
+        throttle(3);
+      end
+      sweep();
+    end
+    case_list_churn();
+  endtask
+
+  // full tables
+
+  task automatic fill_exact(int count);
+    for (int i = 0; i < count; i++) begin
+      void'(post_exact(random_key()));
+      throttle(16);
+    end
+    drain();
+  endtask
+
+  task automatic take_one_receive(bit is_wildcard);
+    foreach (model.receives[i])
+      if (model.receives[i].is_wildcard == is_wildcard) begin
+        void'(send_header(key_matching(model.receives[i]), 0, model.receives[i].handle));
+        break;
+      end
+    drain();
+  endtask
+
+  task automatic case_rejection_and_resume();
+    logic [67:0] key;
+    int first;
+    begin_case("rejection");
+    fill_exact(EXACT_ROWS);
+    if (model.live_count(0, 0) != EXACT_ROWS)
+      fail("fill did not reach 512 receives");
+    key = random_key();
+    void'(post_exact(key));
+    void'(post_wild(random_key(), 1, 0));
+    drain();
+    take_one_receive(0);
+    void'(post_exact(random_key()));
+    void'(post_wild(random_key(), 0, 1));
+    drain();
+    resume();
+    first = post_exact(key);
+    void'(post_exact(random_key()));
+    drain();
+    resume();
+    drain();
+    for (int i = 0; i < WILD_ENTRIES; i++)
+      void'(post_wild(random_key(), chance(50), 1));
+    drain();
+    void'(post_wild(random_key(), 1, 1));
+    drain();
+    take_one_receive(0);
+    void'(post_exact(random_key()));
+    drain();
+    take_one_receive(1);
+    void'(post_wild(random_key(), 1, 0));
+    drain();
+    resume();
+    void'(post_wild(random_key(), 1, 0));
+    void'(post_exact(random_key()));
+    void'(post_wild(random_key(), 0, 1));
+    drain();
+    resume();
+    drain();
+    void'(send_header(key, 0, first));
+    sweep();
+  endtask
+
+  task automatic case_node_pool();
+    logic [67:0] partners[$];
+    begin_case("node_pool");
+    for (int bin = 0; bin < 256; bin++) begin
+      logic [15:0] hash;
+      hash = {bin[7:0], 2'b00, 4'(random32()), 2'b00};
+      void'(post_exact(key_for_hash(hash)));
+      void'(post_exact(key_for_hash(hash ^ 16'h0001)));
+      throttle(16);
+    end
+    drain();
+    foreach (model.receives[i])
+      if (i % 2 == 1)
+        partners.push_back(model.receives[i].key);
+    foreach (partners[i]) begin
+      void'(send_header(partners[i], random_below(2)));
+      throttle(8);
+    end
+    drain();
+    for (int pair = 0; pair < 128; pair++) begin
+      logic [15:0] hash;
+      hash = {8'(random32()), 2'(1 + random_below(3)), 4'(random32()), 2'b00};
+      void'(post_exact(key_for_hash(hash)));
+      void'(post_exact(key_for_hash(hash ^ 16'h0002)));
+      throttle(16);
+    end
+    drain();
+    if (model.live_count(0, 0) != EXACT_ROWS)
+      fail($sformatf("pair fill reached %0d receives", model.live_count(0, 0)));
+    void'(post_exact(random_key()));
+    resume();
+    drain();
+    sweep();
+  endtask
+
+  // half the keys share a level-1 slot with a partner that differs at one random level
+  task automatic fill_mixed(int count);
+    while (model.live_count(0, 0) < count) begin
+      logic [15:0] hash;
+      hash = 16'(random32());
+      void'(post_exact(key_for_hash(hash)));
+      if (chance(50) && model.live_count(0, 0) + 1 < count)
+        void'(post_exact(key_for_hash(hash ^ (16'h0001 << (2 * random_below(4) + random_below(2))))));
+      throttle(16);
+      if (command_queue.size() > 8)
+        drain();
+    end
+    drain();
+  endtask
+
+  task automatic case_table_churn();
+    begin_case("table_churn");
+    for (int round = 0; round < 2; round++) begin
+      fill_mixed(EXACT_ROWS);
+      void'(post_exact(random_key()));
+      drain();
+      resume();
+      sweep();
+    end
+  endtask
+
+  task automatic test_full();
+    start_up();
+    case_rejection_and_resume();
+    case_table_churn();
+  endtask
+
+  // backpressure
+
+  task automatic test_backpressure();
+    start_up();
+    build_pool(6, 16);
+    for (int phase = 0; phase < 6; phase++) begin
+      begin_case($sformatf("stall_%0d", phase));
+      stall_percent = phase % 2 ? 50 : 80;
+      fork
+        traffic(500, 55, 30, 15);
+        begin
+          wait_cycles(100 + random_below(200));
+          stall_hold = 1;
+          wait_cycles(150 + random_below(250));
+          stall_hold = 0;
+        end
+      join
+      stall_percent = 0;
+      drain();
+    end
+    sweep();
+  endtask
+
+  // sequence wrap
+
+  function automatic int unsigned sequence_position(int unsigned value);
+    return ((value >> 22) & 3) * (QUARTER - RESERVED) + (value % QUARTER) - RESERVED;
+  endfunction
+
+  task automatic advance_to(int unsigned target);
+    int unsigned distance;
+    int unsigned total;
+    total = 4 * (QUARTER - RESERVED);
+    distance = (sequence_position(target) + total - sequence_position(model.sequence_next)) % total;
+    while (distance > 0) begin
+      int unsigned step;
+      step = distance > 20'hfffff ? 20'hfffff : distance;
+      advance(step);
+      distance -= step;
+    end
+    drain();
+  endtask
+
+  task automatic test_sequence();
+    logic [67:0] lasting_exact[10];
+    logic [67:0] lasting_partner[10];
+    logic [67:0] lasting_wild[10];
+    int lasting_exact_handle[10];
+    int lasting_partner_handle[10];
+    int lasting_wild_handle[10];
+    logic [67:0] pair_key[$];
+    int pair_first[$];
+    int pair_second[$];
+    int unsigned targets[10];
+    start_up();
+    for (int k = 0; k < 10; k++) begin
+      logic [15:0] hash;
+      hash = 16'(random32());
+      lasting_exact[k] = key_for_hash(hash);
+      lasting_partner[k] = key_for_hash(hash ^ 16'h0001);
+      lasting_wild[k] = random_key();
+      lasting_exact_handle[k] = post_exact(lasting_exact[k]);
+      lasting_partner_handle[k] = post_exact(lasting_partner[k]);
+      lasting_wild_handle[k] = post_wild(lasting_wild[k], k % 2 == 0, k % 2 == 1);
+    end
+    drain();
+    for (int k = 0; k < 10; k++)
+      targets[k] = ((k + 1) * (QUARTER / 2)) % (1 << 24);
+    foreach (targets[k]) begin
+      logic [67:0] key;
+      int young;
+      int old_pairs;
+      begin_case($sformatf("checkpoint_%0d", k));
+      advance_to((targets[k] - 3) % (1 << 24));
+      $display("counter %h, next point %h", model.sequence_next, targets[k]);
+      old_pairs = pair_key.size();
+
+      // pairs across the point
+      for (int p = 0; p < 3; p++) begin
+        key = random_key();
+        pair_key.push_back(key);
+        if (p == 1) begin
+          pair_first.push_back(post_wild(key, 1, 0));
+          pair_second.push_back(post_exact(key));
+        end else begin
+          pair_first.push_back(post_exact(key));
+          pair_second.push_back(post_wild(key, p == 0, p == 2));
+        end
+      end
+      wait_visible();
+
+      // older pairs during the pass
+      if (targets[k] % QUARTER != 0)
+        begin_case("pass_race");
+      for (int p = 0; p < old_pairs; p++) begin
+        void'(send_header(pair_key[0], 0, pair_first[0]));
+        void'(send_header(pair_key[0], 1, pair_second[0]));
+        void'(pair_key.pop_front());
+        void'(pair_first.pop_front());
+        void'(pair_second.pop_front());
+      end
+
+      // newest pair at once
+      void'(send_header(pair_key[$], 0, pair_first[$]));
+      void'(send_header(pair_key[$], 0, pair_second[$]));
+      void'(pair_key.pop_back());
+      void'(pair_first.pop_back());
+      void'(pair_second.pop_back());
+
+      // both orders posted and taken within the pass
+      if (targets[k] % QUARTER != 0) begin
+        logic [67:0] pass_keys[2];
+        int pass_first[2];
+        int pass_second[2];
+        begin_case("within_pass");
+        foreach (pass_keys[p]) begin
+          pass_keys[p] = random_key();
+          pass_first[p] = p == 0 ? post_wild(pass_keys[p], 1, 0) : post_exact(pass_keys[p]);
+          pass_second[p] = p == 0 ? post_exact(pass_keys[p]) : post_wild(pass_keys[p], 0, 1);
+        end
+        wait_visible();
+        foreach (pass_keys[p]) begin
+          void'(send_header(pass_keys[p], 0, pass_first[p]));
+          void'(send_header(pass_keys[p], 0, pass_second[p]));
+        end
+      end
+
+      // long-lived against young
+      young = post_wild(lasting_exact[k], 1, 0);
+      wait_visible();
+      void'(send_header(lasting_exact[k], 0, lasting_exact_handle[k]));
+      void'(send_header(lasting_exact[k], 0, young));
+      key = lasting_wild[k];
+      key[35:16] ^= k % 2 == 0 ? 20'h00005 : 20'h00000;
+      key[67:36] ^= k % 2 == 1 ? 32'h0000_0005 : 32'h0;
+      young = post_exact(key);
+      wait_visible();
+      void'(send_header(key, 0, lasting_wild_handle[k]));
+      void'(send_header(key, 0, young));
+
+      if (k == 3) begin
+        begin_case("two_quarters");
+        void'(send_header(lasting_partner[0], 0, lasting_partner_handle[0]));
+      end
+      drain();
+    end
+    case_renumber_in_flight();
+    case_taken_during_pass(0);
+    case_taken_during_pass(1);
+    case_full_list_pass();
+    begin_case("after_wrap");
+    for (int k = 1; k < 10; k++)
+      void'(send_header(lasting_partner[k], 0, lasting_partner_handle[k]));
+    sweep();
+  endtask
+
+  // a pass over a full wildcard list, each entry paired with an exact receive of its key
+  task automatic case_full_list_pass();
+    logic [67:0] keys[$];
+    int first[$];
+    int second[$];
+    int room;
+    int unsigned quarter_start;
+    begin_case("full_list_pass");
+    quarter_start = next_quarter_start();
+    room = WILD_ENTRIES - model.live_count(1, 0);
+    settle_counter_before((quarter_start - 2 * room - 3) % (1 << 24));
+    for (int i = 0; i < room; i++) begin
+      keys.push_back(random_key());
+      if (i % 2 == 0) begin
+        first.push_back(post_wild(keys[i], chance(50), chance(50)));
+        second.push_back(post_exact(keys[i]));
+      end else begin
+        first.push_back(post_exact(keys[i]));
+        second.push_back(post_wild(keys[i], chance(50), chance(50)));
+      end
+      throttle(16);
+    end
+    drain();
+    advance_past_middle(quarter_start);
+    wait_until_sent();
+    wait_cycles(20);
+    foreach (keys[i])
+      void'(send_header(keys[i], i % 5 == 4 ? 2 : 0, first[i]));
+    drain();
+    foreach (keys[i])
+      void'(send_header(keys[i], 0, second[i]));
+    drain();
+  endtask
+
+  function automatic int unsigned next_quarter_start();
+    return ((model.sequence_next / QUARTER + 1) % 4) * QUARTER;
+  endfunction
+
+  function automatic void advance_past_middle(int unsigned quarter_start);
+    int unsigned total;
+    int unsigned distance;
+    total = 4 * (QUARTER - RESERVED);
+    distance = (sequence_position(quarter_start + QUARTER / 2 + 1) + total - sequence_position(model.sequence_next)) %
+               total;
+    advance(20'hfffff);
+    advance(distance - 20'hfffff);
+  endfunction
+
+  // an advance of zero returns only after a running pass, so the next pass starts from a quiet table
+  task automatic settle_counter_before(int unsigned target);
+    advance_to(target);
+    advance(0);
+    drain();
+  endtask
+
+  task automatic case_renumber_in_flight();
+    logic [67:0] key;
+    int handles[$];
+    int unsigned quarter_start;
+    begin_case("renumber_in_flight");
+    quarter_start = next_quarter_start();
+    settle_counter_before((quarter_start - 43) % (1 << 24));
+    key = random_key();
+    for (int i = 0; i < 40; i++)
+      handles.push_back(post_exact(key));
+    drain();
+    advance_past_middle(quarter_start);
+    foreach (handles[i])
+      void'(send_header(key, 0, handles[i]));
+    drain();
+  endtask
+
+  task automatic case_taken_during_pass(int variant);
+    logic [67:0] fillers[$];
+    logic [67:0] first_keys[3];
+    logic [67:0] second_keys[3];
+    int first_wild[3];
+    int second_wild[3];
+    int exact[3];
+    int delays[3] = '{0, 16, 90};
+    int unsigned quarter_start;
+    begin_case($sformatf("taken_during_pass_%0d", variant));
+    quarter_start = next_quarter_start();
+    settle_counter_before((quarter_start - 300 - 9 - 3) % (1 << 24));
+    for (int i = 0; i < 300; i++) begin
+      fillers.push_back(random_key());
+      void'(post_exact(fillers[i]));
+      throttle(16);
+    end
+    for (int s = 0; s < 3; s++) begin
+      first_keys[s] = random_key();
+      second_keys[s] = random_key();
+      first_wild[s] = post_wild(first_keys[s], 0, 0);
+      second_wild[s] = post_wild(second_keys[s], 0, 0);
+      exact[s] = post_exact(second_keys[s]);
+    end
+    drain();
+    advance_past_middle(quarter_start);
+    wait_until_sent();
+    for (int s = 0; s < 3; s++) begin
+      void'(send_header(first_keys[s], variant == 0 ? delays[s] : 2 * delays[s], first_wild[s]));
+      void'(send_header(second_keys[s], 0, second_wild[s]));
+      void'(send_header(second_keys[s], 0, exact[s]));
+    end
+    drain();
+    foreach (fillers[i]) begin
+      void'(send_header(fillers[i]));
+      throttle(8);
+    end
+    drain();
+  endtask
+
+  // configuration changes
+
+  task automatic test_config();
+    logic [67:0] key;
+    int handle;
+    int accepted;
+    start_up();
+
+    begin_case("lookup_enable");
+    configure(16'h0, 4, 0, 0);
+    drain();
+    accepted = model.header_count;
+    void'(send_header(random_key()));
+    wait_cycles(150);
+    if (model.header_count != accepted)
+      fail("header accepted while lookups are disabled");
+    configure(16'h0, 4, 0, 1);
+    drain();
+
+    begin_case("tree_update_empty");
+    configure(16'h3c5a, 3, 1, 1);
+    drain();
+    build_pool(4, 8);
+    traffic(300, 50, 40, 10);
+    sweep();
+
+    begin_case("tree_update_posted");
+    key = random_key();
+    handle = post_exact(key);
+    drain();
+    configure(16'h1111, 2, 1, 0);
+    drain();
+    void'(send_header(key, 0, handle));
+    drain();
+    handle = post_wild(key, 1, 1);
+    drain();
+    configure(16'h2222, 1, 1, 1);
+    drain();
+    void'(send_header(key, 0, handle));
+    drain();
+
+    begin_case("bad_depth");
+    for (int depth = 0; depth < 8; depth++)
+      if (depth < 1 || depth > 4) begin
+        configure(16'(random32()), depth, 1, 0);
+        drain();
+        void'(send_header(random_key(), 0, EXPECT_MISS));
+        drain();
+      end
+    configure(16'h0, 7, 0, 1);
+    drain();
+
+    begin_case("depth_limits");
+    for (int depth = 1; depth <= 4; depth++) begin
+      configure(16'(random32()), depth, 1, 1);
+      drain();
+      build_pool(4, 8);
+      traffic(250, 50, 40, 10);
+      sweep();
+    end
+
+    begin_case("configure_race");
+    for (int i = 0; i < 20; i++)
+      void'(send_header(random_key(), 0, EXPECT_MISS));
+    configure(16'h0, 4, 1, 1);
+    for (int i = 0; i < 20; i++)
+      void'(send_header(random_key(), random_below(2), EXPECT_MISS));
+    drain();
+
+    begin_case("lookups_off_in_flight");
+    for (int i = 0; i < 6; i++)
+      void'(send_header(random_key()));
+    wait_until_sent();
+    configure(16'h0, 4, 0, 0);
+    drain();
+    void'(send_header(random_key()));
+    wait_cycles(100);
+    configure(16'h0, 4, 0, 1);
+    drain();
+  endtask
+
+  // resets in mid-traffic
+
+  task automatic test_core_reset();
+    real phases[3] = '{0.8, 0.05, 0.5};
+    start_up();
+    build_pool(6, 16);
+    foreach (phases[i]) begin
+      logic [67:0] stale_key;
+      logic [67:0] after;
+      begin_case($sformatf("reset_%0d", i));
+      stale_key = random_key();
+      void'(post_exact(stale_key));
+      drain();
+      fork
+        traffic(300, 55, 35, 15);
+        begin
+          wait_cycles(150 + random_below(100));
+          for (int j = 0; j < 8; j++) begin
+            void'(send_header(pool_key()));
+            void'(post_exact(pool_key()));
+          end
+          after = random_key();
+          void'(post_exact(after));
+          unknown_command(4'h9);
+          core_reset_pulse(core_period_ns * phases[i], 3 + random_below(12));
+        end
+      join
+      wait_ready();
+      drain();
+      build_pool(6, 16);
+      void'(send_header(stale_key, 0, EXPECT_MISS));
+      void'(send_header(after));
+      traffic(200, 55, 35, 15);
+      sweep();
+    end
+  endtask
+
+  task automatic test_host_reset();
+    real phases[5] = '{1.2, 0.1, 0.6, 1.5, 0.9};
+    start_up();
+    build_pool(6, 16);
+    for (int i = 0; i < 120; i++) begin
+      void'(post_exact(random_key()));
+      throttle(16);
+    end
+    for (int i = 0; i < 8; i++)
+      void'(post_wild(random_key(), chance(50), 1));
+    drain();
+    foreach (phases[i]) begin
+      begin_case($sformatf("reset_%0d", i));
+      // status commands around the reset have kinds of their own, so that every result names its command
+      fork
+        traffic(300, 50, 45, 10, 460, WILD_ENTRIES - 8, 0);
+        begin
+          wait_cycles(120 + random_below(150));
+          unknown_command(4'h9);
+          for (int j = 0; j < 12; j++)
+            void'(post_exact(pool_key()));
+          unknown_command(4'h7);
+          wait_cycles(random_below(12));
+          host_reset_pulse(host_period_ns * phases[i] / 2.0, i == 3 ? 1 : 2 + random_below(16));
+        end
+      join
+      drain();
+      foreach (model.unsure[j])
+        if (model.unsure[j].accepted)
+          void'(send_header(key_matching(model.unsure[j])));
+      drain();
+      if (model.unsure.size() > 0)
+        $display("host reset left %0d commands whose fate no header decided", model.unsure.size());
+    end
+    sweep();
+  endtask
+
+  // same-key stream
+
+  task automatic test_same_key();
+    logic [15:0] hash;
+    logic [67:0] key;
+    logic [67:0] twin;
+    logic [67:0] neighbours[3];
+    int start;
+    int results;
+    start_up();
+    begin_case("stream");
+    hash = 16'(random32());
+    key = key_for_hash(hash);
+    twin = key_for_hash(hash);
+    neighbours[0] = key_for_hash(hash ^ 16'h0001);
+    neighbours[1] = key_for_hash(hash ^ 16'h0004);
+    neighbours[2] = key_for_hash(hash ^ 16'h0010);
+    for (int i = 0; i < 360; i++) begin
+      void'(post_exact(i % 40 == 39 ? twin : key));
+      if (i % 30 == 0)
+        void'(post_exact(neighbours[i / 30 % 3]));
+      throttle(16);
+    end
+    drain();
+    $display("same-key stream: %0d receives posted", model.receives.size());
+    start = cycle;
+    results = model.matched + model.missed;
+    for (int i = 0; i < 400; i++) begin
+      if (i % 10 == 9)
+        void'(send_header(i % 20 == 9 ? twin : neighbours[i / 20 % 3], 1));
+      else
+        void'(send_header(key, 1));
+      if (i % 8 == 0)
+        void'(post_exact(i % 16 == 0 ? key : neighbours[i % 3]));
+      throttle(2);
+    end
+    wait_until_sent();
+    while (model.in_flight.size() > 0)
+      @(posedge core_clk);
+    results = model.matched + model.missed - results;
+    $display("same-key stream: %0d header results in %0d cycles, %0d per 1000 cycles", results, cycle - start,
+             results * 1000 / (cycle - start));
+    drain();
+    begin_case("burst");
+    for (int i = 0; i < 20; i++)
+      void'(post_exact(key));
+    drain();
+    start = cycle;
+    results = model.matched + model.missed;
+    for (int i = 0; i < 16; i++)
+      void'(send_header(key));
+    wait_until_sent();
+    while (model.in_flight.size() > 0)
+      @(posedge core_clk);
+    $display("same-key burst: %0d header results in %0d cycles", model.matched + model.missed - results,
+             cycle - start);
+    drain();
+    sweep();
+  endtask
+
+  // sustained workload
+
+  task automatic test_workload();
+    int exact_prefill;
+    start_up();
+    for (int i = 0; i < 24; i++) begin
+      logic [15:0] hash;
+      hash = 16'(random32());
+      void'(post_exact(key_for_hash(hash)));
+      void'(post_exact(key_for_hash(hash)));
+      throttle(16);
+    end
+    exact_prefill = EXACT_ROWS - 32;
+    for (int i = 48; i < exact_prefill; i++) begin
+      void'(post_exact(random_key()));
+      throttle(16);
+    end
+    for (int i = 0; i < WILD_ENTRIES - 8; i++)
+      void'(post_wild(random_key(), chance(50), chance(50)));
+    drain();
+    $display("workload: %0d receives posted before the window", model.receives.size());
+    window_start = cycle + 48;
+    window_start += 8 - window_start % 8;
+    window_end = window_start + 2000;
+    stream_headers = 1;
+    while (cycle < window_start - 8)
+      @(posedge core_clk);
+    workload_posting = 1;
+    while (cycle < window_end)
+      @(posedge core_clk);
+    stream_headers = 0;
+    workload_posting = 0;
+    posts_due = 0;
+    drain();
+    $display("workload: %0d header results and %0d posts in %0d cycles, %0d uncontended headers, %0d matched of %0d",
+             window_results, window_posts, window_end - window_start, window_uncontended, model.matched,
+             model.header_count);
+    begin
+      string spread;
+      spread = "";
+      foreach (window_latency_count[latency])
+        spread = {spread, $sformatf(" %0d:%0d", latency, window_latency_count[latency])};
+      $display("workload: uncontended headers by latency in cycles (latency:count)%s", spread);
+    end
+    $display("FIGURE matches_per_kcycle %0d", window_results * 1000 / (window_end - window_start));
+    $display("FIGURE posts_per_kcycle %0d", window_posts * 1000 / (window_end - window_start));
+    $display("FIGURE latency_cycles %0d", window_latency_max);
+    $display("FIGURE window_start_ns %0d", int'(window_start * core_period_ns));
+    $display("FIGURE window_end_ns %0d", int'(window_end * core_period_ns));
+    sweep();
+  endtask
+
+  // run selection and watchdog
+
+  initial begin
+    int unsigned limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state ^= {seed, ~seed};
+    void'(random32());
+    limit_us = 150;
+    void'($value$plusargs("limit_us=%d", limit_us));
+    $display("run test=%s seed=%0d core %0.3f ns host %0.3f ns", test_name, seed, core_period_ns, host_period_ns);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+    if (!(test_name inside {"directed", "random", "wildcard", "full", "backpressure", "sequence", "config",
+                            "core_reset", "host_reset", "same_key", "workload"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  task automatic end_run();
+    drain();
+    wait_cycles(20);
+    if (match_valid)
+      fail($sformatf("result left on match-out: %s", describe_result(match_data)));
+    $display("latency without stalls: largest %0d cycles uncontended, %0d contended", latency_max,
+             latency_contended_max);
+    finish_run();
+  endtask
+
+  initial begin
+    #1;
+    if (test_name == "directed") begin
+      test_directed();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "random") begin
+      test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "wildcard") begin
+      test_wildcard();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "full") begin
+      test_full();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "sequence") begin
+      test_sequence();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "config") begin
+      test_config();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "host_reset") begin
+      test_host_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "same_key") begin
+      test_same_key();
+      end_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+endmodule

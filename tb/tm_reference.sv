@@ -1,0 +1,677 @@
+package tm_reference;
+
+  localparam int EXACT_ROWS = 512;
+  localparam int WILD_ENTRIES = 24;
+
+  // commit window in core cycles
+  localparam int COMMIT_EARLIEST = 4;
+  // two spare cycles absorb the sampling of a host-clock event on the core clock
+  localparam int COMMIT_LATEST = 50;
+
+  localparam int QUARTER = 1 << 22;
+  localparam int RESERVED = 128;
+  localparam int NEVER = 32'h7fff_ffff;
+
+  localparam logic [3:0] KIND_POST_EXACT = 4'h1;
+  localparam logic [3:0] KIND_POST_WILD = 4'h2;
+  localparam logic [3:0] KIND_CONFIGURE = 4'h3;
+  localparam logic [3:0] KIND_RESUME = 4'h4;
+  localparam logic [3:0] KIND_ADVANCE = 4'h5;
+
+  localparam logic [1:0] RESULT_MATCH = 2'd0;
+  localparam logic [1:0] RESULT_MISS = 2'd1;
+  localparam logic [1:0] RESULT_REJECTED = 2'd2;
+  localparam logic [1:0] RESULT_STATUS = 2'd3;
+
+  localparam logic [3:0] STATUS_APPLIED = 4'd0;
+  localparam logic [3:0] STATUS_POSTED = 4'd1;
+  localparam logic [3:0] STATUS_BAD_VALUE = 4'd2;
+  localparam logic [3:0] STATUS_UNKNOWN = 4'd3;
+
+  localparam logic [3:0] REASON_NO_ROW = 4'd1;
+  localparam logic [3:0] REASON_NO_ENTRY = 4'd2;
+  localparam logic [3:0] REASON_HELD = 4'd3;
+
+  // hash
+
+  function automatic logic [15:0] rotl16(logic [15:0] value, int unsigned amount);
+    logic [31:0] doubled;
+    doubled = {value, value} << (amount % 16);
+    return doubled[31:16];
+  endfunction
+
+  function automatic logic [15:0] key_hash(logic [67:0] key, logic [15:0] seed);
+    logic [15:0] word [5];
+    logic [15:0] mixed;
+    logic [15:0] hash;
+    word[0] = key[15:0];
+    word[1] = key[31:16];
+    word[2] = key[47:32];
+    word[3] = key[63:48];
+    word[4] = {12'b0, key[67:64]};
+    hash = '0;
+    for (int i = 0; i < 5; i++) begin
+      mixed = (word[i] ^ seed) + rotl16(seed, i);
+      hash ^= rotl16(mixed, i);
+    end
+    return hash;
+  endfunction
+
+  // communicator for a wanted hash
+  function automatic logic [15:0] communicator_for(logic [19:0] source, logic [31:0] tag,
+                                                   logic [15:0] hash, logic [15:0] seed);
+    logic [15:0] others;
+    logic [15:0] first;
+    others = key_hash({tag, source, 16'h0}, seed) ^ 16'(seed + seed);
+    first = hash ^ others;
+    return (first - seed) ^ seed;
+  endfunction
+
+  function automatic logic [67:0] key_with_hash(logic [19:0] source, logic [31:0] tag,
+                                                logic [15:0] hash, logic [15:0] seed);
+    return {tag, source, communicator_for(source, tag, hash, seed)};
+  endfunction
+
+  // result words
+
+  function automatic logic [63:0] match_word(bit is_wildcard, logic [23:0] handle, logic [31:0] message);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = RESULT_MATCH;
+    word[2] = is_wildcard;
+    word[26:3] = handle;
+    word[58:27] = message;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] miss_word(logic [31:0] message);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = RESULT_MISS;
+    word[58:27] = message;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] rejected_word(bit is_wildcard, logic [23:0] handle, logic [3:0] reason);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = RESULT_REJECTED;
+    word[2] = is_wildcard;
+    word[26:3] = handle;
+    word[30:27] = reason;
+    return word;
+  endfunction
+
+  function automatic logic [63:0] status_word(logic [3:0] kind, logic [3:0] status);
+    logic [63:0] word;
+    word = '0;
+    word[1:0] = RESULT_STATUS;
+    word[6:3] = kind;
+    word[10:7] = status;
+    return word;
+  endfunction
+
+  function automatic string wildcard_note(bit is_wildcard);
+    if (is_wildcard)
+      return " (wildcard)";
+    return "";
+  endfunction
+
+  function automatic string describe_result(logic [63:0] word);
+    string text;
+    case (word[1:0])
+      RESULT_MATCH: text = $sformatf("match handle %h%s message %h", word[26:3], wildcard_note(word[2]),
+                                     word[58:27]);
+      RESULT_MISS: text = $sformatf("miss message %h", word[58:27]);
+      RESULT_REJECTED: text = $sformatf("rejected post handle %h%s reason %0d", word[26:3],
+                                        wildcard_note(word[2]), word[30:27]);
+      default: text = $sformatf("status %0d for kind %0d", word[10:7], word[6:3]);
+    endcase
+    return $sformatf("%s [%h]", text, word);
+  endfunction
+
+  // sequence planning
+
+  function automatic int unsigned advance_sequence(int unsigned value, int unsigned count);
+    int unsigned quarter;
+    int unsigned position;
+    quarter = (value >> 22) & 3;
+    position = (value % QUARTER) - RESERVED + count;
+    while (position >= QUARTER - RESERVED) begin
+      position -= QUARTER - RESERVED;
+      quarter = (quarter + 1) % 4;
+    end
+    return (quarter << 22) | (position + RESERVED);
+  endfunction
+
+  class tm_command;
+    int index;
+    logic [127:0] data;
+    logic [3:0] kind;
+    int entry_cycle;
+    tm_command previous;
+    int end_cycle = NEVER;
+    int result_cycle = -1;
+    bit expects_result;
+    logic [63:0] result;
+    bit accepted;
+    bit dropped;
+    int uncertain;
+    bit fragile;
+    bit disables_lookups;
+    bit is_wildcard;
+    bit any_source;
+    bit any_tag;
+    logic [67:0] key;
+    logic [23:0] handle;
+    int wanted_by;
+  endclass
+
+  class tm_header;
+    int index;
+    logic [67:0] key;
+    logic [31:0] message;
+    int accept_cycle;
+    int leaf;
+    tm_command wanted;
+    tm_command wildcard_candidates[$];
+    bit contended;
+  endclass
+
+  class tm_model;
+    tm_command receives[$];
+    tm_command awaiting[$];
+    tm_command unsure[$];
+    tm_header in_flight[$];
+    tm_command last_command;
+    int command_count;
+    int header_count;
+    int commit_floor;
+    int host_resets;
+    int host_reset_cycle[int];
+    int fragile_open;
+
+    bit rejecting;
+    bit lookup_enable;
+    bit lookups_confirmed_off;
+    logic [15:0] seed;
+    int depth;
+    int unsigned sequence_next;
+
+    tm_command choice[$];
+    bit miss_allowed;
+    tm_header last_header;
+
+    int matched;
+    int missed;
+    int raced_taken;
+    int raced_missed;
+    int rejections;
+    int statuses;
+    int exact_posts;
+    int wild_posts;
+
+    function new();
+      command_count = 0;
+      header_count = 0;
+      host_resets = 0;
+      matched = 0;
+      missed = 0;
+      raced_taken = 0;
+      raced_missed = 0;
+      rejections = 0;
+      statuses = 0;
+      exact_posts = 0;
+      wild_posts = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      receives.delete();
+      awaiting.delete();
+      unsure.delete();
+      in_flight.delete();
+      last_command = null;
+      commit_floor = command_count;
+      fragile_open = 0;
+      rejecting = 0;
+      lookup_enable = 1;
+      lookups_confirmed_off = 0;
+      seed = '0;
+      depth = 4;
+      sequence_next = RESERVED;
+    endfunction
+
+    function void core_reset();
+      clear();
+    endfunction
+
+    // matching
+
+    function bit matches_key(tm_command receive, logic [67:0] key);
+      if (!receive.is_wildcard)
+        return receive.key == key;
+      if (receive.key[15:0] != key[15:0])
+        return 0;
+      if (!receive.any_source && receive.key[35:16] != key[35:16])
+        return 0;
+      if (!receive.any_tag && receive.key[67:36] != key[67:36])
+        return 0;
+      return 1;
+    endfunction
+
+    // latest commit of a post
+    function int visible_cycle(tm_command post);
+      tm_command pending[$];
+      tm_command walk;
+      int bound;
+      walk = post;
+      while (walk != null && walk.accepted && walk.end_cycle == NEVER) begin
+        pending.push_back(walk);
+        walk = walk.previous;
+      end
+      if (walk == null)
+        bound = -1;
+      else if (walk.accepted)
+        bound = walk.end_cycle;
+      else if (walk.result_cycle >= 0)
+        bound = walk.result_cycle;
+      else
+        bound = NEVER;
+      for (int i = pending.size() - 1; i >= 0; i--) begin
+        if (bound == NEVER)
+          return NEVER;
+        if (pending[i].entry_cycle > bound)
+          bound = pending[i].entry_cycle;
+        bound += COMMIT_LATEST;
+        pending[i].end_cycle = bound;
+      end
+      return bound;
+    endfunction
+
+    // commands run in order, so a result shows that every post ahead of its command has committed
+    function void settle_earlier(tm_command command, int cycle);
+      for (tm_command walk = command.previous; walk != null; walk = walk.previous) begin
+        if (walk.accepted) begin
+          if (walk.end_cycle <= cycle)
+            break;
+          walk.end_cycle = cycle;
+        end else if (walk.result_cycle >= 0 && !walk.dropped) begin
+          break;
+        end
+      end
+    endfunction
+
+    function int all_visible_cycle();
+      int latest;
+      latest = 0;
+      foreach (receives[i])
+        if (receives[i].uncertain == 0 && receives[i].index > commit_floor && visible_cycle(receives[i]) > latest)
+          latest = visible_cycle(receives[i]);
+      return latest;
+    endfunction
+
+    function bit surely_visible(tm_command post, int cycle);
+      if (post.uncertain != 0)
+        return 0;
+      return post.index <= commit_floor || cycle >= visible_cycle(post);
+    endfunction
+
+    // acceptable outcomes
+    function void candidates(logic [67:0] key, int cycle);
+      choice.delete();
+      miss_allowed = 1;
+      foreach (receives[i]) begin
+        tm_command receive;
+        receive = receives[i];
+        if (!matches_key(receive, key))
+          continue;
+        if (cycle - receive.entry_cycle <= COMMIT_EARLIEST)
+          break;
+        choice.push_back(receive);
+        if (receive.uncertain != 0)
+          continue;
+        miss_allowed = !surely_visible(receive, cycle);
+        return;
+      end
+    endfunction
+
+    // live counts
+    function int live_count(bit is_wildcard, bit sure_only);
+      int count;
+      count = 0;
+      foreach (receives[i])
+        if (receives[i].is_wildcard == is_wildcard && !(sure_only && receives[i].uncertain != 0))
+          count++;
+      return count;
+    endfunction
+
+    function void remove_receive(tm_command receive);
+      foreach (receives[i])
+        if (receives[i] == receive) begin
+          receives.delete(i);
+          return;
+        end
+    endfunction
+
+    function void remove_awaiting(tm_command command);
+      foreach (awaiting[i])
+        if (awaiting[i] == command) begin
+          awaiting.delete(i);
+          return;
+        end
+    endfunction
+
+    // commands
+
+    function void expect_result(tm_command command, logic [63:0] word);
+      command.expects_result = 1;
+      command.result = word;
+      awaiting.push_back(command);
+    endfunction
+
+    function string command_entered(logic [127:0] data, int cycle);
+      tm_command command;
+      string problem;
+      command = new();
+      command.index = ++command_count;
+      command.data = data;
+      command.kind = data[127:124];
+      command.entry_cycle = cycle;
+      command.previous = last_command;
+      last_command = command;
+      problem = "";
+      case (command.kind)
+        KIND_POST_EXACT, KIND_POST_WILD: problem = enter_post(command);
+        KIND_CONFIGURE: problem = enter_configure(command);
+        KIND_RESUME: begin
+          rejecting = 0;
+          expect_result(command, status_word(command.kind, STATUS_APPLIED));
+        end
+        KIND_ADVANCE: begin
+          sequence_next = advance_sequence(sequence_next, data[19:0]);
+          expect_result(command, status_word(command.kind, STATUS_APPLIED));
+        end
+        default: expect_result(command, status_word(command.kind, STATUS_UNKNOWN));
+      endcase
+      return problem;
+    endfunction
+
+    function string enter_post(tm_command post);
+      int limit;
+      int most;
+      int least;
+      post.is_wildcard = post.kind == KIND_POST_WILD;
+      post.key = post.data[67:0];
+      post.handle = post.data[91:68];
+      post.any_source = post.is_wildcard && post.data[92];
+      post.any_tag = post.is_wildcard && post.data[93];
+      if (rejecting) begin
+        expect_result(post, rejected_word(post.is_wildcard, post.handle, REASON_HELD));
+        rejections++;
+        return "";
+      end
+      limit = post.is_wildcard ? WILD_ENTRIES : EXACT_ROWS;
+      most = live_count(post.is_wildcard, 0);
+      least = live_count(post.is_wildcard, 1) - in_flight.size();
+      if (most < limit) begin
+        post.accepted = 1;
+        sequence_next = advance_sequence(sequence_next, 1);
+        receives.push_back(post);
+        if (post.is_wildcard)
+          wild_posts++;
+        else
+          exact_posts++;
+        return "";
+      end
+      if (least >= limit) begin
+        expect_result(post, rejected_word(post.is_wildcard, post.handle,
+                                          post.is_wildcard ? REASON_NO_ENTRY : REASON_NO_ROW));
+        post.fragile = 1;
+        fragile_open++;
+        rejecting = 1;
+        rejections++;
+        return "";
+      end
+      return $sformatf("bench: post %0d meets a full table while %0d headers are in flight",
+                       post.index, in_flight.size());
+    endfunction
+
+    function string enter_configure(tm_command command);
+      bit tree_update;
+      int new_depth;
+      int most;
+      int least;
+      tree_update = command.data[19];
+      new_depth = command.data[18:16];
+      most = live_count(0, 0) + live_count(1, 0);
+      least = live_count(0, 1) + live_count(1, 1) - in_flight.size();
+      if (!tree_update) begin
+        lookup_enable = command.data[20];
+        command.disables_lookups = !lookup_enable;
+        if (lookup_enable)
+          lookups_confirmed_off = 0;
+        expect_result(command, status_word(command.kind, STATUS_APPLIED));
+      end else if (new_depth < 1 || new_depth > 4) begin
+        expect_result(command, status_word(command.kind, STATUS_BAD_VALUE));
+      end else if (most == 0) begin
+        seed = command.data[15:0];
+        depth = new_depth;
+        lookup_enable = command.data[20];
+        command.disables_lookups = !lookup_enable;
+        if (lookup_enable)
+          lookups_confirmed_off = 0;
+        expect_result(command, status_word(command.kind, STATUS_APPLIED));
+      end else if (least > 0) begin
+        expect_result(command, status_word(command.kind, STATUS_POSTED));
+        command.fragile = 1;
+        fragile_open++;
+      end else begin
+        return $sformatf("bench: configure %0d races the last receive with %0d headers in flight",
+                         command.index, in_flight.size());
+      end
+      return "";
+    endfunction
+
+    // headers
+
+    function string header_accepted(logic [127:0] data, int cycle);
+      tm_header header;
+      header = new();
+      header.index = ++header_count;
+      header.key = data[67:0];
+      header.message = data[99:68];
+      header.accept_cycle = cycle;
+      header.leaf = key_hash(header.key, seed) >> (2 * (4 - depth));
+      foreach (receives[i])
+        if (receives[i].is_wildcard && matches_key(receives[i], header.key))
+          header.wildcard_candidates.push_back(receives[i]);
+      candidates(header.key, cycle);
+      if (choice.size() > 0) begin
+        header.wanted = choice[0];
+        choice[0].wanted_by++;
+      end
+      foreach (in_flight[i])
+        if (in_flight[i].leaf == header.leaf || share_wildcard(in_flight[i], header)) begin
+          in_flight[i].contended = 1;
+          header.contended = 1;
+        end
+      in_flight.push_back(header);
+      if (fragile_open > 0)
+        return "bench: header accepted while a table-state outcome is open";
+      return "";
+    endfunction
+
+    // contention
+    function bit share_wildcard(tm_header first, tm_header second);
+      foreach (first.wildcard_candidates[i])
+        foreach (second.wildcard_candidates[j])
+          if (first.wildcard_candidates[i] == second.wildcard_candidates[j])
+            return 1;
+      return 0;
+    endfunction
+
+    function string describe_choice(tm_header header);
+      string text;
+      text = "";
+      foreach (choice[i])
+        text = {text, $sformatf("handle %h%s (command %0d entered at cycle %0d, surely visible from %0d) or ",
+                                choice[i].handle, wildcard_note(choice[i].is_wildcard), choice[i].index,
+                                choice[i].entry_cycle, visible_cycle(choice[i]))};
+      if (miss_allowed)
+        text = {text, "miss"};
+      else
+        text = text.substr(0, text.len() - 5);
+      return text;
+    endfunction
+
+    function string header_result(logic [63:0] word, int cycle);
+      tm_header header;
+      tm_command taken;
+      if (in_flight.size() == 0)
+        return $sformatf("header result (%s) with no header in flight", describe_result(word));
+      header = in_flight.pop_front();
+      if (header.wanted != null)
+        header.wanted.wanted_by--;
+      last_header = header;
+      candidates(header.key, header.accept_cycle);
+      taken = null;
+      foreach (choice[i])
+        if (word === match_word(choice[i].is_wildcard, choice[i].handle, header.message)) begin
+          taken = choice[i];
+          break;
+        end
+      if (taken == null && !(miss_allowed && word === miss_word(header.message)))
+        return $sformatf("header %0d (message %h, key %h, accepted at cycle %0d): expected %s, seen %s",
+                         header.index, header.message, header.key, header.accept_cycle,
+                         describe_choice(header), describe_result(word));
+      return settle_header(header, taken);
+    endfunction
+
+    function string settle_header(tm_header header, tm_command taken);
+      if (miss_allowed && choice.size() > 0) begin
+        if (taken != null)
+          raced_taken++;
+        else
+          raced_missed++;
+      end
+      foreach (choice[i]) begin
+        if (choice[i] == taken)
+          break;
+        if (choice[i].uncertain == 0)
+          continue;
+        if (taken != null && taken.uncertain == choice[i].uncertain)
+          return $sformatf("header %0d took command %0d after host reset but skipped the older command %0d",
+                           header.index, taken.index, choice[i].index);
+        if (taken != null || header.accept_cycle >= visible_cycle(choice[i]))
+          drop_from(choice[i]);
+      end
+      if (taken == null) begin
+        missed++;
+        return "";
+      end
+      if (taken.uncertain != 0)
+        confirm_upto(taken);
+      if (taken.index > commit_floor)
+        commit_floor = taken.index;
+      remove_receive(taken);
+      matched++;
+      return "";
+    endfunction
+
+    function string command_result(logic [63:0] word, int cycle);
+      tm_command command;
+      while (awaiting.size() > 0) begin
+        command = awaiting[0];
+        if (word === command.result) begin
+          void'(awaiting.pop_front());
+          command.result_cycle = cycle;
+          if (command.uncertain != 0)
+            confirm_upto(command);
+          settle_earlier(command, cycle);
+          if (command.fragile)
+            fragile_open--;
+          if (command.disables_lookups && !lookup_enable)
+            lookups_confirmed_off = 1;
+          statuses++;
+          return "";
+        end
+        if (command.uncertain == 0)
+          return $sformatf("command result %s, expected %s for command %0d (kind %0d, entered at cycle %0d)",
+                           describe_result(word), describe_result(command.result), command.index,
+                           command.kind, command.entry_cycle);
+        drop_from(command);
+      end
+      return $sformatf("command result %s with no command awaiting a result", describe_result(word));
+    endfunction
+
+    function string result_seen(logic [63:0] word, int cycle);
+      if (word[1:0] == RESULT_MATCH || word[1:0] == RESULT_MISS)
+        return header_result(word, cycle);
+      return command_result(word, cycle);
+    endfunction
+
+    // host reset: the commands whose fate is open form a list, of which the core completes a prefix
+
+    function void host_reset(int cycle);
+      tm_command open[$];
+      host_resets++;
+      host_reset_cycle[host_resets] = cycle;
+      foreach (receives[i])
+        if (receives[i].uncertain == 0 && !surely_visible(receives[i], cycle))
+          open.push_back(receives[i]);
+      foreach (awaiting[i])
+        if (awaiting[i].uncertain == 0)
+          open.push_back(awaiting[i]);
+      open.sort() with (item.index);
+      foreach (open[i]) begin
+        open[i].uncertain = host_resets;
+        unsure.push_back(open[i]);
+      end
+    endfunction
+
+    function void confirm_upto(tm_command command);
+      foreach (unsure[i])
+        if (unsure[i].uncertain == command.uncertain && unsure[i].index <= command.index)
+          unsure[i].uncertain = 0;
+      for (int i = unsure.size() - 1; i >= 0; i--)
+        if (unsure[i].uncertain == 0)
+          unsure.delete(i);
+    endfunction
+
+    function void drop_from(tm_command command);
+      int reset_number;
+      reset_number = command.uncertain;
+      foreach (unsure[i])
+        if (unsure[i].uncertain == reset_number && unsure[i].index >= command.index) begin
+          unsure[i].uncertain = 0;
+          unsure[i].dropped = 1;
+          if (unsure[i].result_cycle < 0)
+            unsure[i].result_cycle = host_reset_cycle[reset_number];
+          if (unsure[i].accepted && unsure[i].end_cycle == NEVER)
+            unsure[i].end_cycle = host_reset_cycle[reset_number];
+          if (unsure[i].accepted)
+            remove_receive(unsure[i]);
+          if (unsure[i].expects_result)
+            remove_awaiting(unsure[i]);
+          if (unsure[i].fragile)
+            fragile_open--;
+        end
+      for (int i = unsure.size() - 1; i >= 0; i--)
+        if (unsure[i].uncertain == 0)
+          unsure.delete(i);
+    endfunction
+
+    // results still owed
+    function int results_owed();
+      int count;
+      count = in_flight.size();
+      foreach (awaiting[i])
+        if (awaiting[i].uncertain == 0)
+          count++;
+      return count;
+    endfunction
+
+  endclass
+
+endpackage
