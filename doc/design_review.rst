@@ -72,8 +72,9 @@ is part of the specification. A testbench run is named as it is selected with
        header in eight walking a two-row list brought the rate to 470 per
        1,000 cycles.
      - high
-     - Six contexts, and ``hdr_ready`` high whenever a context is free, so a
-       lost cycle is made up.
+     - Six contexts, and ``hdr_ready`` high whenever a context is free and
+       the new header's bin read can be served at once, so a lost cycle is
+       made up without queueing at the bin table.
      - ``workload``
    * - R9
      - At depth 4 with leaves only at the limit the node pool filled at about
@@ -140,7 +141,8 @@ is part of the specification. A testbench run is named as it is selected with
        receive bank.
      - medium
      - None in this release. The sustained rate of such a stream stays open
-       until a tail-row cache is built.
+       until a tail-row cache is built. The same_key run measured 89 results
+       per 1,000 cycles on a 372-receive stream.
      - ``same_key`` measures the rate
    * - S6
      - A host reset reached running core logic asynchronously and could

@@ -250,7 +250,7 @@ always applied, and its depth limit field is ignored.
 Advance (kind 5): ``[19:0]`` is a count ``n``. The posting sequence counter
 moves forward by ``n`` values, skipping the reserved values (see Posting
 sequence). It lets a test reach a quarter boundary with receives posted. The
-command waits until no renumbering pass is running.
+command waits until no renumbering pass is due or running.
 
 Match-out
 ---------

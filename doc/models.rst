@@ -103,9 +103,13 @@ two keys share the level-1 leaf and are told apart by the key compare. With
 limit 2 they split into two level-2 leaves under a node, which a removal
 collapses again.
 
-Every cycle follows the port arbitration of the specification. The write
-group of the update engine takes its ports first, then the contexts read in
-age order, then the update engine reads. A context whose read loses waits.
+Every cycle follows the port arbitration that the specification first gave.
+The write group of the update engine takes its ports first, then the contexts
+read in age order, then the update engine reads. A context whose read loses
+waits. The model was not rerun after the update engine's read was given
+precedence over the contexts once it has lost a cycle, and after the admission
+rule of hdr_ready was added. Neither changes which rows a decision rests on,
+only when reads are served.
 Each context keeps its bin, its node, its tail and the current and previous
 rows of its walk, and a write group that writes or frees one of them restarts
 it from the tail read or from the bin read (rule 4). The oldest context
@@ -298,4 +302,5 @@ What the models leave out
    * - marker reclaim threshold
      - pipeline
      - the reclaim may run in any idle cycle, which includes every cycle in
-       which fewer than 32 rows are free
+       which fewer than 8 rows are free and no command waits, the threshold
+       of the design

@@ -5,3 +5,4 @@ place-2,2026-12-20,uncommitted,place,-439.5,-1114510,n/a,0.40%,n/a,13974,101828
 place-3,2026-12-20,uncommitted,place,-429.8,-1248057,n/a,0.83%,n/a,13890,101367
 place-4,2026-12-20,uncommitted,place,-432.6,-1241978,n/a,0.83%,n/a,13884,101299
 place-6,2026-12-20,b83582b,place,-281.8,-773676,n/a,n/a,n/a,12146,87261
+place-7,2026-12-20,uncommitted,place,-326.5,-585849,n/a,n/a,n/a,12576,91634

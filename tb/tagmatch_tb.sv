@@ -1119,6 +1119,7 @@ module tagmatch_tb;
     case_list_removals();
     case_header_races_post();
     case_crowded_leaf();
+    case_split_retries();
     case_node_pool();
     stall_percent = 20;
     case_basic();
@@ -1183,6 +1184,42 @@ module tagmatch_tb;
     end
   endtask
 
+  // each list entry against an exact receive one sequence step away, in both orders
+  task automatic case_order_by_entry();
+    int unsigned bases[4] = '{0, 0, 32'h000f_ff00, 32'h000f_ff80};
+    for (int round = 0; round < 4; round++) begin
+      logic [67:0] keys[WILD_ENTRIES];
+      int wild[WILD_ENTRIES];
+      int exact[WILD_ENTRIES];
+      bit wild_first;
+      begin_case($sformatf("order_by_entry_%0d", round));
+      if (model.live_count(1, 0) != 0)
+        fail($sformatf("%0d wildcards left before the case", model.live_count(1, 0)));
+      if (bases[round] != 0)
+        advance_to(bases[round]);
+      wild_first = round % 2 == 0;
+      for (int p = 0; p < WILD_ENTRIES; p++) begin
+        keys[p] = random_key();
+        if (wild_first) begin
+          wild[p] = post_wild(keys[p], 1, 0);
+          exact[p] = post_exact(keys[p]);
+        end
+        else begin
+          exact[p] = post_exact(keys[p]);
+          wild[p] = post_wild(keys[p], 1, 0);
+        end
+        throttle(8);
+      end
+      drain();
+      for (int p = 0; p < WILD_ENTRIES; p++) begin
+        void'(send_header(keys[p], 0, wild_first ? wild[p] : exact[p]));
+        void'(send_header(keys[p], 0, wild_first ? exact[p] : wild[p]));
+        throttle(8);
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_wildcard();
     logic [15:0] communicators[2];
     logic [19:0] sources[3];
@@ -1194,6 +1231,7 @@ module tagmatch_tb;
       sources[i] = 20'(random32());
     foreach (tags[i])
       tags[i] = random32();
+    case_order_by_entry();
     for (int phase = 0; phase < 3; phase++) begin
       begin_case($sformatf("mix_%0d", phase));
       stall_percent = 15 * phase;
@@ -1282,6 +1320,31 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // Removals stream from the head of a long list while a post that splits the same leaf
+  // waits, so the post reads its tail again and again before it commits. The node pool
+  // that follows needs every node, so nodes lost on a retried split would show there.
+  task automatic case_split_retries();
+    begin_case("split_retries");
+    for (int round = 0; round < 40; round++) begin
+      logic [15:0] hash;
+      logic [67:0] key;
+      hash = 16'(random32());
+      key = key_for_hash(hash);
+      for (int i = 0; i < 40; i++) begin
+        void'(post_exact(key));
+        throttle(16);
+      end
+      drain();
+      void'(post_exact(key_for_hash(hash ^ 16'h0001)));
+      wait_until_sent();
+      wait_cycles(round % 8);
+      for (int i = 0; i < 40; i++)
+        void'(send_header(key));
+      drain();
+      sweep();
+    end
+  endtask
+
   task automatic case_node_pool();
     logic [67:0] partners[$];
     begin_case("node_pool");
@@ -1343,10 +1406,36 @@ module tagmatch_tb;
     end
   endtask
 
+  // Every row becomes an empty marker, and the refill goes to other level-1 slots, so each
+  // of its posts waits for a marker reclaim.
+  task automatic case_marker_reclaim();
+    logic [67:0] keys[$];
+    begin_case("marker_reclaim");
+    for (int half = 0; half < 2; half++) begin
+      for (int bin = 0; bin < 256; bin++)
+        for (int slot = 0; slot < 2; slot++) begin
+          logic [15:0] hash;
+          hash = {bin[7:0], 1'(half), 1'(slot), 6'(random32())};
+          keys.push_back(key_for_hash(hash));
+          void'(post_exact(keys[$]));
+          throttle(16);
+        end
+      drain();
+      while (keys.size() > 0) begin
+        void'(send_header(keys.pop_front(), random_below(2)));
+        throttle(8);
+      end
+      drain();
+    end
+    if (model.receives.size() > 0)
+      fail($sformatf("%0d receives left after the marker refill", model.receives.size()));
+  endtask
+
   task automatic test_full();
     start_up();
     case_rejection_and_resume();
     case_table_churn();
+    case_marker_reclaim();
   endtask
 
   // backpressure
@@ -1498,7 +1587,8 @@ module tagmatch_tb;
     case_renumber_in_flight();
     case_taken_during_pass(0);
     case_taken_during_pass(1);
-    case_full_list_pass();
+    case_full_list_pass(0);
+    case_full_list_pass(1);
     begin_case("after_wrap");
     for (int k = 1; k < 10; k++)
       void'(send_header(lasting_partner[k], 0, lasting_partner_handle[k]));
@@ -1506,19 +1596,19 @@ module tagmatch_tb;
   endtask
 
   // a pass over a full wildcard list, each entry paired with an exact receive of its key
-  task automatic case_full_list_pass();
+  task automatic case_full_list_pass(int variant);
     logic [67:0] keys[$];
     int first[$];
     int second[$];
     int room;
     int unsigned quarter_start;
-    begin_case("full_list_pass");
+    begin_case($sformatf("full_list_pass_%0d", variant));
     quarter_start = next_quarter_start();
     room = WILD_ENTRIES - model.live_count(1, 0);
     settle_counter_before((quarter_start - 2 * room - 3) % (1 << 24));
     for (int i = 0; i < room; i++) begin
       keys.push_back(random_key());
-      if (i % 2 == 0) begin
+      if ((i + variant) % 2 == 0) begin
         first.push_back(post_wild(keys[i], chance(50), chance(50)));
         second.push_back(post_exact(keys[i]));
       end else begin
@@ -1531,6 +1621,12 @@ module tagmatch_tb;
     advance_past_middle(quarter_start);
     wait_until_sent();
     wait_cycles(20);
+
+    // the second variant looks up the renumbered sequences once the pass has ended
+    if (variant == 1) begin
+      advance(0);
+      drain();
+    end
     foreach (keys[i])
       void'(send_header(keys[i], i % 5 == 4 ? 2 : 0, first[i]));
     drain();

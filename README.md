@@ -32,6 +32,7 @@ two columns.
 | core clock insertion delay at SS | at most 350 ps | not run | |
 | clock trunk wire on M6 and M7 | at least 90% | not run | |
 | static IR drop per rail | at most 3% | not run | |
+| mutants caught, all modules and control | at least 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | mutants-1, b83582b |
 | sign-off in every mode | SIGNOFF PASS | not run; early checks pass | place-6, b83582b |
 
 The block is not signed off. The run records in runs/ give the reports behind
@@ -50,10 +51,11 @@ simulation, the flow through placement with its own checks, and the early
 sign-off on the placed database.
 
 Open: placed timing of core_clk (the descent loop and the walk's row
-capture are still too deep for the 1,111 ps period), the latency bound under
-the sustained workload, the placed cell count against the plan, and
-everything after placement (clock tree, routing, GDS, the whole sign-off
-run and the hand-off views).
+capture are still too deep for the 1,111 ps period, and a retiming round,
+place-7, was not kept), the latency bound under the sustained workload, the
+sustained rate of a stream of one key, the placed cell count against the
+plan, coverage, and everything after placement (clock tree, routing, GDS,
+the whole sign-off run and the hand-off views).
 
 ## Building and testing
 
@@ -62,8 +64,8 @@ The test command is `make ci`. It runs `signoff run signoff/tagmatch.toml
 (tests/reset_x/run.sh), and `make ci-flow`, which takes the design through
 synthesis, floorplan and placement, runs the flow's own checks
 (flow/checks.tcl, flow/check_flow_sdc.tcl, scripts/check_floorplan.tcl) and
-`signoff run --early` on the placed database. It takes about 45 minutes on
-8 threads.
+`signoff run --early` on the placed database. A run from a clean clone took
+37 minutes on 6 threads.
 
 Other targets: `make synth`, `floorplan`, `place` (and the later stages as
 they are brought up), `make model` for the Murphi models, `make picture` for
