@@ -12,7 +12,7 @@ The NIC carries two instances.
 
 ![Placement of run place-6](runs/images/place-6.png)
 
-Placement of run place-6 (commit b83582b): the bin table and node banks 0
+Placement of run place-6 (commit b83582b, drawn by `make picture`): the bin table and node banks 0
 and 2 in the west column, banks 1 and 3 beside receive bank 0, receive bank 1
 and the payload memory in the east, with the descent logic between the first
 two columns.
