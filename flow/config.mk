@@ -18,6 +18,11 @@ export SKIP_REPORT_METRICS = 1
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays stay registers rather than memories. Mapped as memories,
+# their words were packed two to one and their flops named after the packed
+# words (u_wildcard.vector[0..2][0..47] for vector[0..5][0..23]), so that
+# sign-off's comparison with the RTL paired the wrong registers (signoff-2).
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 # The stock adder map (FAx1, HAxp5) leaves slow carry chains at this clock,
 # so adders are left to ABC.
 export SYNTH_ARGS = -noabc
@@ -72,12 +77,13 @@ export TNS_END_PERCENT = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing is held to two passes (iterations 0 and 1). At about
-# 97,000 cells the first pass takes about 45 minutes and leaves some 34,000
-# markers, most of them end-of-line keep-outs on M2 (route-2), and later
-# passes are slower still. The cause is open, and the markers left are listed
-# by the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing runs its first pass only, and so does the ECO stage's
+# routing of the nets that it touches. At about 99,000 cells the first pass
+# takes about 40 minutes on 12 threads and leaves some 27,000 markers, most of
+# them end-of-line keep-outs on M2, and the second pass took about an hour
+# (route-3). The markers left are listed by the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 0
+export ECO_ROUTE_END_ITERATION = 0
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW)/layer_rc.tcl

@@ -5,15 +5,22 @@ source $::env(TAGMATCH_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# routed parasitics
+# Routed parasitics come from the platform's extraction rules.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco: before"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc eco_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 
-# pins of each net, to find the nets that the repair touches
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+# pins of each net, with the place and size of each cell, to find the nets
+# that a repair touches
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
@@ -28,47 +35,49 @@ proc net_pins {block} {
     }
     return $pins
 }
-set before [net_pins $block]
 
-# repair
+# Nets whose pins changed or moved lose their wires and are routed again,
+# the others keep theirs.
+proc reroute_touched {block before label} {
+    set after [net_pins $block]
+    set touched 0
+    dict for {name entry} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "eco: $label, $touched nets routed again"
+    global_route -end_incremental
+    if {$touched} {
+        set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+        lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
+        detailed_route {*}$route_args
+    }
+}
+
+eco_extract
+eco_report "as routed"
+
+remove_fillers
+source $::env(FLOW)/route_prepare.tcl
+
+# timing
 # Hold is repaired first with setup as the limit. Setup repair only swaps the
 # threshold voltage of cells here. The flavors share one layout, so the
 # wires stay as they are, while a new buffer or a larger cell would cost a
 # reroute of every net that it touches.
-remove_fillers
-source $::env(FLOW)/route_prepare.tcl
+set before [net_pins $block]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 -verbose
 detailed_placement
-set after [net_pins $block]
+reroute_touched $block $before "timing"
 
-# nets whose pins changed or moved lose their wires and are routed again
-set touched 0
-dict for {name entry} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr touched
-}
-puts "eco: $touched nets routed again"
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {$touched} {
-    global_route -end_incremental
-    detailed_route {*}$route_args
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-puts "eco: after"
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_extract
+eco_report "after the timing repair"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,3 +1,13 @@
 # Signals use M2 to M7. The trunk of each clock tree, every clock net that
 # drives no register, is held to M6 and M7, where its non-default rule has room.
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Global routing leaves part of each layer to the detailed router. With no
+# adjustment (route-2), global routing filled M2 to 46% of its tracks while
+# the layers above stayed near 25%, and the first detailed pass left 33,989
+# markers, most of them end-of-line keep-outs and shorts on M2, where every
+# cell pin is reached. Half of M2 and 40% of M3 are kept back, and 15% of
+# the layers above.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.15
