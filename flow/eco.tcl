@@ -5,10 +5,10 @@ source $::env(TAGMATCH_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Routed parasitics come from the platform's extraction rules.
-define_process_corner -ext_model_index 0 X
+# routed parasitics for every corner (flow/extract.tcl)
+source $::env(FLOW)/extract.tcl
 proc eco_extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_routed $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc eco_report {label} {

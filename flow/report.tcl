@@ -56,8 +56,8 @@ if {$stage eq "synth"} {
 
 # slack per clock, and of the crossing and port bounds
 if {$stage in {route final}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    source $::env(FLOW)/extract.tcl
+    extract_routed $::env(RESULTS_DIR)/${database}_report.spef
 } else {
     estimate_parasitics -placement
 }

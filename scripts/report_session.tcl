@@ -173,7 +173,8 @@ proc load_timing {} {
         if {$unrouted} {
             error "$unrouted nets have no detailed route while $routed have one"
         }
-        define_process_corner -ext_model_index 0 X
+        # the platform's via resistances (flow/extract.tcl)
+        source flow/extract.tcl
         extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
         set spef [file join $::env(OUTDIR) $::check_name.spef]
         write_spef $spef
