@@ -667,6 +667,8 @@ block is larger than planned, because the synthesized design holds about
 twice the planned standard-cell area (a sixth of it flops, and the buffers
 that the 100 ps transition limit needs over its long wires), so the columns
 of the floorplan are wider and the macros take less of the core.
+Synthesis keeps the RTL's unpacked arrays as registers (place-10), which
+leaves the frozen RTL at 90,051 placed cells in the same outline.
 
 The column of the bin table and banks 0 and 2 is 126 um tall. It fits while
 the core is at least 126 um high, that is while the first synthesis gives at

@@ -10,3 +10,6 @@ route-1,2026-12-20,b83582b,global route,-394.0,-1327900,+14.0,0,n/a,12955,95314
 place-8,2026-12-20,52d8048,place,-83.4,-3891,n/a,n/a,n/a,12343,89298
 place-9,2026-12-21,76e82ce,place,-83.7,-18303,n/a,n/a,n/a,12420,90091
 route-2,2026-12-21,52d8048,global route,-393.4,-105270,-368.0,0,33989,13201,97624
+place-10,2026-12-21,d1e0686,place,-71.1,-451,n/a,n/a,n/a,12423,90051
+route-3,2026-12-21,d1e0686,final,-191.1,-58402,-94.7,0,27107,13295,98912
+route-4,2026-12-21,d1e0686,final,-121.9,-11020,-96.3,0,25959,13349,99476

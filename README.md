@@ -10,41 +10,49 @@ block is one flat hard macro on ASAP7 with eight SRAM macros, closed for
 900 MHz at the slow corner (SS, 0.63 V, 100 C) with an end-of-life derate.
 The NIC carries two instances.
 
-![Placement of run place-9](runs/images/place-9.png)
+![Routed layout of run route-4](runs/images/route-4.png)
 
-Placement of the frozen RTL, run place-9 (commit 76e82ce, drawn by `make
-picture`): the bin table and node banks 0 and 2 in the west column, banks 1
-and 3 beside receive bank 0 in the middle, receive bank 1 and the payload
-memory in the east, and the host region along the west edge. No routed
-picture exists yet, because detailed routing has not completed (route-2).
+The routed block, run route-4 (commit d1e0686), drawn by the flow's final
+report (ORFS final_report, reports/asap7/tagmatch/base/final_routing,
+reduced to 900 pixels by ImageMagick's convert): the
+bin table and node banks 0 and 2 in the west column, banks 1 and 3 beside
+receive bank 0 in the middle, receive bank 1 and the payload memory in the
+east, the host region along the west edge. The white crosses are the markers
+that the single detailed-routing pass leaves.
 
 ## RTL freeze
 
-The RTL is frozen at commit 76e82ce. Its first placement (place-9) has
-90,091 placed cells and a core_clk WNS of -83.7 ps at SS with
-the end-of-life derate. The 52% starting utilization at 1.4:1 gives a die of
+The RTL is frozen at commit 76e82ce. Its first placement (place-9) had
+90,091 placed cells and a core_clk WNS of -83.7 ps at SS with the end-of-life
+derate. The 52% starting utilization at 1.4:1 gives a die of
 219.000 x 157.663 um (34,528 um2) and a core of 214.650 x 153.090 um
-(32,861 um2), which flow/config.mk now fixes. Later RTL changes need a reason
+(32,861 um2), which flow/config.mk fixes. Since then synthesis keeps the
+RTL's unpacked arrays as registers, so that register names follow the RTL
+(place-10: 90,051 placed cells, -71.1 ps). Later RTL changes need a reason
 from a report, a review or a failing test.
 
 ## Targets
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, end-of-life derate, placement | WNS no worse than -55 ps | -83.7 ps | place-9, 76e82ce |
-| host_clk at SS, placement | WNS no worse than -83 ps | +379.4 ps | place-9, 76e82ce |
-| placed cells | about 50,000 | 90,091 (WILD_ENTRIES 24) | place-9, 76e82ce |
-| SLVT share of cells | at most 25% | 6.9% | place-9, 76e82ce |
+| core_clk at SS, end-of-life derate, placement | WNS no worse than -55 ps | -71.1 ps | place-10, d1e0686 |
+| host_clk at SS, placement | WNS no worse than -83 ps | +388.3 ps | place-10, d1e0686 |
+| placed cells | about 50,000 | 90,051 (WILD_ENTRIES 24) | place-10, d1e0686 |
+| SLVT share of cells | at most 25% | 7.7% | route-4, d1e0686 |
 | starting utilization and outline | 52%, 1.4:1 | 52.1%, 214.65 x 153.09 um core | place-9, 76e82ce |
-| header results per 1,000 cycles | at least 500 | 572 | bench workload, 76e82ce |
-| posts per 1,000 cycles | at least 125 | 125 | bench workload, 76e82ce |
-| latency of uncontended headers | at most 11 cycles | 11 (11 to 17 over other seeds) | bench workload, 76e82ce |
-| line and branch coverage over all runs | at least 90% each | 98.5%, 98.9% | sign-off coverage, 76e82ce |
-| mutants caught, all modules and control | at least 85%, 70% | 26 of 30, 19 of 20 | mutants-2, 76e82ce |
-| core clock insertion delay at SS | at most 350 ps | 425.2 ps max, 384.4 ps mean at global route | route-1, b83582b |
-| clock trunk wire on M6 and M7 | at least 90% | 95.4% core_clk, 99.6% host_clk at global route | route-2, 52d8048 |
-| static IR drop per rail | at most 3% | not measured, no routed database | signoff-2, 52d8048 |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass, 13 fail or stop without a routed database | signoff-2, 52d8048 |
+| header results per 1,000 cycles | at least 500 | 572 | signoff-4, d1e0686 |
+| posts per 1,000 cycles | at least 125 | 125 | signoff-4, d1e0686 |
+| latency of uncontended headers | at most 11 cycles | 11 (11 to 17 over other seeds) | signoff-4, d1e0686 |
+| line and branch coverage over all runs | at least 90% each | 98.5%, 98.9% | signoff-4, d1e0686 |
+| mutants caught, all modules and control | at least 85%, 70% | 26 of 30, 19 of 20 | signoff-4, d1e0686 |
+| routed core_clk setup and hold | no miss at any corner | setup -121.9 ps at SS (343 endpoints); hold -41.1 ps at FF, -96.3 ps in shift mode | signoff-4, d1e0686 |
+| clock transition | at most 50 ps | 59.3 ps at TT at 8 flop clock pins | signoff-4, d1e0686 |
+| core clock insertion delay at SS | at most 350 ps | 418.3 ps max, 366.9 ps mean | route-4, d1e0686 |
+| clock trunk wire on M6 and M7 | at least 90% | 92.8% core_clk, 93.1% host_clk | route-4, d1e0686 |
+| static IR drop per rail | at most 3% | 13.0% VDD, 14.8% VSS | signoff-4, d1e0686 |
+| power on the workload | none set | 61.0 mW | signoff-4, d1e0686 |
+| detailed-routing markers | none | 25,959 after one pass | route-4, d1e0686 |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks, electrical open | signoff-4, d1e0686 |
 
 The block is not signed off. The run records in runs/ give the reports behind
 each figure, and signoff/pending lists every open item with its figure and
@@ -56,21 +64,34 @@ Closed: the specification and interface description, the two ordering
 models (`make model`), the RTL of every unit with all eight macros (frozen),
 the reference model and the self-checking testbench with coverage above the
 bar, the constraints of both modes with the end-of-life grade, and the flow
-stages from RTL to GDS with scan flops, clock gates, a designed floorplan, an
+from RTL to GDS with scan flops, clock gates, a designed floorplan, an
 M8/M9 power grid, a clock tree with its trunk on M6 and M7, routing on M2 to
-M7 over M1 pin access and an ECO stage script. The scan shift simulation,
-equivalence, crossings, structure and the bench on the final netlist pass
-on the trial netlist (signoff-2).
+M7 over M1 pin access, and an ECO stage script. On the routed block
+(signoff-4) the bench, coverage, mutants, the bench on the final netlist,
+equivalence, the comparison of the final netlist with the RTL, structure,
+crossings, placement, grid, macros, power, parasitics, corners and all
+constraint checks pass, as does the scan shift simulation of every chain.
 
-Open: placed timing of core_clk at the frozen RTL (-83.7 ps against -55 ps,
-the walk's candidate flags and the post's split decision), setup and hold
-after the clock tree, where the gated subtrees are deeper than the ungated
-tree, the insertion delay, detailed routing, which has not completed (its
-first pass leaves about 34,000 markers, mostly on M2), and with it every
-sign-off check that needs a routed database, the ECO stage on a routed
-database, the placed cell count against the plan, the sustained rate of a
-stream of one key, and the hand-off views. The frozen RTL has been placed but
-not routed.
+Open, each with its figure in signoff/pending:
+
+- Timing. Placed core_clk misses -55 ps by 16 ps (the post's split decision
+  in the update engine). Routed, core_clk misses setup at SS and hold on scan
+  inputs between gated subtrees; the ECO stage, which repairs hold on the
+  routed database, has not run.
+- The clock tree. The lowest H-tree nets of the five gated lookup contexts'
+  trees span the core, and the leaf buffers behind them see up to 227 ps of
+  transition (up to 381 ps in route-3). The insertion delay is over 350 ps.
+- Signal transition. With repair after global routing off, long signal nets
+  reach up to 506 ps of transition against 100 ps.
+- Detailed routing. One pass leaves about 26,000 markers, most of them M2
+  end-of-line keep-outs, which fail routing, DRC and LVS (shorts, among them
+  signal nets shorted to a supply). A second pass takes about an hour at
+  this size. The deck also finds V6 spacing errors in the grid's via arrays
+  between M6 and M7.
+- The power grid. Static drop is four to five times the 3% limit, spread
+  over the whole grid.
+- The placed cell count against the plan, the sustained rate of a stream of
+  one key, and the hand-off views.
 
 ## Building and testing
 
@@ -89,13 +110,17 @@ layers, insertion delay, SLVT share, utilization and outline, aged slack per
 clock) and `make scan-sim` (a pattern through every scan chain of the final
 netlist). A stage is redone only when the content of its inputs changes
 (flow/stamps.py), so a rerun in the same work folder reuses the stages that
-are still current. `make signoff` has not yet run end to end: detailed
-routing has not completed, and the sign-off run of record (signoff-2) was
-started by hand on the global-routed trial netlist.
+are still current. `make signoff` has not run end to end. The routed runs
+(route-3, route-4) ran the flow's stages one by one through the ORFS make
+targets (`make orfs-do-cts WORK=...` and so on, with the flow's settings),
+without the ECO stage, and sign-off was started by hand on their results
+(signoff-3, and signoff-4, the run of record in runs/signoff.csv).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
-`make model` for the Murphi models, and `make picture` and `picture-route`
-for the layout pictures. Build products go to build/, which can be a link to
+`make model` for the Murphi models, and `make picture` for the placement
+picture. `make picture-route` draws the routed DEF, but at this size its
+cell outlines and fillers hide the wiring, so the routed picture above is the
+one that the final report draws. Build products go to build/, which can be a link to
 a scratch disk.
 
 Tools the project needs: `signoff` (the project's sign-off command, version
