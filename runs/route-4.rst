@@ -64,4 +64,21 @@ view of this run, reduced to 900 pixels.
 Not checked
 -----------
 
-The ECO stage had not run on this database when signoff-4 was taken.
+The ECO stage had not run on this database when signoff-4 was taken. An
+ECO run (flow/eco.tcl) on a copy of it started afterwards and stopped with an
+error in its detailed routing. It read the same setup slack as sign-off
+(-121.8 ps). Its hold repair found 817 endpoints below the 10 ps margin and
+inserted one buffer, reporting that it could not repair the rest within the
+margin (RSZ-0064); why it stopped there was not analysed. Its
+threshold-voltage swap changed 229 cells and left the setup miss
+(RSZ-0062). The detailed placement that follows moved other cells as well,
+658 um in all, so 4,056 nets lost their wires for 230 changed cells. The
+router found pins without an access point and stopped with that error,
+23 minutes after the run began::
+
+    [ERROR DRT-1231] Pin u_descent.path_node\[62\]$_DFFE_PP_/SI does not have access point
+    Error: eco.tcl, 77 DRT-1231
+
+Holding the unchanged cells in place around that placement would keep their
+wires, and the nets at such pins need their wires removed too before the
+router runs again. Neither is in flow/eco.tcl yet.

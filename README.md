@@ -66,18 +66,20 @@ the reference model and the self-checking testbench with coverage above the
 bar, the constraints of both modes with the end-of-life grade, and the flow
 from RTL to GDS with scan flops, clock gates, a designed floorplan, an
 M8/M9 power grid, a clock tree with its trunk on M6 and M7, routing on M2 to
-M7 over M1 pin access, and an ECO stage script. On the routed block
+M7 over M1 pin access. On the routed block
 (signoff-4) the bench, coverage, mutants, the bench on the final netlist,
 equivalence, the comparison of the final netlist with the RTL, structure,
 crossings, placement, grid, macros, power, parasitics, corners and all
 constraint checks pass, as does the scan shift simulation of every chain.
 
-Open, each with its figure in signoff/pending:
+Open (signoff/pending holds each open sign-off item with its figure):
 
 - Timing. Placed core_clk misses -55 ps by 16 ps (the post's split decision
   in the update engine). Routed, core_clk misses setup at SS and hold on scan
-  inputs between gated subtrees; the ECO stage, which repairs hold on the
-  routed database, has not run.
+  inputs between gated subtrees.
+- The ECO stage (flow/eco.tcl). Its one run, on a copy of route-4, repaired
+  almost nothing, moved untouched cells, and stopped while routing the 4,056
+  nets that it had touched (DRT-1231, a pin without an access point).
 - The clock tree. The lowest H-tree nets of the five gated lookup contexts'
   trees span the core, and the leaf buffers behind them see up to 227 ps of
   transition (up to 381 ps in route-3). The insertion delay is over 350 ps.
