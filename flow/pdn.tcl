@@ -8,11 +8,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+# The cell rails on M1 and M2 are only 18 nm wide, so the drop along them
+# grows with the square of the distance between the M5 straps that feed
+# them. At a pitch of 10.8 um on M5 and M6 and 21.6 um on M7, the drop
+# reached 13% on VDD and 14.8% on VSS at 61 mW (route-4), and the node of the
+# grid nearest a feed point sat about 32 mV below it (route-3). M5 and M6 now
+# run at 5.4 um, the kit's standard-cell pitch, which takes 7% of the M5
+# tracks and 12% of the M6 tracks, and M7 at 10.8 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
+# The mesh on M8 and M9 spreads the current of each feed point, 50 um apart
+# on each rail. Its straps are 1.8 um wide, just under the 2 um that the kit allows,
+# 1 um apart, the spacing that the kit asks between straps wider than 1 um,
+# and each rail has one every 12.5 um in both directions.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 12.5 -offset 4.0
 
 # Via arrays at the default pitch break the cut spacing of the kit between
 # M6 and M7 and between M8 and M9, so those connections get an explicit pitch.

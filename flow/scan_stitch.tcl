@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 # and the core seven, which keeps the longest chain short. Chain 0 is the host
 # chain in the west, the core chains follow from west to east.
 set chains_of {host_clk {0} core_clk {1 2 3 4 5 6 7}}
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -145,7 +147,17 @@ dict for {clock chains} $chains_of {
         }
         set chain [lindex $chains $stripe]
 
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        # The port drives a buffer of its own, as every other input does, so
+        # the chain's first flop meets no port directly. Port buffering ran
+        # before the chains existed, while scan_in had no load.
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+        [$buffer findITerm A] connect [$port getNet]
+        set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+        [$buffer findITerm Y] connect $net
+        set pin_box [$port getBBox]
+        $buffer setLocation [expr {max([$pin_box xMin], [$core xMin])}] [expr {max([$pin_box yMin], [$core yMin])}]
+        $buffer setPlacementStatus PLACED
         foreach unit $order {
             foreach inst [lindex $unit 2] {
                 [$inst findITerm SI] connect $net
@@ -179,4 +191,6 @@ dict for {clock chains} $chains_of {
     }
     array unset stripe_of
 }
+# supply pins of the port buffers
+global_connect
 puts "scan: $stitched flops stitched"

@@ -90,8 +90,8 @@ reason = "the scan chains are stitched after placement, so the RTL leaves scan_i
 workload = "test=workload"
 # NIC bump sites, a 50 um grid for each rail, moved onto the M9 straps
 # (written by scripts/feed_points.tcl from the final database)
-sources.VDD = [["M9", 10.160, 14.660], ["M9", 10.160, 64.660], ["M9", 10.160, 114.660], ["M9", 60.160, 14.660], ["M9", 60.160, 64.660], ["M9", 60.160, 114.660], ["M9", 110.160, 14.660], ["M9", 110.160, 64.660], ["M9", 110.160, 114.660], ["M9", 160.160, 14.660], ["M9", 160.160, 64.660], ["M9", 160.160, 114.660]]
-sources.VSS = [["M9", 33.160, 39.660], ["M9", 33.160, 89.660], ["M9", 33.160, 139.660], ["M9", 83.160, 39.660], ["M9", 83.160, 89.660], ["M9", 83.160, 139.660], ["M9", 133.160, 39.660], ["M9", 133.160, 89.660], ["M9", 133.160, 139.660], ["M9", 183.160, 39.660], ["M9", 183.160, 89.660], ["M9", 183.160, 139.660]]
+sources.VDD = [["M9", 8.960, 14.660], ["M9", 8.960, 64.660], ["M9", 8.960, 114.660], ["M9", 58.960, 14.660], ["M9", 58.960, 64.660], ["M9", 58.960, 114.660], ["M9", 108.960, 14.660], ["M9", 108.960, 64.660], ["M9", 108.960, 114.660], ["M9", 158.960, 14.660], ["M9", 158.960, 64.660], ["M9", 158.960, 114.660], ["M9", 208.960, 14.660], ["M9", 208.960, 64.660], ["M9", 208.960, 114.660]]
+sources.VSS = [["M9", 43.660, 39.660], ["M9", 43.660, 89.660], ["M9", 43.660, 139.660], ["M9", 93.660, 39.660], ["M9", 93.660, 89.660], ["M9", 93.660, 139.660], ["M9", 143.660, 39.660], ["M9", 143.660, 89.660], ["M9", 143.660, 139.660], ["M9", 193.660, 39.660], ["M9", 193.660, 89.660], ["M9", 193.660, 139.660]]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x28 = 0.5
