@@ -81,9 +81,12 @@ estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 report_clock_skew
 
-# Hold is repaired here, with setup as the limit. Setup repair waits for the
-# global routes, because it cannot gain at this stage while the logic depth of
-# the failing paths is larger than the period allows.
+# Setup is repaired on the built tree, then hold with setup as the limit.
+# Without the setup repair, route-4 reached global routing with -119.8 ps on
+# 267 endpoints; a trial of this repair on its tree database met setup in
+# 192 s (7 buffers, 141 cells resized, 115 of them to a faster threshold
+# voltage).
+repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement

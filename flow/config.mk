@@ -59,16 +59,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # clock tree
-# Every net above the leaves gets the tree's non-default rule. Repair after the
-# tree fixes the worst tenth of the failing endpoints, which bounds its run time
-# while setup is still far from met.
+# Every net above the leaves gets the tree's non-default rule. Setup repair,
+# at placement and after the tree, works on every failing endpoint.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full \
 	-buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 10
+export TNS_END_PERCENT = 100
 
 # routing
 # Repair after global routing is skipped. Its repair_design took about 3.5
