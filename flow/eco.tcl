@@ -19,23 +19,6 @@ proc eco_report {label} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# pins of each net, with the place and size of each cell, to find the nets
-# that a repair touches
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set entry {}
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            set master [$inst getMaster]
-            lappend entry "[$inst getName]/[[$term getMTerm] getName]@[join [$inst getLocation] ,]:[$master getWidth]x[$master getHeight]"
-        }
-        dict set pins [$net getName] [lsort $entry]
-    }
-    return $pins
-}
-
 # width of each cell, to tell new and resized cells from the others
 proc footprints {block} {
     set widths [dict create]
@@ -47,8 +30,9 @@ proc footprints {block} {
 
 # Cells that were there before the repair and kept their width are locked
 # while the new and resized ones are legalized, so that no other cell moves
-# and the nets around them keep their wires. A threshold-voltage swap keeps
-# the layout of the cell and counts as unchanged.
+# and the global routes of the nets around them stay valid. A
+# threshold-voltage swap keeps the layout of the cell and counts as
+# unchanged.
 proc legalize_changed {block before} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -73,59 +57,24 @@ proc destroy_wire {net} {
     }
 }
 
-# The router stops with DRT-1231 on a pin that has lost its access point,
-# also on a net that was not touched, when a cell beside it is new. Such nets
-# lose their wires too, and routing starts again, at most three times.
-proc route_eco {block} {
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-    lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-    set log $::env(LOG_DIR)/5_4_eco_route.log
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {tee -file $log [list detailed_route {*}$route_args]} message]} {
-            return
-        }
-        set channel [open $log]
-        set text [read $channel]
-        close $channel
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-        if {![string match *DRT-1231* $message] || ![llength $pins]} {
-            error "eco: routing stopped: $message"
-        }
-        set nets {}
-        foreach {match pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: DRT-1231 names $pin, which the database does not hold"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-        puts "eco: routing stopped on [llength $pins] pins without access, [dict size $nets] nets lose their wires"
-        dict for {name net} $nets {
-            destroy_wire $net
-        }
-    }
-    error "eco: routing still stops on pins without access after three attempts"
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again,
-# the others keep theirs.
-proc reroute_touched {block before label} {
-    set after [net_pins $block]
-    set touched 0
-    dict for {name entry} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
-        destroy_wire [$block findNet $name]
-        incr touched
-    }
-    puts "eco: $label, $touched nets routed again"
+# Every signal net is routed again from its global route, the new and
+# changed nets from an incremental global route. Routing only the nets that
+# the repair touched saved nothing: the router still worked through every
+# region of the block (30 GB and about as long as a whole pass), and it
+# stopped on pins of untouched nets that had lost their access point
+# (DRT-1231). Destroying those nets' wires and routing again only moved the
+# error to other pins (eco-1).
+proc reroute_all {block} {
     global_route -end_incremental
-    if {$touched} {
-        route_eco $block
+    set nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        destroy_wire $net
+        incr nets
     }
+    puts "eco: $nets nets routed again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
+        -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 }
 
 eco_extract
@@ -136,16 +85,29 @@ source $::env(FLOW)/route_prepare.tcl
 
 # timing
 # Hold is repaired first with setup as the limit. Setup repair only swaps the
-# threshold voltage of cells here. The flavors share one layout, so the
-# wires stay as they are, while a new buffer or a larger cell would cost a
-# reroute of every net that it touches.
-set before [net_pins $block]
+# threshold voltage of cells here: the flavors share one layout, and the
+# routed parasitics of the nets around them stay valid.
 set widths [footprints $block]
 global_route -start_incremental
+
+# Hold at the head of each chain is a shift-mode check: the tester changes
+# scan_in from the mean clock arrival on (constraints/shift.sdc), while the
+# functional constraints, which this stage reads, leave scan_in's hold
+# untimed. For the hold repair, scan_in gets its shift-mode hold budget; the
+# functional constraints are restored after it.
+set scan_ports {}
+foreach {clock chains} {host_clk {0} core_clk {1 2 3 4 5 6 7}} {
+    set ports [get_ports [lmap chain $chains {format {scan_in[%d]} $chain}]]
+    lappend scan_ports {*}$ports
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 $ports
+}
+unset_path_exceptions -hold -from $scan_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_input_delay -min $scan_ports
+set_false_path -hold -from $scan_ports
 repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 -verbose
 legalize_changed $block $widths
-reroute_touched $block $before "timing"
+reroute_all $block
 
 filler_placement $::env(FILL_CELLS)
 global_connect
