@@ -62,13 +62,14 @@ final:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl STAGE=final RUN_LOG_NAME_STEM=6_summary
 
 # the level from its sources to GDS, the sign-off command and the own checks;
-# every check runs, whatever the ones before it gave
+# every check runs, whatever the ones before it gave. The sign-off run writes
+# its figures to runs/signoff.csv, the run of record once committed.
 SIGNOFF_OUT ?= build/signoff/tagmatch
 signoff:
 	$(MAKE) route
 	$(MAKE) final
 	status=0; \
-	signoff run signoff/tagmatch.toml -j $(NUM_CORES) -D work=$(WORK) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/tagmatch.toml -j $(NUM_CORES) -D work=$(WORK) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) physical-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	exit $$status

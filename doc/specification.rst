@@ -868,8 +868,10 @@ Power grid
 ----------
 
 Standard-cell rails run on M1 and M2. Straps on M5, M6 and M7 connect them
-to a mesh on M8 and M9, at a pitch set by the drop target. Each macro gets a
-grid on M5 over its M4 supply stripes.
+to a mesh on M8 and M9, at a pitch set by the drop target: one strap of
+each rail every 10.8 um on M5, M6 and M7, and a mesh of
+straps 1.8 um wide, one of each rail every 12.5 um, on M8 and M9. Each macro
+gets a grid on M5 over its M4 supply stripes.
 
 The block is fed from the NIC's bump sites on M9, taken as a 50 um pitch for
 each rail. The M9 straps are the block's supply pins over their whole length,

@@ -76,11 +76,12 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing runs its first pass only, and so does the ECO stage's
-# routing of the nets that it touches. At about 99,000 cells the first pass
-# takes about 40 minutes on 12 threads and leaves some 27,000 markers, most of
-# them end-of-line keep-outs on M2, and the second pass took about an hour
-# (route-3). The markers left are listed by the sign-off routing check.
+# Detailed routing runs its first pass only, and so does the ECO stage, which
+# routes the whole block again after its repair (eco-1). At about 99,000
+# cells the first pass takes 37 to 47 minutes on 10 to 12 threads and leaves
+# 26,000 to 28,000 markers, most of them end-of-line keep-outs on M2, and the
+# second pass took about an hour (route-3). The markers left are listed by
+# the sign-off routing check.
 export DETAILED_ROUTE_END_ITERATION = 0
 export ECO_ROUTE_END_ITERATION = 0
 

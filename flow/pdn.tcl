@@ -10,13 +10,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The cell rails on M1 and M2 are only 18 nm wide, so the drop along them
 # grows with the square of the distance between the M5 straps that feed
-# them. At a pitch of 10.8 um on M5 and M6 and 21.6 um on M7, the drop
-# reached 13% on VDD and 14.8% on VSS at 61 mW (route-4), and the node of the
-# grid nearest a feed point sat about 32 mV below it (route-3). M5 and M6 now
-# run at 5.4 um, the kit's standard-cell pitch, which takes 7% of the M5
-# tracks and 12% of the M6 tracks, and M7 at 10.8 um.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+# them. At 5.4 um on M5 and M6, the kit's standard-cell pitch, the via
+# stacks from M2 to every M5 strap took so many M3 and M4 tracks that global
+# routing needed 90 extra iterations, gave up the clock trunk's non-default
+# rule on three nets and detoured signal nets by up to 60 um (route-5, the
+# worst routed path -318 ps on one such net); with the straps at 10.8 um it
+# needed 32 (grt-m). M5 and M6 therefore stay at 10.8 um, and the drop along
+# the rails is a listed miss. M7 runs at 10.8 um (was 21.6).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 # The mesh on M8 and M9 spreads the current of each feed point, 50 um apart
 # on each rail. Its straps are 1.8 um wide, just under the 2 um that the kit allows,
