@@ -24,7 +24,7 @@ STAMPS = python3 flow/stamps.py
 PRUNE = $(STAMPS) prune $(PROJECT_ROOT) $(WORK) "$(VERILOG_FILES)"
 RECORD = $(STAMPS) record $(PROJECT_ROOT) $(WORK) "$(VERILOG_FILES)"
 
-.PHONY: synth floorplan place cts route final signoff model picture \
+.PHONY: synth floorplan place cts route final views signoff model picture \
 	ci ci-flow flow-checks check-floorplan early clean-flow scan-sim picture-route \
 	physical-checks
 
@@ -61,6 +61,17 @@ final:
 	$(ORFS) finish; status=$$?; $(RECORD); exit $$status
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl STAGE=final RUN_LOG_NAME_STEM=6_summary
 
+# hand-off views of the final database (flow/views.tcl): GDS, abstract LEF,
+# netlist, SPEF and the SDC of each mode in one session, then a Liberty
+# model for each corner, each in a session with that corner alone
+VIEWS ?= $(WORK)/views
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS))
+views:
+	$(VIEW_RUN) VIEW=layout RUN_LOG_NAME_STEM=7_views_layout
+	$(VIEW_RUN) VIEW=shift RUN_LOG_NAME_STEM=7_views_shift
+	$(VIEW_RUN) VIEW=slow CORNERS=slow RUN_LOG_NAME_STEM=7_views_slow
+	$(VIEW_RUN) VIEW=fast CORNERS=fast RUN_LOG_NAME_STEM=7_views_fast
+
 # the level from its sources to GDS, the sign-off command and the own checks;
 # every check runs, whatever the ones before it gave. The sign-off run writes
 # its figures to runs/signoff.csv, the run of record once committed.
@@ -69,6 +80,7 @@ signoff:
 	$(MAKE) route
 	$(MAKE) final
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/tagmatch.toml -j $(NUM_CORES) -D work=$(WORK) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) physical-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \

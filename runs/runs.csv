@@ -13,3 +13,8 @@ route-2,2026-12-21,52d8048,global route,-393.4,-105270,-368.0,0,33989,13201,9762
 place-10,2026-12-21,d1e0686,place,-71.1,-451,n/a,n/a,n/a,12423,90051
 route-3,2026-12-21,d1e0686,final,-191.1,-58402,-94.7,0,27107,13295,98912
 route-4,2026-12-21,d1e0686,final,-121.9,-11020,-96.3,0,25959,13349,99476
+place-11,2026-12-21,44fd942,place,-2.3,-5,n/a,n/a,n/a,12425,90032
+route-5,2026-12-21,44fd942,detailed route (stopped in ECO),-318.1,-44100,-62.5,0,28442,n/a,n/a
+grt-m,2026-12-21,44fd942,global route (route-4 grid on route-5 tree),n/a,n/a,n/a,0,n/a,n/a,n/a
+grt-n,2026-12-21,44fd942,global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cts-k,2026-12-21,44fd942,clock tree (clustering settings),n/a,n/a,n/a,n/a,n/a,n/a,n/a
