@@ -41,6 +41,28 @@ proc clock_port_of {iterm} {
     return ""
 }
 
+# The clock gate that a clock pin hangs from, through repeaters, or the
+# clock port where no gate lies between them.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        } elseif {[is_repeater $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "scan: no clock gate or port behind [[$iterm getInst] getName]"
+}
+
 # The register that drives a net through repeaters only, or NULL.
 proc register_behind {net} {
     while {$net ne "NULL"} {
@@ -119,10 +141,14 @@ foreach inst $flops {
     lappend units([dict get $domain $inst]) [list {*}[centre_of $inst] $unit]
 }
 
-# Each domain is cut into vertical stripes of equal count, one a chain. A
-# chain snakes through narrow columns of its stripe, north in one and south in
-# the next, and an even number of columns brings both ends back to the south
-# edge near the scan pins.
+# Each domain is cut into vertical stripes of equal count, one a chain.
+# Within its stripe a chain takes the flops of one clock gate after another,
+# since a shift path between two gated subtrees sees their difference in
+# insertion delay: with chains stitched by location alone, a third of the
+# links joined flops of different gates, and most of the tree's hold buffers
+# sat on scan inputs (route-5). The flops of each gate snake through narrow
+# columns, north in one and south in the next, and an even number of columns
+# brings both ends of each run back to the south edge near the scan pins.
 set stitched 0
 dict for {clock chains} $chains_of {
     set stripes [llength $chains]
@@ -136,14 +162,27 @@ dict for {clock chains} $chains_of {
         incr before [llength [lindex $unit 2]]
     }
     for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-        set members $stripe_of($stripe)
-        set columns [expr {2 * max(1, round([llength $members] / 400.0))}]
+        # groups of the stripe by clock gate, west to east by their mean x
+        set groups [dict create]
+        foreach unit $stripe_of($stripe) {
+            set gate [clock_gate_of [[lindex $unit 2 0] findITerm CLK]]
+            dict lappend groups $gate $unit
+        }
+        set runs {}
+        dict for {gate members} $groups {
+            set mean_x [expr {[tcl::mathop::+ 0 {*}[lmap unit $members {lindex $unit 0}]] / [llength $members]}]
+            lappend runs [list $mean_x $gate $members]
+        }
         set order {}
-        for {set column 0} {$column < $columns} {incr column} {
-            set first [expr {$column * [llength $members] / $columns}]
-            set last [expr {($column + 1) * [llength $members] / $columns - 1}]
-            set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-            lappend order {*}[lsort -integer $direction -index 1 [lrange $members $first $last]]
+        foreach run [lsort -integer -index 0 $runs] {
+            set members [lindex $run 2]
+            set columns [expr {2 * max(1, round([llength $members] / 400.0))}]
+            for {set column 0} {$column < $columns} {incr column} {
+                set first [expr {$column * [llength $members] / $columns}]
+                set last [expr {($column + 1) * [llength $members] / $columns - 1}]
+                set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+                lappend order {*}[lsort -integer $direction -index 1 [lrange $members $first $last]]
+            }
         }
         set chain [lindex $chains $stripe]
 
@@ -186,8 +225,8 @@ dict for {clock chains} $chains_of {
             odb::dbInst_destroy [$tie getInst]
             odb::dbNet_destroy $tie_net
         }
-        puts [format "scan chain %d: %s, %d flops" $chain $clock \
-            [tcl::mathop::+ 0 {*}[lmap unit $order {llength [lindex $unit 2]}]]]
+        puts [format "scan chain %d: %s, %d flops under %d clock gates or roots" $chain $clock \
+            [tcl::mathop::+ 0 {*}[lmap unit $order {llength [lindex $unit 2]}]] [llength $runs]]
     }
     array unset stripe_of
 }

@@ -19,3 +19,4 @@ grt-m,2026-12-21,44fd942,global route (route-4 grid on route-5 tree),n/a,n/a,n/a
 grt-n,2026-12-21,44fd942,global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 cts-k,2026-12-21,44fd942,clock tree (clustering settings),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 place-12,2026-12-21,7f74053,place,-1.5,-3,n/a,n/a,n/a,12422,90028
+cts-l,2026-12-21,7f74053+chain order,global route,+0.0,0,+10.0,0,n/a,n/a,n/a
