@@ -9,8 +9,11 @@ structure, floorplan and clocking in the specification.
 Views
 -----
 
-The Makefile builds every hand-off view from one clean build of the
-repository. The views follow the final routed database.
+``make views`` builds every hand-off view from the final routed database
+(``make signoff`` runs it after the final stage), into ``views/`` of the
+work folder, as ``tagmatch.gds``, ``tagmatch.lef``, ``tagmatch_slow.lib``,
+``tagmatch_fast.lib``, ``tagmatch.v``, ``tagmatch.spef``,
+``tagmatch_func.sdc`` and ``tagmatch_shift.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -23,17 +26,22 @@ repository. The views follow the final routed database.
        abstract's name
    * - LEF
      - the abstract, with the outline, signal pins on M4 to M7, supply pins
-       on M9 and obstructions on M1 to M9 over the rest of the outline
+       on M9 and obstructions over the layers that the block occupies
    * - Liberty
-     - one timing model for each corner (SS, TT, FF) in mode ``func``. The SS
-       model includes the end-of-life grade.
+     - one timing model for each corner of the flow, SS and FF, in mode
+       ``func``, each written in a session with that corner alone. The SS
+       model includes the end-of-life grade. The models are written without
+       the ports' driving cell, so the NIC's own drivers are counted once.
+       There is no TT model.
    * - netlist
-     - the final Verilog netlist with the scan chains stitched
+     - the final Verilog netlist with the scan chains stitched, without
+       physical-only cells
    * - SPEF
-     - parasitics of the final layout for each corner
+     - parasitics of the final layout, from one extraction with the kit's
+       rules and the cut resistances of the platform
    * - SDC
-     - one file for each mode (``func`` and ``shift``), with the grade file
-       that both source
+     - one file for each mode (``func`` and ``shift``), written out flat
+       after the clock tree, with the grade already applied
 
 The kit has no layout for its SRAM macros, so their cells in the GDS are
 empty. The NIC's stream-out must accept them in the same way. The SS Liberty

@@ -37,8 +37,8 @@ The verdict is ``SIGNOFF OPEN``: every failing check is on the open list.
      - open: 13.0% on VDD, 14.8% on VSS, worst at the payload memory
    * - routing, drc, lvs
      - open: the markers of the single detailed pass; 12 deck rules in the
-       71 windows read, among them 16 V6 spacing errors in the power grid's
-       via arrays; 1,458 shorts
+       71 windows read, among them 16 V6 spacing errors (see the
+       correction below); 1,458 shorts
 
 The worst paths::
 
@@ -70,3 +70,12 @@ Not checked
 The ECO stage, which repairs hold and swaps threshold voltages on the routed
 database, had not run on this database. ``make signoff`` was not run end to
 end; the stages were run one by one as recorded in route-4.
+
+Correction
+----------
+
+The 16 V6 spacing errors (V6.S.1-2-3) are not in the power grid's via
+arrays, as this record first said. Each lies at the coordinates of a
+detailed-routing marker of kind Lef58CutSpacingTable on V6 of a clock net
+under the trunk's non-default rule (``clknet_*``), from the same route-4
+database: they are routing markers like the rest.
