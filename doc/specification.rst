@@ -794,7 +794,10 @@ The design has full scan with eight chains, one for each ``scan_in`` and
 ``scan_out`` bit. A chain never mixes clock domains, so the host-domain flops
 (809 after synthesis, mostly the FIFO entries, because the reserved command
 bits are not stored) fill one chain of their own and the core flops share the
-other seven. No chain ends on the first stage of a synchronizer,
+other seven. Each chain covers a vertical stripe of the core and takes the
+flops of one clock gate after another, so that a shift path seldom joins
+two gated subtrees of the clock tree, whose insertion delays differ; the
+chains are stitched after global placement. No chain ends on the first stage of a synchronizer,
 because that flop can be metastable in functional mode and would drive a port.
 Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
 ``scan_en`` on its test enable, so every flop shifts. Flops behind the reset
