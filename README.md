@@ -10,9 +10,9 @@ block is one flat hard macro on ASAP7 with eight SRAM macros, closed for
 900 MHz at the slow corner (SS, 0.63 V, 100 C) with an end-of-life derate.
 The NIC carries two instances.
 
-![Routed layout of run route-4](runs/images/route-4.png)
+![Routed layout of run route-6](runs/images/route-6.png)
 
-The routed block, run route-4 (commit d1e0686), drawn by the flow's final
+The routed block, run route-6 (commit 7f74053), drawn by the flow's final
 report (ORFS final_report, reports/asap7/tagmatch/base/final_routing,
 reduced to 900 pixels by ImageMagick's convert): the
 bin table and node banks 0 and 2 in the west column, banks 1 and 3 beside
@@ -35,24 +35,27 @@ from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, end-of-life derate, placement | WNS no worse than -55 ps | -71.1 ps | place-10, d1e0686 |
-| host_clk at SS, placement | WNS no worse than -83 ps | +388.3 ps | place-10, d1e0686 |
-| placed cells | about 50,000 | 90,051 (WILD_ENTRIES 24) | place-10, d1e0686 |
-| SLVT share of cells | at most 25% | 7.7% | route-4, d1e0686 |
-| starting utilization and outline | 52%, 1.4:1 | 52.1%, 214.65 x 153.09 um core | place-9, 76e82ce |
-| header results per 1,000 cycles | at least 500 | 572 | signoff-4, d1e0686 |
-| posts per 1,000 cycles | at least 125 | 125 | signoff-4, d1e0686 |
-| latency of uncontended headers | at most 11 cycles | 11 (11 to 17 over other seeds) | signoff-4, d1e0686 |
-| line and branch coverage over all runs | at least 90% each | 98.5%, 98.9% | signoff-4, d1e0686 |
-| mutants caught, all modules and control | at least 85%, 70% | 26 of 30, 19 of 20 | signoff-4, d1e0686 |
-| routed core_clk setup and hold | no miss at any corner | setup -121.9 ps at SS (343 endpoints); hold -41.1 ps at FF, -96.3 ps in shift mode | signoff-4, d1e0686 |
-| clock transition | at most 50 ps | 59.3 ps at TT at 8 flop clock pins | signoff-4, d1e0686 |
-| core clock insertion delay at SS | at most 350 ps | 418.3 ps max, 366.9 ps mean | route-4, d1e0686 |
-| clock trunk wire on M6 and M7 | at least 90% | 92.8% core_clk, 93.1% host_clk | route-4, d1e0686 |
-| static IR drop per rail | at most 3% | 13.0% VDD, 14.8% VSS | signoff-4, d1e0686 |
-| power on the workload | none set | 61.0 mW | signoff-4, d1e0686 |
-| detailed-routing markers | none | 25,959 after one pass | route-4, d1e0686 |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks, electrical open | signoff-4, d1e0686 |
+| core_clk at SS, end-of-life derate, placement | WNS no worse than -55 ps | -1.5 ps | place-12, 7f74053 |
+| host_clk at SS, placement | WNS no worse than -83 ps | +389.5 ps | place-12, 7f74053 |
+| placed cells | about 50,000 | 90,028 (WILD_ENTRIES 24) | place-12, 7f74053 |
+| SLVT share of cells | at most 25% | 7.9% | route-6, 7f74053 |
+| starting utilization and outline | 52%, 1.4:1 | 52.2%, 1.402:1, 214.65 x 153.09 um core | route-6, 7f74053 |
+| header results per 1,000 cycles | at least 500 | 572 | signoff-5, 7f74053 |
+| posts per 1,000 cycles | at least 125 | 125 | signoff-5, 7f74053 |
+| latency of uncontended headers | at most 11 cycles | 11 (11 to 17 over other seeds) | signoff-5, 7f74053 |
+| line and branch coverage over all runs | at least 90% each | 98.5%, 98.9% | signoff-5, 7f74053 |
+| mutants caught, all modules and control | at least 85%, 70% | 26 of 30, 19 of 20 | signoff-5, 7f74053 |
+| routed core_clk setup and hold | no miss at any corner | setup -9.6 ps at SS (10 endpoints); hold met, worst +4.4 ps | signoff-5, 7f74053 |
+| aged slack per clock at SS | noted | core_clk -9.6 ps, host_clk +386.8 ps | route-6, 7f74053 |
+| clock transition | at most 50 ps | 85.7 ps at TT at 7 flop clock pins | signoff-5, 7f74053 |
+| core_clk port skew at SS | at most 55.6 ps | 58.1 ps | signoff-5, 7f74053 |
+| core clock insertion delay at SS | at most 350 ps | 440.6 ps max, 366.8 ps mean | route-6, 7f74053 |
+| clock trunk wire on M6 and M7 | at least 90% | 89.9% core_clk, 93.1% host_clk | route-6, 7f74053 |
+| static IR drop per rail | at most 3% | 4.3% VDD, 5.4% VSS | signoff-5, 7f74053 |
+| power on the workload | none set | 61.1 mW | signoff-5, 7f74053 |
+| hold buffers after the clock tree | none set | 7,350; 2,113 with chains ordered by clock gate | route-6, cts-l |
+| detailed-routing markers | none | 26,080 after one pass | route-6, 7f74053 |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks, electrical open | signoff-5, 7f74053 |
 
 The block is not signed off. The run records in runs/ give the reports behind
 each figure, and signoff/pending lists every open item with its figure and
@@ -66,34 +69,44 @@ the reference model and the self-checking testbench with coverage above the
 bar, the constraints of both modes with the end-of-life grade, and the flow
 from RTL to GDS with scan flops, clock gates, a designed floorplan, an
 M8/M9 power grid, a clock tree with its trunk on M6 and M7, routing on M2 to
-M7 over M1 pin access. On the routed block
-(signoff-4) the bench, coverage, mutants, the bench on the final netlist,
-equivalence, the comparison of the final netlist with the RTL, structure,
-crossings, placement, grid, macros, power, parasitics, corners and all
-constraint checks pass, as does the scan shift simulation of every chain.
+M7 over M1 pin access, an ECO stage on the routed database, and the hand-off
+views (`make views`). `make signoff` has run once from a clean checkout
+(route-6, signoff-5). On that routed block the bench, coverage, mutants,
+the bench on the final netlist, equivalence, the comparison of the final
+netlist with the RTL, structure, crossings, placement, grid, macros, power,
+parasitics, corners and all constraint checks pass, hold passes in both
+modes at every corner, and the scan shift simulation passes on every chain.
 
-Open (signoff/pending holds each open sign-off item with its figure):
+The block is not signed off. Open (signoff/pending holds each open item with
+its figure):
 
-- Timing. Placed core_clk misses -55 ps by 16 ps (the post's split decision
-  in the update engine). Routed, core_clk misses setup at SS and hold on scan
-  inputs between gated subtrees.
-- The ECO stage (flow/eco.tcl). Its one run, on a copy of route-4, repaired
-  almost nothing, moved untouched cells, and stopped while routing the 4,056
-  nets that it had touched (DRT-1231, a pin without an access point).
+- Setup. core_clk misses by 9.6 ps at SS on 10 endpoints after the ECO
+  stage, from receive bank 0's read data into lookup context 3.
 - The clock tree. The lowest H-tree nets of the five gated lookup contexts'
-  trees span the core, and the leaf buffers behind them see up to 227 ps of
-  transition (up to 381 ps in route-3). The insertion delay is over 350 ps.
-- Signal transition. With repair after global routing off, long signal nets
-  reach up to 506 ps of transition against 100 ps.
+  trees span the core: the leaf buffers behind them see up to 269 ps of
+  transition, 7 flop clock pins reach 85.7 ps at TT, the core clock's port
+  skew at SS is 2.5 ps over its limit, and the insertion delay is 440.6 ps
+  against 350 ps. The core clock's trunk is 89.9% on M6 and M7, 0.1 point
+  short.
+- Signal transition. With repair after global routing off, 701 pins exceed
+  100 ps at SS.
 - Detailed routing. One pass leaves about 26,000 markers, most of them M2
-  end-of-line keep-outs, which fail routing, DRC and LVS (shorts, among them
-  signal nets shorted to a supply). A second pass takes about an hour at
-  this size. The deck also finds V6 spacing errors in the grid's via arrays
-  between M6 and M7.
-- The power grid. Static drop is four to five times the 3% limit, spread
-  over the whole grid.
-- The placed cell count against the plan, the sustained rate of a stream of
-  one key, and the hand-off views.
+  end-of-line keep-outs, which fail routing, DRC and LVS (1,340 shorts, among
+  them signal nets shorted to a supply). A second pass takes about an hour at
+  this size. In route-6 the ECO stage wrote its database after extraction,
+  which drops the router's patches (25,118 V1 enclosure errors); it now
+  writes it first, and no run has used that yet. 14 pieces of M2 in the
+  database are missing from the GDS, cause not found.
+- The power grid. Static drop is 4.3% on VDD and 5.4% on VSS against 3%.
+  M5 and M6 straps at 5.4 um would feed the cell rails better, but their
+  via stacks crowded global routing (route-5).
+- The placed cell count against the plan (90,028 against about 50,000), and
+  the sustained rate of a stream of one key.
+
+Changes after the run of record, not yet through `make signoff`: scan chains
+ordered by clock gate (cts-l: 2,113 hold buffers after the tree instead of
+7,350, for 3.6% more global-route wire), the ECO stage's database written
+before extraction, and the views target in `make signoff`.
 
 ## Building and testing
 
@@ -112,13 +125,15 @@ layers, insertion delay, SLVT share, utilization and outline, aged slack per
 clock) and `make scan-sim` (a pattern through every scan chain of the final
 netlist). A stage is redone only when the content of its inputs changes
 (flow/stamps.py), so a rerun in the same work folder reuses the stages that
-are still current. `make signoff` has not run end to end. The routed runs
-(route-3, route-4) ran the flow's stages one by one through the ORFS make
-targets (`make orfs-do-cts WORK=...` and so on, with the flow's settings),
-without the ECO stage, and sign-off was started by hand on their results
-(signoff-3, and signoff-4, the run of record in runs/signoff.csv).
+are still current. It ran once from a clean checkout of commit 7f74053 in
+3 hours 56 minutes on 10 threads (route-6), and its sign-off step,
+signoff-5, wrote the run of record in runs/signoff.csv. It ends with status
+1 while an own check fails. `make views` writes the hand-off views (GDS,
+abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode) from
+the final database into views/ of the work folder; the integration notes
+list them.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views`,
 `make model` for the Murphi models, and `make picture` for the placement
 picture. `make picture-route` draws the routed DEF, but at this size its
 cell outlines and fillers hide the wiring, so the routed picture above is the
