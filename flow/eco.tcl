@@ -111,6 +111,9 @@ reroute_all $block
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+# The database is written before extraction, which drops the router's
+# patches: written after it, the block had no patch left, and sign-off
+# found 25,118 V1 enclosure errors on M2 (signoff-5).
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 eco_extract
 eco_report "after the timing repair"
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
