@@ -98,7 +98,9 @@ touched, listed no V1 enclosure rule among its 12 failing deck rules. The ECO st
 (commit after this run); no run has used it yet.
 
 The 14 pieces of M2 that the database holds and the GDS lacks are not
-explained.
+explained. The three of them looked up in the database (87.774 16.245,
+183.534 26.037 and 19.956 39.303 um) each lie over a scan flop
+(SDFHx1_ASAP7_75t_L), two in orientation R0 and one in MX.
 
 Not checked
 -----------
