@@ -53,7 +53,7 @@ from a report, a review or a failing test.
 | clock trunk wire on M6 and M7 | at least 90% | 89.9% core_clk, 93.1% host_clk | route-6, 7f74053 |
 | static IR drop per rail | at most 3% | 4.3% VDD, 5.4% VSS | signoff-5, 7f74053 |
 | power on the workload | none set | 61.1 mW | signoff-5, 7f74053 |
-| hold buffers after the clock tree | none set | 7,350; 2,113 with chains ordered by clock gate | route-6, cts-l |
+| hold buffers after the clock tree | none set | 7,350; 2,113 with chains ordered by clock gate | route-6, 7f74053; cts-l, 4e3cf22 |
 | detailed-routing markers | none | 26,080 after one pass | route-6, 7f74053 |
 | sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, ir, drc, lvs, slack, clocks, electrical open | signoff-5, 7f74053 |
 
