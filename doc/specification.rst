@@ -1341,7 +1341,7 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``directed``
      - hand-written cases, among them ``wildcard_back_to_back``,
        ``wildcard_removal_race``, ``hash_low_bits``, ``tail_first_match``,
-       ``removal_behind`` and ``node_pool``
+       ``removal_behind``, ``node_pool`` and ``older_wildcard``
    * - ``random``
      - random posts and headers at depth limits 1 to 4 in turn, with a fill
        to 512 receives at depth 4
@@ -1401,6 +1401,14 @@ analysis.
      - largest latency from acceptance to result over uncontended headers,
        as the interface description defines them (section Latency)
      - at most 11
+
+In ``directed/older_wildcard`` six keys each get a wildcard and an exact
+receive whose posting sequences agree above one 4-bit group of the age
+compare and differ within it, for each of the six groups of bits 22:0 in
+turn. Match-out is held full while the six headers are taken, so that they
+occupy lookup contexts 0 to 5, which are taken lowest first. Every header
+must take the older receive of its pair, with the wildcard posted first and
+then with the exact receive posted first.
 
 The case ``same_key/stream`` prints its sustained match rate, which has no
 goal in this release. Its headers on the stream's key are decided from the

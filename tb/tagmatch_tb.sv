@@ -1486,6 +1486,63 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // Six pairs of an exact and a wildcard receive on one key each, whose sequences share every
+  // bit above group g of the age compare and differ inside it. With match-out held full,
+  // the six headers take contexts 0 to 5 in turn, so every context decides the age of a
+  // pair once for each group, with the wildcard first and then with the exact receive first.
+  task automatic case_older_wildcard();
+    begin_case("older_wildcard");
+    for (int order = 0; order < 2; order++)
+      for (int g = 0; g < 6; g++) begin
+        logic [67:0] keys[CONTEXTS];
+        int older[CONTEXTS];
+        int younger[CONTEXTS];
+        int unsigned span;
+        int unsigned first;
+        span = 1 << (4 * g);
+        first = model.sequence_next;
+        if (g == 0) begin
+          if (first % 16 > 16 - 2 * CONTEXTS)
+            first = (first / 16 + 1) * 16;
+        end else begin
+          if (first % span > span - CONTEXTS)
+            first = (first / span + 1) * span;
+          if (((first >> (4 * g)) & 15) == (g == 5 ? 7 : 15))
+            first += span;
+        end
+        advance_to(first);
+
+        // the older six, then the younger six in the next value of group g
+        foreach (keys[c]) begin
+          keys[c] = random_key();
+          older[c] = order == 0 ? post_wild(keys[c], c % 2 == 0, c % 2 == 1) : post_exact(keys[c]);
+        end
+        drain();
+        if (g > 0)
+          advance_to((first / span + 1) * span);
+        foreach (keys[c])
+          younger[c] = order == 0 ? post_exact(keys[c]) : post_wild(keys[c], c % 2 == 1, c % 2 == 0);
+        drain();
+
+        // four misses fill match-out and its queue
+        stall_hold = 1;
+        for (int i = 0; i < 4; i++)
+          void'(send_header(random_key(), 0, EXPECT_MISS));
+        wait_until_sent();
+        wait_cycles(20);
+        foreach (keys[c])
+          void'(send_header(keys[c], 0, older[c]));
+        wait_until_sent();
+        wait_cycles(20);
+        stall_hold = 0;
+        drain();
+
+        foreach (keys[c])
+          void'(send_header(keys[c], 0, younger[c]));
+        drain();
+      end
+  endtask
+
   task automatic test_directed();
     start_up();
     stall_percent = 0;
@@ -1506,6 +1563,7 @@ module tagmatch_tb;
     case_crowded_leaf();
     case_split_retries();
     case_node_pool();
+    case_older_wildcard();
     stall_percent = 20;
     case_basic();
     case_wildcard_compaction();
