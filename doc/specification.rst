@@ -1341,7 +1341,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``directed``
      - hand-written cases, among them ``wildcard_back_to_back``,
        ``wildcard_removal_race``, ``hash_low_bits``, ``tail_first_match``,
-       ``removal_behind``, ``node_pool`` and ``older_wildcard``
+       ``removal_behind``, ``node_pool``, ``node_refill`` and
+       ``older_wildcard``
    * - ``random``
      - random posts and headers at depth limits 1 to 4 in turn, with a fill
        to 512 receives at depth 4
@@ -1401,6 +1402,13 @@ analysis.
      - largest latency from acceptance to result over uncontended headers,
        as the interface description defines them (section Latency)
      - at most 11
+
+The case ``directed/node_refill`` repeats the pair fill of ``node_pool`` on
+the table that ``node_pool`` has emptied: 256 pairs, one in each bin, whose
+resolved hashes differ only in ``h[1:0]``. That shape needs 256 nodes at each
+of levels 2 to 4, so banks 1 and 2 are full and one level-2 node is in bank 3
+(see Node capacity). Every freed node must therefore be back in its bank, and
+all 512 receives must then be matched in posting order.
 
 In ``directed/older_wildcard`` six keys each get a wildcard and an exact
 receive whose posting sequences agree above one 4-bit group of the age

@@ -1543,6 +1543,26 @@ module tagmatch_tb;
       end
   endtask
 
+  // The pair fill of node_pool is repeated on the emptied table, so banks 0 to 2 must have
+  // every node back. A node lost by bank 1 or 2 sends one more node of the last post to
+  // bank 3, beside the level-2 node that bank 0 cannot hold.
+  task automatic case_node_refill();
+    begin_case("node_refill");
+    if (model.receives.size() != 0)
+      fail($sformatf("node refill starts with %0d receives posted", model.receives.size()));
+    for (int bin = 0; bin < 256; bin++) begin
+      logic [15:0] hash;
+      hash = {bin[7:0], 2'b00, 4'(random32()), 2'b00};
+      void'(post_exact(key_for_hash(hash)));
+      void'(post_exact(key_for_hash(hash ^ 16'h0001)));
+      throttle(16);
+    end
+    drain();
+    if (model.live_count(0, 0) != EXACT_ROWS)
+      fail($sformatf("pair fill reached %0d receives", model.live_count(0, 0)));
+    sweep();
+  endtask
+
   task automatic test_directed();
     start_up();
     stall_percent = 0;
@@ -1563,6 +1583,7 @@ module tagmatch_tb;
     case_crowded_leaf();
     case_split_retries();
     case_node_pool();
+    case_node_refill();
     case_older_wildcard();
     stall_percent = 20;
     case_basic();
