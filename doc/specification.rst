@@ -1366,7 +1366,9 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        and a transfer in the first cycle after it, case ``busy_leaf`` with
        the busy-leaf unit's tail dirty and contexts parked at the reset
    * - ``host_reset``
-     - the same for a host reset, with commands in the FIFO
+     - the same for a host reset, with commands in the FIFO, and
+       ``host_cmd_ready`` low until after host edge 14 of the release, the
+       earliest edge of the interface description
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,

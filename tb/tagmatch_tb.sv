@@ -12,6 +12,7 @@ module tagmatch_tb;
   localparam int INIT_CYCLES_MIN = 256;
   localparam int INIT_CYCLES_MAX = 400;
   localparam int HOST_READY_LIMIT = 200;
+  localparam int HOST_READY_EDGE = 14;
   localparam int ERROR_LIMIT = 10;
   localparam int CONTEXTS = 6;
 
@@ -939,6 +940,9 @@ module tagmatch_tb;
       end
     end
     $display("host_cmd_ready back %0d host cycles after host reset", host_cycle - start);
+    if (host_cycle - start <= HOST_READY_EDGE)
+      fail($sformatf("host_cmd_ready seen high at host edge %0d after the host reset ends, but it may rise only after edge %0d",
+                     host_cycle - start, HOST_READY_EDGE));
   endtask
 
   // random traffic
