@@ -51,3 +51,4 @@ place-14a,2026-12-22,da6107d,place (detailed placement check failed; stage again
 route-8,2026-12-22,d2b71a7,views (make signoff; ECO stage stopped and its output replaced by the routed database; sign-off run cut off by a machine shutdown),-11.0,-60,+3.1,0,3,13502,98964
 route-9,2026-12-22,d409c00,global route (make signoff; stopped in detailed routing after the repair on global routes left hold at -114 ps),-38.5,-3104,-114.3,0,n/a,n/a,114668
 ci-3,2026-12-22,d409c00,make ci (function checks passed; floorplan check failed; placement passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+bench-3,2026-12-22,d8adffb,bench coverage and mutants (RTL simulation),n/a,n/a,n/a,n/a,n/a,n/a,n/a
