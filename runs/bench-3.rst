@@ -42,7 +42,7 @@ the ``host_reset`` run.
 Bad designs
 -----------
 
-Each survivor was applied by hand to a copy of the RTL in the build folder,
+Each survivor was applied to a copy of the RTL in the build folder,
 and was not committed. Survivor 5 was applied to context 5 alone, with the
 group whose borrow is lost chosen at run time. Each copy was then run against
 the new bench.
