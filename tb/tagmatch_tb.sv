@@ -12,6 +12,7 @@ module tagmatch_tb;
   localparam int INIT_CYCLES_MIN = 256;
   localparam int INIT_CYCLES_MAX = 400;
   localparam int HOST_READY_LIMIT = 200;
+  localparam int HOST_READY_EDGE = 14;
   localparam int ERROR_LIMIT = 10;
   localparam int CONTEXTS = 6;
 
@@ -939,6 +940,9 @@ module tagmatch_tb;
       end
     end
     $display("host_cmd_ready back %0d host cycles after host reset", host_cycle - start);
+    if (host_cycle - start <= HOST_READY_EDGE)
+      fail($sformatf("host_cmd_ready seen high at host edge %0d after the host reset ends, but it may rise only after edge %0d",
+                     host_cycle - start, HOST_READY_EDGE));
   endtask
 
   // random traffic
@@ -1486,6 +1490,83 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // Six pairs of an exact and a wildcard receive on one key each, whose sequences share every
+  // bit above group g of the age compare and differ inside it. With match-out held full,
+  // the six headers take contexts 0 to 5 in turn, so every context decides the age of a
+  // pair once for each group, with the wildcard first and then with the exact receive first.
+  task automatic case_older_wildcard();
+    begin_case("older_wildcard");
+    for (int order = 0; order < 2; order++)
+      for (int g = 0; g < 6; g++) begin
+        logic [67:0] keys[CONTEXTS];
+        int older[CONTEXTS];
+        int younger[CONTEXTS];
+        int unsigned span;
+        int unsigned first;
+        span = 1 << (4 * g);
+        first = model.sequence_next;
+        if (g == 0) begin
+          if (first % 16 > 16 - 2 * CONTEXTS)
+            first = (first / 16 + 1) * 16;
+        end else begin
+          if (first % span > span - CONTEXTS)
+            first = (first / span + 1) * span;
+          if (((first >> (4 * g)) & 15) == (g == 5 ? 7 : 15))
+            first += span;
+        end
+        advance_to(first);
+
+        // the older six, then the younger six in the next value of group g
+        foreach (keys[c]) begin
+          keys[c] = random_key();
+          older[c] = order == 0 ? post_wild(keys[c], c % 2 == 0, c % 2 == 1) : post_exact(keys[c]);
+        end
+        drain();
+        if (g > 0)
+          advance_to((first / span + 1) * span);
+        foreach (keys[c])
+          younger[c] = order == 0 ? post_exact(keys[c]) : post_wild(keys[c], c % 2 == 1, c % 2 == 0);
+        drain();
+
+        // four misses fill match-out and its queue
+        stall_hold = 1;
+        for (int i = 0; i < 4; i++)
+          void'(send_header(random_key(), 0, EXPECT_MISS));
+        wait_until_sent();
+        wait_cycles(20);
+        foreach (keys[c])
+          void'(send_header(keys[c], 0, older[c]));
+        wait_until_sent();
+        wait_cycles(20);
+        stall_hold = 0;
+        drain();
+
+        foreach (keys[c])
+          void'(send_header(keys[c], 0, younger[c]));
+        drain();
+      end
+  endtask
+
+  // The pair fill of node_pool is repeated on the emptied table, so banks 0 to 2 must have
+  // every node back. A node lost by bank 1 or 2 sends one more node of the last post to
+  // bank 3, beside the level-2 node that bank 0 cannot hold.
+  task automatic case_node_refill();
+    begin_case("node_refill");
+    if (model.receives.size() != 0)
+      fail($sformatf("node refill starts with %0d receives posted", model.receives.size()));
+    for (int bin = 0; bin < 256; bin++) begin
+      logic [15:0] hash;
+      hash = {bin[7:0], 2'b00, 4'(random32()), 2'b00};
+      void'(post_exact(key_for_hash(hash)));
+      void'(post_exact(key_for_hash(hash ^ 16'h0001)));
+      throttle(16);
+    end
+    drain();
+    if (model.live_count(0, 0) != EXACT_ROWS)
+      fail($sformatf("pair fill reached %0d receives", model.live_count(0, 0)));
+    sweep();
+  endtask
+
   task automatic test_directed();
     start_up();
     stall_percent = 0;
@@ -1506,6 +1587,8 @@ module tagmatch_tb;
     case_crowded_leaf();
     case_split_retries();
     case_node_pool();
+    case_node_refill();
+    case_older_wildcard();
     stall_percent = 20;
     case_basic();
     case_wildcard_compaction();
