@@ -1,3 +1,5 @@
+source [file join $::env(FLOW) clock_sides.tcl]
+
 set block [ord::get_db_block]
 
 # sram clock pins

@@ -21,7 +21,7 @@ STAGES = [
     ("place", ["flow/global_place_done.tcl", "flow/clock_gate_clone.tcl",
                "flow/scan_stitch.tcl", "flow/detail_place.tcl",
                "flow/padding.tcl"], "3_"),
-    ("cts", ["flow/clock_prepare.tcl", "flow/clock.tcl"], "4_"),
+    ("cts", ["flow/clock_prepare.tcl", "flow/clock_sides.tcl", "flow/clock.tcl"], "4_"),
     ("route", ["flow/route_prepare.tcl", "flow/global_route.tcl", "flow/repair_hold.tcl",
                "flow/eco.tcl", "flow/eco_extract.tcl", "flow/extract.tcl"], "5_"),
     ("final", ["flow/layer_rc.tcl"], "6_"),
