@@ -1,4 +1,9 @@
 source [file join $::env(FLOW) clock_sides.tcl]
+clock_sides_move
+clock_sides_split
+global_connect
+source [file join $::env(FLOW) padding.tcl]
+detailed_placement
 
 set block [ord::get_db_block]
 

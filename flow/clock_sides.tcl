@@ -8,6 +8,7 @@
 # only its own input crosses.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::side_dbu $dbu
 set ::side_core [$block getCoreArea]
 set ::side_halo [expr {int(1.5 * $dbu)}]
 set ::side_detour [expr {30 * $dbu}]
@@ -105,9 +106,7 @@ proc side_candidates {x y} {
 
 # clock buffers and inverters, leaves first so that a moved buffer is seen
 # from its parent
-set side_moves 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set moved_this_pass 0
+proc side_buffers {block} {
     set buffers {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
@@ -119,53 +118,132 @@ for {set pass 0} {$pass < 4} {incr pass} {
             }
         }
     }
-    foreach entry [lsort -index 0 -decreasing $buffers] {
-        lassign $entry name inst net
-        set points {}
-        foreach term [$net getITerms] {
-            if {![$term isOutputSignal]} {
-                lappend points [side_centre $term]
-            }
-        }
-        if {[llength $points] == 0} continue
-        lassign [side_centre [$inst findITerm Y]] x y
-        if {$x eq ""} continue
-        set before [side_crossings $x $y $points]
-        if {2 * $before <= [llength $points]} continue
-        set source [list $x $y]
-        foreach term [[[$inst findITerm A] getNet] getITerms] {
-            if {[$term isOutputSignal]} {
-                set source [side_centre $term]
-            }
-        }
+    return [lsort -index 0 -decreasing $buffers]
+}
 
-        set sum_x [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
-        set sum_y [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]
-        set centre_x [expr {round($sum_x / double([llength $points]))}]
-        set centre_y [expr {round($sum_y / double([llength $points]))}]
-        set cost_before [side_cost $x $y $points $source]
-        set best [list $x $y $before $cost_before]
+proc clock_sides_move {} {
+    set block [ord::get_db_block]
+    set dbu $::side_dbu
+    set side_moves 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved_this_pass 0
+        foreach entry [side_buffers $block] {
+            lassign $entry name inst net
+            set points {}
+            foreach term [$net getITerms] {
+                if {![$term isOutputSignal]} {
+                    lappend points [side_centre $term]
+                }
+            }
+            if {[llength $points] == 0} continue
+            lassign [side_centre [$inst findITerm Y]] x y
+            if {$x eq ""} continue
+            set before [side_crossings $x $y $points]
+            if {2 * $before <= [llength $points]} continue
+            set source [list $x $y]
+            foreach term [[[$inst findITerm A] getNet] getITerms] {
+                if {[$term isOutputSignal]} {
+                    set source [side_centre $term]
+                }
+            }
+
+            set sum_x [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
+            set sum_y [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]
+            set centre_x [expr {round($sum_x / double([llength $points]))}]
+            set centre_y [expr {round($sum_y / double([llength $points]))}]
+            set cost_before [side_cost $x $y $points $source]
+            set best [list $x $y $before $cost_before]
+            foreach candidate [side_candidates $centre_x $centre_y] {
+                lassign $candidate cx cy
+                set cost [side_cost $cx $cy $points $source]
+                if {$cost < [lindex $best 3]} {
+                    set best [list $cx $cy [side_crossings $cx $cy $points] $cost]
+                }
+            }
+            if {[lindex $best 3] > 0.9 * $cost_before} continue
+
+            lassign $best new_x new_y after cost_after
+            set master [$inst getMaster]
+            $inst setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
+            puts [format "clock side: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %d of %d sinks across a macro, then %d, wire %.0f um, then %.0f" \
+                $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] $before [llength $points] $after \
+                [expr {$cost_before / double($dbu)}] [expr {$cost_after / double($dbu)}]]
+            incr side_moves
+            incr moved_this_pass
+        }
+        if {$moved_this_pass == 0} break
+    }
+    puts "clock side: $side_moves buffers moved"
+    return $side_moves
+}
+
+# split buffers
+# A buffer whose sinks lie on both sides of a macro gets a copy on the far
+# side for the sinks there. In route-10's tree one level-5 buffer drove 54 fF
+# across the west column, and its leaf buffer beyond it was reached 90 ps
+# later, the latest register clock of the tree.
+proc clock_sides_split {} {
+    set block [ord::get_db_block]
+    set dbu $::side_dbu
+    set side_splits 0
+    foreach entry [side_buffers $block] {
+        lassign $entry name inst net
+        lassign [side_centre [$inst findITerm Y]] x y
+        set across {}
+        set across_points {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set point [side_centre $term]
+            if {[side_crossings $x $y [list $point]]} {
+                lappend across $term
+                lappend across_points $point
+            }
+        }
+        if {[llength $across] < 2} continue
+
+        set sum_x [tcl::mathop::+ {*}[lmap point $across_points {lindex $point 0}]]
+        set sum_y [tcl::mathop::+ {*}[lmap point $across_points {lindex $point 1}]]
+        set centre_x [expr {round($sum_x / double([llength $across_points]))}]
+        set centre_y [expr {round($sum_y / double([llength $across_points]))}]
+        set best ""
         foreach candidate [side_candidates $centre_x $centre_y] {
             lassign $candidate cx cy
-            set cost [side_cost $cx $cy $points $source]
-            if {$cost < [lindex $best 3]} {
-                set best [list $cx $cy [side_crossings $cx $cy $points] $cost]
+            set crossings [side_crossings $cx $cy $across_points]
+            set distance [expr {abs($cx - $centre_x) + abs($cy - $centre_y)}]
+            if {$best eq "" || $crossings < [lindex $best 2] ||
+                ($crossings == [lindex $best 2] && $distance < [lindex $best 3])} {
+                set best [list $cx $cy $crossings $distance]
             }
         }
-        if {[lindex $best 3] > 0.9 * $cost_before} continue
+        if {$best eq "" || [lindex $best 2] > 0} continue
 
-        lassign $best new_x new_y after cost_after
+        lassign $best new_x new_y
         set master [$inst getMaster]
-        $inst setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
-        puts [format "clock side: %s from (%.1f, %.1f) to (%.1f, %.1f) um, %d of %d sinks across a macro, then %d, wire %.0f um, then %.0f" \
-            $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-            [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] $before [llength $points] $after \
-            [expr {$cost_before / double($dbu)}] [expr {$cost_after / double($dbu)}]]
-        incr side_moves
-        incr moved_this_pass
+        set suffix side
+        for {set index 1} {[$block findInst "${name}_$suffix"] ne "NULL" ||
+                [$block findNet "[$net getName]_$suffix"] ne "NULL"} {incr index} {
+            set suffix side$index
+        }
+        set copy [odb::dbInst_create $block $master "${name}_$suffix"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_$suffix"]
+        $copy_net setSigType CLOCK
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && $rule ne ""} {
+            $copy_net setNonDefaultRule $rule
+        }
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach term $across {
+            $term disconnect
+            $term connect $copy_net
+        }
+        $copy setLocation [expr {$new_x - [$master getWidth] / 2}] [expr {$new_y - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        puts [format "clock side: %s copied at (%.1f, %.1f) um for %d of its sinks across a macro" \
+            $name [expr {$new_x / double($dbu)}] [expr {$new_y / double($dbu)}] [llength $across]]
+        incr side_splits
     }
-    if {$moved_this_pass == 0} break
+    puts "clock side: $side_splits buffers copied"
+    return $side_splits
 }
-puts "clock side: $side_moves buffers moved"
-source [file join $::env(FLOW) padding.tcl]
-detailed_placement

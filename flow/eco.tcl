@@ -163,6 +163,14 @@ source $::env(FLOW)/repair_hold.tcl
 set widths [footprints $block]
 set pins [net_pins $block]
 global_route -start_incremental
+
+# Clock buffers whose sinks lie on both sides of a macro get a copy on the
+# far side. A leaf net of route-10 crossed node bank 0 to two of its five
+# registers, and their clock pins saw 379 ps of transition at global route.
+source $::env(FLOW)/clock_sides.tcl
+clock_sides_split
+global_connect
+
 repair_design -verbose
 repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 100 -verbose
