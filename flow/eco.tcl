@@ -114,6 +114,29 @@ proc destroy_changed {block pins_before widths_before} {
     puts "eco: [dict size $changed] changed nets lose their wires"
 }
 
+# Nets at the markers that detailed routing left are routed again with the
+# changed ones. Route-10 ended with one M2 spacing marker between a gated
+# clock net and the VDD rail.
+proc destroy_marker_nets {block report} {
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach token [regexp -all -inline {net:\S+} $line] {
+            lappend names [string map {\\ ""} [string range $token 4 end]]
+        }
+    }
+    close $file
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        destroy_wire $net
+        incr count
+    }
+    puts "eco: $count nets at the markers of detailed routing lose their wires"
+}
+
 # The router can stop on a pin of an untouched net that has lost its access
 # point next to a new cell (DRT-1231). That net is routed again too, and the
 # router restarts, at most ten times.
@@ -176,6 +199,7 @@ repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 100 -verbose
 legalize_changed $block $widths
 destroy_changed $block $pins $widths
+destroy_marker_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt
 route_changed $block
 
 filler_placement $::env(FILL_CELLS)
