@@ -123,14 +123,20 @@ proc destroy_marker_nets {block report} {
     foreach line [split [read $file] \n] {
         if {![regexp {^\s*srcs:} $line]} continue
         foreach token [regexp -all -inline {net:\S+} $line] {
-            lappend names [string map {\\ ""} [string range $token 4 end]]
+            lappend names [string range $token 4 end]
         }
     }
     close $file
     set count 0
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name of the routing markers"
+        }
+        if {[$net isSpecial]} continue
         destroy_wire $net
         incr count
     }
@@ -153,9 +159,11 @@ proc route_changed {block} {
         if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
             error $message
         }
-        set pin [string map {\\ ""} $pin]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+        }
         if {$inst eq "NULL"} {
             error "eco: no instance for pin $pin"
         }
