@@ -253,7 +253,9 @@ slack on every path inside the block (``HOLD_SLACK_MARGIN`` in
 picoseconds of its own extraction. The routed block of route-6 met hold at
 every corner with a worst slack of +4.4 ps (signoff-5), which is less than
 the aim. Route-8, routed without a repair after detailed routing, reads
-+7.4 ps at FF in mode func on its views (its record). Flat timing at the NIC
++7.4 ps at FF in mode func on its views (its record). Route-10 misses hold
+by 21.2 ps at FF on one scan input, whose register is clocked through a
+leaf net across node bank 0 (its record). Flat timing at the NIC
 top can read hold inside a block some picoseconds worse than the block
 alone, so the NIC keeps at least the margin that the block states here as
 its own margin on the block's internal paths. The hold requirement of each input port is the hold arc of the
@@ -280,9 +282,11 @@ and timing budgets at the NIC top only. The RTL has changed since route-8
 10,000 cells and changes the block's timing, so ``make views`` at the
 present commit gives different views, and the ``[[rebuilt]]`` comparison
 fails until the views of a new routed run are committed (signoff/pending).
-The section Aged slack and the least clock-to-output below are those of
-route-6, since their generators read the netlist and SPEF of the run, which
-were not kept for route-8; route-8's aged slack is in its record.
+The section Aged slack is from route-10, the routed block of the present
+RTL, whose views were written and passed ``make views-check`` but are not
+committed, since route-10 is not signed off either. The least clock-to-output
+below is route-6's, since its generator reads the netlist and SPEF of the
+run, which were not kept for route-8.
 
 .. list-table::
    :header-rows: 1
@@ -480,18 +484,17 @@ NIC and in the block add, so the limit is shared between them:
      - 3.5 mV
      - from the bump through its pad and vias to the M9 straps
 
-On the sustained workload the block draws 61.1 mW at TT (signoff-5), about
-87 mA, so a bump carries 5.8 mA on ``VDD`` and 7.3 mA on ``VSS`` on average.
-The NIC's share therefore allows about 0.5 ohm from a ``VSS`` bump to the
+On the sustained workload the block draws 65.4 mW at TT (signoff-6), about
+93 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
+The NIC's share therefore allows about 0.45 ohm from a ``VSS`` bump to the
 straps under its pad.
 
-The delivered views come from route-8, whose sign-off run, which measures
-the drop, did not finish. Route-6's grid measured 4.3% on ``VDD`` and 5.4%
-on ``VSS`` in sign-off (signoff-5), over the block's share. The present grid (specification, section Power grid) joins every SRAM supply
-stripe, gives the payload memory a grid of its own and is fed through these
-pads. On a clock-tree database it gives an estimated 2.0% on ``VDD`` and 1.9%
-on ``VSS`` (run ir-1), which has not yet been through sign-off on a routed
-block.
+The present grid (specification, section Power grid) joins every SRAM
+supply stripe, gives the payload memory a grid of its own and is fed through
+these pads. On route-10, the routed block of the present RTL, sign-off
+measured 2.12% (14.8 mV) on ``VDD`` and 2.47% (17.3 mV) on ``VSS``
+(signoff-6), within the block's share. Route-6's grid had measured 4.3% and
+5.4% (signoff-5).
 
 
 .. include:: aged_slack.rst

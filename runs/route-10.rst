@@ -147,6 +147,53 @@ The database keeps the backslashes of the escaped name
 without them. Commit f0a16e8 looks up the escaped name first and stops the
 stage on a marker net that it cannot find.
 
+Its detailed routing of the 490 nets did not work as a residue repair. The
+first pass over the block took 17 minutes and left 2,519 markers, and the
+second stood at 1,662 after 14 minutes::
+
+    [INFO DRT-0199]   Number of violations = 2519.
+        Completing 70% with 1662 violations.
+
+The router revisits the whole block in every pass, and at this density each
+of the first passes takes as long as in the full route. The stage was
+stopped there, so that the final stage and the sign-off run could use the
+routed database as it was. Making the ECO route converge on changed nets
+alone is open.
+
+Final stage, views and own checks
+---------------------------------
+
+``make final`` on 12 threads took about 10 minutes on the routed database
+(the filler stage's output), after the stage records of the run had been
+written again for commit fb1d102. Its report::
+
+    cells 113446, standard cell area 15278 um2, macro area 6408 um2
+    flops 12965, clock gates 266, buffers 22851
+    LVT 35423, RVT 65465, SLVT 12558 (11.1% of cells)
+    core_clk WNS -13.5 ps, TNS -198.5 ps
+    host_clk WNS 330.7 ps, TNS 0.0 ps
+
+``make views``, ``make views-check`` (every port group within tolerance,
+for example ``header-in setup 101 255.19 257.57 +2.38 ps hdr_valid PASS``
+at SS), ``make aged-slack`` and ``make scan-sim`` (SCAN_SHIFT PASS on all
+eight chains) passed. ``make physical-checks`` gave::
+
+    trunk_layers core_clk=85.9%,host_clk=86.7% >=90% FAIL
+    insertion_delay max=441.2ps,mean=330.0ps <=350ps FAIL
+    slvt_share 11.1% <=25% PASS
+    outline ratio=1.402,start=57.0% ratio=1.4+-1%,start=52+-1% FAIL
+    aged_slack core_clk=-13.5ps,host_clk=330.7ps note PASS
+
+The outline check still held the starting utilization to 52%, which the
+floorplan check had stopped doing in route-9, since the busy-leaf unit
+fills the frozen core to 57%. It now holds the core to the frozen outline
+and the aspect ratio, and prints the utilization. On route-10's database it
+passes, and on a copy with the core one row lower it fails::
+
+    outline ratio=1.405,core=214.650x152.820um,start=57.1% ratio=1.4+-1%,core=214.650x153.090um FAIL
+
+The sign-off run is recorded as signoff-6.
+
 Insertion delay
 ---------------
 

@@ -3,6 +3,8 @@ open_check outline
 
 set target_ratio 1.4
 set target_utilization 52.0
+set frozen_width 214.650
+set frozen_height 153.090
 set planned_cells 90000
 
 proc cell_areas {block} {
@@ -69,6 +71,10 @@ puts [format "%-48s %8.1f%%" "standard cells over the rows" [expr {100.0 * $area
 puts [format "%-48s %8.1f%%" "standard cells and macros over the core" [expr {100.0 * ($area + $macro_area) / $core_area}]]
 puts [format "%-48s %8d (%d synthesized, about %d planned)" "standard cells" $cells $synth_cells $planned_cells]
 
+# The starting utilization of 52% set the outline at RTL freeze, and the core
+# is held to that outline since. A later RTL fills it further, so the
+# utilization is reported and not held to 52%.
 set ratio_ok [expr {abs($ratio - $target_ratio) <= 0.01 * $target_ratio}]
-set start_ok [expr {abs($start - $target_utilization) <= 1.0}]
-summary [format "ratio=%.3f,start=%.1f%%" $ratio $start] "ratio=1.4+-1%,start=52+-1%" [expr {$ratio_ok && $start_ok}]
+set outline_ok [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}]
+summary [format "ratio=%.3f,core=%.3fx%.3fum,start=%.1f%%" $ratio $core_width $core_height $start] \
+    [format "ratio=1.4+-1%%,core=%.3fx%.3fum" $frozen_width $frozen_height] [expr {$ratio_ok && $outline_ok}]
