@@ -81,6 +81,10 @@ Open items, each with its figure in signoff/pending:
   in route-10 and was stopped.
 - Signal nets with loads on both sides of the west column of macros take
   long detours, since only M6 runs east and west over the column.
+- The flow at the present commit copies clock buffers at the tree and routes
+  the nets of leftover markers again in the ECO stage. It has been judged
+  only at global routing (route-11: hold +7.0 ps, setup -35.6 ps), and no
+  `make signoff` has yet run it to the end.
 - Insertion delay (441.2 ps max, 330.0 ps mean, against 350 ps) and clock
   trunk on M6 and M7 (85.9% against 90%). The gated subtrees hold the clock
   gate and two buffer levels, and the register tree is delayed to match.
