@@ -11,7 +11,10 @@ because nothing failed any more under their open items, which are now
 removed. Signoff-6 wrote its figures to runs/signoff.csv, which makes it the
 run of record in place of signoff-5.
 
-VERDICT_LINE
+It took 22 minutes on 10 threads. The verdict is ``SIGNOFF OPEN``: 23
+checks pass, and slack, clocks, electrical, rebuilt and goals stay open::
+
+    SIGNOFF OPEN tagmatch (not signed off): 23 passed; open: slack, clocks, electrical, rebuilt, goals; not applicable: lock, frozen, antenna, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,9 @@ east, the host region along the west edge.
 
 The block is not signed off. The first column gives route-10, the routed
 block of the present RTL with the busy-leaf unit (commit 4d9997c, detailed
-routing without the ECO stage), and its sign-off run signoff-6. The second
-gives route-6 with its sign-off run signoff-5 (commit 7f74053, frozen RTL),
-the run of record in runs/signoff.csv. Timing figures rest on the
+routing without the ECO stage), and its sign-off run signoff-6, the run of
+record in runs/signoff.csv. The second gives route-6 with its sign-off run
+signoff-5 (commit 7f74053, frozen RTL), the previous run of record. Timing figures rest on the
 typical-only timing views of the SRAM macros, with the derate that the
 specification sets for them, and are estimates in that respect.
 
@@ -42,7 +42,7 @@ specification sets for them, and are estimates in that respect.
 | static IR drop per rail | at most 3% | 2.12% VDD, 2.47% VSS | 4.3% VDD, 5.4% VSS |
 | detailed-routing markers | none | 1 in the router, sign-off's routing check passes | 26,080 after one pass |
 | DRC and LVS | no error class beyond a stock block's, LVS clean | both pass | 17 rules, 1,340 shorts |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF_FIGURE | SIGNOFF OPEN |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass; open slack, clocks, electrical, rebuilt, goals | SIGNOFF OPEN, 21 checks pass |
 
 | function target | specification | measured (ci-3, commit d409c00, and bench-3) |
 |---|---|---|
