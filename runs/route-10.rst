@@ -6,10 +6,14 @@ folder, on a fresh machine: ``make cts`` and ``make orfs-grt`` on 8 threads,
 then ``make route`` on 10 threads. Against route-9 the only change is
 flow/clock_sides.tcl, which moves a clock buffer next to its sinks when most
 of them lie across a macro from it. The RTL is that of route-9 (the busy-leaf
-unit). Before detailed routing finished, the clone was moved to commit
-0e1d39f, so the ECO stage of this run also copies clock buffers whose sinks
-lie on both sides of a macro (see below); the tree itself was built without
-copies.
+unit). While detailed routing ran, the clone was moved to commit fb1d102,
+whose ECO stage also copies clock buffers whose sinks lie on both sides of a
+macro and routes the nets at leftover markers again (see below). The tree
+itself was built without copies. Since the tree's inputs had changed, the
+stage records of flow/stamps.py were written again by hand before the final
+stage, so that the routed database was kept. The database therefore cannot
+be rebuilt from one commit, and the run serves to judge the changes, not as
+a release build.
 
 Cause
 -----
