@@ -32,26 +32,21 @@ proc footprints {block} {
     return $widths
 }
 
-# Cells that were there before the repair and kept their width are locked
-# while the new and resized ones are legalized, so that no other cell moves
-# and the global routes of the nets around them stay valid. A
-# threshold-voltage swap keeps the layout of the cell and counts as
-# unchanged.
-proc legalize_changed {block before} {
-    set locked {}
+# A threshold-voltage swap keeps the layout of the cell, so every net keeps
+# its detailed route. Anything else that the repair did would need routing.
+proc check_footprints {block before} {
+    set changed 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[dict get $before $name] != [[$inst getMaster] getWidth]} continue
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        if {![dict exists $before $name] ||
+            [dict get $before $name] != [[$inst getMaster] getWidth]} {
+            puts "eco: $name is new or changed its width"
+            incr changed
+        }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {$changed || [dict size $before] != [llength [$block getInsts]]} {
+        error "eco: the repair changed the layout of $changed cells"
     }
-    puts "eco: [llength $locked] cells held in place, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 }
 
 proc destroy_wire {net} {
@@ -61,63 +56,12 @@ proc destroy_wire {net} {
     }
 }
 
-# pins of a net, to find the nets that the repair changed
-proc pins_of {net} {
-    set names {}
-    foreach term [$net getITerms] {
-        lappend names "[[$term getInst] getName]/[[$term getMTerm] getName]"
-    }
-    foreach term [$net getBTerms] {
-        lappend names [$term getName]
-    }
-    return [lsort $names]
-}
-
-proc net_pins {block} {
-    set pins [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [pins_of $net]
-    }
-    return $pins
-}
-
-# Only the nets that the repair changed lose their wires: new nets, nets
-# whose pins changed, and the nets of new and resized cells, which the
-# legalizer may have moved. Every other net keeps the detailed route.
-proc destroy_changed {block pins_before widths_before} {
-    set changed [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![dict exists $pins_before $name]} {
-            dict set changed $name $net
-            continue
-        }
-        if {[pins_of $net] ne [dict get $pins_before $name]} {
-            dict set changed $name $net
-        }
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $widths_before $name] &&
-            [dict get $widths_before $name] == [[$inst getMaster] getWidth]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set changed [$net getName] $net
-        }
-    }
-    dict for {name net} $changed {
-        destroy_wire $net
-    }
-    puts "eco: [dict size $changed] changed nets lose their wires"
-}
-
-# Nets at the markers that detailed routing left are routed again with the
-# changed ones. Route-10 ended with one M2 spacing marker between a gated
-# clock net and the VDD rail.
-proc destroy_marker_nets {block report} {
+# Nets at the markers that detailed routing left are routed again. Route-10
+# ended with one M2 spacing marker between a gated clock net and the VDD
+# rail. The database keeps the backslashes of an escaped name
+# (u_wildcard.g_entry\[2\].entry_clock), so the name is looked up as the
+# report writes it first.
+proc marker_nets {block report} {
     set names {}
     set file [open $report]
     foreach line [split [read $file] \n] {
@@ -127,7 +71,7 @@ proc destroy_marker_nets {block report} {
         }
     }
     close $file
-    set count 0
+    set nets {}
     foreach name [lsort -unique $names] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -137,14 +81,13 @@ proc destroy_marker_nets {block report} {
             error "eco: no net $name of the routing markers"
         }
         if {[$net isSpecial]} continue
-        destroy_wire $net
-        incr count
+        lappend nets $net
     }
-    puts "eco: $count nets at the markers of detailed routing lose their wires"
+    return $nets
 }
 
 # The router can stop on a pin of an untouched net that has lost its access
-# point next to a new cell (DRT-1231). That net is routed again too, and the
+# point (DRT-1231). The nets of that pin's cell are routed again too, and the
 # router restarts, at most ten times.
 proc route_changed {block} {
     global_route -end_incremental
@@ -183,35 +126,30 @@ proc route_changed {block} {
 eco_read_parasitics
 eco_report "as routed"
 
-remove_fillers
-source $::env(FLOW)/route_prepare.tcl
-source $::env(FLOW)/repair_hold.tcl
-
-# timing and transition
-# Cells that are replaced by a faster flavor keep their layout, so their
-# nets keep the detailed route. Hold is repaired first, with setup as the
-# limit.
+# Setup is repaired by threshold-voltage swaps alone. The repair that also
+# sized cells and added hold and transition buffers (route-10) moved 219 new
+# cells into the routed rows, and detailed routing of its 490 changed nets
+# revisited the whole block in every pass: 2,519 markers after a first pass
+# of 17 minutes, 1,662 in the second, when it was stopped. Hold and
+# transition are therefore met before detailed routing, on the global routes
+# (flow/global_route.tcl), and what the swaps leave stays a miss.
 set widths [footprints $block]
-set pins [net_pins $block]
-global_route -start_incremental
+repair_timing -setup -sequence vt_swap -repair_tns 100 -verbose
+check_footprints $block $widths
 
-# Clock buffers whose sinks lie on both sides of a macro get a copy on the
-# far side. A leaf net of route-10 crossed node bank 0 to two of its five
-# registers, and their clock pins saw 379 ps of transition at global route.
-source $::env(FLOW)/clock_sides.tcl
-clock_sides_split
-global_connect
+# Only the nets at leftover markers of detailed routing are routed again.
+set markers [marker_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+puts "eco: [llength $markers] nets at the markers of detailed routing"
+if {[llength $markers]} {
+    source $::env(FLOW)/route_prepare.tcl
+    global_route -start_incremental
+    foreach net $markers {
+        destroy_wire $net
+    }
+    route_changed $block
+    global_connect
+}
 
-repair_design -verbose
-repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
-repair_timing -setup -sequence vt_swap,sizeup,swap -repair_tns 100 -verbose
-legalize_changed $block $widths
-destroy_changed $block $pins $widths
-destroy_marker_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt
-route_changed $block
-
-filler_placement $::env(FILL_CELLS)
-global_connect
 # The database is written before extraction, which drops the router's
 # patches: written after it, the block had no patch left, and sign-off
 # found 25,118 V1 enclosure errors on M2 (signoff-5).
