@@ -5,7 +5,7 @@ export FLOW_HOME
 WORK ?= $(PROJECT_ROOT)/build/flow
 RESULTS := $(WORK)/results/asap7/tagmatch/base
 
-# The machine is shared, so every flow run is held to eight threads.
+# default thread count of a flow run
 NUM_CORES ?= 8
 
 include flow/dont_use.mk
@@ -47,7 +47,7 @@ cts:
 	$(ORFS) cts; status=$$?; $(RECORD); exit $$status
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl STAGE=cts RUN_LOG_NAME_STEM=4_report
 
-# The ECO round repairs the routed database in place of the router's result,
+# The ECO stage repairs the routed database in place of the router's result,
 # so the finishing stage streams the repaired one.
 route:
 	$(PRUNE)

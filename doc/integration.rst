@@ -20,9 +20,11 @@ north edge, host commands on the west edge and scan on the south edge. The
 east edge carries no pin. The two instances are therefore best placed side by
 side with the north edges toward the receive parser, the western one in R0
 and the eastern one in MY, so that each host edge faces outward and the two
-pinless edges face each other. The gap between the pinless edges is then set
-by the NIC's own keep-out rules alone. Note that MY reverses the bit order
-along the north edge of the eastern instance.
+pinless edges face each other. The gap between the pinless edges must be
+41.32 um plus a multiple of 50 um, so that the bump sites of both instances
+lie on one grid, and the VDD pads of both instances reach 5.66 um into it
+(Power). Note that MY reverses the bit order along the north edge of the
+eastern instance.
 
 Each instance needs its own header-in, match-out and host command
 interfaces, its own ``core_rst_n`` and ``host_rst_n``, so that one network

@@ -53,5 +53,6 @@ route-9,2026-12-22,d409c00,global route (make signoff; stopped in detailed routi
 ci-3,2026-12-22,d409c00,make ci (function checks passed; floorplan check failed; placement passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 bench-3,2026-12-22,d8adffb,bench coverage and mutants (RTL simulation),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-10,2026-12-22,4d9997c,final (make cts and orfs-grt on 8 threads; make route on 10; ECO stage of fb1d102 stopped in its detailed routing and the routed database used),-13.5,-199,-21.2,0,1,15278,113446
+signoff-6,2026-12-22,4d9997c+fb1d102,sign-off run of record on route-10 (SIGNOFF OPEN; open slack clocks electrical rebuilt goals),-13.5,-199,-21.2,0,pass,15278,113446
 route-11,2026-12-22,0e1d39f,global route (make cts and orfs-grt on 4 threads; clock buffers moved and copied),-35.6,-3345,+7.0,0,n/a,n/a,n/a
 ci-4,2026-12-22,3e48d15,make ci (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
