@@ -1,14 +1,13 @@
 Design review
 =============
 
-The plan of the engine was reviewed against the requirements before design
-work, by working concrete cases through it. Rows R1 to R12 come from the first
-reading and rows S1 to S6 from a second reading of the revised plan. Row S7
-reads the ``hdr_ready`` admission rule of the RTL against the interface
-description and the rate and latency goals. Rows U1 to U17 come from a
-reading of the busy-leaf unit's specification. Each fix is part of the
-specification. Runs and cases of the testbench are named as in the
-specification, section Reference model and testbench.
+Each row below is a failing case found in the specification of the engine,
+with its severity, its fix or the reason for none, and the test or run that
+covers it. Rows R1 to R12 hold the cases of the first outline of the design,
+rows S1 to S7 those of its revision, and rows U1 to U17 those of the
+busy-leaf unit. Every fix is part of the specification. Runs and cases of the
+testbench are named as in the specification, section Reference model and
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +35,8 @@ specification, section Reference model and testbench.
        ones. A context whose rows are written restarts.
      - ``same_key``
    * - R3
-     - Removals were missing from the memory budget. In the review's worked
-       case, with every header matching, the bin table needed more than its
+     - Removals were missing from the memory budget. In a worked case, with
+       every header matching, the bin table needed more than its
        cycles and a burst of 16 headers on one key took 94 cycles instead of
        30.
      - high
@@ -72,8 +71,8 @@ specification, section Reference model and testbench.
        domain behind its port.
      - ``core_reset``, ``host_reset``
    * - R8
-     - Four contexts and a header slot every two cycles left no slack. In the
-       review's worked case, one header in eight walking a two-row list
+     - Four contexts and a header slot every two cycles left no slack. In a
+       worked case, one header in eight walking a two-row list
        brought the rate to 470 per 1,000 cycles.
      - high
      - Six contexts, and ``hdr_ready`` high whenever a context is free and
@@ -82,7 +81,7 @@ specification, section Reference model and testbench.
      - ``workload``
    * - R9
      - At depth 4 with leaves only at the limit the node pool filled at about
-       367 random receives, by the review's count. At depth 3 a key behind
+       367 random receives, by a worked count. At depth 3 a key behind
        five rows of another key on the same leaf missed the latency bound.
      - high
      - Leaves are placed lazily and split on a post, and the reset depth
@@ -104,11 +103,11 @@ specification, section Reference model and testbench.
      - Each pointer is bounded by its launching clock's period.
      - ``constraints/func.sdc`` and the crossings check of sign-off
    * - R12
-     - The limits allow 100,000 cells, twice the planned size.
+     - The limits allow 100,000 cells, twice the first estimate of 50,000.
      - none
-     - No change at the time. The first synthesis showed the estimate to be
-       low, and the planned size is now about 90,000 placed cells
-       (specification, Planned size).
+     - None. The limit is a ceiling, and synthesis is held to 1.5 times it.
+       The estimate proved low, and the planned size of the present RTL is
+       about 110,000 placed cells (specification, section Planned size).
      - placed cell count reported by the utilization and outline script
    * - S1
      - A removal that rewrote only the tail row lost receives when the taken
@@ -184,13 +183,13 @@ specification, section Reference model and testbench.
        the longest run
    * - U1
      - A post races the tail read of a unit that is loading. If the read comes
-       first, the unit keeps the old tail while the post makes a new one; if
+       first, the unit keeps the old tail while the post makes a new one. If
        the post comes first, the unit fetches the new tail as a head row.
      - high
      - The unit holds ``tail_row`` from the first loading edge and reads it
        after the triggering removal is written. A write, a free and an append
        to the loading tail each have one rule (Busy leaf, Loading).
-     - ``pipeline4`` model (cover point for the append); directed case
+     - ``pipeline4`` model (cover point for the append), directed case
        ``same_key/load_post_race`` (bench-2)
    * - U2
      - A walk takes the unit's tail. Its removal rewrites a row that the unit
@@ -203,7 +202,7 @@ specification, section Reference model and testbench.
        cycle after the walk's decision. An earlier fix emptied it at the
        decision edge, which put the walk compare on the path into every row
        of the unit (samekey-3).
-     - pipeline model; ``same_key/tail_taken_by_walk`` as for U1
+     - pipeline model, ``same_key/tail_taken_by_walk`` as for U1
    * - U3
      - Posts on the stream's key append to the tail every eight cycles, and
        each append restarted every walk on the list, so a walk longer than the
@@ -212,7 +211,7 @@ specification, section Reference model and testbench.
      - An append no longer restarts a walk past its tail read unless the walk
        rests on the old tail. The old tail is then an inner row for that walk
        (rule 4).
-     - ``pipeline4`` model; ``same_key/twin_walk`` as for U1 (longest wait
+     - ``pipeline4`` model, ``same_key/twin_walk`` as for U1 (longest wait
        as the oldest header 108 cycles)
    * - U4
      - A header with a wildcard match changes its first set bit at every
@@ -233,7 +232,7 @@ specification, section Reference model and testbench.
      - A parked context that loses its last bit stays parked while the unit
        still fetches rows, and restarts only once the unit is full, at its
        tail or emptied.
-     - RTL assertion; no directed case
+     - RTL assertion, no directed case
    * - U7
      - Reads of the unit rank above every context and can delay an unrelated
        lookup past the 11-cycle bound.
@@ -247,7 +246,7 @@ specification, section Reference model and testbench.
      - ``dirty`` clears at the edge at which the write-back is written, with
        no decision from the unit in that cycle. The write-back is a write
        group of rule 3 and ranks first in the port order.
-     - pipeline model (assertion on the written link); RTL assertion;
+     - pipeline model (assertion on the written link), RTL assertion,
        ``same_key/writeback_race`` as for U1
    * - U9
      - Rule 10 disagreed with the text on the lag of the unit's own writes, on
@@ -257,7 +256,7 @@ specification, section Reference model and testbench.
        unit's own writes, a post's group never shares a cycle with a decision
        (the unit yields to a post that is ready, a post yields to a walk), and
        a post takes a tail that the unit holds from the copy.
-     - RTL assertion for the post; ``same_key/one_key`` as for U1 (623
+     - RTL assertion for the post, ``same_key/one_key`` as for U1 (623
        results and 125 posts per 1,000 cycles)
    * - U10
      - A decision steers about 650 flops and a same-cycle post bypass crosses
@@ -277,8 +276,10 @@ specification, section Reference model and testbench.
    * - U12
      - Area, outline and clock gates did not include the unit.
      - low
-     - Open. The synthesized cell count is in the run record.
-     -
+     - The specification, section Planned size, gives the flops and cells
+       with the unit and the planned size of about 110,000 placed cells in
+       the frozen outline. The unit has no clock gate of its own.
+     - place-14, and the utilization and outline script on route-10
    * - U13
      - The races of the unit had no directed case and no assertion.
      - medium
@@ -286,7 +287,7 @@ specification, section Reference model and testbench.
        tail, a held walk candidate has its bit a cycle later, no decision in
        the write-back's cycle, no dirty tail dropped. Copies against the bank
        rows and handles taken twice are left to the testbench.
-     - assertions; directed cases in the ``same_key`` and ``core_reset``
+     - assertions, directed cases in the ``same_key`` and ``core_reset``
        runs (bench-2)
    * - U14
      - A held walk candidate whose compare is missed would leave the oldest
@@ -312,4 +313,4 @@ specification, section Reference model and testbench.
      - low
      - The step ends without a write and is taken again. Deferral is off while
        a pass is due or running, so the wait ends with the write-back.
-     - not modelled; no directed case
+     - not modelled, no directed case

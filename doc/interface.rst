@@ -88,7 +88,7 @@ Ports
      - in
      - 1
      - static
-     - scan shift enable; held low in functional mode
+     - scan shift enable, held low in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -98,7 +98,8 @@ Ports
      - out
      - 8
      - core_clk, host_clk
-     - scan chain outputs; low in the RTL until the chains are stitched
+     - scan chain outputs. They are low in the RTL until the chains are
+       stitched
 
 Message key and hash
 --------------------
@@ -144,20 +145,20 @@ Header-in
      - returned unchanged in the header's result
    * - ``[127:100]``
      - reserved
-     - ignored by the engine; the NIC keeps these bits with the message id
+     - ignored by the engine. The NIC keeps these bits with the message id
 
 Every accepted header gives exactly one result on match-out, unless a core
 reset intervenes. Header results leave in acceptance order.
 
 ``hdr_ready`` is high only when the engine can start the header's lookup at
 once, that is when a lookup context is free and no other read is waiting for
-the bin table. It is therefore often low while contexts are free: a post exact
-holds it low for the two cycles of its bin claim, a marker reclaim for its
-bin read, and a context's bin read that loses the port for one more cycle.
-Such runs are usually two or three cycles long. With random keys and one post
-every eight cycles, headers offered every cycle are taken at more than one
-every two cycles on average. No cause of a low ``hdr_ready`` waits for a new
-header, so it cannot stay low for ever.
+the bin table. It is therefore often low while contexts are free. A post
+exact holds it low for the two cycles of its bin claim, a marker reclaim for
+its bin read, and a context's bin read that loses the port for one more
+cycle. With random keys and one post every eight cycles, headers offered
+every cycle are taken at more than one every two cycles on average. No cause
+of a low ``hdr_ready`` waits for a new header, so it cannot stay low for
+ever.
 
 Host commands
 -------------
@@ -189,7 +190,7 @@ unless they are rejected. Every other command produces one status result.
      - skip the posting sequence counter forward (test and bring-up)
    * - others
      - unknown
-     - no action; status ``unknown command``
+     - no action, status ``unknown command``
 
 Posts (kinds 1 and 2):
 
@@ -233,13 +234,13 @@ Configure (kind 3):
      - reset value 0
    * - ``[18:16]``
      - depth limit
-     - 1 to 4; reset value 4
+     - 1 to 4, reset value 4
    * - ``[19]``
      - tree update
-     - 1: seed and depth limit are written; 0: they are left as they are
+     - the seed and depth limit are written only when this bit is set
    * - ``[20]``
      - lookup enable
-     - 1: headers are accepted; 0: ``hdr_ready`` stays low. Reset value 1
+     - headers are accepted only while this bit is set. Reset value 1
    * - ``[123:21]``
      - reserved
      - ignored
@@ -248,8 +249,17 @@ A configure with tree update set is applied only while no receive is posted
 (no exact receive and no wildcard entry). Otherwise nothing in it is applied
 and its status is ``rejected, receives posted``. With tree update set and no
 receive posted, a depth limit outside 1 to 4 rejects the whole command with
-status ``bad value``. The enables of a configure with tree update clear are
-always applied, and its depth limit field is ignored.
+status ``bad value``. Otherwise the configure takes ``hdr_ready`` low and
+waits until no lookup is in flight. It then writes the seed, the depth limit
+and the enables together, so every lookup runs under one setting. The enables
+of a configure with tree update clear are applied at once, and its seed and
+depth limit fields are ignored.
+
+Lookup enable gates only the acceptance of headers. A configure that clears
+it takes effect no later than the edge at which its status result is first
+in match-out, and no header is accepted after that edge. ``hdr_ready`` stays
+low until a configure sets lookup enable again or a core reset ends. Headers
+accepted before are looked up and give their results as usual.
 
 Advance (kind 5): ``[19:0]`` is a count ``n``. The posting sequence counter
 moves forward by ``n`` values, skipping the reserved values (see Posting
@@ -274,7 +284,7 @@ Match-out
        ``[58:27]`` message id
    * - ``2'd1``
      - miss
-     - ``[58:27]`` message id; other bits zero
+     - ``[58:27]`` message id, other bits zero
    * - ``2'd2``
      - rejected post
      - ``[2]`` the post was a post wildcard, ``[26:3]`` the post's handle,
@@ -358,8 +368,10 @@ wait is not counted.
 The bound of 11 cycles is the target of the design. This release does not
 meet it under the sustained workload. Over eight workload seeds the slowest
 uncontended header took 15 cycles, and 35 of 8,029 uncontended headers took
-more than 11 (bench-1). Their tail reads wait for a receive bank behind
-removal and post writes. The miss is listed in ``signoff/pending``.
+more than 11 (bench-1). Their tail reads wait for a receive bank behind the
+write groups of the update engine and behind older lookups, which hold both
+receive banks while their tree reads are in flight. The miss is one of the
+open items of the sign-off configuration.
 
 A header accepted at edge ``a`` whose result is in match-out at edge ``r`` is
 contended when any of the following holds:
@@ -400,10 +412,10 @@ Where requests meet
    * - case
      - outcome
    * - two headers want one receive
-     - the header accepted first takes it; the later one takes the next
+     - the header accepted first takes it. The later one takes its next
        oldest match, or misses
    * - two headers on one tree leaf with different keys
-     - each takes its own oldest match; neither result depends on the other
+     - each takes its own oldest match. Neither result depends on the other
    * - a header races a post of a matching receive
      - the header takes the receive only if the post was committed before the
        header's acceptance edge. A post is committed no earlier than 4 core
@@ -413,7 +425,7 @@ Where requests meet
        that result, and a post ends when it is committed. Between these
        bounds the order is free
    * - a match (removal) races a post to the same leaf
-     - both complete; the receive order in the leaf is posting order
+     - both complete, and the receive order in the leaf is posting order
    * - a post meets a full table while a header takes a receive or entry
      - the post is accepted when the decision that takes the receive or
        entry is at or before the third rising ``core_clk`` edge after the
@@ -423,24 +435,28 @@ Where requests meet
      - the one with the older posting sequence wins, also across a
        renumbering pass
    * - configure with tree update while receives are posted
-     - rejected with status 1; nothing applied
+     - rejected with status 1, and nothing in it is applied
    * - configure races a header
      - a header accepted before the configure's status result may be looked
        up under either setting only if no receive is posted, in which case
        the result is a miss either way
+   * - configure with lookup enable clear races a header
+     - a header accepted at or before the edge at which the configure's
+       status result is first in match-out is looked up and gives its result
+       as usual. No header is accepted after that edge
    * - post while posts are being rejected
      - rejected with reason 3, also when rows are free
    * - resume while no post is rejected
-     - no action; status 0
+     - no action, status 0
    * - core reset alone
-     - headers in flight are dropped without a result; the command FIFO is
-       flushed; every table, the sequence counter, the rejection state and
+     - headers in flight are dropped without a result, and the command FIFO
+       is flushed. Every table, the sequence counter, the rejection state and
        the configuration return to their reset values. ``hdr_ready`` and
        ``host_cmd_ready`` are low from the assertion until initialisation
        ends (see Resets), and ``match_valid`` is low during the reset
    * - host reset alone
      - commands in the FIFO that the core has not started are dropped without
-       a result; a command that the core has started completes. The tables,
+       a result. A command that the core has started completes. The tables,
        headers in flight and match-out are not affected. ``host_cmd_ready``
        is low from the assertion until the FIFO is empty on both sides again
    * - valid held high across a reset's assertion

@@ -215,9 +215,10 @@ unit's tail is a leaf's tail when a walk removes its old tail after an append
 as if it were still the tail.
 
 The pipeline figures above come from run samekey-3, with two threads
-(``make model THREADS=2``). The pipeline model had 63,597 states before the busy-leaf unit,
-243,691 before the coherence rules of the unit were settled, and 223,779
-while a walk that took a held row emptied the unit at its own decision (samekey-2).
+(``make model THREADS=2``). The pipeline model had 63,597 states before the
+busy-leaf unit, 243,691 before the coherence rules of the unit were settled,
+and 223,779 while a walk that took a held row emptied the unit at its own
+decision (samekey-2).
 
 Counterexamples
 ---------------
@@ -335,7 +336,9 @@ What the models leave out
      - a context reads its tail a cycle after its leaf read, after that
        cycle's write group, so the write-back always comes first. In the
        design the tail read can come first, and the walk's decision waits
-       for the write-back, which restarts it. The bench covers that order
+       for the write-back, which restarts it. The directed case
+       ``same_key/writeback_race`` covers that order, with a walk that holds
+       the dirty tail when it is written back
    * - writes beside a decision from the unit in one cycle
      - pipeline
      - the model applies a cycle's writes before its decision, and issues a

@@ -7,7 +7,7 @@ block (level ``tagmatch``) on ASAP7, closed at 900 MHz at the slow corner
 (SS, 0.63 V, 100 C) with the end-of-life derate. The NIC carries two
 instances, so the block holds no global names and every view is
 position-independent. Ports, fields and outcomes are given in the interface
-description; this document gives the structure that meets them.
+description. This document gives the structure that meets them.
 
 Data structures
 ---------------
@@ -630,9 +630,9 @@ A post exact descends like a lookup from its hash. It then writes one group:
    * - leaf state
      - writes
    * - empty slot
-     - new row ``R`` with ``R.next = R``; the slot points to ``R``
+     - new row ``R`` with ``R.next = R``, and the slot points to ``R``
    * - marker
-     - ``R`` is the marker's row; no tree write
+     - ``R`` is the marker's row, and no tree row is written
    * - leaf at the depth limit, or of the same resolved hash
      - ``R.next = T.next``, ``T.next = R``, the slot points to ``R``
    * - leaf of another resolved hash
@@ -787,15 +787,15 @@ fetched. With three rows the same stream gave 513 results, with two 436
 A header whose key collides with the stream's key on all 16 bits has no
 match among the head rows, walks the list one row a cycle and waits while the
 tail is dirty, until it is the oldest. The younger headers wait for its
-decision. The requirements accept this cost of a full collision, and the unit
-does not change it.
+decision. The requirements allow a cycle for each row of a full collision.
+The unit does not shorten that walk, so a stream that mixes such headers into
+a stream of one key misses the rate goal (see Reference model and testbench).
 
 The unit holds 762 flops: five rows of 126 bits with their row indices, the
 match bits and its slot and read state. Its copies, their updates and the
-compares of keys and sequences add about 11,700 cells to the synthesized
-design, 14% more (see Area and outline). The synthesized design with the
-coherence rules has 96,067 cells and 12,965 flops (samekey-2), and with the
-decision formed from registers 96,500 cells and the same flops (samekey-3).
+compares of keys and sequences add about 15% to the synthesized cells
+(place-14, against the frozen RTL of route-8 in the same flow). The cell
+counts are given under Planned size.
 
 A walk compare and the decision behind it end too late in the cycle to steer
 the unit's flops, so no path may run from them into the unit. The unit takes
@@ -814,9 +814,9 @@ of cycles that each header holds one. A context is held from the acceptance
 edge until its decision is registered, which is the edge at which an exact
 match or a miss enters match-out and one edge before a wildcard match does.
 An uncontended lookup to a level-4 leaf of one row is decided at edge 7 and
-keeps four contexts busy. A header at the eleven-cycle bound is decided at edge 10, which
-needs five. A restart keeps its context, repeats edges 1 to 8 when it starts
-from the bin read, and holds ``hdr_ready`` low for one cycle.
+keeps four contexts busy. A header at the eleven-cycle bound is decided at
+edge 10, which needs five. A restart keeps its context, repeats edges 1 to 8
+when it starts from the bin read, and holds ``hdr_ready`` low for one cycle.
 
 A sixth context covers one restart of a header at the bound, as design review
 R8 requires. It also raises the rate, because a header can be taken while five
@@ -986,20 +986,17 @@ and with the 2.16 um margin a die of 219.000 x 157.663 um (34,528 um2). The
 block is larger than planned, because the synthesized design holds about
 twice the planned standard-cell area (a sixth of it flops, and the buffers
 that the 100 ps transition limit needs over its long wires), so the columns
-of the floorplan are wider and the macros take less of the core.
-Synthesis keeps the RTL's unpacked arrays as registers (place-10), which
-leaves the frozen RTL at 90,051 placed cells in the same outline. With the
-busy-leaf unit the synthesized design has 96,017 cells, 12,959 flops and
-12,092 um2 of standard cells, against 84,280, 12,179 and 10,746 um2 for the
-frozen RTL in the same flow (samekey-1). In the frozen core that is 56%
-utilization instead of 52%.
+of the floorplan are wider and the macros take less of the core. The outline
+is held for the RTL with the busy-leaf unit, which fills it further (see
+Planned size).
 
 Planned size
 ~~~~~~~~~~~~
 
-The estimate of about 50,000 placed cells in the table above was low, and the
-planned size is about 90,000 placed cells. The frozen RTL with
-``WILD_ENTRIES`` at 24, the value in its range nearest the estimate,
+The planned size of the present RTL, which holds the busy-leaf unit, is
+about 110,000 placed cells. The estimate of about 50,000 in the table above
+was low, and the size was first derived from the frozen RTL with
+``WILD_ENTRIES`` at 24, the value in its range nearest the estimate. That RTL
 synthesizes to 12,179 flops (place-13):
 
 .. list-table::
@@ -1023,16 +1020,17 @@ synthesizes to 12,179 flops (place-13):
    * - total
      - 12,179
 
-Synthesis gives 6.9 cells per flop (84,288 cells in place-13), and
-placement, with the port buffers and the repair of transition and setup,
-7.4 (90,028 placed cells in place-12). At this flop count the estimate
-corresponds to about four cells per flop.
+Synthesis gives 6.9 cells per flop and placement, with the port buffers and
+the repair of transition and setup, 7.4 (84,288 synthesized and 90,593
+placed cells in place-13). The frozen RTL was therefore planned at about
+90,000 placed cells. At this flop count the estimate corresponds to about
+four cells per flop.
 
-The busy-leaf unit adds 786 flops. With it the RTL synthesizes to 12,965
-flops and 98,759 cells, and places 109,143 cells in the frozen outline at a
-standard-cell area of 14,601 um2, 55% of the free core (place-14). The
-planned size of the RTL with the unit is therefore about 110,000 placed
-cells.
+With the busy-leaf unit the RTL synthesizes to 12,965 flops, 786 more than
+the frozen RTL, and 98,759 cells. It places 109,143 cells in the frozen
+outline (place-14), which sets the planned size of about 110,000. Its
+synthesized cells and macros fill 57.0% of the frozen core (route-10),
+against the 52% from which the outline was derived.
 
 The column of the bin table and banks 0 and 2 is 126 um tall. It fits while
 the core is at least 126 um high, that is while the first synthesis gives at
@@ -1160,9 +1158,10 @@ The design has full scan with eight chains, one for each ``scan_in`` and
 bits are not stored) fill one chain of their own and the core flops share the
 other seven. Each chain covers a vertical stripe of the core and takes the
 flops of one clock gate after another, so that a shift path seldom joins
-two gated subtrees of the clock tree, whose insertion delays differ; the
-chains are stitched after global placement. No chain ends on the first stage of a synchronizer,
-because that flop can be metastable in functional mode and would drive a port.
+two gated subtrees of the clock tree, whose insertion delays differ. The
+chains are stitched after global placement. No chain ends on the first stage
+of a synchronizer, because that flop can be metastable in functional mode and
+would drive a port.
 Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
 ``scan_en`` on its test enable, so every flop of a chain shifts. Flops behind
 the reset synchronizers use a synchronous reset, because no ASAP7 scan flop
@@ -1201,6 +1200,55 @@ obstruction of the macro below.
 The host-domain logic, the ingress and the update engine fill the west region
 next to the host pins. The header register, hash and wildcard list sit in the
 band along the north edge, close to ``hdr_data``.
+
+The free core width of 147.77 um is the core width of 214.65 um less the four
+macro columns of 16.72 um. The floorplan script splits it in the shares of
+the first floorplan, each rounded to the 0.054 um site. The region sizes have
+not been derived from cell areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - region, west to east
+     - share of free width
+     - width (um)
+     - contents
+   * - west region
+     - 0.22
+     - 32.51
+     - host FIFO, ingress and update engine
+   * - western column
+     -
+     - 16.72
+     - bin table, node banks 0 and 2
+   * - channel A
+     - 0.30
+     - 44.33
+     - descent logic
+   * - second column
+     -
+     - 16.72
+     - node banks 1 and 3
+   * - receive bank 0
+     -
+     - 16.72
+     -
+   * - channel B
+     - 0.20
+     - 29.54
+     - key compare
+   * - receive bank 1
+     -
+     - 16.72
+     -
+   * - east region
+     - the rest (0.28)
+     - 41.39
+     - payload memory (14.63 um wide), arbiter and match-out
+
+The header pins start at 0.20 of the core width, 42.93 um east of the core's
+west edge.
 
 .. list-table::
    :header-rows: 1
@@ -1323,11 +1371,25 @@ A transaction-level reference model in SystemVerilog is written from the
 interface description before the RTL. It keeps the posted receives in posting
 order and knows nothing of the tree. The self-checking testbench drives the
 ports and compares every result on match-out with the model. It is written
-from the specification independently of the RTL. Header results are checked in acceptance
-order and command results in command order, in two separate queues. Where the
-interface leaves the outcome free (a header accepted within 64 core cycles
-after a matching post enters the FIFO), the model accepts either result and
-follows the one the design gave.
+from the specification independently of the RTL. Header results are checked
+in acceptance order and command results in command order, in two separate
+queues. Where the interface leaves the outcome free, the model accepts either
+result and follows the one the design gave.
+
+A post and a header that meet are judged from the core cycle of the post's
+FIFO write. A header accepted no more than 4 cycles after that write must not
+take the post. A header accepted at or after the post's latest commit must see
+it. The model puts the latest commit 50 cycles after the later of the FIFO
+write and the end of the command before the post. A command with a result ends
+when the testbench takes that result from match-out, and a post ends at its
+own latest commit. The 50 cycles are the interface's 48 and two for sampling a
+host-clock write on the core clock. A post also counts as committed once a
+header has taken it or a later post, or once a later command has given its
+result. Between these bounds either outcome is accepted. Because the ports do
+not show when a post commits, the testbench measures its window from the FIFO
+write and, behind another post, from that post's latest allowed commit, so the
+window is wider than the interface's bound and a commit later than the
+interface allows can go uncaught.
 
 Each run is selected with ``+test=NAME``. A case inside a run is named
 ``NAME/CASE``. The runs take under 40 s together.
@@ -1420,19 +1482,26 @@ occupy lookup contexts 0 to 5, which are taken lowest first. Every header
 must take the older receive of its pair, with the wildcard posted first and
 then with the exact receive posted first.
 
-The case ``same_key/stream`` prints its sustained match rate, which has no
-goal in this release. Its headers on the stream's key are decided from the
-busy-leaf unit. One header in twenty carries a key that collides with the
-stream's key on all 16 bits, and each of those walks the list past the
-stream's rows (see Busy leaf under Sizes and margins).
+A stream of one key and a mixed stream must each reach at least 500 header
+results and 125 accepted posts per 1,000 cycles, with every ordering rule
+kept. The case ``same_key/one_key`` offers a header on one key at every edge
+and posts that key at every eighth edge, against a list of 400 receives of
+the key at the start of a 600-cycle window, and meets the goal (623 results
+and 125 posts in samekey-3).
 
-The case ``same_key/one_key`` offers a header on one key at every edge and
-posts that key at every eighth edge, against a list of 400 receives of the key
-at the start of a 600-cycle window. It must reach at least 500 header results
-and 125 accepted posts per 1,000 cycles. In ``same_key/twin_walk`` one header
-in twenty carries a key of the same hash that is not posted, against a list
-that starts at 96 receives, and no header may stay the oldest without a result
-for more than 200 cycles while posts go on.
+The case ``same_key/stream`` mixes headers of other keys into a stream of
+one key and does not meet the goal. It gives 123 results per 1,000 cycles
+(samekey-3), because one header in twenty carries a key that collides with
+the stream's key on all 16 bits and walks the whole list (see Busy leaf
+under Sizes and margins). The miss stands as an open item of the block. As
+written, the case offers a header every second cycle and a post with every
+eighth header, so it cannot show more than 500 results or 62 posts per 1,000
+cycles, and it prints only its result rate.
+
+In ``same_key/twin_walk`` one header in twenty carries a key of the same hash
+that is not posted, against a list that starts at 96 receives, and no header
+may stay the oldest without a result for more than 200 cycles while posts go
+on.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1481,9 +1550,9 @@ own scripts cover what it does not measure:
    * - insertion delay
      - core clock insertion at SS is at most 350 ps
    * - utilization and outline
-     - starting utilization 52% at 1.4:1, then the outline fixed at RTL
-       freeze (core 214.650 x 153.090 um), and the placed cell count
-       against the planned 90,000
+     - the core is held to the frozen outline, 214.650 x 153.090 um at
+       1.4:1, and the starting utilization (synthesized cells and macros
+       over the core) and the placed cell count are reported
    * - clock trunk layers
      - at least 90% of the trunk wire length of each clock is on M6 and M7
    * - aged slack
@@ -1494,5 +1563,5 @@ Each script fails when its input or report section is missing. The floorplan
 checks of CI and ``check_floorplan.tcl`` were seen to fail on a spoiled placed
 database (place-3), and the feed-point script on a database without M9 straps
 and on a pad over no strap of its rail (ir-1). The other scripts have not yet
-been run on a bad input. A figure that misses its target stands in
-``signoff/pending`` with its value until it is met.
+been run on a bad input. A figure that misses its target stands with its
+value among the open items of the sign-off configuration until it is met.

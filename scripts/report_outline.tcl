@@ -5,7 +5,7 @@ set target_ratio 1.4
 set target_utilization 52.0
 set frozen_width 214.650
 set frozen_height 153.090
-set planned_cells 90000
+set planned_cells 110000
 
 proc cell_areas {block} {
     set cells 0
