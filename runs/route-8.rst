@@ -245,6 +245,6 @@ to the registers, in ps:
 The sign-off run had passed design, grid and bench when the machine that ran
 it was shut down. No sign-off result of route-8 exists, and its routed
 database, GDS, netlist and SPEF were lost with the work folder. The
-integration notes' section Aged slack therefore still gives route-6's
-figures, since its generator reads the netlist and SPEF as well as the
+integration notes' section Aged slack therefore kept route-6's figures
+until route-10, since its generator reads the netlist and SPEF as well as the
 committed views.

@@ -56,3 +56,5 @@ route-10,2026-12-22,4d9997c,final (make cts and orfs-grt on 8 threads; make rout
 signoff-6,2026-12-22,4d9997c+fb1d102,sign-off run of record on route-10 (SIGNOFF OPEN; open slack clocks electrical rebuilt goals),-13.5,-199,-21.2,0,pass,15278,113446
 route-11,2026-12-22,0e1d39f,global route (make cts and orfs-grt on 4 threads; clock buffers moved and copied),-35.6,-3345,+7.0,0,n/a,n/a,n/a
 ci-4,2026-12-22,3e48d15,make ci (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-4,2026-12-23,b0a54c8+20 registers a clone,clock tree (insertion delay trial; not kept),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+place-15,2026-12-23,23c414c+west region 0.10,global route (floorplan trial; not kept),-5.4,-15,+10.0,0,n/a,n/a,n/a
