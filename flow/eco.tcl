@@ -27,8 +27,10 @@ eco_report "as routed"
 # Sizing and new buffers would need a detailed route of the whole block,
 # which did not converge in route-10. The global router must be open for
 # incremental work before a cell is swapped, or the swap's callback crashes
-# the session, and the last phase of the repair sizes cells whatever the
-# sequence, so it is skipped.
+# the session. It is never closed, because closing it routes the swapped
+# cells' nets again and drops their detailed wires (33 open nets in
+# route-12). The last phase of the repair sizes cells whatever the sequence,
+# so it is skipped.
 source $::env(FLOW)/route_prepare.tcl
 global_route -start_incremental
 set widths [dict create]
@@ -64,7 +66,6 @@ foreach line [split [read $file] \n] {
 }
 close $file
 puts "eco: $markers markers left by detailed routing"
-global_route -end_incremental
 
 # The database is written before extraction, which drops the router's
 # patches. Written after it, the block had no patch left, and sign-off found
