@@ -54,6 +54,7 @@ route:
 	$(ORFS) route; status=$$?; $(RECORD); exit $$status
 	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl STAGE=route RUN_LOG_NAME_STEM=5_report
 

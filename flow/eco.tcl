@@ -25,17 +25,20 @@ eco_report "as routed"
 # setup by threshold-voltage swaps
 # A swap keeps the cell's layout, so every net keeps its detailed route.
 # Sizing and new buffers would need a detailed route of the whole block,
-# which did not converge in route-10. The global router must be open for
-# incremental work before a cell is swapped, or the swap's callback crashes
-# the session. It is never closed, because closing it routes the swapped
-# cells' nets again and drops their detailed wires (33 open nets in
+# which did not converge in route-10. The swaps are chosen here and applied
+# to the routed database in a session of its own (flow/eco_apply.tcl). In
+# this session the global router must be open for incremental work before a
+# cell is swapped, or the swap's callback crashes the session, and each swap
+# then drops the detailed wires of the cell's nets (33 open nets in
 # route-12). The last phase of the repair sizes cells whatever the sequence,
 # so it is skipped.
 source $::env(FLOW)/route_prepare.tcl
 global_route -start_incremental
 set widths [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
 set changed 0
@@ -67,10 +70,13 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: $markers markers left by detailed routing"
 
-# The database is written before extraction, which drops the router's
-# patches. Written after it, the block had no patch left, and sign-off found
-# 25,118 V1 enclosure errors on M2 (signoff-5).
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-source $::env(FLOW)/extract.tcl
-extract_routed $::env(RESULTS_DIR)/5_4_eco.spef
-eco_report "after the timing repair"
+# swap list for flow/eco_apply.tcl
+set file [open $::env(RESULTS_DIR)/5_4_swaps.txt w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $masters [$inst getName]] ne $master} {
+        puts $file "[$inst getName] $master"
+    }
+}
+close $file
+eco_report "after the swaps"
