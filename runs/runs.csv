@@ -58,3 +58,4 @@ route-11,2026-12-22,0e1d39f,global route (make cts and orfs-grt on 4 threads; cl
 ci-4,2026-12-22,3e48d15,make ci (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 clock-4,2026-12-23,b0a54c8+20 registers a clone,clock tree (insertion delay trial; not kept),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 place-15,2026-12-23,23c414c+west region 0.10,global route (floorplan trial; not kept),-5.4,-15,+10.0,0,n/a,n/a,n/a
+ci-5,2026-12-23,ce9fd9a,make ci on 5 threads (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
