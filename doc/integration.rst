@@ -160,24 +160,24 @@ Clocks
    * - clock
      - frequency
      - insertion delay target at SS
-     - views of route-8, SS greatest and FF greatest
+     - views of route-12, SS greatest and FF greatest
    * - ``core_clk``
      - 900 MHz
      - at most 350 ps, the target of the receive parser and the placement
        engine
-     - 343.4 ps and 213.3 ps (least 193.7 ps and 122.7 ps)
+     - 351.4 ps and 201.0 ps (least 204.0 ps and 126.1 ps)
    * - ``host_clk``
      - 600 MHz, asynchronous to ``core_clk``
      - none, local tree in the west region
-     - 185.8 ps and 108.5 ps (least 142.1 ps and 85.3 ps)
+     - 188.5 ps and 112.3 ps (least 143.1 ps and 85.9 ps)
 
 The insertion delay is the delay from the clock pin to the registers with the
 end-of-life derate, as the clock tree arcs of the SS model give it. The
-views of route-6 gave 379.1 ps and 258.2 ps for ``core_clk``, over the
-target; route-8's tree keeps it under. The project's own insertion check
-(``make physical-checks``) counts the port's ``BUFx2_ASAP7_75t_R`` driver as
-well and so reads more. In mode ``shift`` the tester drives both clock ports
-at 100 MHz.
+views of route-12 exceed the ``core_clk`` target by 1.4 ps, so the NIC must
+balance its tree against the model's figure. The project's own insertion
+check (``make physical-checks``) counts the port's ``BUFx2_ASAP7_75t_R``
+driver as well and so reads more. In mode ``shift`` the tester drives both
+clock ports at 100 MHz.
 
 Resets
 ------
@@ -227,10 +227,10 @@ Every flop is on a chain except the four flops of the two reset synchronizers
 asynchronous reset, which no ASAP7 scan flop has, so they are plain
 ``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
 count, which gives the lengths below. They were counted along the scan inputs
-of the hand-off netlist of route-6, which also fixes the order of every
-chain.
+of the final netlist of route-12 by ``make scan-sim``, which also shifts a
+pattern through every chain of it.
 
-.. list-table:: Chains of the route-6 netlist
+.. list-table:: Chains of the route-12 netlist
    :header-rows: 1
 
    * - chain
@@ -239,29 +239,22 @@ chain.
    * - 0
      - ``host_clk``
      - 809
-   * - 1, 2, 3, 5, 6
+   * - 1 to 7
      - ``core_clk``
-     - 1,624 each
-   * - 4, 7
-     - ``core_clk``
-     - 1,623 each
+     - 1,736 each
 
 Hold margin
 -----------
 
-Hold repair after the clock tree and in the ECO stage aims at 10 ps of hold
-slack on every path inside the block (``HOLD_SLACK_MARGIN`` in
+Hold repair after the clock tree and on the global routes aims at 10 ps of
+hold slack on every path inside the block (``HOLD_SLACK_MARGIN`` in
 ``flow/config.mk``), so that the block's hold does not rest on the last
-picoseconds of its own extraction. The routed block of route-6 met hold at
-every corner with a worst slack of +4.4 ps (signoff-5), which is less than
-the aim. Route-8, routed without a repair after detailed routing, reads
-+7.4 ps at FF in mode func on its views (its record). Route-10 misses hold
-by 21.2 ps at FF on one scan input, whose register is clocked through a
-leaf net across node bank 0 (its record). Flat timing at the NIC
-top can read hold inside a block some picoseconds worse than the block
-alone, so the NIC keeps at least the margin that the block states here as
-its own margin on the block's internal paths. The hold requirement of each input port is the hold arc of the
-models, and the NIC keeps its own hold margin on it.
+picoseconds of its own extraction. The routed block of route-12 meets hold
+with a worst slack of +8.0 ps at FF, +13.9 ps at SS and +16.2 ps at TT
+(signoff-8). Flat timing at the NIC top can read hold inside a block a few
+picoseconds worse than the block alone, so the NIC must keep at least 8 ps
+of hold margin on the block's internal paths when it times the block flat.
+The hold requirement of each input port is the hold arc of the models.
 
 Views
 -----
@@ -271,24 +264,14 @@ Views
 are also committed in ``views/`` of the repository, each with a first comment
 line that names its generator, and the sign-off run holds a clean build to
 them (``[[rebuilt]]`` in ``signoff/tagmatch.toml``). The GDS, netlist and SPEF
-are built and not committed. The committed views are those of run route-8
-(commit d2b71a7), written by its ``make views`` and passed by its
-``make views-check``.
-
-Note that the block of route-8 is not signed off. Its routed setup slack at
-SS with the derate is -11.0 ps, its layout has 3 detailed-routing markers,
-and its sign-off run did not finish, so its DRC, LVS, static drop, clock
-transition and port skew are not known. The views serve for floorplanning
-and timing budgets at the NIC top only. The RTL has changed since route-8
-(the busy-leaf unit, specification, section Busy leaf), which adds about
-10,000 cells and changes the block's timing, so ``make views`` at the
-present commit gives different views, and the ``[[rebuilt]]`` comparison
-fails until the views of a new routed run are committed (signoff/pending).
-The section Aged slack is from route-10, the routed block of the present
-RTL, whose views were written and passed ``make views-check`` but are not
-committed, since route-10 is not signed off either. The least clock-to-output
-below is route-6's, since its generator reads the netlist and SPEF of the
-run, which were not kept for route-8.
+are built and not committed. The committed views are those of run route-12
+(release 1.0), written by its ``make views`` and passed by its
+``make views-check``. The block of route-12 is not signed off, and its open
+items (README, section Open items) bear on the views as follows. Its setup
+at SS with the derate is met (+0.1 ps) and its hold at FF by +8.0 ps, so
+the models serve for timing at the NIC top. Its insertion delay exceeds the
+350 ps target (Clocks), which the NIC's tree must take from the models
+rather than from the target.
 
 .. list-table::
    :header-rows: 1
@@ -355,23 +338,23 @@ registers inside a model and so moves every arc by the model's clock tree
 insertion. Each output has one clock-to-output arc, the greatest. The least
 clock-to-output, which the NIC's hold checks on the block's outputs need, is
 not in the model. ``make views-check`` lists it for each interface, and for
-the views of route-6 it is:
+the views of route-12 it is:
 
-.. list-table:: Least clock-to-output from the clock pin, route-6, ps
+.. list-table:: Least clock-to-output from the clock pin, route-12, ps
    :header-rows: 1
 
    * - outputs
      - SS
      - FF
    * - ``hdr_ready``
-     - 467.6
-     - 267.9
+     - 433.4
+     - 252.0
    * - ``match_valid``, ``match_data[58:0]``
-     - 351.5
-     - 206.8
+     - 367.8
+     - 215.0
    * - ``host_cmd_ready``
-     - 286.9
-     - 163.3
+     - 340.6
+     - 193.7
 
 The arcs of ``core_rst_n``, ``host_rst_n``, ``scan_en`` and the scan ports in
 mode ``func`` come from their one-period bounds and are not requirements for
@@ -412,11 +395,11 @@ delay. The tolerances are therefore:
   optimistic by this amount, so the NIC keeps it as margin on the block's
   outputs.
 
-On the views of route-6 the largest differences were 1.9 ps on an input
-(setup of ``hdr_data[58]`` at SS) and 2.3 ps on an output (``match_data[51]``
-at FF). The models that route-6's own ``make views`` wrote, before the derates
-went into the delays, failed the comparison by up to 56 ps (setup of
-``hdr_valid`` at SS). The views of route-8 passed the same comparison (its record).
+On the views of route-12 the largest differences were 2.2 ps on an input
+(setup of ``hdr_valid`` at SS) and 1.4 ps on an output (``match_data[8]``
+at SS). The models that route-6's own ``make views`` wrote, before the
+derates went into the delays, failed the comparison by up to 56 ps (setup of
+``hdr_valid`` at SS).
 
 Power
 -----
@@ -486,17 +469,16 @@ NIC and in the block add, so the limit is shared between them:
      - 3.5 mV
      - from the bump through its pad and vias to the M9 straps
 
-On the sustained workload the block draws 65.4 mW at TT (signoff-6), about
-93 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
+On the sustained workload the block draws 65.5 mW at TT (signoff-8), about
+94 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
 The NIC's share therefore allows about 0.45 ohm from a ``VSS`` bump to the
 straps under its pad.
 
 The present grid (specification, section Power grid) joins every SRAM
 supply stripe, gives the payload memory a grid of its own and is fed through
-these pads. On route-10, the routed block of the present RTL, sign-off
-measured 2.12% (14.8 mV) on ``VDD`` and 2.47% (17.3 mV) on ``VSS``
-(signoff-6), within the block's share. Route-6's grid had measured 4.3% and
-5.4% (signoff-5).
+these pads. On route-12 sign-off measured 2.12% (14.8 mV) on ``VDD`` and
+2.11% (14.8 mV) on ``VSS`` (signoff-8), within the block's share, both at
+the payload memory. Route-6's grid had measured 4.3% and 5.4% (signoff-5).
 
 
 .. include:: aged_slack.rst

@@ -118,3 +118,58 @@ outline report's planned cell count and documents. The results up to
 detailed routing were therefore made from the inputs of 176f10a, and the
 ECO stage and everything after it by 176f10a itself, but not by one
 uninterrupted ``make signoff``.
+
+Final stage, views and own checks
+---------------------------------
+
+The final report::
+
+    cells 113168, standard cell area 15252 um2, macro area 6408 um2
+    flops 12965, clock gates 266, buffers 22574
+    LVT 34951, RVT 64722, SLVT 13495 (11.9% of cells)
+    core_clk WNS 0.1 ps, TNS 0.0 ps
+    host_clk WNS 328.4 ps, TNS 0.0 ps
+
+``make views`` and ``make views-check`` passed (largest difference 2.2 ps,
+setup of ``hdr_valid`` at SS), and the view written with the slow delays in
+the fast model failed as it must. ``make aged-slack`` gave +0.1 ps of setup
+for ``core_clk`` at SS with the derate and +6.0 ps of hold at FF on the
+views. ``make scan-sim`` shifted a pattern through all eight chains (809
+flops on ``host_clk``, seven of 1,736 on ``core_clk``) with no mismatch.
+``make physical-checks``::
+
+    trunk_layers core_clk=86.4%,host_clk=85.9% >=90% FAIL
+    insertion_delay max=368.0ps,mean=329.2ps <=350ps FAIL
+    slvt_share 11.9% <=25% PASS
+    outline ratio=1.402,core=214.650x153.090um,start=57.0% ratio=1.4+-1%,core=214.650x153.090um PASS
+    aged_slack core_clk=0.1ps,host_clk=328.4ps note PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-10
+     - route-12
+   * - routed setup at SS with the derate
+     - -13.5 ps on 37 endpoints
+     - +0.1 ps
+   * - routed hold, worst corner
+     - -21.2 ps at FF
+     - +8.0 ps at FF
+   * - pins over 100 ps of transition at SS
+     - 131, worst 313 ps at two clock pins
+     - 132, worst 156.8 ps at a signal pin
+   * - clock transition at TT
+     - 307.3 ps
+     - 47.3 ps
+   * - insertion delay, own check, max and mean
+     - 441.2 ps, 330.0 ps
+     - 368.0 ps, 329.2 ps
+   * - trunk wire on M6 and M7
+     - 85.9%, 86.7%
+     - 86.4%, 85.9%
+   * - static drop, VDD and VSS
+     - 2.12%, 2.47%
+     - 2.12%, 2.11%
+
+The sign-off runs on this build are recorded as signoff-7 to signoff-9.

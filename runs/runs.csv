@@ -59,3 +59,6 @@ ci-4,2026-12-22,3e48d15,make ci (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 clock-4,2026-12-23,b0a54c8+20 registers a clone,clock tree (insertion delay trial; not kept),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 place-15,2026-12-23,23c414c+west region 0.10,global route (floorplan trial; not kept),-5.4,-15,+10.0,0,n/a,n/a,n/a
 ci-5,2026-12-23,ce9fd9a,make ci on 5 threads (every part passed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-12,2026-12-23,23c414c to 176f10a,final (make signoff on 10 threads; ECO stage fixed three times and make signoff started again with the routed results kept),+0.1,0,+8.0,0,1,15252,113168
+signoff-7,2026-12-23,176f10a,make signoff's sign-off run on route-12 (stopped by the kernel for want of memory),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff-8,2026-12-23,362f787,sign-off run --release on route-12 (SIGNOFF FAIL; 24 pass),+0.1,0,+8.0,0,pass,15252,113168
