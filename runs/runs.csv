@@ -62,3 +62,4 @@ ci-5,2026-12-23,ce9fd9a,make ci on 5 threads (every part passed),n/a,n/a,n/a,n/a
 route-12,2026-12-23,23c414c to 176f10a,final (make signoff on 10 threads; ECO stage fixed three times and make signoff started again with the routed results kept),+0.1,0,+8.0,0,1,15252,113168
 signoff-7,2026-12-23,176f10a,make signoff's sign-off run on route-12 (stopped by the kernel for want of memory),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-8,2026-12-23,362f787,sign-off run --release on route-12 (SIGNOFF FAIL; 24 pass),+0.1,0,+8.0,0,pass,15252,113168
+signoff-9,2026-12-23,362f787 with the open items of 8653dee,sign-off run of record on route-12 (SIGNOFF OPEN; 27 pass; open electrical goals),+0.1,0,+8.0,0,pass,15252,113168

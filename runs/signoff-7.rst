@@ -22,7 +22,7 @@ Three runs of ``signoff run signoff/tagmatch.toml`` read route-12's build.
    * - signoff-9
      - ``-j 12 --record -D work=...`` in the repository, with the open items
        of route-12
-     - @SIGNOFF9@
+     - ``SIGNOFF OPEN``, 27 checks pass; open electrical and goals
 
 Signoff-8 applies the release bars, under which nothing may be open. Its
 failures::
@@ -80,3 +80,10 @@ Lock passed in signoff-8 and signoff-9, which ran in the repository, and was
 not applicable in the clone. Antenna (the kit has no antenna rules), faults
 (no fault list), frozen (the configuration freezes nothing) and levels (no
 hardened block among the macros) were not applicable in every run.
+
+Signoff-9's verdict::
+
+    SIGNOFF OPEN tagmatch (not signed off): 27 passed; open: electrical, goals; not applicable: frozen, antenna, levels, faults, record
+
+It wrote 18 figures of route-12 to runs/signoff.csv, which makes it the run
+of record in place of signoff-6.
