@@ -6,6 +6,7 @@ proc report_global_routes {label} {
     puts "global routes: $label"
     estimate_parasitics -global_routing
     report_check_types -max_slew -max_capacitance -digits 1
+    puts "pins over the transition limit: [sta::max_slew_violation_count]"
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1
@@ -13,29 +14,44 @@ proc report_global_routes {label} {
 
 # Transition, setup and hold are repaired on the global routes, so that the
 # one detailed route meets them and the ECO stage on the routed block only
-# fixes a residue. Transition keeps a 10% margin for the difference between
-# the global-route estimate and extraction. Hold comes last, with setup as
-# the limit. The new cells are then legalized and their nets routed again.
-proc repair_on_global_routes {round} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    repair_timing -setup -repair_tns 100 -verbose
-    repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
+# fixes a residue. Hold comes last, with setup as the limit. The new cells
+# are then legalized and their nets routed again.
+#
+# Transition keeps a margin for the difference between the global-route
+# estimate and extraction. In route-12 a margin of 10% left 132 pins over
+# 100 ps as routed, most of them on nets of 20 to 39 pins driven by one
+# buffer, up to 121 ps; a margin of 30% holds the estimate at 70 ps.
+set slew_margin 30
 
+proc route_again {label} {
     global_route -start_incremental
     detailed_placement
     check_placement
     global_route -end_incremental \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$round.rpt
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_$label.rpt
     global_connect
+}
+
+proc repair_on_global_routes {round} {
+    repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
+    route_again $round
 }
 
 # The incremental global routing after a repair routes the new and moved
 # cells' nets again, and their new routes undo part of it: in route-10 the
 # repair met setup (+0.02 ps) and removed all 443 transition misses, and on
 # the new routes setup read -3.7 ps and one pin 381.9 ps of transition. A
-# second round repairs on the routes that the first one left.
+# second round repairs on the routes that the first one left. In route-12
+# the second round's new routes again left a pin at 150.6 ps, on a net of
+# 11 pins across 117 um that reached 151.5 ps as routed, so a last round
+# repairs transition alone, which touches only the nets over the limit.
 report_global_routes "before the repair"
 repair_on_global_routes 1
 report_global_routes "after the first repair"
 repair_on_global_routes 2
 report_global_routes "after the second repair"
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+route_again 3
+report_global_routes "after the transition repair"
