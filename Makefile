@@ -26,7 +26,8 @@ RECORD = $(STAMPS) record $(PROJECT_ROOT) $(WORK) "$(VERILOG_FILES)"
 
 .PHONY: synth floorplan place cts route final views signoff model picture \
 	ci ci-flow flow-checks check-floorplan early clean-flow scan-sim picture-route \
-	physical-checks views-settings views-check aged-slack readme-picture
+	physical-checks views-settings views-check aged-slack readme-picture \
+	clock-subtrees
 
 synth:
 	$(PRUNE)
@@ -134,6 +135,13 @@ early:
 ODB ?= $(RESULTS)/6_final.odb
 physical-checks:
 	scripts/physical_checks.sh $(ODB) $(WORK)/physical-checks
+
+# core_clk insertion delay, skew and transition by subtree (a report, no
+# bound), on the parasitics that physical-checks extracted
+clock-subtrees:
+	mkdir -p $(WORK)/clock-subtrees
+	ODB=$(ODB) SPEF=$(WORK)/physical-checks/insertion_delay.spef OUTDIR=$(WORK)/clock-subtrees \
+		openroad -no_init -no_splash -threads 2 -exit scripts/report_clock_subtrees.tcl
 
 # scan shift through every chain of a database
 scan-sim:
