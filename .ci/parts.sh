@@ -40,22 +40,27 @@ begin=$(date +%s)
 function_lane=$!
 
 # The flow through placement, without the stage reports of make place, which
-# time the design again for reading only.
+# time the design again for reading only. Once it is placed, its checks run
+# side by side: the early sign-off on all threads but four, the flow checks
+# on one, and the scan shift simulation, which builds its netlist model on
+# three, once the function checks have left their threads.
+early_cores=$(( cores > 5 ? cores - 4 : 1 ))
 if make_part place orfs-place NUM_CORES=$flow_cores; then
     (
         make_part flow-checks flow-checks NUM_CORES=1
         make_part check-floorplan check-floorplan NUM_CORES=1
     ) &
     checks_lane=$!
-    make_part early early NUM_CORES=1
+    make_part early early NUM_CORES=$early_cores &
+    early_lane=$!
+    wait $function_lane
+    if [ -f $placed ]; then
+        make_part scan-sim scan-sim ODB=$placed
+    fi
+    wait $early_lane
     wait $checks_lane
-fi
-wait $function_lane
-
-# The scan shift simulation builds its netlist model on three threads, so it
-# runs once the other parts are done.
-if [ -f $placed ]; then
-    make_part scan-sim scan-sim ODB=$placed
+else
+    wait $function_lane
 fi
 
 # logs, then a table of the parts
