@@ -21,7 +21,7 @@ proc report_global_routes {label} {
 # estimate and extraction. In route-12 a margin of 10% left 132 pins over
 # 100 ps as routed, most of them on nets of 20 to 39 pins driven by one
 # buffer, up to 121 ps; a margin of 30% holds the estimate at 70 ps.
-set slew_margin 30
+set ::slew_margin 30
 
 proc route_again {label} {
     global_route -start_incremental
@@ -52,6 +52,6 @@ repair_on_global_routes 1
 report_global_routes "after the first repair"
 repair_on_global_routes 2
 report_global_routes "after the second repair"
-repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
 route_again 3
 report_global_routes "after the transition repair"
