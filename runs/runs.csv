@@ -65,3 +65,5 @@ signoff-8,2026-12-23,362f787,sign-off run --release on route-12 (SIGNOFF FAIL; 2
 signoff-9,2026-12-23,362f787 with the open items of 8653dee,sign-off run of record on route-12 (SIGNOFF OPEN; 27 pass; open electrical goals),+0.1,0,+8.0,0,pass,15252,113168
 clock-5,2026-12-23,176f10a,clock tree of route-12's final database by subtree and by layer (analysis; no flow step),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ci-6,2026-12-23,91f9a10,make ci on 6 threads (every part passed; placed design's checks side by side),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+eco-2,2026-12-23,62c398e+trial,transition repair and detailed routing of the touched nets on a copy of route-12 (stopped at 40% of the first pass for memory),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+latency-1,2026-12-23,e2248b5 (branch latency),receive write buffers: bench coverage and mutants in RTL simulation (not in release 1.0),n/a,n/a,n/a,n/a,n/a,n/a,n/a
