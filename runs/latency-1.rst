@@ -3,8 +3,7 @@ Receive write buffers: latency-1
 
 Latency-1 is a change of the RTL on the development branch ``latency`` of
 this repository, measured in RTL simulation only. It is not part of release
-1.0, whose RTL is that of bench-1, and has been neither synthesized nor
-reviewed.
+1.0 and has been neither synthesized nor reviewed.
 
 The slowest uncontended header of bench-1 (seed 6, header 6481, message
 ``7a6fca01``, accepted at edge 25423) was followed through the RTL of commit
