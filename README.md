@@ -80,6 +80,9 @@ record of each run.
   the global routes holds a 10% margin, which the routed nets exceed.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-8).
   Tail reads wait for a receive bank behind write groups and older lookups.
+  Receive write buffers on the development branch `latency` bring it to 12
+  cycles in RTL simulation (latency-1), but miss setup after placement by
+  86.7 ps in their row selection (latency-2), and are not in release 1.0.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
@@ -106,8 +109,9 @@ The test command is `make ci` (.ci/parts.sh). It runs the function part of
 sign-off (`--only lock,design,bench,mutants,coverage`) and the four-state
 reset simulation beside the flow through placement, then the flow's own
 checks, `signoff run --early` and the scan shift simulation on the placed
-database. Any part that fails or does not run fails CI. It passed in 32.5
-minutes on 5 threads at commit ce9fd9a (ci-5).
+database, side by side. Any part that fails or does not run fails CI. It
+passed in 25.6 minutes on 6 threads at commit 91f9a10 (ci-6), against an aim
+of 20 minutes. Synthesis and placement take 20.9 of them.
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
