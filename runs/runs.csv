@@ -68,3 +68,4 @@ ci-6,2026-12-23,91f9a10,make ci on 6 threads (every part passed; placed design's
 eco-2,2026-12-23,62c398e+trial,transition repair and detailed routing of the touched nets on a copy of route-12 (stopped at 40% of the first pass for memory),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 latency-1,2026-12-23,e2248b5 (branch latency),receive write buffers: bench coverage and mutants in RTL simulation (not in release 1.0),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 latency-2,2026-12-23,6e1ed80 (branch latency),place (make place on 4 threads; setup repair stopped with 2142 endpoints failing),-86.7,-93680,n/a,n/a,n/a,15949,116434
+clock-6,2026-12-23,68d1642+trial,SLVT clock buffers and clock gates from the placed database to global routing (missed: 168 clock pins over 350 ps; setup -191.5 ps at the global routes),-191.5,n/a,n/a,n/a,n/a,n/a,n/a
