@@ -19,7 +19,10 @@ set file [open $::env(RESULTS_DIR)/5_4_swaps.txt]
 set swaps 0
 foreach line [split [string trim [read $file]] \n] {
     if {$line eq ""} continue
-    lassign $line name master_name
+    # names keep their escaped brackets, so the line is not read as a list
+    if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
+        error "eco: cannot read swap line '$line'"
+    }
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
