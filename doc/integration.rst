@@ -160,21 +160,21 @@ Clocks
    * - clock
      - frequency
      - insertion delay target at SS
-     - views of route-12, SS greatest and FF greatest
+     - views of route-13, SS greatest and FF greatest
    * - ``core_clk``
      - 900 MHz
      - at most 350 ps, the target of the receive parser and the placement
        engine
-     - 351.4 ps and 201.0 ps (least 204.0 ps and 126.1 ps)
+     - 347.6 ps and 201.3 ps (least 203.9 ps and 126.2 ps)
    * - ``host_clk``
      - 600 MHz, asynchronous to ``core_clk``
      - none, local tree in the west region
-     - 188.5 ps and 112.3 ps (least 143.1 ps and 85.9 ps)
+     - 188.8 ps and 112.6 ps (least 143.3 ps and 86.0 ps)
 
 The insertion delay is the delay from the clock pin to the registers with the
 end-of-life derate, as the clock tree arcs of the SS model give it. The
-views of route-12 exceed the ``core_clk`` target by 1.4 ps, so the NIC must
-balance its tree against the model's figure. The project's own insertion
+views of route-13 meet the ``core_clk`` target by 2.4 ps, and the NIC
+balances its tree against the model's figure. The project's own insertion
 check (``make physical-checks``) counts the port's ``BUFx2_ASAP7_75t_R``
 driver as well and so reads more. In mode ``shift`` the tester drives both
 clock ports at 100 MHz.
@@ -227,10 +227,10 @@ Every flop is on a chain except the four flops of the two reset synchronizers
 asynchronous reset, which no ASAP7 scan flop has, so they are plain
 ``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
 count, which gives the lengths below. They were counted along the scan inputs
-of the final netlist of route-12 by ``make scan-sim``, which also shifts a
+of the final netlist of route-13 by ``make scan-sim``, which also shifts a
 pattern through every chain of it.
 
-.. list-table:: Chains of the route-12 netlist
+.. list-table:: Chains of the route-13 netlist
    :header-rows: 1
 
    * - chain
@@ -249,9 +249,9 @@ Hold margin
 Hold repair after the clock tree and on the global routes aims at 10 ps of
 hold slack on every path inside the block (``HOLD_SLACK_MARGIN`` in
 ``flow/config.mk``), so that the block's hold does not rest on the last
-picoseconds of its own extraction. The routed block of route-12 meets hold
-with a worst slack of +8.0 ps at FF, +13.9 ps at SS and +16.2 ps at TT
-(signoff-8). Flat timing at the NIC top can read hold inside a block a few
+picoseconds of its own extraction. The routed block of route-13 meets hold
+with a worst slack of +8.7 ps at FF, +13.1 ps at SS and +13.7 ps at TT
+(signoff-10). Flat timing at the NIC top can read hold inside a block a few
 picoseconds worse than the block alone, so the NIC must keep at least 8 ps
 of hold margin on the block's internal paths when it times the block flat.
 The hold requirement of each input port is the hold arc of the models.
@@ -264,14 +264,14 @@ Views
 are also committed in ``views/`` of the repository, each with a first comment
 line that names its generator, and the sign-off run holds a clean build to
 them (``[[rebuilt]]`` in ``signoff/tagmatch.toml``). The GDS, netlist and SPEF
-are built and not committed. The committed views are those of run route-12
+are built and not committed. The committed views are those of run route-13
 (release 1.0), written by its ``make views`` and passed by its
-``make views-check``. The block of route-12 is not signed off, and its open
+``make views-check``. The block of route-13 is not signed off, and its open
 items (README, section Open items) bear on the views as follows. Its setup
-at SS with the derate is met (+0.1 ps) and its hold at FF by +8.0 ps, so
-the models serve for timing at the NIC top. Its insertion delay exceeds the
-350 ps target (Clocks), which the NIC's tree must take from the models
-rather than from the target.
+at SS with the derate is met (+0.4 ps) and its hold at FF by +8.7 ps, so
+the models serve for timing at the NIC top. Its insertion delay in the
+models is within the 350 ps target from the clock pin, while the project's
+own check, which counts the port's driver too, reads 364.5 ps (Clocks).
 
 .. list-table::
    :header-rows: 1
@@ -338,23 +338,23 @@ registers inside a model and so moves every arc by the model's clock tree
 insertion. Each output has one clock-to-output arc, the greatest. The least
 clock-to-output, which the NIC's hold checks on the block's outputs need, is
 not in the model. ``make views-check`` lists it for each interface, and for
-the views of route-12 it is:
+the views of route-13 it is:
 
-.. list-table:: Least clock-to-output from the clock pin, route-12, ps
+.. list-table:: Least clock-to-output from the clock pin, route-13, ps
    :header-rows: 1
 
    * - outputs
      - SS
      - FF
    * - ``hdr_ready``
-     - 433.4
-     - 252.0
+     - 437.1
+     - 253.7
    * - ``match_valid``, ``match_data[58:0]``
-     - 367.8
-     - 215.0
+     - 367.9
+     - 214.9
    * - ``host_cmd_ready``
-     - 340.6
-     - 193.7
+     - 367.3
+     - 211.2
 
 The arcs of ``core_rst_n``, ``host_rst_n``, ``scan_en`` and the scan ports in
 mode ``func`` come from their one-period bounds and are not requirements for
@@ -395,9 +395,9 @@ delay. The tolerances are therefore:
   optimistic by this amount, so the NIC keeps it as margin on the block's
   outputs.
 
-On the views of route-12 the largest differences were 2.2 ps on an input
-(setup of ``hdr_valid`` at SS) and 1.4 ps on an output (``match_data[8]``
-at SS). The models that route-6's own ``make views`` wrote, before the
+On the views of route-13 the largest differences were 2.2 ps on an input
+(setup of ``hdr_valid`` at SS) and 1.7 ps on an output (``hdr_ready`` at
+FF). The models that route-6's own ``make views`` wrote, before the
 derates went into the delays, failed the comparison by up to 56 ps (setup of
 ``hdr_valid`` at SS).
 
@@ -469,15 +469,15 @@ NIC and in the block add, so the limit is shared between them:
      - 3.5 mV
      - from the bump through its pad and vias to the M9 straps
 
-On the sustained workload the block draws 65.5 mW at TT (signoff-8), about
+On the sustained workload the block draws 65.7 mW at TT (signoff-10), about
 94 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
 The NIC's share therefore allows about 0.45 ohm from a ``VSS`` bump to the
 straps under its pad.
 
 The present grid (specification, section Power grid) joins every SRAM
 supply stripe, gives the payload memory a grid of its own and is fed through
-these pads. On route-12 sign-off measured 2.12% (14.8 mV) on ``VDD`` and
-2.11% (14.8 mV) on ``VSS`` (signoff-8), within the block's share, both at
+these pads. On route-13 sign-off measured 2.12% (14.9 mV) on ``VDD`` and
+2.11% (14.8 mV) on ``VSS`` (signoff-10), within the block's share, both at
 the payload memory. Route-6's grid had measured 4.3% and 5.4% (signoff-5).
 
 

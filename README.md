@@ -10,57 +10,58 @@ block is one flat hard macro on ASAP7 with eight SRAM macros, designed for
 900 MHz at the slow corner (SS, 0.63 V, 100 C) with an end-of-life derate.
 The NIC carries two instances.
 
-![Routed layout of run route-12](runs/images/route-12.png)
+![Routed layout of run route-13](runs/images/route-13.png)
 
-Run route-12 (release 1.0, `make readme-picture RUN=route-12`): the bin
+Run route-13 (release 1.0, `make readme-picture RUN=route-13`): the bin
 table and node banks 0 and 2 in the west column, banks 1 and 3 beside
 receive bank 0 in the middle, receive bank 1 and the payload memory in the
 east, the host region along the west edge.
 
 ## Release 1.0
 
-Release 1.0 is the block of run route-12 (flow of commit 176f10a) with its
-sign-off runs signoff-8 (`--release`) and signoff-9 (`--record`), the views
-in views/ and the integration notes written from it. The block is not
-signed off. Setup, hold, clock transition, port skew, static drop, routing,
-DRC, LVS and the comparison with the committed views pass. Signal
-transition and the latency goal fail in sign-off (signoff-9 gives SIGNOFF OPEN with 27 checks passing), and the
-project's own insertion-delay and trunk-layer checks fail. Every open item
-stands below and in signoff/pending with its figure and cause.
+Release 1.0 is the block of run route-13 with its sign-off runs signoff-10
+(`make signoff`'s own run) and signoff-11 (the run of record, on the
+committed views), the views in views/ and the integration notes written
+from it. The block is not signed off. Setup, hold, signal and clock
+transition, port skew, static drop, routing, DRC, LVS and the comparison
+with the committed views pass. The latency goal fails in sign-off
+(signoff-11 gives SO11_VERDICT), and the project's own insertion-delay and
+trunk-layer checks fail. Every open item stands below and in signoff/pending
+with its figure and cause.
 
-Route-12 was made by `make signoff` on a clean clone. Its ECO stage was
-fixed three times during the run, and each time `make signoff` was started
-again in the same clone with every result up to detailed routing kept,
-since the earlier stages' inputs did not change (run record route-12). The
-release commit differs from 176f10a only in the views, documents and
-records that the run wrote.
+Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
+ECO stage stopped on a flop name with escaped brackets in the swap list,
+was fixed in commit 0e4a6ec, and `make signoff` was started again in the
+same clone with the routed database kept (run record route-13). Route-12
+(commit 176f10a, signoff-8 and signoff-9) was the earlier release candidate.
+It left 132 pins over the transition limit and is superseded.
 
 ## Targets
 
-Figures come from route-12 and signoff-8 unless a run is named. Timing
+Figures come from route-13 and signoff-10 unless a run is named. Timing
 figures rest on the typical-only timing views of the SRAM macros, with the
 derate that the specification sets for them, and are estimates in that
 respect. The limits are those of the specification and of the sign-off
 configuration.
 
-| target | limit | release 1.0 (route-12, signoff-8) | route-10, signoff-6 |
+| target | limit | release 1.0 (route-13, signoff-10) | route-12, signoff-8 |
 |---|---|---|---|
-| placed cells | about 110,000 | 113,168 | 113,446 |
-| SLVT share of cells | at most 25% | 11.9% | 11.1% |
+| placed cells | about 110,000 | 117,339 | 113,168 |
+| SLVT share of cells | at most 25% | 11.3% | 11.9% |
 | outline | the frozen core, 214.65 x 153.09 um, 1.4:1 | met, 57.0% starting utilization | met, 57.0% |
-| routed setup at SS with the derate, both modes | no miss | +0.1 ps | -13.5 ps on 37 endpoints |
-| routed hold at SS and FF, both modes | no miss | +8.0 ps at FF, +13.9 ps at SS | -21.2 ps at FF on one |
-| signal transition at SS | at most 100 ps | 132 pins over, worst 156.8 ps | 131 pins over, worst 313 ps |
-| clock transition at TT | at most 50 ps | 47.3 ps | 307.3 ps at 2 pins |
-| core_clk port skew at SS | at most 55.6 ps | 35.2 ps | met |
-| core_clk insertion delay at SS, derated | at most 350 ps | 368.0 ps max, 329.2 ps mean; 351.4 ps in the SS model | 441.2 ps max, 330.0 ps mean |
-| clock trunk wire on M6 and M7 | at least 90% | 86.4% core_clk, 85.9% host_clk | 85.9%, 86.7% |
-| static IR drop, block's share | at most 2.5% per rail | 2.12% VDD, 2.11% VSS | 2.12% VDD, 2.47% VSS |
-| routing | no open, short or rule marker | pass; the router's one M2 spacing marker is not found by sign-off's routing check | pass |
-| DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,411 markers lie in 19 rules that stock blocks break too | both pass |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-9), 27 checks pass; open electrical, goals | SIGNOFF OPEN, 23 checks pass |
+| routed setup at SS with the derate, both modes | no miss | +0.4 ps | +0.1 ps |
+| routed hold at SS and FF, both modes | no miss | +8.7 ps at FF, +13.1 ps at SS | +8.0 ps at FF, +13.9 ps at SS |
+| signal transition at SS, TT and FF | at most 100 ps | no pin over, worst 90.2 ps at SS | 132 pins over, worst 156.8 ps |
+| clock transition at TT | at most 50 ps | 47.7 ps | 47.3 ps |
+| core_clk port skew at SS | at most 55.6 ps | 32.3 ps | 35.2 ps |
+| core_clk insertion delay at SS, derated | at most 350 ps | 364.5 ps max, 328.8 ps mean; 347.6 ps in the SS model | 368.0 ps max, 329.2 ps mean; 351.4 ps in the SS model |
+| clock trunk wire on M6 and M7 | at least 90% | 86.1% core_clk, 86.4% host_clk | 86.4%, 85.9% |
+| static IR drop, block's share | at most 2.5% per rail | 2.12% VDD, 2.11% VSS | 2.12% VDD, 2.11% VSS |
+| routing | no open, short or rule marker | pass; the router's one M2 spacing marker is not found by sign-off's routing check | pass, with the same marker |
+| DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too | both pass |
+| sign-off in every mode | SIGNOFF PASS | SO11_VERDICT (signoff-11) | SIGNOFF OPEN (signoff-9), 27 checks pass |
 
-| function target | limit | release 1.0 (signoff-8) |
+| function target | limit | release 1.0 (signoff-10) |
 |---|---|---|
 | header results per 1,000 cycles, sustained workload | at least 500 | 562, worst of eight seeds |
 | posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds |
@@ -75,10 +76,7 @@ record of each run.
 
 ## Open items
 
-- Signal transition. 132 pins exceed 100 ps at SS, the worst 156.8 ps on a
-  net that crosses the middle column and both receive banks. The repair on
-  the global routes holds a 10% margin, which the routed nets exceed.
-- Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-8).
+- Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10).
   Tail reads wait for a receive bank behind write groups and older lookups.
   Receive write buffers on the development branch `latency` bring it to 12
   cycles in RTL simulation (latency-1), but miss setup after placement by
@@ -86,10 +84,13 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
-- Insertion delay of core_clk, 368.0 ps max against 350 ps (own check, from
-  the port driver), and trunk wire on M6 and M7, 86.4% against 90%. The
-  register tree is delayed by 90 ps to match the tree of the clock gates and
-  SRAM clock pins. Smaller clock-gate groups made it worse (clock-4).
+- Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
+  the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
+  whole tree sits late, with the gated lookup contexts holding the latest
+  pins (clock-5). Smaller clock-gate groups made it worse (clock-4), and SLVT
+  clock cells left 168 pins over 350 ps and lost about 140 ps of setup at the
+  global routes (clock-6). Most of the trunk wire below M6 is in the via
+  stacks at the trunk's pins (clock-5).
 - The testbench's window for a header that races a post is looser than the
   interface's bound on the commit of a post, so a late commit would not be
   caught.
@@ -97,9 +98,11 @@ record of each run.
   list is given), the RTL freeze (the sign-off configuration freezes
   nothing), and DRC outside the 71 windows read.
 - Detailed routing leaves one M2 spacing marker between VDD and the gated
-  clock of wildcard entry 2, in route-10 and route-12 alike. The ECO stage
-  leaves it in place, since routing it again took the router through every
-  net (route-12).
+  clock of wildcard entry 2, in route-10, route-12 and route-13 alike. The
+  ECO stage leaves it in place, since routing it again took the router
+  through every net (route-12).
+- Routed hold inside the block is +8.7 ps at FF, so a NIC that times the
+  block flat keeps little margin (integration notes, section Hold margin).
 - A narrower west region (place-15) cut the nets across the first macro
   column to a third but ended worse at global routing, and was not kept.
 
@@ -144,7 +147,7 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | constraints/ | SDC for modes func and shift, end-of-life grade |
 | flow/ | flow settings, hook scripts and the ECO stage |
 | scripts/ | own checks of the placed and routed design |
-| views/ | hand-off views of route-12: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
+| views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
 | tests/ | four-state reset simulation, scan shift simulation, view checks and their test cases |
