@@ -171,8 +171,14 @@ The committed Liberty models were route-12's, and the open item for signal
 transition found nothing to hold open (``nothing fails under the pending
 row tagmatch:electrical: remove the row``), since no pin exceeds 100 ps at
 any corner in either mode, the worst being 90.2 ps at SS. The views and the
-open items were then committed from this run, and signoff-11 read the same
-work folder from that commit.
+open items were then committed from this run (commit 0527574), and
+signoff-11 read the same work folder from that commit with ``--record``::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN tagmatch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+The one open item is the latency goal (15 cycles against 11).
 
 .. list-table::
    :header-rows: 1

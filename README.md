@@ -25,7 +25,7 @@ committed views), the views in views/ and the integration notes written
 from it. The block is not signed off. Setup, hold, signal and clock
 transition, port skew, static drop, routing, DRC, LVS and the comparison
 with the committed views pass. The latency goal fails in sign-off
-(signoff-11 gives SO11_VERDICT), and the project's own insertion-delay and
+(signoff-11 gives SIGNOFF OPEN with 28 checks passing), and the project's own insertion-delay and
 trunk-layer checks fail. Every open item stands below and in signoff/pending
 with its figure and cause.
 
@@ -59,7 +59,7 @@ configuration.
 | static IR drop, block's share | at most 2.5% per rail | 2.12% VDD, 2.11% VSS | 2.12% VDD, 2.11% VSS |
 | routing | no open, short or rule marker | pass; the router's one M2 spacing marker is not found by sign-off's routing check | pass, with the same marker |
 | DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too | both pass |
-| sign-off in every mode | SIGNOFF PASS | SO11_VERDICT (signoff-11) | SIGNOFF OPEN (signoff-9), 27 checks pass |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-11), 28 checks pass; open goals | SIGNOFF OPEN (signoff-9), 27 checks pass |
 
 | function target | limit | release 1.0 (signoff-10) |
 |---|---|---|
