@@ -21,13 +21,13 @@ east, the host region along the west edge.
 
 Release 1.0 is the block of run route-13 with its sign-off runs signoff-10
 (`make signoff`'s own run) and signoff-11 (the run of record, on the
-committed views), the views in views/ and the integration notes written
-from it. The block is not signed off. Setup, hold, signal and clock
-transition, port skew, static drop, routing, DRC, LVS and the comparison
-with the committed views pass. The latency goal fails in sign-off
-(signoff-11 gives SIGNOFF OPEN with 28 checks passing), and the project's own insertion-delay and
-trunk-layer checks fail. Every open item stands below and in signoff/pending
-with its figure and cause.
+committed views), the views in views/ and the integration notes written from
+it. The block is not signed off. Setup, hold, signal and clock transition,
+port skew, static drop, routing, DRC, LVS and the comparison with the
+committed views pass. The latency goal fails in sign-off (signoff-11 gives
+SIGNOFF OPEN with 28 checks passing), and the project's own insertion-delay
+and trunk-layer checks fail. Every open item stands below and in
+signoff/pending with its figure and cause.
 
 Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
 ECO stage stopped on a flop name with escaped brackets in the swap list,
