@@ -2,14 +2,15 @@ Route-13: release 1.0
 =====================
 
 Route-13 is one ``make signoff NUM_CORES=10`` on a clean clone of commit
-8cf6369 with an empty work folder, run from start to end without a stop or
-a change. Against route-12 the repair on the global routes holds a 30%
-transition margin instead of 10% and ends with a round that repairs
-transition alone (flow/global_route.tcl). Every stage before global routing
-gave the same databases as route-12, since their inputs are unchanged and
-the flow repeats exactly on the same thread count (``4_cts.odb`` has the
-SHA-1 23551d0d in both). The release 1.0 views and figures come from this
-run and its sign-off runs signoff-10 and signoff-11.
+8cf6369 with an empty work folder. It stopped once, in the ECO stage
+(below), and went on from the routed database after the fix. Against
+route-12 the repair on the global routes holds a 30% transition margin
+instead of 10% and ends with a round that repairs transition alone
+(flow/global_route.tcl). Every stage before global routing gave the same
+databases as route-12, since their inputs are unchanged and the flow repeats
+exactly on the same thread count (``4_cts.odb`` has the SHA-1 23551d0d in
+both). The release 1.0 views and figures come from this run and its sign-off
+runs signoff-10 and signoff-11.
 
 A first build of the same flow at commit 62c398e stopped in the 33rd
 iteration of detailed routing, with one marker left, when its machine was
@@ -27,20 +28,23 @@ Stages
      - minutes on 10 threads
      - result
    * - synthesis, floorplan, placement
-     - 18
+     - 16
      - 229 clock gate clones of 37 gates, as route-12
    * - clock tree
-     - 21.5
+     - 17
      - 726 setup endpoints repaired and 1,190 hold buffers, as route-12
    * - global routing and the repair on its routes
-     - 66
+     - 56
      - see below
    * - detailed routing
      - 86
      - one marker left after 64 iterations, 37.2 GB peak
    * - ECO stage
-     - 4
+     - 5
      - 30 threshold-voltage swaps
+   * - final stage and views
+     - 12
+     - GDS, abstract, Liberty models, netlist, SPEF and SDC
 
 Repair on the global routes
 ---------------------------
