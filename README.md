@@ -113,8 +113,10 @@ sign-off (`--only lock,design,bench,mutants,coverage`) and the four-state
 reset simulation beside the flow through placement, then the flow's own
 checks, `signoff run --early` and the scan shift simulation on the placed
 database, side by side. Any part that fails or does not run fails CI. It
-passed in 25.6 minutes on 6 threads at commit 91f9a10 (ci-6), against an aim
-of 20 minutes. Synthesis and placement take 20.9 of them.
+passed in 19.4 minutes on the default eight threads at commit 12e8315 on an
+otherwise idle machine (ci-7), against an aim of 20 minutes, and in 25.6
+minutes on six threads beside a release build (ci-6). Synthesis and
+placement take 16.6 of the 19.4 minutes.
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
