@@ -182,7 +182,12 @@ signoff-11 read the same work folder from that commit with ``--record``::
     OPEN  goals        3 of 4 items passed, 0 s
     SIGNOFF OPEN tagmatch (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
 
-The one open item is the latency goal (15 cycles against 11).
+The one open item is the latency goal (15 cycles against 11). Signoff-12
+applied the release bars to the same work folder at commit e37d09e, under
+which an open item fails::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL tagmatch (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
 
 .. list-table::
    :header-rows: 1

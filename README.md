@@ -25,9 +25,10 @@ committed views), the views in views/ and the integration notes written from
 it. The block is not signed off. Setup, hold, signal and clock transition,
 port skew, static drop, routing, DRC, LVS and the comparison with the
 committed views pass. The latency goal fails in sign-off (signoff-11 gives
-SIGNOFF OPEN with 28 checks passing), and the project's own insertion-delay
-and trunk-layer checks fail. Every open item stands below and in
-signoff/pending with its figure and cause.
+SIGNOFF OPEN with 28 checks passing, and SIGNOFF FAIL on the same item under
+the release bars in signoff-12), and the project's own insertion-delay and
+trunk-layer checks fail. Every open item stands below and in signoff/pending
+with its figure and cause.
 
 Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
 ECO stage stopped on a flop name with escaped brackets in the swap list,
