@@ -68,6 +68,7 @@ ci-6,2026-12-23,91f9a10,make ci on 6 threads (every part passed; placed design's
 eco-2,2026-12-23,62c398e+trial,transition repair and detailed routing of the touched nets on a copy of route-12 (stopped at 40% of the first pass for memory),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 latency-1,2026-12-23,e2248b5 (branch latency),receive write buffers: bench coverage and mutants in RTL simulation (not in release 1.0),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 latency-2,2026-12-23,6e1ed80 (branch latency),place (make place on 4 threads; setup repair stopped with 2142 endpoints failing),-86.7,-93680,n/a,n/a,n/a,15949,116434
+latency-3,2026-12-23,ef16cd3 (branch latency),place (make place on 6 threads; receive buffers with a stage register; bench 13 cycles),-5.0,-31,n/a,n/a,n/a,16109,117717
 clock-6,2026-12-23,68d1642+trial,SLVT clock buffers and clock gates from the placed database to global routing (missed: 168 clock pins over 350 ps; setup -191.5 ps at the global routes),-191.5,n/a,n/a,n/a,n/a,n/a,n/a
 route-13,2026-12-23,8cf6369 with the ECO stage of 0e4a6ec,final (make signoff on 10 threads; the ECO stage's swap list fixed and make signoff resumed from the routed database),+0.4,0,+8.7,0,1,15625,117339
 signoff-10,2026-12-23,0e4a6ec,make signoff's own sign-off run on route-13 (SIGNOFF FAIL; 25 pass; rebuilt against route-12's views and an electrical row with nothing left to hold open),+0.4,0,+8.7,0,pass,15625,117339

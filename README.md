@@ -81,7 +81,12 @@ record of each run.
   Tail reads wait for a receive bank behind write groups and older lookups.
   Receive write buffers on the development branch `latency` bring it to 12
   cycles in RTL simulation (latency-1), but miss setup after placement by
-  86.7 ps in their row selection (latency-2), and are not in release 1.0.
+  86.7 ps in their row selection (latency-2). With a stage register ahead of
+  the row selection they place at -5.0 ps and give 13 cycles (latency-3).
+  The banks' single ports stay the cause: most of their reads are
+  reservations of both receive banks for a read whose bank is not yet
+  known, and bin table writes delay the first read. The buffers are not in
+  release 1.0.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
