@@ -224,11 +224,30 @@ seeds.
    * - reservations last, and bin table writes free
      - 706
      - 15
+   * - exact reservations
+     - 581
+     - 12
+   * - exact reservations, and at most five headers in flight
+     - 548
+     - 12
+   * - exact reservations, and bin table writes free
+     - 719
+     - 13
+   * - exact reservations, bin table writes free, at most five headers
+     - 672
+     - 11
+   * - exact reservations, bin table writes free, at most four headers
+     - 573
+     - 11
 
 With reservations ranked last the buffers never filled, and the refusals
 moved to reservations of other contexts. A free bin table port let the block
-accept more headers, which then queued at the receive banks. No trial reached
-11 cycles on every seed.
+accept more headers, which then queued at the receive banks. An exact
+reservation asks only for the bank that the returned row names, which the
+real design cannot know in time, so these trials bound what a change of the
+reservations can give. Exact reservations cut the contexts' reads of receive
+bank 0 from 10,162 to 3,484. Only the three changes together reached 11 cycles
+on every seed.
 
 Result
 ------
@@ -236,10 +255,12 @@ Result
 The stage register closes the timing of the buffers at placement, but the
 latency goal is missed by two cycles in RTL simulation. The remaining cycles
 come from the single port of each bank, most of whose reads are reservations
-of both receive banks, and from the bin table's writes. A design that meets
-the goal must stop reserving both receive banks for every tree and walk read,
-for example with the leaf's bank known one level ahead, and must take bin
-table writes off the header's first read. That changes the descent loop and
+of both receive banks, and from the bin table's writes. The trials show what
+a design that meets the goal needs together: a context must reserve only the
+receive bank that its next read can use (for example with list rows placed in
+alternate banks, so that a walk's next bank is known), bin table writes must
+leave the header's first read alone, and the headers in flight must be held
+to five. That changes the descent loop and
 the tree row format, needs an independent review and a pipeline model, and is
 not attempted here.
 
