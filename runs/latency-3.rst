@@ -239,6 +239,27 @@ seeds.
    * - exact reservations, bin table writes free, at most four headers
      - 573
      - 11
+   * - exact reservations for tree reads only, bin table writes free, at
+       most five headers
+     - 668
+     - 12
+   * - exact reservations for walk reads only, bin table writes free, at
+       most five headers
+     - 657 (122 posts on seed 2)
+     - 12
+   * - exact reservations for walk reads only, bin table writes free, at
+       most four headers
+     - 567
+     - 10
+   * - exact reservations for walk reads only, at most four headers
+     - 513
+     - 13
+   * - bin table writes free, at most four headers
+     - 569
+     - 12
+   * - reservations last, bin table writes free, at most four headers
+     - 557
+     - 12
 
 With reservations ranked last the buffers never filled, and the refusals
 moved to reservations of other contexts. A free bin table port let the block
@@ -246,8 +267,11 @@ accept more headers, which then queued at the receive banks. An exact
 reservation asks only for the bank that the returned row names, which the
 real design cannot know in time, so these trials bound what a change of the
 reservations can give. Exact reservations cut the contexts' reads of receive
-bank 0 from 10,162 to 3,484. Only the three changes together reached 11 cycles
-on every seed.
+bank 0 from 10,162 to 3,484. Only three changes together reached 11 cycles on
+every seed: exact reservations for walk reads, a bin table whose writes leave
+the contexts' reads alone, and at most four headers in flight. They gave
+10 cycles with at least 567 results and 125 posts per 1,000 cycles. Any two
+of them left 12 or 13.
 
 Result
 ------
@@ -256,11 +280,14 @@ The stage register closes the timing of the buffers at placement, but the
 latency goal is missed by two cycles in RTL simulation. The remaining cycles
 come from the single port of each bank, most of whose reads are reservations
 of both receive banks, and from the bin table's writes. The trials show what
-a design that meets the goal needs together: a context must reserve only the
-receive bank that its next read can use (for example with list rows placed in
-alternate banks, so that a walk's next bank is known), bin table writes must
-leave the header's first read alone, and the headers in flight must be held
-to five. That changes the descent loop and
+a design that meets the goal needs together. A walk must reserve only the
+receive bank of its next row, bin table writes must go through a buffer like
+the receive banks' so that they leave the header's first read alone, and at
+most four headers may be in flight. The last two are local changes. The first
+is not: a walk's next bank is in the row that is still returning, and no fixed
+placement of list rows survives the removal of an inner row, so the row
+format has to carry the bank of the row after next, with the extra writes
+that keeping it costs. That changes the descent loop and
 the tree row format, needs an independent review and a pipeline model, and is
 not attempted here.
 
