@@ -214,6 +214,9 @@ module tagmatch_tb;
              cycle, model.exact_posts, model.wild_posts, model.rejections, model.statuses);
     $display("summary: %0d headers, %0d matched, %0d missed", model.header_count, model.matched, model.missed);
     $display("headers racing a post: %0d took it, %0d did not", model.raced_taken, model.raced_missed);
+    if (model.commits_observed)
+      $display("commits: %0d posts, %0d to %0d cycles after the FIFO write, least margin to the latest edge %0d cycles",
+               model.commits, model.commit_delay_least, model.commit_delay_most, model.commit_slack_least);
     if (errors > 0)
       $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
     else
@@ -437,6 +440,7 @@ module tagmatch_tb;
     match_valid_seen = match_valid;
     cycle++;
     watch_resets();
+    watch_engine();
     watch_headers();
     watch_results();
     watch_admission();
@@ -478,6 +482,19 @@ module tagmatch_tb;
     end
     if (model.lookups_confirmed_off && hdr_ready)
       fail("hdr_ready high after lookups were disabled");
+  endfunction
+
+  // Commits are taken ahead of the headers of the same edge, because a header accepted
+  // at the edge that ends a post's write group already sees the post.
+  function automatic void watch_engine();
+    model.commits_observed = engine_probed;
+    if (!engine_probed || !core_rst_n)
+      return;
+    if (engine_commit)
+      check(model.engine_committed(cycle));
+    if (engine_take)
+      check(model.engine_took(engine_data, cycle));
+    check(model.engine_overdue(cycle));
   endfunction
 
   bit header_taken = 0;

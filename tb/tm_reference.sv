@@ -9,9 +9,22 @@ package tm_reference;
   // two spare cycles absorb the sampling of a host-clock event on the core clock
   localparam int COMMIT_LATEST = 50;
 
+  // a post commits at most this many cycles after the later of its FIFO write and the
+  // end of the command before it
+  localparam int COMMIT_BOUND = 48;
+  // A FIFO write on a host edge lies after core edge W and no later than W + 1. A commit at
+  // that instant is seen first by a header accepted at the next core edge.
+  localparam int WRITE_SAMPLING = 2;
+
   localparam int QUARTER = 1 << 22;
   localparam int RESERVED = 128;
   localparam int NEVER = 32'h7fff_ffff;
+
+  // update engine, driven only where tests/commit_window binds its probe into tm_update
+  bit engine_probed = 0;
+  bit engine_take;
+  logic [127:0] engine_data;
+  bit engine_commit;
 
   localparam logic [3:0] KIND_POST_EXACT = 4'h1;
   localparam logic [3:0] KIND_POST_WILD = 4'h2;
@@ -180,6 +193,9 @@ package tm_reference;
     bit must_accept;
     int freed_edge;
     tm_window closes[$];
+    tm_command engine_before;
+    int commit_cycle = NEVER;
+    bit overdue;
   endclass
 
   class tm_header;
@@ -232,6 +248,15 @@ package tm_reference;
     // header that took each handle, kept across resets
     int taken_by[logic [23:0]];
 
+    // commits seen by the probe
+    bit commits_observed;
+    tm_command written[$];
+    tm_command running;
+    int commits;
+    int commit_slack_least;
+    int commit_delay_least;
+    int commit_delay_most;
+
     int matched;
     int missed;
     int raced_taken;
@@ -254,6 +279,10 @@ package tm_reference;
       statuses = 0;
       exact_posts = 0;
       wild_posts = 0;
+      commits = 0;
+      commit_slack_least = NEVER;
+      commit_delay_least = NEVER;
+      commit_delay_most = 0;
       clear();
     endfunction
 
@@ -277,6 +306,8 @@ package tm_reference;
       pass_window = null;
       stall_edges.delete();
       command_result_edges.delete();
+      written.delete();
+      running = null;
     endfunction
 
     function void core_reset();
@@ -417,6 +448,8 @@ package tm_reference;
       command.entry_cycle = cycle;
       command.previous = last_command;
       last_command = command;
+      if (commits_observed)
+        written.push_back(command);
       problem = "";
       case (command.kind)
         KIND_POST_EXACT, KIND_POST_WILD: problem = enter_post(command);
@@ -697,11 +730,45 @@ package tm_reference;
         return $sformatf("header %0d (message %h, key %h, accepted at cycle %0d): expected %s, seen %s%s",
                          header.index, header.message, header.key, header.accept_cycle,
                          describe_choice(header), describe_result(word), misplaced(word, header.key));
+      problem = observed_result(header, taken, word);
+      if (problem != "")
+        return problem;
       problem = settle_header(header, taken);
       if (taken != null)
         note_freed(taken.is_wildcard, result_edge - (taken.is_wildcard ? 2 : 1));
       prune(cycle);
       return problem;
+    endfunction
+
+    // Where the probe shows the commits, a header sees exactly the posts committed at or
+    // before its acceptance edge. A post that a host reset left open and that has not
+    // committed may have been flushed, so it is passed over.
+    function tm_command observed_take(logic [67:0] key, int cycle);
+      foreach (receives[i]) begin
+        if (!matches_key(receives[i], key))
+          continue;
+        if (receives[i].commit_cycle <= cycle)
+          return receives[i];
+        if (receives[i].uncertain == 0)
+          return null;
+      end
+      return null;
+    endfunction
+
+    function string observed_result(tm_header header, tm_command taken, logic [63:0] word);
+      tm_command expected;
+      string text;
+      if (!commits_observed)
+        return "";
+      expected = observed_take(header.key, header.accept_cycle);
+      if (taken == expected)
+        return "";
+      text = "a miss";
+      if (expected != null)
+        text = $sformatf("handle %h%s (command %0d committed at edge %0d)", expected.handle,
+                         wildcard_note(expected.is_wildcard), expected.index, expected.commit_cycle);
+      return $sformatf("header %0d (message %h, key %h, accepted at cycle %0d): the posts committed by then give %s, seen %s",
+                       header.index, header.message, header.key, header.accept_cycle, text, describe_result(word));
     endfunction
 
     // A wildcard match is decided two edges before its result is in match-out, an exact one
@@ -882,6 +949,109 @@ package tm_reference;
       for (int i = unsure.size() - 1; i >= 0; i--)
         if (unsure[i].uncertain == 0)
           unsure.delete(i);
+    endfunction
+
+    // update engine
+
+    function bit is_post(tm_command command);
+      return command.kind == KIND_POST_EXACT || command.kind == KIND_POST_WILD;
+    endfunction
+
+    // first edge after a command's end, NEVER while it runs
+    function int end_edge(tm_command command);
+      if (command.commit_cycle != NEVER)
+        return command.commit_cycle;
+      if (command.result_cycle >= 0)
+        return command.result_cycle + 1;
+      return NEVER;
+    endfunction
+
+    // latest commit edge of a post behind the command that the engine ran before it
+    function int latest_commit(tm_command post, tm_command earlier);
+      int from;
+      from = post.entry_cycle + WRITE_SAMPLING;
+      if (earlier != null) begin
+        if (end_edge(earlier) == NEVER)
+          return NEVER;
+        if (end_edge(earlier) > from)
+          from = end_edge(earlier);
+      end
+      return from + COMMIT_BOUND;
+    endfunction
+
+    function string describe_bound(tm_command post, tm_command earlier);
+      string text;
+      text = $sformatf("post %0d (handle %h%s) written into the FIFO at cycle %0d", post.index, post.handle,
+                       wildcard_note(post.is_wildcard), post.entry_cycle);
+      if (earlier != null)
+        text = {text, $sformatf(" behind command %0d (kind %0d) that ended at edge %0d", earlier.index, earlier.kind,
+                                end_edge(earlier))};
+      return text;
+    endfunction
+
+    // A host reset flushes the commands that the engine has not taken, so a command
+    // passed over must be one whose fate the reset left open.
+    function string engine_took(logic [127:0] data, int cycle);
+      tm_command command;
+      while (written.size() > 0 && written[0].data !== data) begin
+        command = written.pop_front();
+        if (command.uncertain == 0 && !command.dropped)
+          return $sformatf("the update engine took a command at cycle %0d, but the older command %0d (kind %0d, written at cycle %0d) was not flushed by a host reset",
+                           cycle, command.index, command.kind, command.entry_cycle);
+      end
+      if (written.size() == 0)
+        return $sformatf("the update engine took a command at cycle %0d that is not in the FIFO: %h", cycle, data);
+      command = written.pop_front();
+      command.engine_before = running;
+      running = command;
+      return "";
+    endfunction
+
+    function string engine_committed(int cycle);
+      tm_command post;
+      int latest;
+      post = running;
+      if (post == null)
+        return $sformatf("the update engine committed a post at edge %0d without a command", cycle);
+      if (!is_post(post) || post.commit_cycle != NEVER)
+        return $sformatf("the update engine committed a post at edge %0d, but its command %0d (kind %0d) is not a post waiting to commit",
+                         cycle, post.index, post.kind);
+      post.commit_cycle = cycle;
+      commits++;
+      if (cycle - post.entry_cycle < commit_delay_least)
+        commit_delay_least = cycle - post.entry_cycle;
+      if (cycle - post.entry_cycle > commit_delay_most)
+        commit_delay_most = cycle - post.entry_cycle;
+      if (cycle - post.entry_cycle <= COMMIT_EARLIEST)
+        return $sformatf("%s committed at edge %0d, no more than %0d cycles after the write",
+                         describe_bound(post, post.engine_before), cycle, COMMIT_EARLIEST);
+      latest = latest_commit(post, post.engine_before);
+      if (latest != NEVER && latest - cycle < commit_slack_least)
+        commit_slack_least = latest - cycle;
+      if (cycle > latest)
+        return $sformatf("%s committed at edge %0d, after the latest edge %0d", describe_bound(post, post.engine_before),
+                         cycle, latest);
+      return "";
+    endfunction
+
+    // the post that is next to commit, if the model expects it accepted, past its latest edge
+    function string engine_overdue(int cycle);
+      tm_command post;
+      tm_command earlier;
+      if (running != null && end_edge(running) == NEVER && is_post(running)) begin
+        post = running;
+        earlier = running.engine_before;
+      end else if (written.size() > 0 && is_post(written[0])) begin
+        post = written[0];
+        earlier = running;
+      end else begin
+        return "";
+      end
+      if (!post.accepted || post.uncertain != 0 || post.dropped || post.overdue || cycle <= latest_commit(post, earlier))
+        return "";
+      post.overdue = 1;
+      return $sformatf("%s not committed by edge %0d, the latest is %0d", describe_bound(post, earlier), cycle,
+                       latest_commit(post, earlier));
     endfunction
 
     // results still owed
