@@ -12,8 +12,8 @@ package tm_reference;
   // a post commits at most this many cycles after the later of its FIFO write and the
   // end of the command before it
   localparam int COMMIT_BOUND = 48;
-  // A FIFO write on a host edge lies after core edge W and no later than W + 1. A commit at
-  // that instant is seen first by a header accepted at the next core edge.
+  // A FIFO write on a host edge lies after core edge W and no later than W + 1, so the
+  // first core edge after it is W + 2 at the latest.
   localparam int WRITE_SAMPLING = 2;
 
   localparam int QUARTER = 1 << 22;

@@ -39,12 +39,14 @@ build() {
 cd "$root"
 build design "${rtl[@]/#/$root/}"
 
+# Flops without a reset start from the simulator's seed, so the runs take the seed
+# that the sign-off runs take and then match them cycle for cycle.
 failed=0
 for plusargs in "${runs[@]}"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     log="$output/run.$name.log"
     # shellcheck disable=SC2086
-    timeout 300 "$output/design/bench" $plusargs +period_ns="$period" > "$log" 2>&1 || true
+    timeout 300 "$output/design/bench" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1 || true
     verdict="$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1 || true)"
     commits="$(grep '^commits: ' "$log" | tail -n 1 || true)"
     printf '%-28s %s, %s\n' "$name" "${verdict:-no verdict}" "${commits:-no commits reported}"
@@ -67,7 +69,7 @@ for file in "${rtl[@]}"; do
     fi
 done
 build late "${late[@]}"
-timeout 300 "$output/late/bench" +test=directed +period_ns="$period" > "$fault/run.log" 2>&1 || true
+timeout 300 "$output/late/bench" +verilator+seed+1 +test=directed +period_ns="$period" > "$fault/run.log" 2>&1 || true
 if grep -q '^BENCH FAIL' "$fault/run.log" && grep -q 'committed at edge [0-9]*, after the latest edge' "$fault/run.log"; then
     echo "post committed 60 cycles late: rejected, as it must be"
     grep -m 1 'after the latest edge' "$fault/run.log"
