@@ -1385,11 +1385,11 @@ when the testbench takes that result from match-out, and a post ends at its
 own latest commit. The 50 cycles are the interface's 48 and two for sampling a
 host-clock write on the core clock. A post also counts as committed once a
 header has taken it or a later post, or once a later command has given its
-result. Between these bounds either outcome is accepted. Because the ports do
-not show when a post commits, the testbench measures its window from the FIFO
-write and, behind another post, from that post's latest allowed commit, so the
-window is wider than the interface's bound and a commit later than the
-interface allows can go uncaught.
+result. Between these bounds either outcome is accepted. The ports do not show
+when a post commits, so behind another post this window is measured from that
+post's latest allowed commit and is wider than the interface's bound. The
+bound itself is checked in a build of the testbench that observes the commits
+(see Commit check).
 
 Each run is selected with ``+test=NAME``. A case inside a run is named
 ``NAME/CASE``. The runs take under 40 s together.
@@ -1503,6 +1503,122 @@ that is not posted, against a list that starts at 96 receives, and no header
 may stay the oldest without a result for more than 200 cycles while posts go
 on.
 
+Commit check
+~~~~~~~~~~~~
+
+The sign-off testbench reads only the ports, because it also runs on the
+netlists. The commit of each post is checked in a second build of the same
+testbench, in which a probe is bound into the update engine
+(``tests/commit_window/run.sh``). The probe shows each command that the engine
+takes from the FIFO, with its data, and the last cycle of each post's write
+group (``sequence_stepping`` in ``tm_update``), exact or wildcard. The engine
+runs one command at a time in FIFO order, so the testbench ties each take to
+the oldest command written and not yet taken, and each commit to the command
+taken last. A command that is passed over must be one that a host reset
+flushed.
+
+A post's write group ends with one cycle in which its sequence is already
+offered to new headers. The commit takes effect at the edge that starts that
+cycle, and the header accepted at the next edge, the commit edge ``C``, is the
+first to see the post. Counting each event from the first core edge after it,
+the interface's bound on a post written into the FIFO after core edge ``W``
+reads
+
+.. code-block:: text
+
+   W + 5 <= C <= max(W + 2, E) + 48
+
+The write lies after edge ``W`` and no later than edge ``W + 1``, so the first
+edge after it is ``W + 2`` at the latest. These are the two cycles for sampling
+a host-clock write that the window of the sign-off build also allows. ``E`` is the first edge
+after the end of the command that the engine ran before the post: the commit
+edge of a post, or the edge after the one at which a status result was taken
+from match-out. A commit 4 cycles after the write takes effect at edge
+``W + 5`` or later and is first seen at ``W + 6``, and the lower bound allows
+one cycle more for a write that falls on a core edge. A post that the model
+expects to be accepted also fails when an edge passes its latest commit edge
+without a commit, so a post that never commits is caught.
+
+With the commit edges known, every header result is also checked exactly. A
+header accepted at edge ``A`` must take the oldest matching receive whose
+commit edge is at or before ``A``, or miss when there is none. A receive whose
+fate a host reset left open and that has not committed is passed over. The
+window of the sign-off build still applies as well. The runs take the
+stimulus and simulator seed of the sign-off runs and end on the same cycle
+with the same summaries. Moving the commit edge one cycle either way in the model
+made ``directed`` and ``random`` fail, so the rule holds exactly on the design.
+
+The check makes no allowance for posts held at the end of a quarter while a
+renumbering pass runs (see Posting sequence in the interface description). No
+run reaches that hold.
+
+Every run of the sign-off testbench passes in this build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - run
+     - posts committed
+     - cycles from FIFO write to commit
+     - least margin to the latest edge
+   * - ``directed``
+     - 3,880
+     - 6 to 96
+     - 32
+   * - ``random``
+     - 1,520
+     - 7 to 72
+     - 26
+   * - ``wildcard``
+     - 1,399
+     - 6 to 60
+     - 27
+   * - ``full``
+     - 2,641
+     - 6 to 91
+     - 34
+   * - ``backpressure``
+     - 887
+     - 6 to 421
+     - 26
+   * - ``sequence``
+     - 920
+     - 6 to 89
+     - 37
+   * - ``config``
+     - 559
+     - 6 to 82
+     - 28
+   * - ``core_reset``
+     - 712
+     - 6 to 71
+     - 29
+   * - ``host_reset``
+     - 785
+     - 6 to 91
+     - 29
+   * - ``same_key``
+     - 3,136
+     - 8 to 76
+     - 29
+   * - ``workload``
+     - 5,976
+     - 6 to 68
+     - 29
+
+Commits more than 50 cycles after the FIFO write are posts queued behind
+other commands, whose bound runs from the end of the command before them.
+After the runs, the script builds the testbench again on a copy of
+``tm_update`` in which the last cycle of an exact post's write group is held
+for 60 cycles (``tests/cases/commit_late.sh``), and the ``directed`` run must
+fail on the bound. It fails on the first post:
+
+.. code-block:: text
+
+   ERROR directed/basic cycle 340 (377.524 ns): post 1 (handle 79b5c3) written
+   into the FIFO at cycle 272 committed at edge 340, after the latest edge 322
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
@@ -1545,6 +1661,9 @@ own scripts cover what it does not measure:
    * - scan shift simulation
      - a pattern shifted through every chain of the final netlist comes out
        unchanged after the chain length
+   * - commit window
+     - every run of the testbench again with the update engine probed, each
+       post committed within the interface's bound (see Commit check)
    * - SLVT share
      - SLVT cells are at most 25% of the placed cells
    * - insertion delay
@@ -1562,6 +1681,7 @@ own scripts cover what it does not measure:
 Each script fails when its input or report section is missing. The floorplan
 checks of CI and ``check_floorplan.tcl`` were seen to fail on a spoiled placed
 database (place-3), and the feed-point script on a database without M9 straps
-and on a pad over no strap of its rail (ir-1). The other scripts have not yet
+and on a pad over no strap of its rail (ir-1). The commit window script checks
+on each run that a late commit fails (see Commit check). The other scripts have not yet
 been run on a bad input. A figure that misses its target stands with its
 value among the open items of the sign-off configuration until it is met.

@@ -92,9 +92,6 @@ record of each run.
   clock cells left 168 pins over 350 ps and lost about 140 ps of setup at the
   global routes (clock-6). Most of the trunk wire below M6 is in the via
   stacks at the trunk's pins (clock-5).
-- The testbench's window for a header that races a post is looser than the
-  interface's bound on the commit of a post, so a late commit would not be
-  caught.
 - Not checked: antenna rules (the kit has none), fault coverage (no fault
   list is given), the RTL freeze (the sign-off configuration freezes
   nothing), and DRC outside the 71 windows read.
@@ -110,14 +107,17 @@ record of each run.
 ## Building and testing
 
 The test command is `make ci` (.ci/parts.sh). It runs the function part of
-sign-off (`--only lock,design,bench,mutants,coverage`) and the four-state
-reset simulation beside the flow through placement, then the flow's own
-checks, `signoff run --early` and the scan shift simulation on the placed
-database, side by side. Any part that fails or does not run fails CI. It
-passed in 19.4 minutes on the default eight threads at commit 12e8315 on an
-otherwise idle machine (ci-7), against an aim of 20 minutes, and in 25.6
-minutes on six threads beside a release build (ci-6). Synthesis and
-placement take 16.6 of the 19.4 minutes.
+sign-off (`--only lock,design,bench,mutants,coverage`), the four-state reset
+simulation and the commit window runs (the testbench again with the update
+engine probed, tests/commit_window) beside the flow through placement, then
+the flow's own checks, `signoff run --early` and the scan shift simulation on
+the placed database, side by side. Any part that fails or does not run fails
+CI. Before the commit window runs were added, CI passed in 19.4 minutes on the
+default eight threads at commit 12e8315 on an otherwise idle machine (ci-7),
+against an aim of 20 minutes, and in 25.6 minutes on six threads beside a
+release build (ci-6). Synthesis and placement take 16.6 of the 19.4 minutes.
+The commit window runs take about two minutes on four threads by themselves
+and have not yet been timed within CI.
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
@@ -153,4 +153,4 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
-| tests/ | four-state reset simulation, scan shift simulation, view checks and their test cases |
+| tests/ | four-state reset simulation, commit window runs, scan shift simulation, view checks and their test cases |
