@@ -273,6 +273,43 @@ the contexts' reads alone, and at most four headers in flight. They gave
 10 cycles with at least 567 results and 125 posts per 1,000 cycles. Any two
 of them left 12 or 13.
 
+A design trial
+--------------
+
+The three changes were then written as design, on the branch ``latency-4``
+(commit 80cdbd9), with no oracle and no second port. Four lookup contexts
+replace six, which holds the headers in flight to four and gave the same
+cycles as the limit of four in every seed. The bin table gets a write buffer
+of four rows like the receive banks' (``tm_write_buffer``, the receive
+buffer made generic in width), whose stale bin reads a context asks for
+again. A walk step reserves no bank and asks for its next row a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - results per 1,000 cycles, worst seed
+     - posts per 1,000 cycles, worst seed
+     - latency, cycles
+   * - four contexts, bin buffer, no walk reservation
+     - 568
+     - 125
+     - 14
+   * - the same, with the oldest context's walk holding both receive banks
+     - 565
+     - 123
+     - 12
+
+The buffer removed the refusals at the bin table (40 for writes, against
+2,038). Without reservations a walk takes two cycles a row, and younger
+headers wait for a walk that misses at the end of a long list. With the
+oldest walk reserving both banks again, a younger header waited six cycles
+for a receive bank behind the oldest header's walk (seed 1, header 179).
+The second trial also fails two bench cases, which were not debugged:
+``directed/older_wildcard`` stops with ``hdr_ready`` low for 20,000 cycles,
+and in ``same_key/twin_walk`` a header stays the oldest for 201 cycles. Its
+posts fall below the goal on seed 8.
+
 Result
 ------
 
@@ -283,8 +320,9 @@ of both receive banks, and from the bin table's writes. The trials show what
 a design that meets the goal needs together. A walk must reserve only the
 receive bank of its next row, bin table writes must go through a buffer like
 the receive banks' so that they leave the header's first read alone, and at
-most four headers may be in flight. The last two are local changes. The first
-is not: a walk's next bank is in the row that is still returning, and no fixed
+most four headers may be in flight. The last two are local changes, and the
+design trial shows that they are not enough without the first. The first
+is not local: a walk's next bank is in the row that is still returning, and no fixed
 placement of list rows survives the removal of an inner row, so the row
 format has to carry the bank of the row after next, with the extra writes
 that keeping it costs. That changes the descent loop and
@@ -294,5 +332,5 @@ not attempted here.
 Not checked
 -----------
 
-Mutants, coverage, the pipeline model, an independent review, the clock
+For the staged buffers of ef16cd3: mutants, coverage, the pipeline model, an independent review, the clock
 tree, routing and hold. Gate-level simulation was not run.
