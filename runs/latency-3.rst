@@ -316,21 +316,21 @@ Result
 The stage register closes the timing of the buffers at placement, but the
 latency goal is missed by two cycles in RTL simulation. The remaining cycles
 come from the single port of each bank, most of whose reads are reservations
-of both receive banks, and from the bin table's writes. The trials show what
-a design that meets the goal needs together. A walk must reserve only the
+of both receive banks, and from the bin table's writes. The trials show what a
+design that meets the goal needs together. A walk must reserve only the
 receive bank of its next row, bin table writes must go through a buffer like
 the receive banks' so that they leave the header's first read alone, and at
 most four headers may be in flight. The last two are local changes, and the
-design trial shows that they are not enough without the first. The first
-is not local: a walk's next bank is in the row that is still returning, and no fixed
-placement of list rows survives the removal of an inner row, so the row
-format has to carry the bank of the row after next, with the extra writes
-that keeping it costs. That changes the descent loop and
-the tree row format, needs an independent review and a pipeline model, and is
-not attempted here.
+design trial shows that they are not enough without the first. The first is
+not local: a walk's next bank is in the row that is still returning, and no
+fixed placement of list rows survives the removal of an inner row, so the row
+format has to carry the bank of the row after next, with the extra writes that
+keeping it costs. That changes the descent loop and the receive row format,
+needs an independent review and a pipeline model, and is not attempted here.
 
 Not checked
 -----------
 
-For the staged buffers of ef16cd3: mutants, coverage, the pipeline model, an independent review, the clock
-tree, routing and hold. Gate-level simulation was not run.
+For the staged buffers of ef16cd3: mutants, coverage, the pipeline model, an
+independent review, the clock tree, routing and hold. Gate-level simulation
+was not run.
