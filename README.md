@@ -85,8 +85,11 @@ record of each run.
   the row selection they place at -5.0 ps and give 13 cycles (latency-3).
   The banks' single ports stay the cause: most of their reads are
   reservations of both receive banks for a read whose bank is not yet
-  known, and bin table writes delay the first read. The buffers are not in
-  release 1.0.
+  known, and bin table writes delay the first read. A third attempt (four
+  contexts, a bin table buffer, walks without reservations, branch
+  `latency-4`) gives 12 cycles and fails two bench cases. Trials reach 10
+  cycles only with walks that reserve the one bank of their next row, which
+  needs a change of the receive row format. None of this is in release 1.0.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
