@@ -55,6 +55,7 @@ module tagmatch
   logic [CONTEXTS-1:0][MEMORIES-1:0]   context_grant;
   logic [4:0][63:0]                    tree_read_data;
   logic [1:0][127:0]                   receive_read_data;
+  logic [1:0]                          receive_stale;
 
   logic [MEMORIES-1:0]                 write_enable;
   logic [MEMORIES-1:0][7:0]            write_address;
@@ -64,6 +65,7 @@ module tagmatch
   logic [MEMORIES-1:0]                 update_urgent;
   logic [MEMORIES-1:0]                 update_memory;
   logic [7:0]                          update_address;
+  logic                                update_registered;
   logic [MEMORIES-1:0]                 update_grant;
   logic                                bin_refused;
   logic                                update_bin_refused;
@@ -218,6 +220,7 @@ module tagmatch
     .update_bin_claim    (update_bin_claim),
     .tree_read_data      (tree_read_data),
     .receive_read_data   (receive_read_data),
+    .receive_stale       (receive_stale),
     .group_tree_valid    (group_tree_valid),
     .group_tree_bin      (group_tree_bin),
     .group_tree_index    (group_tree_index),
@@ -264,6 +267,7 @@ module tagmatch
 
   tm_node_store u_node_store (
     .clock              (core_clk),
+    .reset_n            (core_reset_n),
     .write_enable       (write_enable),
     .write_address      (write_address),
     .tree_write_data    (tree_write_data),
@@ -277,6 +281,7 @@ module tagmatch
     .update_urgent      (update_urgent),
     .update_memory      (update_memory),
     .update_address     (update_address),
+    .update_registered  (update_registered),
     .update_grant       (update_grant),
     .bin_refused        (bin_refused),
     .update_bin_refused (update_bin_refused),
@@ -285,7 +290,8 @@ module tagmatch
     .leaf_address       (leaf_address),
     .leaf_grant         (leaf_grant),
     .tree_read_data     (tree_read_data),
-    .receive_read_data  (receive_read_data)
+    .receive_read_data  (receive_read_data),
+    .receive_stale      (receive_stale)
   );
 
   tm_update #(
@@ -327,6 +333,7 @@ module tagmatch
     .update_urgent        (update_urgent),
     .update_memory        (update_memory),
     .update_address       (update_address),
+    .update_registered    (update_registered),
     .update_grant         (update_grant),
     .update_bin_refused   (update_bin_refused),
     .tree_read_data       (tree_read_data),
@@ -427,7 +434,8 @@ module tagmatch
     .leaf_memory        (leaf_memory),
     .leaf_address       (leaf_address),
     .leaf_grant         (leaf_grant),
-    .receive_read_data  (receive_read_data)
+    .receive_read_data  (receive_read_data),
+    .receive_stale      (receive_stale)
   );
 
   tm_wildcard #(

@@ -56,7 +56,8 @@ module tm_busy_leaf
   output logic [1:0]                           leaf_memory,
   output logic [7:0]                           leaf_address,
   input  logic [1:0]                           leaf_grant,
-  input  logic [1:0][127:0]                    receive_read_data
+  input  logic [1:0][127:0]                    receive_read_data,
+  input  logic [1:0]                           receive_stale
 );
 
   localparam int R = LEAF_ROWS;
@@ -318,7 +319,7 @@ module tm_busy_leaf
   // A row is kept only while the row before it still names it and nothing else writes or
   // frees either of them in the cycle in which it returns.
   always_comb begin
-    read_clean = read_active && read_granted[read_row[8]];
+    read_clean = read_active && read_granted[read_row[8]] && !receive_stale[read_row[8]];
     for (int b = 0; b < 2; b++)
       if (foreign_write[b] && (written_row[b] == read_row || written_row[b] == last_row))
         read_clean = 1'b0;

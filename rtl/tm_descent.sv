@@ -31,6 +31,7 @@ module tm_descent
   input  logic                                    update_bin_claim,
   input  logic [4:0][63:0]                        tree_read_data,
   input  logic [1:0][127:0]                       receive_read_data,
+  input  logic [1:0]                              receive_stale,
 
   input  logic                                    group_tree_valid,
   input  logic                                    group_tree_bin,
@@ -233,6 +234,8 @@ module tm_descent
 
     logic                    finish;
     logic                    found;
+    logic                    stale_return;
+    logic                    returned;
     logic [MEMORIES-1:0]     request_memory;
     logic                    granted;
 
@@ -281,6 +284,11 @@ module tm_descent
     assign slot_leaf = slot[10];
     assign slot_node = !slot[10] && slot[9:0] != 10'd0;
 
+    // A row that is still waiting in a receive buffer came back with its old contents, so
+    // the read is asked for again.
+    assign stale_return = inflight_q && |(inflight_memory_q[MEMORY_RECEIVE +: 2] & receive_stale);
+    assign returned = inflight_q && !stale_return;
+
     assign row_valid = row[ROW_VALID];
     assign row_sequence = row[ROW_SEQUENCE +: 24];
     assign row_next = row[ROW_NEXT +: 9];
@@ -298,7 +306,7 @@ module tm_descent
       live_level = inflight_level_q + 3'd1;
       finish = 1'b0;
       found = 1'b0;
-      if (inflight_q) begin
+      if (returned) begin
         case (inflight_kind_q)
           READ_TREE: begin
             // The next read is asked for from the slot's bank bits alone, before the slot is
@@ -524,7 +532,11 @@ module tm_descent
           appended_q <= 1'b1;
 
         // request outcome
-        if (inflight_q) begin
+        if (stale_return) begin
+          inflight_q <= 1'b0;
+          pending_q <= 1'b1;
+        end
+        else if (inflight_q) begin
           inflight_q <= live_request && granted && !finish;
           pending_q <= live_request && !granted && !finish;
           inflight_memory_q <= live_memory;
@@ -544,7 +556,7 @@ module tm_descent
         end
 
         // returned row
-        if (inflight_q) begin
+        if (returned) begin
           case (inflight_kind_q)
             READ_TREE: begin
               if (slot_leaf)
@@ -593,7 +605,7 @@ module tm_descent
         if (inflight_level_q != 3'd4)
           path_node_q[inflight_level_q] <= slot[9:0];
       end
-      if (inflight_q && inflight_kind_q == READ_TAIL)
+      if (returned && inflight_kind_q == READ_TAIL)
         tail_single_q <= row_next == tail_row_q;
     end
 
@@ -602,11 +614,11 @@ module tm_descent
     // walk moved past the last row. After a candidate is found no row returns until a
     // restart or decision, so the candidate fields are read from the captured row.
     always_ff @(posedge context_clock) begin
-      if (inflight_q && inflight_kind_q != READ_TREE) begin
+      if (returned && inflight_kind_q != READ_TREE) begin
         current_data_q <= row;
         current_row_q <= (inflight_kind_q == READ_TAIL) ? tail_row_q : walk_row;
       end
-      if (inflight_q && inflight_kind_q == READ_WALK) begin
+      if (returned && inflight_kind_q == READ_WALK) begin
         previous_data_q <= current_data_q;
         previous_row_q <= current_row_q;
       end

@@ -2,6 +2,7 @@ module tm_node_store
   import tm_pkg::*;
 (
   input  logic                                   clock,
+  input  logic                                   reset_n,
 
   input  logic [MEMORIES-1:0]                    write_enable,
   input  logic [MEMORIES-1:0][7:0]               write_address,
@@ -18,6 +19,7 @@ module tm_node_store
   input  logic [MEMORIES-1:0]                    update_urgent,
   input  logic [MEMORIES-1:0]                    update_memory,
   input  logic [7:0]                             update_address,
+  input  logic                                   update_registered,
   output logic [MEMORIES-1:0]                    update_grant,
   output logic                                   bin_refused,
   output logic                                   update_bin_refused,
@@ -28,7 +30,8 @@ module tm_node_store
   output logic [1:0]                             leaf_grant,
 
   output logic [4:0][63:0]                       tree_read_data,
-  output logic [1:0][127:0]                      receive_read_data
+  output logic [1:0][127:0]                      receive_read_data,
+  output logic [1:0]                             receive_stale
 );
 
   logic [CONTEXTS-1:0]               wants [MEMORIES];
@@ -37,10 +40,32 @@ module tm_node_store
   logic [MEMORIES-1:0]               leaf_wants;
   logic [MEMORIES-1:0]               leaf_wins;
   logic [MEMORIES-1:0]               enable;
+  logic [MEMORIES-1:0]               port_write;
   logic [MEMORIES-1:0][7:0]          address;
+  logic [MEMORIES-1:0]               port_blocked;
+  logic [MEMORIES-1:0]               update_blocked;
+  logic [MEMORIES-1:0]               read;
+  logic [1:0]                        force_drain;
+  logic [1:0]                        drain;
+  logic [1:0][7:0]                   drain_address;
+  logic [1:0][127:0]                 drain_data;
+  logic [1:0]                        update_clear;
+
+  // Tree writes take their port at once. Receive writes go through a buffer that writes the
+  // bank in a cycle without a read.
+  always_comb begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      port_blocked[m] = write_enable[m];
+      update_blocked[m] = write_enable[m];
+      if (m >= MEMORY_RECEIVE) begin
+        port_blocked[m] = force_drain[(m - MEMORY_RECEIVE) % 2];
+        update_blocked[m] = force_drain[(m - MEMORY_RECEIVE) % 2] | !update_clear[(m - MEMORY_RECEIVE) % 2];
+      end
+    end
+  end
 
   // writes, then an urgent update read, then the busy-leaf unit, then the oldest requesting
-  // context
+  // context, then a buffered receive write
   logic [CONTEXTS-1:0][CONTEXTS-1:0] older_than;
 
   always_comb begin
@@ -58,20 +83,51 @@ module tm_node_store
         wants[m][c] = context_request[c] & memory[m];
       end
       leaf_wants[m] = (m >= MEMORY_RECEIVE) && leaf_request && leaf_memory[(m - MEMORY_RECEIVE) % 2];
-      update_wins[m] = update_request & update_memory[m] & !write_enable[m] & (update_urgent[m] | (!(|wants[m]) & !leaf_wants[m]));
-      leaf_wins[m] = leaf_wants[m] & !write_enable[m] & !update_urgent[m];
-      blocked = write_enable[m] | update_urgent[m] | leaf_wants[m];
+      update_wins[m] = update_request & update_memory[m] & !update_blocked[m] & (update_urgent[m] | (!(|wants[m]) & !leaf_wants[m]));
+      leaf_wins[m] = leaf_wants[m] & !port_blocked[m] & !update_urgent[m];
+      blocked = port_blocked[m] | update_urgent[m] | leaf_wants[m];
       for (int c = 0; c < CONTEXTS; c++)
         wins[m][c] = wants[m][c] & !blocked & !(|(wants[m] & older_than[c]));
-      enable[m] = write_enable[m] | (|wants[m]) | update_wins[m] | leaf_wins[m];
-      address[m] = write_address[m];
-      if (!write_enable[m]) begin
+      read[m] = (|wins[m]) | update_wins[m] | leaf_wins[m];
+    end
+  end
+
+  // The late context addresses pass one OR gate, as before the buffers.
+  always_comb begin
+    for (int m = 0; m < MEMORIES; m++) begin
+      port_write[m] = write_enable[m];
+      if (m >= MEMORY_RECEIVE)
+        port_write[m] = drain[(m - MEMORY_RECEIVE) % 2];
+      enable[m] = port_write[m] | (|wants[m]) | update_wins[m] | leaf_wins[m];
+      address[m] = (m >= MEMORY_RECEIVE) ? drain_address[(m - MEMORY_RECEIVE) % 2] : write_address[m];
+      if (!port_write[m]) begin
         address[m] = update_wins[m] ? update_address : leaf_wins[m] ? leaf_address : 8'd0;
         for (int c = 0; c < CONTEXTS; c++)
           if (wins[m][c])
             address[m] = address[m] | context_address[c];
       end
     end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    tm_receive_buffer u_buffer (
+      .clock         (clock),
+      .reset_n       (reset_n),
+      .write         (write_enable[MEMORY_RECEIVE + b]),
+      .write_address (write_address[MEMORY_RECEIVE + b]),
+      .write_data    (receive_write_data[b]),
+      .read          (read[MEMORY_RECEIVE + b]),
+      .read_address  (address[MEMORY_RECEIVE + b]),
+      .update_registered (update_registered),
+      .update_address    (update_address),
+      .urgent        (update_request & update_urgent[MEMORY_RECEIVE + b]),
+      .force_drain   (force_drain[b]),
+      .drain         (drain[b]),
+      .drain_address (drain_address[b]),
+      .drain_data    (drain_data[b]),
+      .update_clear  (update_clear[b]),
+      .stale         (receive_stale[b])
+    );
   end
 
   always_comb begin
@@ -133,18 +189,18 @@ module tm_node_store
   tm_sram_256x128 u_receive_bank0 (
     .clock      (clock),
     .enable     (enable[MEMORY_RECEIVE]),
-    .write      (write_enable[MEMORY_RECEIVE]),
+    .write      (port_write[MEMORY_RECEIVE]),
     .address    (address[MEMORY_RECEIVE]),
-    .write_data (receive_write_data[0]),
+    .write_data (drain_data[0]),
     .read_data  (receive_read_data[0])
   );
 
   tm_sram_256x128 u_receive_bank1 (
     .clock      (clock),
     .enable     (enable[MEMORY_RECEIVE + 1]),
-    .write      (write_enable[MEMORY_RECEIVE + 1]),
+    .write      (port_write[MEMORY_RECEIVE + 1]),
     .address    (address[MEMORY_RECEIVE + 1]),
-    .write_data (receive_write_data[1]),
+    .write_data (drain_data[1]),
     .read_data  (receive_read_data[1])
   );
 

@@ -43,6 +43,7 @@ module tm_update
   output logic [MEMORIES-1:0]                  update_urgent,
   output logic [MEMORIES-1:0]                  update_memory,
   output logic [7:0]                           update_address,
+  output logic                                 update_registered,
   input  logic [MEMORIES-1:0]                  update_grant,
   input  logic                                 update_bin_refused,
   input  logic [4:0][63:0]                     tree_read_data,
@@ -538,6 +539,7 @@ module tm_update
   assign update_request = hold_memory != '0;
   assign update_memory = hold_memory;
   assign update_address = (state == STATE_READ) ? read_address : step_address;
+  assign update_registered = state == STATE_READ;
 
   // split or append, from the tail's own hash
   logic [15:0]  resolved_mask;
