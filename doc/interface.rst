@@ -365,12 +365,12 @@ one post every eight cycles. A header that waits for ``hdr_ready``, for
 example while every lookup context is busy, is not yet accepted, so that
 wait is not counted.
 
-The bound of 11 cycles is the target of the design. This release does not
+The bound of 11 cycles is the target of the design. The RTL does not yet
 meet it under the sustained workload. Over eight workload seeds the slowest
-uncontended header took 15 cycles, and 35 of 8,029 uncontended headers took
-more than 11 (bench-1). Their tail reads wait for a receive bank behind the
-write groups of the update engine and behind older lookups, which hold both
-receive banks while their tree reads are in flight. The miss is one of the
+uncontended header takes 12 cycles, and 9 of 7,939 uncontended headers take
+more than 11 (latency-1). Their tail and head reads wait for a receive bank
+behind older lookups, which hold both receive banks while their tree reads
+are in flight, and behind reads of the update engine. The miss is one of the
 open items of the sign-off configuration.
 
 A header accepted at edge ``a`` whose result is in match-out at edge ``r`` is

@@ -136,7 +136,7 @@ Units
      - the seeded hash, one cycle of logic
    * - ``tm_node_store``
      - bin table, four node banks and two receive banks with per-bank port
-       arbitration
+       arbitration and a write buffer for each receive bank
    * - ``tm_update``
      - command decode, configuration, sequence counter, posts, removals,
        marker reclaim, renumbering pass, table initialisation, free bitmaps
@@ -425,13 +425,14 @@ Port arbitration
 
 Each memory has one port. In each cycle it is given in this order:
 
-#. the write group of the update engine, the busy-leaf unit's write-back
-   included
+#. the write group of the update engine on the bin table and the node banks,
+   and a receive write buffer that must write (see Receive write buffers)
 #. a read of the update engine that has lost once, on the bin table one that
    was claimed two cycles before
 #. a read of the busy-leaf unit
 #. reads of contexts, oldest first
 #. any other read of the update engine
+#. a receive write buffer that holds a row
 
 A read that loses waits and asks again. A read of the update engine goes ahead
 of the contexts after one loss because a stream of lookups can keep a port busy
@@ -462,6 +463,39 @@ the decode cycle of a post exact, and in every cycle in which its bin read has
 lost. The claim takes ``hdr_ready`` low (see Lookup pipeline), so two cycles
 later no newly accepted header starts a bin read, and the claimed read goes
 ahead of the contexts in that cycle without delaying one.
+
+Receive write buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+A write group's rows of a receive bank do not take the bank's port. They
+enter the bank's write buffer (``tm_receive_buffer``) at the edge that ends
+the write cycle, which is the edge at which the tables change for every
+ordering rule. The buffer writes a row into the bank in a later cycle in
+which nothing reads the bank, so lookups no longer wait behind removals and
+posts. Each buffer holds ``DEPTH`` (6) distinct rows, and a row written again
+while it waits replaces its entry.
+
+A buffer takes the port ahead of every read in three cases:
+
+* a row arrives while every entry is in use, and the buffer then writes one
+  row in that cycle
+* a read has just returned a row that the buffer holds, and the buffer then
+  writes that row
+* an urgent read of the update engine wants a row that the buffer holds
+
+A read of a row that waits in a buffer returns the bank's old contents. The
+buffer compares the address of each read with its rows in the cycle in which
+the row returns and then marks the row stale. A context drops a stale row and
+asks for it again, with every register as it was before the return, and the
+busy-leaf unit drops it as it drops a row that a foreign write meets. The
+buffer has written the row into the bank before the repeated read is served.
+No multiplexer sits on the read data, because the receive read paths are
+among the slowest of the block.
+
+The update engine never reads a stale row. A read from its read state, whose
+address is a register, waits while the buffer holds that row or a write group
+writes it in the same cycle. Any other read of the engine waits while the
+buffer is not empty or a write group writes the bank.
 
 Ordering rules
 --------------
@@ -825,7 +859,9 @@ workload window of seed 1 with six contexts, 572 results per 1,000 cycles were
 decided and the slowest header whose leaf and wildcard candidates no other
 header wanted took 11 cycles (signoff-5). Over eight seeds, and with
 contention as the interface description defines it, the slowest uncontended
-header takes 15 cycles (bench-1).
+header took 15 cycles while removals and posts wrote the receive banks
+directly (bench-1), and takes 12 cycles with the receive write buffers
+(latency-1).
 
 Latency
 ~~~~~~~
