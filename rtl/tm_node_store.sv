@@ -92,7 +92,7 @@ module tm_node_store
     end
   end
 
-  // The late context addresses pass one OR gate, as before the buffers.
+  // port pins, the late context addresses through one OR gate
   always_comb begin
     for (int m = 0; m < MEMORIES; m++) begin
       port_write[m] = write_enable[m];
@@ -111,22 +111,22 @@ module tm_node_store
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     tm_receive_buffer u_buffer (
-      .clock         (clock),
-      .reset_n       (reset_n),
-      .write         (write_enable[MEMORY_RECEIVE + b]),
-      .write_address (write_address[MEMORY_RECEIVE + b]),
-      .write_data    (receive_write_data[b]),
-      .read          (read[MEMORY_RECEIVE + b]),
-      .read_address  (address[MEMORY_RECEIVE + b]),
+      .clock             (clock),
+      .reset_n           (reset_n),
+      .write             (write_enable[MEMORY_RECEIVE + b]),
+      .write_address     (write_address[MEMORY_RECEIVE + b]),
+      .write_data        (receive_write_data[b]),
+      .read              (read[MEMORY_RECEIVE + b]),
+      .read_address      (address[MEMORY_RECEIVE + b]),
       .update_registered (update_registered),
       .update_address    (update_address),
-      .urgent        (update_request & update_urgent[MEMORY_RECEIVE + b]),
-      .force_drain   (force_drain[b]),
-      .drain         (drain[b]),
-      .drain_address (drain_address[b]),
-      .drain_data    (drain_data[b]),
-      .update_clear  (update_clear[b]),
-      .stale         (receive_stale[b])
+      .urgent            (update_request & update_urgent[MEMORY_RECEIVE + b]),
+      .force_drain       (force_drain[b]),
+      .drain             (drain[b]),
+      .drain_address     (drain_address[b]),
+      .drain_data        (drain_data[b]),
+      .update_clear      (update_clear[b]),
+      .stale             (receive_stale[b])
     );
   end
 
