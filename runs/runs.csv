@@ -65,3 +65,4 @@ signoff-8,2026-12-23,362f787,sign-off run --release on route-12 (SIGNOFF FAIL; 2
 signoff-9,2026-12-23,362f787 with the open items of 8653dee,sign-off run of record on route-12 (SIGNOFF OPEN; 27 pass; open electrical goals),+0.1,0,+8.0,0,pass,15252,113168
 clock-5,2026-12-23,176f10a,clock tree of route-12's final database by subtree and by layer (analysis; no flow step),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 latency-1,2026-12-23,e2248b5,bench coverage and mutants (RTL simulation),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+latency-2,2026-12-23,6e1ed80,place (make place on 4 threads; setup repair stopped with 2142 endpoints failing),-86.7,-93680,n/a,n/a,n/a,15949,116434
