@@ -66,6 +66,7 @@ module tagmatch
   logic [MEMORIES-1:0]                 update_memory;
   logic [7:0]                          update_address;
   logic                                update_registered;
+  logic [7:0]                          update_read_address;
   logic [MEMORIES-1:0]                 update_grant;
   logic                                bin_refused;
   logic                                update_bin_refused;
@@ -282,6 +283,7 @@ module tagmatch
     .update_memory      (update_memory),
     .update_address     (update_address),
     .update_registered  (update_registered),
+    .update_read_address (update_read_address),
     .update_grant       (update_grant),
     .bin_refused        (bin_refused),
     .update_bin_refused (update_bin_refused),
@@ -334,6 +336,7 @@ module tagmatch
     .update_memory        (update_memory),
     .update_address       (update_address),
     .update_registered    (update_registered),
+    .update_read_address  (update_read_address),
     .update_grant         (update_grant),
     .update_bin_refused   (update_bin_refused),
     .tree_read_data       (tree_read_data),

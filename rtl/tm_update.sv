@@ -44,6 +44,7 @@ module tm_update
   output logic [MEMORIES-1:0]                  update_memory,
   output logic [7:0]                           update_address,
   output logic                                 update_registered,
+  output logic [7:0]                           update_read_address,
   input  logic [MEMORIES-1:0]                  update_grant,
   input  logic                                 update_bin_refused,
   input  logic [4:0][63:0]                     tree_read_data,
@@ -540,6 +541,7 @@ module tm_update
   assign update_memory = hold_memory;
   assign update_address = (state == STATE_READ) ? read_address : step_address;
   assign update_registered = state == STATE_READ;
+  assign update_read_address = read_address;
 
   // split or append, from the tail's own hash
   logic [15:0]  resolved_mask;
