@@ -475,6 +475,12 @@ which nothing reads the bank, so lookups no longer wait behind removals and
 posts. Each buffer holds ``DEPTH`` (6) distinct rows, and a row written again
 while it waits replaces its entry.
 
+A row first waits one cycle in a stage register that takes the write data
+with no selection, because that data is decided late in the write cycle. The
+staged row counts as buffered. In the next cycle it goes to the bank
+directly when the buffer is empty and nothing reads the bank, and otherwise
+into an entry. The entries are selected from registers only.
+
 A buffer takes the port ahead of every read in three cases:
 
 * a row arrives while every entry is in use, and the buffer then writes one
@@ -493,8 +499,10 @@ No multiplexer sits on the read data, because the receive read paths are
 among the slowest of the block.
 
 The update engine never reads a stale row. A read from its read state, whose
-address is a register, waits while the buffer holds that row or a write group
-writes it in the same cycle. Any other read of the engine waits while the
+address is a register, waits while the buffer or its stage holds that row or
+a write group writes it in the same cycle. The buffer compares the engine's
+read-address register itself (``update_read_address``), never the step
+address that a returned row selects. Any other read of the engine waits while the
 buffer is not empty or a write group writes the bank.
 
 Ordering rules
@@ -860,8 +868,8 @@ decided and the slowest header whose leaf and wildcard candidates no other
 header wanted took 11 cycles (signoff-5). Over eight seeds, and with
 contention as the interface description defines it, the slowest uncontended
 header took 15 cycles while removals and posts wrote the receive banks
-directly (bench-1), and takes 12 cycles with the receive write buffers
-(latency-1).
+directly (bench-1), took 12 cycles with the receive write buffers
+(latency-1) and takes 13 with their stage register (latency-3).
 
 Latency
 ~~~~~~~
