@@ -11,7 +11,7 @@
     "rtl/tm_async_fifo.sv",
     "rtl/tm_hash.sv",
     "rtl/tm_host_ingress.sv",
-    "rtl/tm_receive_buffer.sv",
+    "rtl/tm_write_buffer.sv",
     "rtl/tm_node_store.sv",
     "rtl/tm_wildcard.sv",
     "rtl/tm_busy_leaf.sv",

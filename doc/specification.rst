@@ -468,7 +468,7 @@ Receive write buffers
 ~~~~~~~~~~~~~~~~~~~~~
 
 A write group's rows of a receive bank do not take the bank's port. They
-enter the bank's write buffer (``tm_receive_buffer``) at the edge that ends
+enter the bank's write buffer (``tm_write_buffer``) at the edge that ends
 the write cycle, which is the edge at which the tables change for every
 ordering rule. The buffer writes a row into the bank in a later cycle in
 which nothing reads the bank, so lookups no longer wait behind removals and

@@ -56,6 +56,7 @@ module tagmatch
   logic [4:0][63:0]                    tree_read_data;
   logic [1:0][127:0]                   receive_read_data;
   logic [1:0]                          receive_stale;
+  logic                                bin_stale;
 
   logic [MEMORIES-1:0]                 write_enable;
   logic [MEMORIES-1:0][7:0]            write_address;
@@ -222,6 +223,7 @@ module tagmatch
     .tree_read_data      (tree_read_data),
     .receive_read_data   (receive_read_data),
     .receive_stale       (receive_stale),
+    .bin_stale           (bin_stale),
     .group_tree_valid    (group_tree_valid),
     .group_tree_bin      (group_tree_bin),
     .group_tree_index    (group_tree_index),
@@ -293,7 +295,8 @@ module tagmatch
     .leaf_grant         (leaf_grant),
     .tree_read_data     (tree_read_data),
     .receive_read_data  (receive_read_data),
-    .receive_stale      (receive_stale)
+    .receive_stale      (receive_stale),
+    .bin_stale          (bin_stale)
   );
 
   tm_update #(

@@ -32,6 +32,7 @@ module tm_descent
   input  logic [4:0][63:0]                        tree_read_data,
   input  logic [1:0][127:0]                       receive_read_data,
   input  logic [1:0]                              receive_stale,
+  input  logic                                    bin_stale,
 
   input  logic                                    group_tree_valid,
   input  logic                                    group_tree_bin,
@@ -284,9 +285,10 @@ module tm_descent
     assign slot_leaf = slot[10];
     assign slot_node = !slot[10] && slot[9:0] != 10'd0;
 
-    // A row that is still waiting in a receive buffer came back with its old contents, so
+    // A row that is still waiting in a write buffer came back with its old contents, so
     // the read is asked for again.
-    assign stale_return = inflight_q && |(inflight_memory_q[MEMORY_RECEIVE +: 2] & receive_stale);
+    assign stale_return = inflight_q && (|(inflight_memory_q[MEMORY_RECEIVE +: 2] & receive_stale)
+                                         || (inflight_memory_q[MEMORY_BIN] && bin_stale));
     assign returned = inflight_q && !stale_return;
 
     assign row_valid = row[ROW_VALID];
@@ -349,7 +351,10 @@ module tm_descent
     // Ports are reserved from registered state alone. A context with a tree read in flight
     // holds every bank that its slot can point to, and retries a cycle later when another
     // context holds the bank that it needs. A restarting context still takes its port,
-    // because the restart compare is too late for the bank address.
+    // because the restart compare is too late for the bank address. Only the oldest
+    // context's walk holds both receive banks. A younger walk asks for its next row a
+    // cycle later, because holding both banks for every walk step kept other lookups off
+    // them, and a younger context waits for the oldest one's decision anyway.
     always_comb begin
       context_request[c] = 1'b0;
       context_memory[c] = '0;
@@ -379,8 +384,8 @@ module tm_descent
           end
           READ_TAIL: ;
           default: begin
-            context_request[c] = walk_row != tail_row_q;
-            context_memory[c][MEMORY_RECEIVE +: 2] = {2{walk_row != tail_row_q}};
+            context_request[c] = oldest[c] && walk_row != tail_row_q;
+            context_memory[c][MEMORY_RECEIVE +: 2] = {2{oldest[c] && walk_row != tail_row_q}};
           end
         endcase
       end

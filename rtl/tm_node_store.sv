@@ -32,7 +32,8 @@ module tm_node_store
 
   output logic [4:0][63:0]                       tree_read_data,
   output logic [1:0][127:0]                      receive_read_data,
-  output logic [1:0]                             receive_stale
+  output logic [1:0]                             receive_stale,
+  output logic                                   bin_stale
 );
 
   logic [CONTEXTS-1:0]               wants [MEMORIES];
@@ -51,13 +52,22 @@ module tm_node_store
   logic [1:0][7:0]                   drain_address;
   logic [1:0][127:0]                 drain_data;
   logic [1:0]                        update_clear;
+  logic                              bin_force_drain;
+  logic                              bin_drain;
+  logic [7:0]                        bin_drain_address;
+  logic [63:0]                       bin_drain_data;
+  logic                              bin_update_clear;
 
-  // Tree writes take their port at once. Receive writes go through a buffer that writes the
-  // bank in a cycle without a read.
+  // Node writes take their port at once. Bin table and receive writes go through a buffer
+  // that writes the memory in a cycle without a read.
   always_comb begin
     for (int m = 0; m < MEMORIES; m++) begin
       port_blocked[m] = write_enable[m];
       update_blocked[m] = write_enable[m];
+      if (m == MEMORY_BIN) begin
+        port_blocked[m] = bin_force_drain;
+        update_blocked[m] = bin_force_drain | !bin_update_clear;
+      end
       if (m >= MEMORY_RECEIVE) begin
         port_blocked[m] = force_drain[(m - MEMORY_RECEIVE) % 2];
         update_blocked[m] = force_drain[(m - MEMORY_RECEIVE) % 2] | !update_clear[(m - MEMORY_RECEIVE) % 2];
@@ -97,10 +107,16 @@ module tm_node_store
   always_comb begin
     for (int m = 0; m < MEMORIES; m++) begin
       port_write[m] = write_enable[m];
-      if (m >= MEMORY_RECEIVE)
+      address[m] = write_address[m];
+      if (m == MEMORY_BIN) begin
+        port_write[m] = bin_drain;
+        address[m] = bin_drain_address;
+      end
+      if (m >= MEMORY_RECEIVE) begin
         port_write[m] = drain[(m - MEMORY_RECEIVE) % 2];
+        address[m] = drain_address[(m - MEMORY_RECEIVE) % 2];
+      end
       enable[m] = port_write[m] | (|wants[m]) | update_wins[m] | leaf_wins[m];
-      address[m] = (m >= MEMORY_RECEIVE) ? drain_address[(m - MEMORY_RECEIVE) % 2] : write_address[m];
       if (!port_write[m]) begin
         address[m] = update_wins[m] ? update_address : leaf_wins[m] ? leaf_address : 8'd0;
         for (int c = 0; c < CONTEXTS; c++)
@@ -111,7 +127,7 @@ module tm_node_store
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    tm_receive_buffer u_buffer (
+    tm_write_buffer u_buffer (
       .clock             (clock),
       .reset_n           (reset_n),
       .write             (write_enable[MEMORY_RECEIVE + b]),
@@ -131,6 +147,28 @@ module tm_node_store
     );
   end
 
+  tm_write_buffer #(
+    .DEPTH (4),
+    .WIDTH (64)
+  ) u_bin_buffer (
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .write               (write_enable[MEMORY_BIN]),
+    .write_address       (write_address[MEMORY_BIN]),
+    .write_data          (tree_write_data[0]),
+    .read                (read[MEMORY_BIN]),
+    .read_address        (address[MEMORY_BIN]),
+    .update_registered   (update_registered),
+    .update_read_address (update_read_address),
+    .urgent              (update_request & update_urgent[MEMORY_BIN]),
+    .force_drain         (bin_force_drain),
+    .drain               (bin_drain),
+    .drain_address       (bin_drain_address),
+    .drain_data          (bin_drain_data),
+    .update_clear        (bin_update_clear),
+    .stale               (bin_stale)
+  );
+
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++)
       for (int m = 0; m < MEMORIES; m++)
@@ -145,9 +183,9 @@ module tm_node_store
   tm_sram_256x64 u_bin_table (
     .clock      (clock),
     .enable     (enable[MEMORY_BIN]),
-    .write      (write_enable[MEMORY_BIN]),
+    .write      (port_write[MEMORY_BIN]),
     .address    (address[MEMORY_BIN]),
-    .write_data (tree_write_data[0]),
+    .write_data (bin_drain_data),
     .read_data  (tree_read_data[0])
   );
 

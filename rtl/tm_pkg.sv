@@ -1,6 +1,6 @@
 package tm_pkg;
 
-  localparam int CONTEXTS = 6;
+  localparam int CONTEXTS = 4;
 
   // head rows of the busy leaf held in flops
   localparam int LEAF_ROWS = 4;

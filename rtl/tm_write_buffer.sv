@@ -1,12 +1,13 @@
-module tm_receive_buffer #(
-  parameter int DEPTH = 6
+module tm_write_buffer #(
+  parameter int DEPTH = 6,
+  parameter int WIDTH = 128
 ) (
   input  logic         clock,
   input  logic         reset_n,
 
   input  logic         write,
   input  logic [7:0]   write_address,
-  input  logic [127:0] write_data,
+  input  logic [WIDTH-1:0] write_data,
 
   input  logic         read,
   input  logic [7:0]   read_address,
@@ -17,17 +18,17 @@ module tm_receive_buffer #(
   output logic         force_drain,
   output logic         drain,
   output logic [7:0]   drain_address,
-  output logic [127:0] drain_data,
+  output logic [WIDTH-1:0] drain_data,
   output logic         update_clear,
   output logic         stale
 );
 
   logic [DEPTH-1:0]        valid;
   logic [DEPTH-1:0][7:0]   address;
-  logic [DEPTH-1:0][127:0] data;
+  logic [DEPTH-1:0][WIDTH-1:0] data;
   logic                    stage_valid;
   logic [7:0]              stage_address;
-  logic [127:0]            stage_data;
+  logic [WIDTH-1:0]        stage_data;
   logic                    read_last;
   logic [7:0]              read_address_last;
   logic                    flushing;
