@@ -74,4 +74,5 @@ route-13,2026-12-23,8cf6369 with the ECO stage of 0e4a6ec,final (make signoff on
 signoff-10,2026-12-23,0e4a6ec,make signoff's own sign-off run on route-13 (SIGNOFF FAIL; 25 pass; rebuilt against route-12's views and an electrical row with nothing left to hold open),+0.4,0,+8.7,0,pass,15625,117339
 signoff-11,2026-12-23,0527574,sign-off run of record on route-13 (SIGNOFF OPEN; 28 pass; open goals),+0.4,0,+8.7,0,pass,15625,117339
 ci-7,2026-12-23,12e8315,make ci on 8 threads with the machine idle (every part passed; 19.4 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+ci-8,2026-12-23,d0e6a82,make ci on 4 threads beside a release build (every part passed; commit window part added; 33.7 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-12,2026-12-23,e37d09e,sign-off run with the release bars on route-13 (SIGNOFF FAIL; 29 pass; failed goals: latency 15 cycles against 11),+0.4,0,+8.7,0,pass,15625,117339
