@@ -33,7 +33,11 @@ with its figure and cause.
 Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
 ECO stage stopped on a flop name with escaped brackets in the swap list,
 was fixed in commit 0e4a6ec, and `make signoff` was started again in the
-same clone with the routed database kept (run record route-13). Route-12
+same clone with the routed database kept (run record route-13). Route-14,
+`make signoff` on a clean clone of commit c4b783e with no stamp set by hand,
+reproduced its databases through the clock tree byte for byte and its
+global-route figures exactly, and was stopped before detailed routing.
+Route-12
 (commit 176f10a, signoff-8 and signoff-9) was the earlier release candidate.
 It left 132 pins over the transition limit and is superseded.
 
