@@ -128,9 +128,11 @@ CI. Before the commit window runs were added, CI passed in 19.4 minutes on the
 default eight threads at commit 12e8315 on an otherwise idle machine (ci-7),
 against an aim of 20 minutes, and in 25.6 minutes on six threads beside a
 release build (ci-6). Synthesis and placement take 16.6 of the 19.4 minutes.
-With the commit window runs, CI passed in 33.7 minutes on four threads
-beside a release build (ci-8, commit d0e6a82). It has not been timed on eight
-threads on an idle machine since that part was added.
+With the commit window runs, CI passed in 24.8 minutes on eight threads on an
+otherwise idle machine (ci-9, commit 7b43b0c). The commit window runs end
+before placement does, and placement and the function part of sign-off, whose
+inputs are unchanged since ci-7, each took about 30% longer, so the aim of 20
+minutes is missed on that machine.
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
