@@ -78,3 +78,4 @@ ci-8,2026-12-23,d0e6a82,make ci on 4 threads beside a release build (every part 
 ci-9,2026-12-23,7b43b0c,make ci on 8 threads with the machine idle (every part passed; 24.8 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-12,2026-12-23,e37d09e,sign-off run with the release bars on route-13 (SIGNOFF FAIL; 29 pass; failed goals: latency 15 cycles against 11),+0.4,0,+8.7,0,pass,15625,117339
 route-14,2026-12-23,c4b783e,make signoff on 10 threads from a clean clone (stopped at the start of detailed routing; databases equal to route-13's through the clock tree and global-route figures equal),-49.4,-1820,+10.0,n/a,n/a,n/a,n/a
+signoff-13,2026-12-23,a336962,sign-off run of record on route-13 repeated after the commit check and the latency records (SIGNOFF OPEN; 28 pass; open goals; runs/signoff.csv unchanged),+0.4,0,+8.7,0,pass,15625,117339

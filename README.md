@@ -28,7 +28,8 @@ committed views pass. The latency goal fails in sign-off (signoff-11 gives
 SIGNOFF OPEN with 28 checks passing, and SIGNOFF FAIL on the same item under
 the release bars in signoff-12), and the project's own insertion-delay and
 trunk-layer checks fail. Every open item stands below and in signoff/pending
-with its figure and cause.
+with its figure and cause. Signoff-13 repeated the run of record on the same
+work folder at commit a336962 and gave the same result and figures.
 
 Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
 ECO stage stopped on a flop name with escaped brackets in the swap list,
