@@ -534,9 +534,14 @@ Ordering rules
    for its removal, it does not make the busy-leaf unit take the list, and a
    later restart goes back to the bin read. A write of the old tail while the
    walk rests on it as its current row or the row before it still restarts
-   the walk, unless the walk has ended in a miss, which writes nothing. So
-   does the append when the busy-leaf unit holds that tail dirty, because
-   the walk may have read a stale link.
+   the walk, unless the walk has ended in a miss, which writes nothing. That
+   restart reads the appended row as the new tail instead of the bin, because
+   the write group names it and the tree rows are unchanged but for the tail
+   slot. A restart from the bin can last as long as the post period, and a
+   walk whose tail is appended to at every post would then never pass its
+   head. The
+   append also restarts the walk, from the bin, when the busy-leaf unit holds
+   that tail dirty, because the walk may have read a stale link.
 5. The update engine reads the rows of a post, a reclaim or a renumbering
    step and then writes them in one write group. If a removal writes or
    frees one of its rows in between, it reads them again. The exception is a

@@ -435,7 +435,7 @@ module tm_descent
     // while the leaf still fetches rows, since the next one may be its match, and
     // restarts from the bin read once the leaf is full, at its tail or gone.
     assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && (parked_q ? !leaf_fetching : hit_tree || hit_receive);
-    assign restart_from_bin = hit_tree || !leaf_found_q || appended_q || append_here;
+    assign restart_from_bin = hit_tree || !leaf_found_q || appended_q;
 
     assign bin_restart[c] = restart[c] && restart_from_bin;
 
@@ -526,6 +526,11 @@ module tm_descent
           pending_kind_q <= READ_TREE;
           pending_level_q <= 3'd1;
         end
+        else if (append_here) begin
+          pending_memory_q[MEMORY_RECEIVE + int'(group_receive_row[0][8])] <= 1'b1;
+          pending_address_q <= group_receive_row[0][7:0];
+          pending_kind_q <= READ_TAIL;
+        end
         else begin
           pending_memory_q[MEMORY_RECEIVE + int'(tail_row_q[8])] <= 1'b1;
           pending_address_q <= tail_row_q[7:0];
@@ -610,6 +615,8 @@ module tm_descent
         if (inflight_level_q != 3'd4)
           path_node_q[inflight_level_q] <= slot[9:0];
       end
+      if (restart[c] && !restart_from_bin && append_here)
+        tail_row_q <= group_receive_row[0];
       if (returned && inflight_kind_q == READ_TAIL)
         tail_single_q <= row_next == tail_row_q;
     end
