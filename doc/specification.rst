@@ -130,7 +130,7 @@ Units
      - host side of the command FIFO, host reset handshake, core-side command
        stream
    * - ``tm_descent``
-     - header register, view capture, six lookup contexts: tree descent,
+     - header register, view capture, four lookup contexts: tree descent,
        list walk, key compare, restart, parking
    * - ``tm_hash``
      - the seeded hash, one cycle of logic
@@ -222,8 +222,9 @@ registered copies of the taken entry and its shift mask. No decision is made
 in that cycle (ordering rule 6), and the first matches found in it are those
 of the compacted list.
 
-Six contexts cover the eleven-cycle bound and one restart at one header
-every two cycles.
+Four contexts hold at most four headers in flight, which keeps the port
+contention of each lookup within the eleven-cycle bound (see Lookup
+contexts).
 
 Every lookup and every post starts with a read of the bin table, so the bin
 table sets the pace. If headers were taken whenever a context is free, the
@@ -862,19 +863,20 @@ edge until its decision is registered, which is the edge at which an exact
 match or a miss enters match-out and one edge before a wildcard match does.
 An uncontended lookup to a level-4 leaf of one row is decided at edge 7 and
 keeps four contexts busy. A header at the eleven-cycle bound is decided at
-edge 10, which needs five. A restart keeps its context, repeats edges 1 to 8
-when it starts from the bin read, and holds ``hdr_ready`` low for one cycle.
+edge 10, which would need five. A restart keeps its context, repeats edges 1
+to 8 when it starts from the bin read, and holds ``hdr_ready`` low for one
+cycle.
 
-A sixth context covers one restart of a header at the bound, as design review
-R8 requires. It also raises the rate, because a header can be taken while five
-are in flight, but each lookup then meets more port contention. In the
-workload window of seed 1 with six contexts, 572 results per 1,000 cycles were
-decided and the slowest header whose leaf and wildcard candidates no other
-header wanted took 11 cycles (signoff-5). Over eight seeds, and with
-contention as the interface description defines it, the slowest uncontended
-header took 15 cycles while removals and posts wrote the receive banks
-directly (bench-1), took 12 cycles with the receive write buffers
-(latency-1) and takes 13 with their stage register (latency-3).
+The block has four contexts. With six, as design review R8 planned, a
+header could be taken while five were in flight, and each lookup then met
+more port contention: the slowest uncontended header over eight workload
+seeds took 15 cycles while removals and posts wrote the receive banks
+directly (bench-1), 12 with the receive write buffers (latency-1) and 13
+with their stage register (latency-3). Four headers in flight were one of
+the three changes that together met the bound in the trials of latency-3.
+The rate goal holds with four, because most leaves of the workload lie at
+level 1 and are decided by edge 4. The restart margin of R8 is given up, so
+a stream of long lookups takes headers at less than one every two cycles.
 
 Latency
 ~~~~~~~
@@ -1394,7 +1396,7 @@ the tree is built. Each then joins the leaf net whose driver is nearest and
 that reaches the SRAM's own clock root through buffers only, never behind a
 clock gate. Clock estimates before routing use M6 wire.
 
-The clock gates (six contexts, 24 wildcard entries, eight FIFO entries) are
+The clock gates (three contexts, 24 wildcard entries, eight FIFO entries) are
 sinks of the tree, and each drives a subtree of its own. A gate must
 therefore be clocked earlier than the flops by the depth of its subtree, and
 the tree builder delays the ungated flops to match. Enable paths into a gate
@@ -1523,11 +1525,13 @@ of levels 2 to 4, so banks 1 and 2 are full and one level-2 node is in bank 3
 (see Node capacity). Every freed node must therefore be back in its bank, and
 all 512 receives must then be matched in posting order.
 
-In ``directed/older_wildcard`` six keys each get a wildcard and an exact
-receive whose posting sequences agree above one 4-bit group of the age
-compare and differ within it, for each of the six groups of bits 22:0 in
-turn. Match-out is held full while the six headers are taken, so that they
-occupy lookup contexts 0 to 5, which are taken lowest first. Every header
+In ``directed/older_wildcard`` one key for each lookup context gets a
+wildcard and an exact receive whose posting sequences agree above one 4-bit
+group of the age compare and differ within it, for each of the six groups of
+bits 22:0 in turn. Match-out is held full while the four headers are taken,
+so that they occupy lookup contexts 0 to 3, which are taken lowest first.
+The testbench takes the number of contexts from this specification, because
+a header beyond it is never taken while match-out is full. Every header
 must take the older receive of its pair, with the wildcard posted first and
 then with the exact receive posted first.
 

@@ -14,7 +14,7 @@ module tagmatch_tb;
   localparam int HOST_READY_LIMIT = 200;
   localparam int HOST_READY_EDGE = 14;
   localparam int ERROR_LIMIT = 10;
-  localparam int CONTEXTS = 6;
+  localparam int CONTEXTS = 4;
 
   real core_period_ns = 1.111;
   real host_period_ns = 1.666;
@@ -503,7 +503,7 @@ module tagmatch_tb;
   endfunction
 
   // hdr_ready follows the contexts of the cycle before the previous edge. A context is held
-  // until its decision, which comes no later than the result, so fewer than six headers
+  // until its decision, which comes no later than the result, so fewer than CONTEXTS headers
   // without a result at that edge means that a context was free.
   int flight_before = 0;
 
@@ -1490,10 +1490,11 @@ module tagmatch_tb;
     sweep();
   endtask
 
-  // Six pairs of an exact and a wildcard receive on one key each, whose sequences share every
-  // bit above group g of the age compare and differ inside it. With match-out held full,
-  // the six headers take contexts 0 to 5 in turn, so every context decides the age of a
-  // pair once for each group, with the wildcard first and then with the exact receive first.
+  // One pair of an exact and a wildcard receive for each context, on a key of its own, whose
+  // sequences share every bit above group g of the age compare and differ inside it. With
+  // match-out held full, the headers take the contexts in turn, so every context decides the
+  // age of a pair once for each group, with the wildcard first and then with the exact
+  // receive first.
   task automatic case_older_wildcard();
     begin_case("older_wildcard");
     for (int order = 0; order < 2; order++)
@@ -1516,7 +1517,7 @@ module tagmatch_tb;
         end
         advance_to(first);
 
-        // the older six, then the younger six in the next value of group g
+        // the older receives, then the younger ones in the next value of group g
         foreach (keys[c]) begin
           keys[c] = random_key();
           older[c] = order == 0 ? post_wild(keys[c], c % 2 == 0, c % 2 == 1) : post_exact(keys[c]);
