@@ -136,7 +136,8 @@ Units
      - the seeded hash, one cycle of logic
    * - ``tm_node_store``
      - bin table, four node banks and two receive banks with per-bank port
-       arbitration and a write buffer for each receive bank
+       arbitration, a write buffer for the bin table and for each receive
+       bank, and the next-bank table
    * - ``tm_update``
      - command decode, configuration, sequence counter, posts, removals,
        marker reclaim, renumbering pass, table initialisation, free bitmaps
@@ -307,12 +308,13 @@ it. While the unit is loading, these rules apply to the tail:
 While ready and holding fewer than four rows, the unit reads the row that the
 last one names (the tail's next link when it holds none) and stops at the
 tail. A read from a registered link holds the bank of that row. In the cycle
-in which a row returns, the unit asks for the row that it names at the same
-address in both receive banks, because its bank is not yet known. The
-returned row is kept only if its own bank was granted, the row before it (the
-last one held, or the tail) still names it, and no other write group writes
-or frees either of them in that cycle. So the unit fetches one row a cycle
-while it wins the ports.
+in which a row returns, the unit asks for the row that it names in the bank
+that the next-bank table gives for the returning row (see Next-bank table),
+because the row itself names its bank too late for a grant. The returned row
+is kept only if its own bank was granted, the row before it (the last one
+held, or the tail) still names it, and no other write group writes or frees
+either of them in that cycle. So the unit fetches one row a cycle while it
+wins the ports.
 
 Match bits and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -426,14 +428,14 @@ Port arbitration
 
 Each memory has one port. In each cycle it is given in this order:
 
-#. the write group of the update engine on the bin table and the node banks,
-   and a receive write buffer that must write (see Receive write buffers)
+#. the write group of the update engine on the node banks, and a write
+   buffer that must write (see Write buffers)
 #. a read of the update engine that has lost once, on the bin table one that
    was claimed two cycles before
 #. a read of the busy-leaf unit
 #. reads of contexts, oldest first
 #. any other read of the update engine
-#. a receive write buffer that holds a row
+#. a write buffer that holds a row
 
 A read that loses waits and asks again. A read of the update engine goes ahead
 of the contexts after one loss because a stream of lookups can keep a port busy
@@ -441,22 +443,30 @@ for many cycles, and posts must still be committed within the bound of the
 interface description and the renumbering pass must end within its quarter. A
 context therefore loses at most one cycle to each read of the update engine.
 The busy-leaf unit reads only while it holds fewer than four rows of a list
-with more, so its reads are bounded by the rows that its decisions take. A
-read that follows a returning row holds both receive banks.
+with more, so its reads are bounded by the rows that its decisions take.
 
 A context asks for ports from its registered state, so that no grant waits for
 a row that is being read. While a tree read is in flight, the context holds
 both receive banks and, below level 4, the node bank of the next level (bank
-``l - 1`` for a read at level ``l``). While a walk read is in flight, it holds
-both receive banks unless the walk has reached the tail. A tail read holds no
-bank. The returned row then names the one bank that is read, and the address
-of the oldest holder is placed on each bank. A context whose row names a bank
-that it does not hold, or that an older context or the update engine has
-taken, keeps the read as pending and asks again in the next cycle. This costs
-a cycle for a node in bank 3 and for the head read of a list of two or more
-rows. A held bank is read even when the row does not name it, and its data is
-then dropped. A context that restarts still takes the ports that it holds in
-that cycle, because the restart is known too late for the bank addresses.
+``l - 1`` for a read at level ``l``). While a walk read of the oldest
+context is in flight and the walk has not reached the tail, the context holds
+the one receive bank that the next-bank table gives for the row in flight.
+A tail read and the walk read of a younger context hold no bank. The
+returned row then names the one bank that is read, and the address of the
+oldest holder is placed on each bank. A context whose row names a bank that
+it does not hold, or that an older context or the update engine has taken,
+keeps the read as pending and asks again in the next cycle. This costs a
+cycle for a node in bank 3, for the head read of a list of two or more rows
+and for each row of a younger context's walk. A held bank is read even when
+the row does not name it, and its data is then dropped. A context that
+restarts still takes the ports that it holds in that cycle, because the
+restart is known too late for the bank addresses.
+
+A younger walk holds no bank because its decision waits for the oldest
+context's anyway. With every walk holding the bank of its next row, the
+uncontended headers over 9 cycles in the eight workload windows rose from
+14 to 28 and the slowest took 14 cycles instead of 13, because those holds
+kept the tail and head reads of other lookups off the banks.
 
 On the bin table the update engine claims its read first. A claim is raised in
 the cycle in which the engine takes a post exact from the command stream, in
@@ -465,16 +475,40 @@ lost. The claim takes ``hdr_ready`` low (see Lookup pipeline), so two cycles
 later no newly accepted header starts a bin read, and the claimed read goes
 ahead of the contexts in that cycle without delaying one.
 
-Receive write buffers
-~~~~~~~~~~~~~~~~~~~~~
+Next-bank table
+~~~~~~~~~~~~~~~
 
-A write group's rows of a receive bank do not take the bank's port. They
-enter the bank's write buffer (``tm_write_buffer``) at the edge that ends
+The next-bank table holds one bit for each of the 512 receive rows: bit 8 of
+the row's next link, which is the bank of the row after it. It is written at
+the edge that ends each write group, for every receive row that the group
+writes, so it changes with the receive banks for every ordering rule. A walk
+knows the index of the row in flight from its registered state, so the bank
+of the next read is known a cycle before that row returns.
+
+The bit sits in flops and not in the receive row. A field of the row before
+could name the bank of the row after next only if every write kept it right,
+and an append would then have to rewrite the row two before the new tail,
+which the post never reads and whose index no row holds. Each write of a row
+already carries its next link, so the table is right without extra writes.
+
+The table differs from the link in the bank only for a tail that the
+busy-leaf unit holds dirty, whose copy names the current head. A walk on that
+tail makes no decision (ordering rule 10), and the unit reads the head from
+its copy.
+A hold that misses the bank that the row names costs the walk one cycle and
+never a wrong row. No such miss was seen in the ``workload``,
+``same_key``, ``directed`` and ``random`` runs.
+
+Write buffers
+~~~~~~~~~~~~~
+
+A write group's rows of the bin table and of a receive bank do not take the
+memory's port. They enter the memory's write buffer (``tm_write_buffer``) at the edge that ends
 the write cycle, which is the edge at which the tables change for every
 ordering rule. The buffer writes a row into the bank in a later cycle in
 which nothing reads the bank, so lookups no longer wait behind removals and
-posts. Each buffer holds ``DEPTH`` (6) distinct rows, and a row written again
-while it waits replaces its entry.
+posts. A receive buffer holds ``DEPTH`` (6) distinct rows and the bin table's
+buffer 4, and a row written again while it waits replaces its entry.
 
 A row first waits one cycle in a stage register that takes the write data
 with no selection, because that data is decided late in the write cycle. The
@@ -505,6 +539,10 @@ a write group writes it in the same cycle. The buffer compares the engine's
 read-address register itself (``update_read_address``), never the step
 address that a returned row selects. Any other read of the engine waits while the
 buffer is not empty or a write group writes the bank.
+
+The bin table's buffer keeps the writes of posts, removals and reclaims off
+the first read of each header. A context whose bin row returns stale drops
+it and reads it again, as it does a stale receive row.
 
 Ordering rules
 --------------

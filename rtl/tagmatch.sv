@@ -57,6 +57,7 @@ module tagmatch
   logic [1:0][127:0]                   receive_read_data;
   logic [1:0]                          receive_stale;
   logic                                bin_stale;
+  logic [511:0]                        next_bank;
 
   logic [MEMORIES-1:0]                 write_enable;
   logic [MEMORIES-1:0][7:0]            write_address;
@@ -224,6 +225,7 @@ module tagmatch
     .receive_read_data   (receive_read_data),
     .receive_stale       (receive_stale),
     .bin_stale           (bin_stale),
+    .next_bank           (next_bank),
     .group_tree_valid    (group_tree_valid),
     .group_tree_bin      (group_tree_bin),
     .group_tree_index    (group_tree_index),
@@ -296,7 +298,8 @@ module tagmatch
     .tree_read_data     (tree_read_data),
     .receive_read_data  (receive_read_data),
     .receive_stale      (receive_stale),
-    .bin_stale          (bin_stale)
+    .bin_stale          (bin_stale),
+    .next_bank          (next_bank)
   );
 
   tm_update #(
@@ -441,7 +444,8 @@ module tagmatch
     .leaf_address       (leaf_address),
     .leaf_grant         (leaf_grant),
     .receive_read_data  (receive_read_data),
-    .receive_stale      (receive_stale)
+    .receive_stale      (receive_stale),
+    .next_bank          (next_bank)
   );
 
   tm_wildcard #(

@@ -57,7 +57,8 @@ module tm_busy_leaf
   output logic [7:0]                           leaf_address,
   input  logic [1:0]                           leaf_grant,
   input  logic [1:0][127:0]                    receive_read_data,
-  input  logic [1:0]                           receive_stale
+  input  logic [1:0]                           receive_stale,
+  input  logic [511:0]                         next_bank
 );
 
   localparam int R = LEAF_ROWS;
@@ -332,8 +333,8 @@ module tm_busy_leaf
   end
 
   // A read from registers asks for the bank of its row. A read issued while a row returns
-  // follows that row's link before its bank is known, so it holds both receive banks, and
-  // the row is kept only if its own bank was granted.
+  // follows that row's link before the row names its bank, so it asks for the bank that the
+  // next-bank table gives, and the row is kept only if its own bank was granted.
   always_comb begin
     target = (state == LEAF_LOAD) ? tail_row : link;
     refill = !read_active && (state == LEAF_LOAD || (state == LEAF_READY && !full && link != tail_row));
@@ -342,7 +343,7 @@ module tm_busy_leaf
     leaf_request = refill || chain;
     leaf_memory = '0;
     if (chain)
-      leaf_memory = 2'b11;
+      leaf_memory[next_bank[read_row]] = 1'b1;
     else if (refill)
       leaf_memory[target[8]] = 1'b1;
     leaf_address = chain ? read_data[ROW_NEXT +: 8] : target[7:0];

@@ -33,6 +33,7 @@ module tm_descent
   input  logic [1:0][127:0]                       receive_read_data,
   input  logic [1:0]                              receive_stale,
   input  logic                                    bin_stale,
+  input  logic [511:0]                            next_bank,
 
   input  logic                                    group_tree_valid,
   input  logic                                    group_tree_bin,
@@ -93,6 +94,9 @@ module tm_descent
   logic [CONTEXTS-1:0]               append_hit;
   logic [CONTEXTS-1:0]               walk_valid;
   logic [CONTEXTS-1:0]               previous_valid;
+  logic [CONTEXTS-1:0][8:0]          walk_rows;
+  logic [8:0]                        oldest_walk_row;
+  logic                              oldest_next_bank;
 
   // header register and allocation
   assign accept = hdr_valid & hdr_ready_register;
@@ -351,10 +355,11 @@ module tm_descent
     // Ports are reserved from registered state alone. A context with a tree read in flight
     // holds every bank that its slot can point to, and retries a cycle later when another
     // context holds the bank that it needs. A restarting context still takes its port,
-    // because the restart compare is too late for the bank address. Only the oldest
-    // context's walk holds both receive banks. A younger walk asks for its next row a
-    // cycle later, because holding both banks for every walk step kept other lookups off
-    // them, and a younger context waits for the oldest one's decision anyway.
+    // because the restart compare is too late for the bank address. The oldest context's
+    // walk read holds the one receive bank that the next-bank table gives for the row in
+    // flight. A younger walk asks for its next row a cycle later, because its reservations
+    // kept more lookups off the banks than they saved it, and a younger context waits for
+    // the oldest one's decision anyway.
     always_comb begin
       context_request[c] = 1'b0;
       context_memory[c] = '0;
@@ -385,7 +390,7 @@ module tm_descent
           READ_TAIL: ;
           default: begin
             context_request[c] = oldest[c] && walk_row != tail_row_q;
-            context_memory[c][MEMORY_RECEIVE +: 2] = {2{oldest[c] && walk_row != tail_row_q}};
+            context_memory[c][MEMORY_RECEIVE + int'(oldest_next_bank)] = oldest[c] && walk_row != tail_row_q;
           end
         endcase
       end
@@ -667,6 +672,7 @@ module tm_descent
     assign tail_moved[c] = appended_q || append_here;
     assign append_hit[c] = append_here;
     assign candidate_row[c] = walk_row;
+    assign walk_rows[c] = walk_row;
     assign candidate_handle[c] = current_data_q[ROW_HANDLE +: 24];
     assign candidate_next[c] = current_data_q[ROW_NEXT +: 9];
     assign exact_older[c] = exact_older_q;
@@ -693,6 +699,16 @@ module tm_descent
       else $error("context %0d walk candidate %0d is held by the busy leaf without a match bit", c, walk_row);
 
   end
+
+  // next bank of the oldest context's row in flight
+  always_comb begin
+    oldest_walk_row = '0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (oldest[c])
+        oldest_walk_row = oldest_walk_row | walk_rows[c];
+  end
+
+  assign oldest_next_bank = next_bank[oldest_walk_row];
 
   // The decision needs the restart of the oldest context only. Its rows are selected by
   // the registered one-hot before the compare, so that the write group rows feed one

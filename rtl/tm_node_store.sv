@@ -33,7 +33,8 @@ module tm_node_store
   output logic [4:0][63:0]                       tree_read_data,
   output logic [1:0][127:0]                      receive_read_data,
   output logic [1:0]                             receive_stale,
-  output logic                                   bin_stale
+  output logic                                   bin_stale,
+  output logic [511:0]                           next_bank
 );
 
   logic [CONTEXTS-1:0]               wants [MEMORIES];
@@ -174,6 +175,14 @@ module tm_node_store
       for (int m = 0; m < MEMORIES; m++)
         context_grant[c][m] = wins[m][c];
   end
+
+  // Bank of the next link of every receive row, as the write groups leave it. Walks reserve
+  // their next read from it, because the returning row names its bank too late for a grant.
+  always_ff @(posedge clock)
+    for (int b = 0; b < 2; b++)
+      for (int r = 0; r < 256; r++)
+        if (write_enable[MEMORY_RECEIVE + b] && write_address[MEMORY_RECEIVE + b] == 8'(r))
+          next_bank[b * 256 + r] <= receive_write_data[b][ROW_NEXT + 8];
 
   assign update_grant = update_wins;
   assign leaf_grant = leaf_wins[MEMORY_RECEIVE +: 2];
