@@ -121,7 +121,9 @@ only when reads are served.
 
 Each context keeps its bin, its node, its tail and the current and previous
 rows of its walk, and a write group that writes or frees one of them restarts
-it from the tail read or from the bin read (rule 4). The oldest context
+it from the tail read or from the bin read (rule 4). A walk whose tail a post
+appends to while it still rests on that row restarts from a tail read of the
+appended row. The oldest context
 decides, at most one a cycle. A decision is withdrawn when a write group of
 the same cycle hits its rows. A removal is written in the cycle after its
 decision, with the writes of the table Removals. A post descends like a
@@ -170,8 +172,10 @@ Results
 
 ``make model`` builds both verifiers with ``cc -std=c11 -O2 -mcx16`` and runs
 each with four threads and a limit of five minutes. A verifier that reports
-an error or runs past the limit fails the target. The figures below come
-from a run on one thread with the limit raised (model-1).
+an error or runs past the limit fails the target. The messages figures come
+from a run on one thread with the limit raised (model-1), and the pipeline
+figures from a run on three threads after the restart from the appended row
+was added.
 
 .. list-table::
    :header-rows: 1
@@ -179,22 +183,22 @@ from a run on one thread with the limit raised (model-1).
    * - model
      - states
      - rules fired
-     - run time, one thread
+     - run time
      - result
    * - messages
      - 10,110,196
      - 32,409,312
-     - 303 s
+     - 303 s, one thread
      - no error
    * - pipeline
-     - 230,171
-     - 2,762,004
-     - 127 s
+     - 229,739
+     - 2,756,820
+     - 87 s, three threads
      - no error
    * - pipeline4
-     - 1,080,126
-     - 12,961,471
-     - 191 s
+     - 1,076,702
+     - 12,920,383
+     - 109 s, three threads
      - no error
 
 Each check was seen to fail on a faulty model. The messages model finds
@@ -213,6 +217,12 @@ on the tree invariant when a post writes from its own read although the unit
 holds the tail, and, in the four-row configuration, on the invariant that the
 unit's tail is a leaf's tail when a walk removes its old tail after an append
 as if it were still the tail.
+
+The restart from a tail read of the appended row is not checked by either
+configuration. With the restart replaced by letting the walk go on as if the
+append had passed it, both still report no error, so neither reaches a walk
+whose previous row is the tail in the cycle of the append. The ``same_key``
+run of the testbench reaches it in ``twin_walk``.
 
 The pipeline figures above come from run samekey-3, with two threads
 (``make model THREADS=2``). The pipeline model had 63,597 states before the

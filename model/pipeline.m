@@ -259,11 +259,12 @@ end;
 
 -- What this cycle's writes do to a walk: 0 nothing, 1 restart from the tail
 -- read, 2 restart from the bin read, 3 nothing because a post appended to
--- its tail after its tail read. Such a walk rests on receive rows alone from
--- then on, unless the unit held that tail dirty or the walk rests on that
--- row with a candidate or while still walking.
+-- its tail after its tail read, 4 restart from a tail read of the appended
+-- row. Such a walk rests on receive rows alone from then on, unless the unit
+-- held that tail dirty or the walk rests on that row with a candidate or
+-- while still walking.
 function restHit(c: Context; appendNow: boolean; appendTail: RowIndex;
-                 wasDirty: boolean; dirtyRow: RowIndex): 0..3;
+                 wasDirty: boolean; dirtyRow: RowIndex): 0..4;
 var
   skip: boolean;
   tailHit: boolean;
@@ -287,7 +288,8 @@ begin
     return 2;
   endif;
   if tailHit | rowHit then
-    if skip | c.appended then return 2; endif;
+    if c.appended then return 2; endif;
+    if skip then return 4; endif;
     return 1;
   endif;
   if skip then return 3; endif;
@@ -497,9 +499,10 @@ var
   postTailLeaf: boolean;
   appendNow: boolean;
   appendTail: RowIndex;
+  appendNew: RowIndex;
   wasDirty: boolean;
   dirtyRow: RowIndex;
-  rest: 0..3;
+  rest: 0..4;
   writeBackNow: boolean;
   appendWhileLoading: boolean;
   appendedDecision: boolean;
@@ -514,6 +517,7 @@ begin
   appendedDecision := false;
   appendNow := false;
   appendTail := 0;
+  appendNew := 0;
   wasDirty := leafState = LeafReady & leafDirty;
   dirtyRow := 0;
   if wasDirty then dirtyRow := leafTail; endif;
@@ -638,6 +642,7 @@ begin
     writeRow(postTail);
     appendNow := true;
     appendTail := postTail;
+    appendNew := postNew;
     counter := counter + 1;
     ghost[ghostCount].row := postNew;
     ghost[ghostCount].seq := rows[postNew].seq;
@@ -702,6 +707,7 @@ begin
           writeRow(postTail);
           appendNow := true;
           appendTail := postTail;
+          appendNew := newRow;
           if leafState != LeafIdle & leafTail = postTail then
             appended := true;
             appendedRow := newRow;
@@ -1108,14 +1114,15 @@ begin
       alias ctx: contexts[c] do
       if ctx.stage != Parked then
         rest := restHit(ctx, appendNow, appendTail, wasDirty, dirtyRow);
-        if rest = 2 & appendNow & !isundefined(ctx.tail) & !isundefined(ctx.current) then
-          if ctx.tail = appendTail & (ctx.stage = Walk | ctx.stage = Decide) then
-            appendRestart := true;
-          endif;
+        if rest = 4 then
+          appendRestart := true;
         endif;
         if rest = 2 then
           restartFromBin(ctx);
         elsif rest = 1 then
+          restartFromTail(ctx);
+        elsif rest = 4 then
+          ctx.tail := appendNew;
           restartFromTail(ctx);
         elsif rest = 3 then
           ctx.appended := true;
