@@ -218,6 +218,10 @@ the edge that the bank samples it. Without contention:
 
 A list of one row at level 4 has its result in match-out at edge 7.
 
+A walk then compares one row a cycle. A header that misses on a level-1 list
+of ``n`` rows, with no other header in flight and no command, has its result
+in match-out at edge ``n + 5``.
+
 The wildcard list compacts in the cycle after a wildcard take, from
 registered copies of the taken entry and its shift mask. No decision is made
 in that cycle (ordering rule 6), and the first matches found in it are those
@@ -494,10 +498,9 @@ already carries its next link, so the table is right without extra writes.
 The table differs from the link in the bank only for a tail that the
 busy-leaf unit holds dirty, whose copy names the current head. A walk on that
 tail makes no decision (ordering rule 10), and the unit reads the head from
-its copy.
-A hold that misses the bank that the row names costs the walk one cycle and
-never a wrong row. No such miss was seen in the ``workload``,
-``same_key``, ``directed`` and ``random`` runs.
+its copy. A hold that misses the bank that the row names costs the walk one
+cycle and never a wrong row, so a fault in the table shows only as time.
+``directed/walk_rate`` checks that time on a list built from every row.
 
 Write buffers
 ~~~~~~~~~~~~~
@@ -1491,9 +1494,9 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
      - content
    * - ``directed``
      - hand-written cases, among them ``wildcard_back_to_back``,
-       ``wildcard_removal_race``, ``hash_low_bits``, ``tail_first_match``,
-       ``removal_behind``, ``node_pool``, ``node_refill`` and
-       ``older_wildcard``
+       ``wildcard_removal_race``, ``hash_low_bits``, ``walk_rate``,
+       ``tail_first_match``, ``removal_behind``, ``node_pool``,
+       ``node_refill`` and ``older_wildcard``
    * - ``random``
      - random posts and headers at depth limits 1 to 4 in turn, with a fill
        to 512 receives at depth 4
@@ -1562,6 +1565,14 @@ resolved hashes differ only in ``h[1:0]``. That shape needs 256 nodes at each
 of levels 2 to 4, so banks 1 and 2 are full and one level-2 node is in bank 3
 (see Node capacity). Every freed node must therefore be back in its bank, and
 all 512 receives must then be matched in posting order.
+
+In ``directed/walk_rate`` all 512 receive rows are posted into one level-1
+list on three keys of one hash, and a random share of the rows of two keys is
+then taken by headers sent one at a time, which leaves links within a bank as
+well as across. A header on a fourth key of the hash, alone in the engine,
+walks the remaining ``n`` rows to a miss and must have its result within
+``n + 5`` cycles. A walk that holds the wrong bank for a row takes a cycle
+more for it. The case runs twice.
 
 In ``directed/older_wildcard`` one key for each lookup context gets a
 wildcard and an exact receive whose posting sequences agree above one 4-bit

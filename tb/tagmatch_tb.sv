@@ -1236,6 +1236,46 @@ module tagmatch_tb;
     end
   endtask
 
+  // Every receive row is posted into one list on three keys of one hash, and some rows of two
+  // keys are then taken one at a time, which leaves links between rows of one bank as well as
+  // across. A header on a fourth key of the hash walks the rest to a miss with nothing else in
+  // flight, so each of its walk reads is the oldest context's and must find its bank held.
+  task automatic case_walk_rate();
+    begin_case("walk_rate");
+    for (int round = 0; round < 2; round++) begin
+      logic [15:0] hash;
+      logic [67:0] keys[3];
+      int first[$];
+      int second[$];
+      int rows;
+      hash = 16'(random32());
+      foreach (keys[k])
+        keys[k] = key_for_hash(hash);
+      for (int i = 0; i < EXACT_ROWS; i++) begin
+        case (random_below(3))
+          0: void'(post_exact(keys[0]));
+          1: first.push_back(post_exact(keys[1]));
+          default: second.push_back(post_exact(keys[2]));
+        endcase
+        throttle(16);
+      end
+      drain();
+      while (first.size() > 0 && random_below(3) != 0) begin
+        void'(send_header(keys[1], 0, first.pop_front()));
+        drain();
+      end
+      while (second.size() > 0 && random_below(3) != 0) begin
+        void'(send_header(keys[2], 0, second.pop_front()));
+        drain();
+      end
+      rows = model.live_count(0, 0);
+      wait_cycles(16);
+      void'(send_header(key_for_hash(hash), 0, EXPECT_MISS, rows + 5));
+      drain();
+      sweep();
+    end
+  endtask
+
   task automatic case_split_and_collapse();
     begin_case("split_and_collapse");
     for (int level = 1; level <= 4; level++)
@@ -1579,6 +1619,7 @@ module tagmatch_tb;
     case_wildcard_compaction();
     case_shared_leaf_post();
     case_deep_leaf_latency();
+    case_walk_rate();
     case_split_and_collapse();
     case_list_removals();
     case_removal_race();
