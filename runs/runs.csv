@@ -79,3 +79,4 @@ ci-9,2026-12-23,7b43b0c,make ci on 8 threads with the machine idle (every part p
 signoff-12,2026-12-23,e37d09e,sign-off run with the release bars on route-13 (SIGNOFF FAIL; 29 pass; failed goals: latency 15 cycles against 11),+0.4,0,+8.7,0,pass,15625,117339
 route-14,2026-12-23,c4b783e,make signoff on 10 threads from a clean clone (stopped at the start of detailed routing; databases equal to route-13's through the clock tree and global-route figures equal),-49.4,-1820,+10.0,n/a,n/a,n/a,n/a
 signoff-13,2026-12-23,a336962,sign-off run of record on route-13 repeated after the commit check and the latency records (SIGNOFF OPEN; 28 pass; open goals; runs/signoff.csv unchanged),+0.4,0,+8.7,0,pass,15625,117339
+latency-4,2026-12-24,e33bd9a,RTL simulation of the exact walk reservation from a next-bank table with four contexts (branch latency-5; bench 13 cycles on seed 4; 561 results and 125 posts per 1000 cycles; not placed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
