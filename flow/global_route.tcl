@@ -47,6 +47,7 @@ proc repair_on_global_routes {round} {
 # the second round's new routes again left a pin at 150.6 ps, on a net of
 # 11 pins across 117 um that reached 151.5 ps as routed, so a last round
 # repairs transition alone, which touches only the nets over the limit.
+source $::env(FLOW)/clock_trim.tcl
 report_global_routes "before the repair"
 repair_on_global_routes 1
 report_global_routes "after the first repair"
