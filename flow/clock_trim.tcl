@@ -1,9 +1,9 @@
 # The tree builder balances its subtrees with delay buffers, sized on its own
 # wire model. On the global routes the branches that it padded are the late
 # ones, and the latest clock pins sat behind up to five delay buffers in a
-# row (clock-7). Each round bypasses the delay buffer nearest to the latest
-# clock pin and routes the changed net again, until the latest path holds no
-# delay buffer.
+# row (clock-7). Each round removes the delay buffer nearest to the latest
+# clock pin, and the resizer routes the joined net again, until the latest
+# path holds no delay buffer.
 set trim_rounds 40
 
 proc clock_sink_arrivals {} {
@@ -22,15 +22,6 @@ proc clock_input {inst} {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
         if {[string match ICG* [[$inst getMaster] getName]] && [[$term getMTerm] getName] ne "CLK"} continue
         return $term
-    }
-    return ""
-}
-
-proc clock_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
     }
     return ""
 }
@@ -61,8 +52,8 @@ proc delay_buffer_above {pin} {
     return ""
 }
 
+estimate_parasitics -global_routing
 for {set round 1} {$round <= $trim_rounds} {incr round} {
-    estimate_parasitics -global_routing
     set latest [lindex [lsort -real -decreasing -index 1 [clock_sink_arrivals]] 0]
     lassign $latest pin arrival
     set pin_name [get_full_name $pin]
@@ -71,18 +62,6 @@ for {set round 1} {$round <= $trim_rounds} {incr round} {
         puts [format "clock trim: latest pin %s at %.1f ps has no delay buffer above it" $pin_name $arrival]
         break
     }
-    set upstream [[clock_input $buffer] getNet]
-    set downstream [[clock_output $buffer] getNet]
-    puts [format "clock trim %d: latest pin %s at %.1f ps, %s bypassed" $round $pin_name $arrival [$buffer getName]]
-
-    global_route -start_incremental
-    foreach term [$downstream getITerms] {
-        if {[$term getInst] eq $buffer} continue
-        $term disconnect
-        $term connect $upstream
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $downstream
-    global_route -end_incremental
+    puts [format "clock trim %d: latest pin %s at %.1f ps, %s removed" $round $pin_name $arrival [$buffer getName]]
+    remove_buffers [get_cells [$buffer getName]]
 }
-estimate_parasitics -global_routing
