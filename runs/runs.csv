@@ -80,3 +80,6 @@ signoff-12,2026-12-23,e37d09e,sign-off run with the release bars on route-13 (SI
 route-14,2026-12-23,c4b783e,make signoff on 10 threads from a clean clone (stopped at the start of detailed routing; databases equal to route-13's through the clock tree and global-route figures equal),-49.4,-1820,+10.0,n/a,n/a,n/a,n/a
 signoff-13,2026-12-23,a336962,sign-off run of record on route-13 repeated after the commit check and the latency records (SIGNOFF OPEN; 28 pass; open goals; runs/signoff.csv unchanged),+0.4,0,+8.7,0,pass,15625,117339
 latency-4,2026-12-24,e33bd9a,RTL simulation of the exact walk reservation from a next-bank table with four contexts (branch latency-5; bench 13 cycles on seed 4; 561 results and 125 posts per 1000 cycles; not placed),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clock-7,2026-12-24,e94fa99 (branch clock-7),global route of the branch (no dummy loads; 21 delay buffers removed on the global routes; every trunk net with the non-default rule) on route-15 placement; insertion 355.1 ps at the latest pin on global-route parasitics against 388.5 ps,-72.3,-9171,+10.0,0,n/a,n/a,n/a
+route-15,2026-12-24,3b886f7,final (make signoff on 10 threads from a clean clone with no stop; databases equal to route-13's through the clock tree and every figure equal),+0.4,0,+8.7,0,1,15625,117339
+signoff-14,2026-12-24,3b886f7,make signoff's own sign-off run on route-15 (SIGNOFF OPEN; 27 pass; open goals; lock not applicable in the clone; runs/signoff.csv unchanged),+0.4,0,+8.7,0,pass,15625,117339

@@ -38,6 +38,9 @@ same clone with the routed database kept (run record route-13). Route-14,
 `make signoff` on a clean clone of commit c4b783e with no stamp set by hand,
 reproduced its databases through the clock tree byte for byte and its
 global-route figures exactly, and was stopped before detailed routing.
+Route-15, `make signoff` on a clean clone of commit 3b886f7 on a new machine,
+ran through to the own checks in 315 minutes with no stop and gave the same
+block, views and figures (signoff-14: SIGNOFF OPEN on the latency goal).
 Route-12
 (commit 176f10a, signoff-8 and signoff-9) was the earlier release candidate.
 It left 132 pins over the transition limit and is superseded.
@@ -92,9 +95,12 @@ record of each run.
   reservations of both receive banks for a read whose bank is not yet
   known, and bin table writes delay the first read. A third attempt (four
   contexts, a bin table buffer, walks without reservations, branch
-  `latency-4`) gives 12 cycles and fails two bench cases. Trials reach 10
-  cycles only with walks that reserve the one bank of their next row, which
-  needs a change of the receive row format. None of this is in release 1.0.
+  `latency-4`) gives 12 cycles and fails two bench cases. The fourth (branch
+  `latency-5`, latency-4) fixes both cases and keeps each row's next bank
+  in a table of 512 flops, so that the oldest walk reserves only that bank.
+  Every bench case passes, and the worst seed gives 13 cycles, lost to
+  older tree reads and to restarted and wildcard decisions. It is not
+  placed. None of this is in release 1.0.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
@@ -103,8 +109,13 @@ record of each run.
   whole tree sits late, with the gated lookup contexts holding the latest
   pins (clock-5). Smaller clock-gate groups made it worse (clock-4), and SLVT
   clock cells left 168 pins over 350 ps and lost about 140 ps of setup at the
-  global routes (clock-6). Most of the trunk wire below M6 is in the via
-  stacks at the trunk's pins (clock-5).
+  global routes (clock-6). Clock-7 found that the latest pins sit behind up
+  to five of the tree builder's delay buffers, and that the trunk's runs
+  below M6 lie on the 103 trunk nets without a non-default rule. The
+  development branch `clock-7` removes those delay buffers on the global
+  routes and gives every trunk net the rule; it is judged at global routing
+  only (clock-7). The steps of the via stacks at the trunk's pins keep the
+  share under about 92% whatever the routing.
 - Not checked: antenna rules (the kit has none), fault coverage (no fault
   list is given), the RTL freeze (the sign-off configuration freezes
   nothing), and DRC outside the 71 windows read.
