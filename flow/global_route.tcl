@@ -55,3 +55,15 @@ report_global_routes "after the second repair"
 repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
 route_again 3
 report_global_routes "after the transition repair"
+
+# The transition round costs setup and does not look at it (38 ps in
+# route-13), so setup and hold are repaired once more. Their new routes
+# put a few pins back over the limit, and a last transition round mends
+# those.
+repair_timing -setup -repair_tns 100 -verbose
+repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
+route_again 4
+report_global_routes "after the setup and hold repair"
+repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
+route_again 5
+report_global_routes "after the last transition repair"
