@@ -36,6 +36,7 @@ begin=$(date +%s)
 (
     part signoff signoff run signoff/tagmatch.toml -j $function_cores --only lock,design,bench,mutants,coverage --out build/signoff/ci
     part reset_x tests/reset_x/run.sh build/reset_x
+    part reset_cone tests/reset_cone/run.sh build/reset_cone
     NUM_CORES=$function_cores part commit_window tests/commit_window/run.sh build/commit_window
 ) &
 function_lane=$!
@@ -65,7 +66,7 @@ else
 fi
 
 # logs, then a table of the parts
-for name in signoff reset_x commit_window place flow-checks check-floorplan early scan-sim; do
+for name in signoff reset_x reset_cone commit_window place flow-checks check-floorplan early scan-sim; do
     if [ -f $logs/$name.log ]; then
         echo
         echo "==== $name"
@@ -76,7 +77,7 @@ done
 failed=0
 echo
 echo "part             status  minutes  ended at"
-for name in signoff reset_x commit_window place flow-checks check-floorplan early scan-sim; do
+for name in signoff reset_x reset_cone commit_window place flow-checks check-floorplan early scan-sim; do
     line=$(grep "^$name " $logs/parts.txt 2>/dev/null)
     if [ -z "$line" ]; then
         printf "%-16s %6s\n" "$name" "not run"
