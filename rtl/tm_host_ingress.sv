@@ -15,6 +15,7 @@ module tm_host_ingress (
 );
 
   logic host_reset_n;
+  logic core_reset_seen;
   logic running_seen;
   logic flush_ack_seen;
   logic flush_request;
@@ -37,11 +38,23 @@ module tm_host_ingress (
   logic [127:0] read_data;
   logic read_empty;
 
-  // host-domain reset, asserted by either pin
-  tm_reset_sync u_host_reset (
-    .clock        (host_clk),
-    .reset_n      (host_rst_n & core_rst_n),
-    .sync_reset_n (host_reset_n)
+  // host-domain reset state, set by either pin
+  // The assertion passes the synchronizer as well as the release, so that the
+  // FIFO pointers and entry clock gates, which have no reset, see it only at a
+  // host_clk edge.
+  tm_sync u_host_reset (
+    .clock (host_clk),
+    .d     (host_rst_n & core_rst_n),
+    .q     (host_reset_n)
+  );
+
+  // read-side reset state
+  // core_reset_n asserts between edges, so the read pointer and the flush
+  // handshake take a synchronized copy of it.
+  tm_sync u_core_reset_sync (
+    .clock (core_clk),
+    .d     (core_reset_n),
+    .q     (core_reset_seen)
   );
 
   tm_sync u_running_sync (
@@ -92,7 +105,7 @@ module tm_host_ingress (
     end
   end
 
-  // ready falls with either reset pin, without waiting for an edge
+  // ready falls at the edge where the write side enters reset
   assign host_cmd_ready = host_ready & host_reset_n;
 
   tm_async_fifo u_fifo (
@@ -103,7 +116,7 @@ module tm_host_ingress (
     .write_data      (host_cmd_data),
     .write_full_next (write_full_next),
     .read_clock      (core_clk),
-    .read_clear      (core_stop | ~core_reset_n),
+    .read_clear      (core_stop | ~core_reset_seen),
     .read_enable     (core_load),
     .read_data       (read_data),
     .read_empty      (read_empty)
@@ -122,7 +135,7 @@ module tm_host_ingress (
   assign core_resume = flush_ack & ~request_seen & read_empty & core_running;
 
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!core_reset_seen) begin
       flush_ack <= 1'b1;
       cmd_valid <= 1'b0;
     end
