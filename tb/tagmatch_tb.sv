@@ -406,10 +406,22 @@ module tagmatch_tb;
       fail("host command input changed at a rising edge of host_clk");
   end
 
+  // the last assertion of either reset, for the edges at which host_cmd_ready may still be high
+  int reset_asserted_edge = 0;
+  realtime reset_asserted_at = -1.0;
+  realtime host_rise_at_assertion = -1.0;
+  bit resets_were = 1'b0;
+
   always @(core_rst_n or host_rst_n) begin
     resets_changed = $realtime;
     if (core_rise == $realtime || host_rise == $realtime)
       fail("a reset changed at a rising clock edge");
+    if (resets_were && !(core_rst_n && host_rst_n)) begin
+      reset_asserted_edge = host_cycle;
+      reset_asserted_at = $realtime;
+      host_rise_at_assertion = host_rise;
+    end
+    resets_were = core_rst_n && host_rst_n;
   end
 
   function automatic bit near_rise(realtime last, realtime previous, real period, real margin);
@@ -711,17 +723,38 @@ module tagmatch_tb;
 
   bit command_taken = 0;
 
+  // host_cmd_ready may stay high for the first two host edges after a reset's
+  // assertion, or three when the assertion falls just ahead of the first
+  function automatic int ready_edges_after_assertion();
+    realtime first_edge;
+    first_edge = host_rise_at_assertion + host_period_ns;
+    return first_edge - reset_asserted_at < host_period_ns / 10.0 ? 3 : 2;
+  endfunction
+
+  int late_commands = 0;
+
   function automatic void watch_commands();
-    if ((!core_rst_n || !host_rst_n) && host_cmd_ready)
-      fail($sformatf("host_cmd_ready high while %s is asserted", core_rst_n ? "host_rst_n" : "core_rst_n"));
+    if ((!core_rst_n || !host_rst_n) && host_cmd_ready &&
+        host_cycle - reset_asserted_edge > ready_edges_after_assertion())
+      fail($sformatf("host_cmd_ready high at host edge %0d after %s was asserted", host_cycle - reset_asserted_edge,
+                     core_rst_n ? "host_rst_n" : "core_rst_n"));
     if (core_rst_n && host_cmd_ready && cycle - core_release_cycle < INIT_CYCLES_MIN)
       fail($sformatf("host_cmd_ready high %0d core cycles after core reset", cycle - core_release_cycle));
-    command_taken = host_cmd_valid && host_cmd_ready && core_rst_n && host_rst_n;
-    if (command_taken) begin
+    command_taken = host_cmd_valid && host_cmd_ready;
+    if (command_taken && !core_rst_n) begin
+      // taken before the host side saw the core reset, and flushed with the FIFO
+      if (trace)
+        $display("%0d: command kind %0d taken during a core reset", cycle, host_cmd_data[127:124]);
+      late_commands++;
+    end else if (command_taken) begin
       if (trace)
         $display("%0d: command %0d kind %0d handle %h key %h", cycle, model.command_count + 1,
                  host_cmd_data[127:124], host_cmd_data[91:68], host_cmd_data[67:0]);
       check(model.command_entered(host_cmd_data, cycle));
+      if (!host_rst_n) begin
+        model.host_reset_late(model.last_command);
+        late_commands++;
+      end
       if (window_start >= 0 && cycle >= window_start && cycle < window_end &&
           model.last_command.accepted)
         window_posts++;
@@ -917,9 +950,11 @@ module tagmatch_tb;
     end
     core_rst_n = 1'b0;
     model.core_reset();
+    late_commands = 0;
     $display("core reset asserted %0.3f ns after edge %0d with hdr_valid and host_cmd_valid high",
              $realtime - core_rise, cycle);
     wait_cycles(length);
+    $display("core reset: %0d commands taken after the assertion and dropped", late_commands);
     #(core_period_ns * random_below(90) / 100.0);
     away_from_edges();
     core_rst_n = 1'b1;
@@ -927,12 +962,19 @@ module tagmatch_tb;
     ready_seen = 0;
   endtask
 
-  task automatic host_reset_pulse(real after_edge_ns, int length);
+  // near_edge places the assertion after_edge_ns from the next rising host_clk edge instead
+  task automatic host_reset_pulse(real after_edge_ns, int length, bit near_edge = 0);
     int start;
     for (int tries = 0; ; tries++) begin
       @(host_sampled);
-      #(after_edge_ns);
-      away_from_edges();
+      if (near_edge) begin
+        @(negedge host_clk);
+        #(host_period_ns / 20.0);
+        #(host_rise + host_period_ns - $realtime + after_edge_ns);
+      end else begin
+        #(after_edge_ns);
+        away_from_edges();
+      end
       if (host_cmd_valid)
         break;
       if (tries > 4000) begin
@@ -942,6 +984,7 @@ module tagmatch_tb;
     end
     host_rst_n = 1'b0;
     model.host_reset(cycle);
+    late_commands = 0;
     $display("host reset asserted %0.3f ns after a host edge with host_cmd_valid high, %0d commands with an open fate",
              $realtime - host_rise, model.unsure.size());
     repeat (length) @(host_sampled);
@@ -956,7 +999,8 @@ module tagmatch_tb;
         break;
       end
     end
-    $display("host_cmd_ready back %0d host cycles after host reset", host_cycle - start);
+    $display("host_cmd_ready back %0d host cycles after host reset, %0d commands taken after the assertion",
+             host_cycle - start, late_commands);
     if (host_cycle - start <= HOST_READY_EDGE)
       fail($sformatf("host_cmd_ready seen high at host edge %0d after the host reset ends, but it may rise only after edge %0d",
                      host_cycle - start, HOST_READY_EDGE));
@@ -2434,6 +2478,7 @@ module tagmatch_tb;
 
   task automatic test_host_reset();
     real phases[5] = '{1.2, 0.1, 0.6, 1.5, 0.9};
+    real edge_offsets[4] = '{-0.004, -0.030, 0.004, -0.300};
     start_up();
     build_pool(6, 16);
     for (int i = 0; i < 120; i++) begin
@@ -2458,15 +2503,37 @@ module tagmatch_tb;
           host_reset_pulse(host_period_ns * phases[i] / 2.0, i == 3 ? 1 : 2 + random_below(16));
         end
       join
-      drain();
-      foreach (model.unsure[j])
-        if (model.unsure[j].accepted)
-          void'(send_header(key_matching(model.unsure[j])));
-      drain();
-      if (model.unsure.size() > 0)
-        $display("host reset left %0d commands whose fate no header decided", model.unsure.size());
+      decide_unsure();
+    end
+
+    // assertion a few picoseconds from a host edge, with commands offered back to back
+    foreach (edge_offsets[i]) begin
+      begin_case($sformatf("edge_%0d", i));
+      fork
+        traffic(200, 50, 45, 10, 460, wild_entries - 8, 0);
+        begin
+          wait_cycles(120 + random_below(150));
+          unknown_command(4'h9);
+          for (int j = 0; j < 12; j++)
+            void'(post_exact(pool_key()));
+          unknown_command(4'h7);
+          host_reset_pulse(edge_offsets[i], 2 + random_below(16), 1);
+        end
+      join
+      decide_unsure();
     end
     sweep();
+  endtask
+
+  // a header for every open post shows whether the core ran it
+  task automatic decide_unsure();
+    drain();
+    foreach (model.unsure[j])
+      if (model.unsure[j].accepted)
+        void'(send_header(key_matching(model.unsure[j])));
+    drain();
+    if (model.unsure.size() > 0)
+      $display("host reset left %0d commands whose fate no header decided", model.unsure.size());
   endtask
 
   // same-key stream

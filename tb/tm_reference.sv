@@ -919,6 +919,12 @@ package tm_reference;
       end
     endfunction
 
+    // a command taken at an edge after the assertion, ahead of the host side's reset, joins the open list
+    function void host_reset_late(tm_command command);
+      command.uncertain = host_resets;
+      unsure.push_back(command);
+    endfunction
+
     function void confirm_upto(tm_command command);
       foreach (unsure[i])
         if (unsure[i].uncertain == command.uncertain && unsure[i].index <= command.index)
