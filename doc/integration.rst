@@ -196,15 +196,16 @@ high.
    * - reset alone
      - effect at the ports
    * - ``core_rst_n``
-     - ``hdr_ready`` and ``host_cmd_ready`` fall at once. Headers in flight
-       are dropped without a result and the command FIFO is flushed. After the
-       release the tables are initialised. ``hdr_ready`` rises after the
+     - ``hdr_ready`` falls at once and ``host_cmd_ready`` after the second
+       ``host_clk`` edge. Headers in flight are dropped without a result and
+       the command FIFO is flushed. After the release the tables are
+       initialised. ``hdr_ready`` rises after the
        259th ``core_clk`` edge from the release, and ``host_cmd_ready`` three
        or four ``host_clk`` edges later.
    * - ``host_rst_n``
-     - ``host_cmd_ready`` falls at once. Commands that the core has not
-       started are dropped. The tables, headers in flight and match-out are
-       not affected. ``host_cmd_ready`` rises once the FIFO is empty on both
+     - ``host_cmd_ready`` falls after the second ``host_clk`` edge. Commands
+       that the core has not started are dropped. The tables, headers in
+       flight and match-out are not affected. ``host_cmd_ready`` rises once the FIFO is empty on both
        sides, after the 14th to 16th ``host_clk`` edge from the release, or
        later while the core completes a command that it had started. This
        needs the core clock running.
@@ -222,10 +223,9 @@ use the NIC must hold ``scan_en`` low. A chain never mixes the two clock
 domains, so the host chain shifts on ``host_clk`` and the others on
 ``core_clk``.
 
-Every flop is on a chain except the four flops of the two reset synchronizers
-(``u_core_reset`` and ``u_host_ingress.u_host_reset``). They need an
-asynchronous reset, which no ASAP7 scan flop has, so they are plain
-``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
+Every flop is on a chain except the two flops of the core reset synchronizer
+(``u_core_reset``). They need an asynchronous reset, which no ASAP7 scan flop
+has, so they are plain ``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
 count, which gives the lengths below. They were counted along the scan inputs
 of the final netlist of route-13 by ``make scan-sim``, which also shifts a
 pattern through every chain of it.

@@ -451,17 +451,23 @@ Where requests meet
    * - core reset alone
      - headers in flight are dropped without a result, and the command FIFO
        is flushed. Every table, the sequence counter, the rejection state and
-       the configuration return to their reset values. ``hdr_ready`` and
-       ``host_cmd_ready`` are low from the assertion until initialisation
-       ends (see Resets), and ``match_valid`` is low during the reset
+       the configuration return to their reset values. ``hdr_ready`` is low
+       from the assertion and ``host_cmd_ready`` from the edge given in
+       Resets, both until initialisation ends, and ``match_valid`` is low
+       during the reset. A command taken at an edge after the assertion is
+       dropped without a result
    * - host reset alone
      - commands in the FIFO that the core has not started are dropped without
        a result. A command that the core has started completes. The tables,
-       headers in flight and match-out are not affected. ``host_cmd_ready``
-       is low from the assertion until the FIFO is empty on both sides again
+       headers in flight and match-out are not affected. A command taken at
+       an edge after the assertion is in the FIFO at the reset, behind the
+       commands taken before it, and is completed or dropped in the same way. ``host_cmd_ready`` is low from the edge given in
+       Resets until the FIFO is empty on both sides again
    * - valid held high across a reset's assertion
-     - no transfer happens at or after the edge where the reset is asserted,
-       because ready falls with the reset itself
+     - on the header port no transfer happens at or after the edge where
+       ``core_rst_n`` is asserted, because ``hdr_ready`` falls with the reset
+       itself. On the command port a transfer can still happen at the first
+       two ``host_clk`` edges after the assertion of either reset (see Resets)
    * - first cycle after a reset ends
      - a transfer may take place at the first edge where ready is high, and
        is served normally
@@ -469,13 +475,21 @@ Where requests meet
 Resets
 ------
 
-Both resets are asynchronous and active low. Each domain has a reset
-synchronizer that asserts at once and releases two edges of its own clock
+Both resets are asynchronous and active low. The core domain has a reset
+synchronizer that asserts at once and releases two edges of ``core_clk``
 after the pin rises. Each ready is the AND of its port register and the
-asserted reset state of every domain behind the port, so it falls at the
-reset's assertion without a clock edge. ``host_cmd_ready`` also falls with
-``core_rst_n``, through a host-domain synchronizer that asserts on either
-reset.
+reset state of the logic behind the port. ``hdr_ready`` therefore falls at
+the assertion of ``core_rst_n`` without a clock edge.
+
+The host side takes both resets through a two-flop synchronizer, for the
+assertion as well as the release, because the write pointer and the entry
+clock gates of the command FIFO have no reset and must see a reset only at a
+``host_clk`` edge. ``host_cmd_ready`` falls just after the second rising
+``host_clk`` edge after either reset is asserted, and after the third when
+the assertion falls within the setup window of the first. A command can
+therefore still be taken at the first two edges (three in the second case),
+while the write side is not yet in reset. Its outcome is given in Where
+requests meet.
 
 The readies rise again at the edges below. Edge 1 is the first
 rising edge of the named clock after the reset pin rises.

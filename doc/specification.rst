@@ -1135,15 +1135,20 @@ These paths take ``set_max_delay -datapath_only`` and have no hold check.
 The other crossings are synchronizers of single signals, each with a written
 reason in the constraints:
 
-* the reset synchronizer of each domain, which asserts at once and releases
-  after two edges of its clock
-* the host-domain synchronizer that asserts on either reset and gates
-  ``host_cmd_ready``
+* the core reset synchronizer, which asserts at once and releases after two
+  edges of ``core_clk``
+* the host-domain synchronizer of either reset, which asserts and releases at
+  ``host_clk`` edges and gates ``host_cmd_ready``
+* the copy of the core reset state that clears the read pointer and resets
+  the flush handshake at ``core_clk`` edges
 * the host reset request into the core domain and its acknowledge back to
   the host domain
 
-A host reset alone flushes the FIFO without touching the tables. Its assertion
-is synchronized into the core domain. The core stops reading the FIFO at the
+No reset reaches a FIFO pointer, an entry clock gate or a flush handshake
+register between two edges of its clock, because none of them has a reset of
+its own and a reset inside its capture window could give a pointer value that
+the other side never wrote. A host reset alone flushes the FIFO without
+touching the tables. Its assertion is synchronized into the core domain. The core stops reading the FIFO at the
 next command boundary, so a command it has started completes, and then
 acknowledges. The host-side pointers are cleared only after the acknowledge
 arrives, so the two sides never see a pointer jump that the other did not
@@ -1165,8 +1170,8 @@ would drive a port.
 Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
 ``scan_en`` on its test enable, so every flop of a chain shifts. Flops behind
 the reset synchronizers use a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. The four flops of the two reset synchronizers need
-the asynchronous reset and are therefore the only flops left off the chains.
+has an asynchronous one. The two flops of the core reset synchronizer need the
+asynchronous reset and are therefore the only flops left off the chains.
 
 Floorplan
 ---------
@@ -1430,7 +1435,10 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``host_reset``
      - the same for a host reset, with commands in the FIFO, and
        ``host_cmd_ready`` low until after host edge 14 of the release, the
-       earliest edge of the interface description
+       earliest edge of the interface description. Cases ``edge_0`` to
+       ``edge_3`` assert the reset 4 to 300 ps from a ``host_clk`` edge while a
+       command is offered, and check that no command runs twice and that a
+       dropped command gives no result
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,

@@ -62,14 +62,14 @@ reason = "Gray pointers of the command FIFO (synthesis shares the top bit of eac
 [[crossing]]
 scheme = "reset"
 from = ["host_rst_n"]
-to = ["u_host_ingress.u_host_reset.first_stage", "u_host_ingress.u_host_reset.sync_reset_n"]
-reason = "the host reset is asserted at once and released through its synchronizer"
+to = ["u_host_ingress.u_host_reset.first_stage"]
+reason = "the host reset is asserted and released through a two-flop synchronizer, so that the FIFO pointers and entry clock gates, which have no reset, see it only at host_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.sync_reset_n", "u_host_ingress.u_host_reset.first_stage", "u_host_ingress.u_host_reset.sync_reset_n"]
-reason = "the core reset is asserted at once in both domains and released through each domain's synchronizer"
+to = ["u_core_reset.first_stage", "u_core_reset.sync_reset_n", "u_host_ingress.u_host_reset.first_stage"]
+reason = "the core reset is asserted at once in the core domain and released through its synchronizer, and reaches the host domain only through the host-side two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

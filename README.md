@@ -132,7 +132,9 @@ record of each run.
 
 The test command is `make ci` (.ci/parts.sh). It runs the function part of
 sign-off (`--only lock,design,bench,mutants,coverage`), the four-state reset
-simulation and the commit window runs (the testbench again with the update
+simulation, the reset cone check (tests/reset_cone, no reset may reach a FIFO
+pointer, entry clock gate or flush handshake register between clock edges)
+and the commit window runs (the testbench again with the update
 engine probed, tests/commit_window) beside the flow through placement, then
 the flow's own checks, `signoff run --early` and the scan shift simulation on
 the placed database, side by side. Any part that fails or does not run fails
@@ -180,4 +182,4 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
-| tests/ | four-state reset simulation, commit window runs, scan shift simulation, view checks and their test cases |
+| tests/ | four-state reset simulation, reset cone check, commit window runs, scan shift simulation, view checks and their test cases |
