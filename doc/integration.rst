@@ -205,10 +205,10 @@ high.
    * - ``host_rst_n``
      - ``host_cmd_ready`` falls after the second ``host_clk`` edge. Commands
        that the core has not started are dropped. The tables, headers in
-       flight and match-out are not affected. ``host_cmd_ready`` rises once the FIFO is empty on both
-       sides, after the 14th to 16th ``host_clk`` edge from the release, or
-       later while the core completes a command that it had started. This
-       needs the core clock running.
+       flight and match-out are not affected. ``host_cmd_ready`` rises once
+       the FIFO is empty on both sides, after the 14th to 16th ``host_clk``
+       edge from the release, or later while the core completes a command
+       that it had started. This needs the core clock running.
 
 The edge counts are derived from the RTL in the interface description,
 section Resets.

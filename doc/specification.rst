@@ -1599,12 +1599,12 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 82
      - 28
    * - ``core_reset``
-     - 712
-     - 6 to 71
+     - 710
+     - 6 to 67
      - 29
    * - ``host_reset``
-     - 785
-     - 6 to 91
+     - 1,185
+     - 6 to 82
      - 29
    * - ``same_key``
      - 3,136
@@ -1651,6 +1651,19 @@ Four-state reset simulation
 A short Icarus simulation starts every flop unknown, applies each reset alone
 and both together, and fails if ``hdr_ready``, ``host_cmd_ready`` or
 ``match_valid`` is unknown after the reset.
+
+Reset cone check
+~~~~~~~~~~~~~~~~
+
+A zero-delay simulation cannot show a reset that changes a register's input
+inside its capture window, and the crossing check of sign-off does not judge
+reset-domain crossings. tests/reset_cone therefore elaborates the RTL with
+Yosys and follows ``host_rst_n`` and ``core_rst_n`` forward through logic and
+through the asynchronous reset pins of ``u_core_reset``. It fails if the cone
+reaches, in ``u_host_ingress``, a D or enable input of a register that does
+not take the same reset asynchronously, or the enable of an entry clock gate.
+The cone may end at the first stage of a synchronizer. The rest of the core
+takes ``core_reset_n`` as a synchronous reset and is not judged.
 
 Sign-off
 ~~~~~~~~
