@@ -1135,15 +1135,20 @@ These paths take ``set_max_delay -datapath_only`` and have no hold check.
 The other crossings are synchronizers of single signals, each with a written
 reason in the constraints:
 
-* the reset synchronizer of each domain, which asserts at once and releases
-  after two edges of its clock
-* the host-domain synchronizer that asserts on either reset and gates
-  ``host_cmd_ready``
+* the core reset synchronizer, which asserts at once and releases after two
+  edges of ``core_clk``
+* the host-domain synchronizer of either reset, which asserts and releases at
+  ``host_clk`` edges and gates ``host_cmd_ready``
+* the copy of the core reset state that clears the read pointer and resets
+  the flush handshake at ``core_clk`` edges
 * the host reset request into the core domain and its acknowledge back to
   the host domain
 
-A host reset alone flushes the FIFO without touching the tables. Its assertion
-is synchronized into the core domain. The core stops reading the FIFO at the
+No reset reaches a FIFO pointer, an entry clock gate or a flush handshake
+register between two edges of its clock, because none of them has a reset of
+its own and a reset inside its capture window could give a pointer value that
+the other side never wrote. A host reset alone flushes the FIFO without
+touching the tables. Its assertion is synchronized into the core domain. The core stops reading the FIFO at the
 next command boundary, so a command it has started completes, and then
 acknowledges. The host-side pointers are cleared only after the acknowledge
 arrives, so the two sides never see a pointer jump that the other did not
@@ -1165,8 +1170,8 @@ would drive a port.
 Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
 ``scan_en`` on its test enable, so every flop of a chain shifts. Flops behind
 the reset synchronizers use a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. The four flops of the two reset synchronizers need
-the asynchronous reset and are therefore the only flops left off the chains.
+has an asynchronous one. The two flops of the core reset synchronizer need the
+asynchronous reset and are therefore the only flops left off the chains.
 
 Floorplan
 ---------
@@ -1430,7 +1435,10 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``host_reset``
      - the same for a host reset, with commands in the FIFO, and
        ``host_cmd_ready`` low until after host edge 14 of the release, the
-       earliest edge of the interface description
+       earliest edge of the interface description. Cases ``edge_0`` to
+       ``edge_3`` assert the reset 4 to 300 ps from a ``host_clk`` edge while a
+       command is offered, and check that no command runs twice and that a
+       dropped command gives no result
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
@@ -1591,12 +1599,12 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 82
      - 28
    * - ``core_reset``
-     - 712
-     - 6 to 71
+     - 710
+     - 6 to 67
      - 29
    * - ``host_reset``
-     - 785
-     - 6 to 91
+     - 1,185
+     - 6 to 82
      - 29
    * - ``same_key``
      - 3,136
@@ -1643,6 +1651,19 @@ Four-state reset simulation
 A short Icarus simulation starts every flop unknown, applies each reset alone
 and both together, and fails if ``hdr_ready``, ``host_cmd_ready`` or
 ``match_valid`` is unknown after the reset.
+
+Reset cone check
+~~~~~~~~~~~~~~~~
+
+A zero-delay simulation cannot show a reset that changes a register's input
+inside its capture window, and the crossing check of sign-off does not judge
+reset-domain crossings. tests/reset_cone therefore elaborates the RTL with
+Yosys and follows ``host_rst_n`` and ``core_rst_n`` forward through logic and
+through the asynchronous reset pins of ``u_core_reset``. It fails if the cone
+reaches, in ``u_host_ingress``, a D or enable input of a register that does
+not take the same reset asynchronously, or the enable of an entry clock gate.
+The cone may end at the first stage of a synchronizer. The rest of the core
+takes ``core_reset_n`` as a synchronous reset and is not judged.
 
 Sign-off
 ~~~~~~~~
