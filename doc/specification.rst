@@ -89,7 +89,10 @@ lookup that reaches a marker misses. A post that reaches a marker takes its
 row. Markers are reclaimed (the bin slot cleared and the row freed) by the
 update engine while fewer than 8 receive rows are free. A reclaim reads and
 writes the bin row, so it runs only in cycles in which no command is waiting,
-and goes ahead of a command only when no free row is left.
+and goes ahead of a command only when no free row is left. A marker enters
+its bitmap at the second edge after the decision that makes it, so while no
+row is free the engine also takes no command in the cycle of that decision
+or in the next.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -1413,7 +1416,9 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``full``
      - receive banks and wildcard list filled, rejection, a freed row, further
        rejections until resume, posts that meet a full wildcard list while a
-       header takes an entry
+       header takes an entry, and case ``marker_race`` with posts exact that
+       meet full receive banks while a header turns the only receive of a
+       level-1 slot into an empty marker
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``

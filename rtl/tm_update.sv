@@ -172,6 +172,7 @@ module tm_update
   logic [125:0]       tail_data;
   logic [2:0]         split_level;
   logic [8:0]         new_row;
+  logic               new_row_found;
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
@@ -576,6 +577,7 @@ module tm_update
 
   logic       receive_bank;
   logic [8:0] receive_choice;
+  logic       receive_found;
   logic [2:0][9:0] node_choice;
 
   always_comb begin
@@ -588,6 +590,7 @@ module tm_update
       first = receive_first[receive_bank];
     end
     receive_choice = {receive_bank, first[7:0]};
+    receive_found = first[8];
     for (int n = 0; n < 3; n++) begin
       bank = 2'(post_leaf_level + 3'(n) - 3'd1);
       first = node_first[bank];
@@ -786,7 +789,8 @@ module tm_update
   end
 
   // The command handshake is worked out from registers, so that it reaches the command
-  // registers early. The next free count and sequence are compared without their adders.
+  // registers early, except for the hold behind a marker decision below. The next free
+  // count and sequence are compared without their adders.
   // A removal in the same cycle is not counted in posted_full, and such a post goes
   // through the decode cycle instead.
   logic       sequence_stepping;
@@ -829,6 +833,7 @@ module tm_update
   // command scheduling
   logic reclaim_due;
   logic need_reclaim;
+  logic marker_making;
   logic hold_posts;
   logic head_post;
   logic head_blocked;
@@ -841,11 +846,17 @@ module tm_update
   // free row is left, because each reclaim costs a bin read and a bin write.
   assign reclaim_due = (|marker) && free_few;
   assign need_reclaim = reclaim_due && (free_none || !cmd_valid);
+
+  // A marker enters the bitmap at the second edge after its decision. While no row is
+  // free, a command waits in the decision cycle and the one after it, so that a post
+  // never descends without a row.
+  assign marker_making = marker_set_valid || (take_exact && removal_marker);
   assign hold_posts = (pass_due || renumber_active) && (sequence_stepping ? sequence_counter[21:0] == 22'h3FFFFE : sequence_counter[21:0] == 22'h3FFFFF);
   assign head_post = cmd_data[127:124] == COMMAND_POST_EXACT || cmd_data[127:124] == COMMAND_POST_WILDCARD;
   assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && (pass_due || renumber_active)));
   assign do_pass = renumber_active && (pass_turn || !cmd_valid || head_blocked);
-  assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked;
+  assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked
+                  && !(free_none && marker_making);
   assign take_command = cmd_valid && cmd_ready;
   assign fast_post = cmd_data[127:124] == COMMAND_POST_EXACT && !rejecting && !posted_full;
   assign fast_wild = cmd_data[127:124] == COMMAND_POST_WILDCARD && !rejecting && entry_count_next != 6'(WILD_ENTRIES);
@@ -864,9 +875,12 @@ module tm_update
   logic group_issue;
   logic job_hit_tail;
   logic removal_writes;
+  logic row_missing;
 
+  // a post whose search found no free row reads again rather than write a row in use
+  assign row_missing = job == JOB_POST && leaf_case != LEAF_MARKER && !new_row_found;
   assign job_reread = job_hit || (group_removal && hit_now) || (job == JOB_POST && job_hit_tail && !tail_from_leaf)
-                   || (group_removal && hit_tail_now && !tail_from_leaf);
+                   || (group_removal && hit_tail_now && !tail_from_leaf) || row_missing;
   assign group_loading = (state == STATE_RESERVE && !job_reread)
                       || (state == STATE_WRITE && write_pending != '0);
   assign removal_writes = take_exact && !(pop_valid && pop_defer);
@@ -1423,6 +1437,7 @@ module tm_update
                 post_leaf_level <= level;
                 leaf_case <= LEAF_EMPTY;
                 new_row <= receive_choice;
+                new_row_found <= receive_found;
                 state <= STATE_RESERVE;
               end
             end
@@ -1430,11 +1445,13 @@ module tm_update
               tail_data <= receive_row;
               tail_select <= tail_hash[7:0];
               new_row <= receive_choice;
+              new_row_found <= receive_found;
               for (int n = 0; n < 3; n++)
                 new_node[n] <= node_choice[n];
               if (!receive_row[ROW_VALID]) begin
                 leaf_case <= LEAF_MARKER;
                 new_row <= tail;
+                new_row_found <= 1'b1;
               end
               else if (post_leaf_level == depth_limit || resolved_equal)
                 leaf_case <= LEAF_APPEND;
@@ -1535,5 +1552,8 @@ module tm_update
 
   assert property (@(posedge clock) disable iff (!reset_n) !(group_issue && state == STATE_RESERVE && job == JOB_POST && take_exact))
     else $error("post write group issued in the cycle of a decision");
+
+  assert property (@(posedge clock) disable iff (!reset_n) !(state == STATE_RESERVE && row_missing))
+    else $error("post of handle %h finds no free receive row, %0d counted free", command[91:68], free_count);
 
 endmodule

@@ -1919,6 +1919,76 @@ module tagmatch_tb;
       fail($sformatf("%0d receives left after the marker refill", model.receives.size()));
   endtask
 
+  // an exact receive alone in its level-1 slot, whose removal leaves an empty marker
+  function automatic tm_command lone_receive();
+    int slot_count[int];
+    tm_command lone[$];
+    foreach (model.receives[i])
+      if (!model.receives[i].is_wildcard)
+        slot_count[hash_of(model.receives[i].key) >> 6]++;
+    foreach (model.receives[i])
+      if (!model.receives[i].is_wildcard && slot_count[hash_of(model.receives[i].key) >> 6] == 1)
+        lone.push_back(model.receives[i]);
+    if (lone.size() == 0)
+      return null;
+    return lone[random_below(lone.size())];
+  endfunction
+
+  // With every row holding a receive, a header takes the only receive of a level-1 slot, so
+  // its row becomes an empty marker and no row is free. A post exact to another slot reaches
+  // the update engine around that decision, at a later offset from pass to pass. A post taken after
+  // the decision must wait for the marker's reclaim and take that row, and the sweep at the
+  // end finds any receive whose row was given away.
+  task automatic case_marker_race();
+    int accepted;
+    int rejected;
+    int freed_first;
+    begin_case("marker_race");
+    accepted = 0;
+    rejected = 0;
+    freed_first = 0;
+    fill_exact(EXACT_ROWS);
+    for (int pass = 0; pass < 36; pass++) begin
+      tm_command target;
+      tm_command post;
+      logic [67:0] key;
+      int rejections;
+      target = lone_receive();
+      if (target == null) begin
+        fail("no receive is alone in its level-1 slot");
+        break;
+      end
+      do
+        key = random_key();
+      while ((hash_of(key) >> 6) == (hash_of(target.key) >> 6));
+      rejections = model.rejections;
+      wait_cycles(1 + pass % 3);
+      model.full_races_allowed = 1;
+      void'(post_exact(key, 2));
+      void'(send_header(target.key, pass / 3));
+      wait_until_sent();
+      post = model.last_command;
+      model.full_races_allowed = 0;
+      unknown_command(4'hf);
+      drain();
+      if (post.must_accept)
+        freed_first++;
+      if (model.rejections > rejections) begin
+        rejected++;
+        resume();
+        void'(post_exact(random_key()));
+        drain();
+      end
+      else
+        accepted++;
+    end
+    $display("marker race: %0d posts accepted, %0d rejected, %0d of them after a decision no later than their earliest take",
+             accepted, rejected, freed_first);
+    if (accepted == 0 || rejected == 0)
+      fail("the passes did not reach both sides of the decision");
+    sweep();
+  endtask
+
   // A header frees the oldest entry of a full list around the time that a wildcard post
   // reaches the update engine. The header is offered a step later on each pass, so that some
   // post is taken in the cycle in which the entry leaves. Such a post must be accepted, and
@@ -1979,6 +2049,7 @@ module tagmatch_tb;
     case_rejection_and_resume();
     case_table_churn();
     case_marker_reclaim();
+    case_marker_race();
   endtask
 
   // backpressure
