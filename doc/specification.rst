@@ -1427,7 +1427,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        and ``pass_race``
    * - ``config``
      - seed and depth limit changes with and without receives posted, bad
-       values, lookup enable, unknown commands, resume without rejection
+       values with and without receives posted, lookup enable, unknown
+       commands, resume without rejection
    * - ``core_reset``
      - a core reset alone in mid-traffic, valid held across its assertion
        and a transfer in the first cycle after it, case ``busy_leaf`` with

@@ -1367,10 +1367,10 @@ module tm_update
             COMMAND_CONFIGURE: begin
               if (!command[19])
                 lookup_enable <= command[20];
-              else if (command[18:16] == 3'd0 || command[18:16] > 3'd4)
-                status_data <= status_word(command_kind, STATUS_BAD_VALUE);
               else if (posted_exact != 10'd0 || entry_count != 6'd0)
                 status_data <= status_word(command_kind, STATUS_POSTED);
+              else if (command[18:16] == 3'd0 || command[18:16] > 3'd4)
+                status_data <= status_word(command_kind, STATUS_BAD_VALUE);
               else begin
                 hold_lookups <= 1'b1;
                 hold_count <= '0;

@@ -2391,6 +2391,19 @@ module tagmatch_tb;
     configure(16'h0, 7, 0, 1);
     drain();
 
+    // bad depth with a receive posted
+    begin_case("bad_depth_posted");
+    for (int depth = 0; depth < 8; depth++)
+      if (depth < 1 || depth > 4) begin
+        key = random_key();
+        handle = depth % 2 ? post_wild(key, 1, 0) : post_exact(key);
+        drain();
+        configure(16'(random32()), depth, 1, 0);
+        drain();
+        void'(send_header(key, 0, handle));
+        drain();
+      end
+
     begin_case("depth_limits");
     for (int depth = 1; depth <= 4; depth++) begin
       configure(16'(random32()), depth, 1, 1);

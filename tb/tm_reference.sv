@@ -547,7 +547,7 @@ package tm_reference;
         if (lookup_enable)
           lookups_confirmed_off = 0;
         expect_result(command, status_word(command.kind, STATUS_APPLIED));
-      end else if (new_depth < 1 || new_depth > 4) begin
+      end else if (most == 0 && (new_depth < 1 || new_depth > 4)) begin
         expect_result(command, status_word(command.kind, STATUS_BAD_VALUE));
       end else if (most == 0) begin
         seed = command.data[15:0];
