@@ -869,8 +869,9 @@ A header decided from the busy-leaf unit does not wait for its descent.
 
 In a list of two or more rows whose leaf is at level ``l``, an exact candidate
 in row ``r`` of the walk (the head is row 1) is in match-out at edge
-``l + 4 + r``, or two edges later when a wildcard entry also matches. The bound
-of 11 is therefore met up to row ``5 - l``, the head at level 4, in every
+``l + 4 + r``, one edge later when a younger wildcard entry also matches, and
+an older wildcard entry that wins is in match-out at edge ``l + 6 + r``. The
+bound of 11 is therefore met up to row ``5 - l``, the head at level 4, in every
 case. At the reset depth limit of 4 a list holds only receives whose hashes are
 equal in all 16 bits, so a longer walk needs a 16-bit collision between
 different keys. With a lower depth limit a list collects more keys, and a
