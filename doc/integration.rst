@@ -112,11 +112,12 @@ outline, so no NIC net can be routed over it below M9.
 Ports
 -----
 
-Every port is registered at the boundary, except each ready, which is also
-gated by the reset state behind its port. The budget is the time outside the
-block, counted from the mean clock arrival at the block's port registers. The
-NIC must deliver inputs within it and can use outputs after it. Inputs are
-timed against a ``BUFx2_ASAP7_75t_R`` driver and outputs against a 5 fF load.
+Every port is registered at the boundary, except each ready and
+``match_valid``, which are also gated by the reset state behind their port.
+The budget is the time outside the block, counted from the mean clock arrival
+at the block's port registers. The NIC must deliver inputs within it and can
+use outputs after it. Inputs are timed against a ``BUFx2_ASAP7_75t_R``
+driver and outputs against a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -196,11 +197,11 @@ high.
    * - reset alone
      - effect at the ports
    * - ``core_rst_n``
-     - ``hdr_ready`` and ``host_cmd_ready`` fall at once. Headers in flight
-       are dropped without a result and the command FIFO is flushed. After the
-       release the tables are initialised. ``hdr_ready`` rises after the
-       259th ``core_clk`` edge from the release, and ``host_cmd_ready`` three
-       or four ``host_clk`` edges later.
+     - ``hdr_ready``, ``host_cmd_ready`` and ``match_valid`` fall at once.
+       Headers in flight are dropped without a result and the command FIFO is
+       flushed. After the release the tables are initialised. ``hdr_ready``
+       rises after the 259th ``core_clk`` edge from the release, and
+       ``host_cmd_ready`` three or four ``host_clk`` edges later.
    * - ``host_rst_n``
      - ``host_cmd_ready`` falls at once. Commands that the core has not
        started are dropped. The tables, headers in flight and match-out are

@@ -4,8 +4,9 @@ Interface
 The tag-matching engine (top module ``tagmatch``) has three valid/ready
 interfaces, two clocks with their resets, and the scan ports. A transfer
 takes place at a rising edge of the interface's clock where both valid and
-ready are high. Every output is driven from a register, except each ready,
-which is also gated by the reset state of the logic behind it (see Resets).
+ready are high. Every output is driven from a register, except each ready
+and ``match_valid``, which are also gated by the reset state of the logic
+behind them (see Resets).
 
 Ports
 -----
@@ -475,7 +476,8 @@ after the pin rises. Each ready is the AND of its port register and the
 asserted reset state of every domain behind the port, so it falls at the
 reset's assertion without a clock edge. ``host_cmd_ready`` also falls with
 ``core_rst_n``, through a host-domain synchronizer that asserts on either
-reset.
+reset. ``match_valid`` is gated by the core reset state in the same way, so it
+falls at the assertion of ``core_rst_n``.
 
 The readies rise again at the edges below. Edge 1 is the first
 rising edge of the named clock after the reset pin rises.
