@@ -6,7 +6,11 @@ interfaces, two clocks with their resets, and the scan ports. A transfer
 takes place at a rising edge of the interface's clock where both valid and
 ready are high. Every output is driven from a register, except each ready
 and ``match_valid``, which are also gated by the reset state of the logic
-behind them (see Resets).
+behind them (see Resets). Once ``match_valid`` is high, it and ``match_data``
+hold until the edge at which the result is taken, unless a core reset is
+asserted first. The engine asks no such hold of ``hdr_valid`` and
+``host_cmd_valid``, and an offer may be withdrawn before it is taken, also at
+a reset.
 
 Ports
 -----
