@@ -517,4 +517,5 @@ Clocks
 
 The functional clocks are given with the ports. The periods of both modes and
 the clock uncertainties are given in the specification, section Clocks and
-modes.
+modes. ``host_clk`` may be slower than 600 MHz. The release edges in Resets
+are those at 600 MHz with ``core_clk`` at 900 MHz.
