@@ -483,8 +483,11 @@ reset's assertion without a clock edge. ``host_cmd_ready`` also falls with
 reset. ``match_valid`` is gated by the core reset state in the same way, so it
 falls at the assertion of ``core_rst_n``.
 
-The readies rise again at the edges below. Edge 1 is the first
-rising edge of the named clock after the reset pin rises.
+The readies rise again at the edges below, given for each reset alone. Edge 1
+is the first rising edge of the named clock after the reset pin rises. When
+the two resets overlap, ``hdr_ready`` rises as after ``core_rst_n`` alone, and
+``host_cmd_ready`` rises once both releases are complete as the table gives
+them, at an edge that is otherwise free.
 
 .. list-table::
    :header-rows: 1
