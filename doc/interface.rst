@@ -170,6 +170,7 @@ Host commands
 
 ``host_cmd_data[127:124]`` gives the command kind. Posts produce no result
 unless they are rejected. Every other command produces one status result.
+Bits that the table or paragraph of a command below does not name are ignored.
 
 .. list-table::
    :header-rows: 1
