@@ -253,9 +253,12 @@ Configure (kind 3):
 
 A configure with tree update set is applied only while no receive is posted
 (no exact receive and no wildcard entry). Otherwise nothing in it is applied
-and its status is ``rejected, receives posted``. With tree update set and no
-receive posted, a depth limit outside 1 to 4 rejects the whole command with
-status ``bad value``. Otherwise the configure takes ``hdr_ready`` low and
+and its status is ``rejected, receives posted``. It is checked as a post is
+(see Capacity and rejection). A receive taken by a decision at or before the
+third rising ``core_clk`` edge after the configure's FIFO write no longer
+counts, and after that edge either status may occur. With tree update set
+and no receive posted, a depth limit outside 1 to 4 rejects the whole command
+with status ``bad value``. Otherwise the configure takes ``hdr_ready`` low and
 waits until no lookup is in flight. It then writes the seed, the depth limit
 and the enables together, so every lookup runs under one setting. The enables
 of a configure with tree update clear are applied at once, and its seed and
