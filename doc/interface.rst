@@ -98,7 +98,7 @@ Ports
      - in
      - 8
      - core_clk, host_clk
-     - scan chain inputs
+     - scan chain inputs, ignored while ``scan_en`` is low
    * - ``scan_out``
      - out
      - 8
