@@ -1442,13 +1442,29 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
 
 The workload runs one window for each of eight seeds, counted up from the
 run's seed (``+seeds=N`` changes the count). Each window starts from a reset
-of both domains and first posts receives so that most headers match. It then
-offers a header every cycle and a post every eight core cycles for 2,000
-cycles, with ``match_ready`` high. The run prints each window's figures and
-then the worst of each over the windows, which sign-off reads as
-``bench_matches_per_kcycle``, ``bench_posts_per_kcycle`` and
-``bench_latency_cycles``. The first window gives the activity for the power
-analysis.
+of both domains and first posts 496 receives: 24 pairs of exact receives whose
+keys share a hash, 432 exact receives of random keys and ``WILD_ENTRIES - 8``
+wildcard entries (16) of random keys and flags. It then offers a header every
+cycle, starting 49 to 56 cycles before the window, and a post every eight core
+cycles, starting 4 cycles before it, with ``match_ready`` high. The window
+lasts 2,000 cycles.
+
+Each header carries the key of a posted receive that no earlier header takes
+and that the reference model counts as surely committed, or a random key,
+which misses, when no such receive is left. A post of the window counts as
+surely committed only at its latest commit, 50 cycles after that of the post
+before it, or once a header takes it or a later post, so the window's posts
+add one such receive about every 50 cycles. Every header therefore matches
+until the receives posted first are used up, 750 to 1,000 cycles into the
+window, and almost every later header misses. For every seed of the run 536
+headers match, 44% to 46% of the 1,159 to 1,213 headers taken, and 211
+receives are left posted at the end of the window, so the window does not
+reach a steady state of the table.
+
+The run prints each window's figures and then the worst of each over the
+windows, which sign-off reads as ``bench_matches_per_kcycle``,
+``bench_posts_per_kcycle`` and ``bench_latency_cycles``. The first window
+gives the activity for the power analysis.
 
 .. list-table::
    :header-rows: 1
