@@ -4,8 +4,13 @@ Interface
 The tag-matching engine (top module ``tagmatch``) has three valid/ready
 interfaces, two clocks with their resets, and the scan ports. A transfer
 takes place at a rising edge of the interface's clock where both valid and
-ready are high. Every output is driven from a register, except each ready,
-which is also gated by the reset state of the logic behind it (see Resets).
+ready are high. Every output is driven from a register, except each ready
+and ``match_valid``, which are also gated by the reset state of the logic
+behind them (see Resets). Once ``match_valid`` is high, it and ``match_data``
+hold until the edge at which the result is taken, unless a core reset is
+asserted first. The engine asks no such hold of ``hdr_valid`` and
+``host_cmd_valid``, and an offer may be withdrawn before it is taken, also at
+a reset.
 
 Ports
 -----
@@ -93,7 +98,7 @@ Ports
      - in
      - 8
      - core_clk, host_clk
-     - scan chain inputs
+     - scan chain inputs, ignored while ``scan_en`` is low
    * - ``scan_out``
      - out
      - 8
@@ -165,6 +170,7 @@ Host commands
 
 ``host_cmd_data[127:124]`` gives the command kind. Posts produce no result
 unless they are rejected. Every other command produces one status result.
+Bits that the table or paragraph of a command below does not name are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +253,12 @@ Configure (kind 3):
 
 A configure with tree update set is applied only while no receive is posted
 (no exact receive and no wildcard entry). Otherwise nothing in it is applied
-and its status is ``rejected, receives posted``. With tree update set and no
-receive posted, a depth limit outside 1 to 4 rejects the whole command with
-status ``bad value``. Otherwise the configure takes ``hdr_ready`` low and
+and its status is ``rejected, receives posted``. It is checked as a post is
+(see Capacity and rejection). A receive taken by a decision at or before the
+third rising ``core_clk`` edge after the configure's FIFO write no longer
+counts, and after that edge either status may occur. With tree update set
+and no receive posted, a depth limit outside 1 to 4 rejects the whole command
+with status ``bad value``. Otherwise the configure takes ``hdr_ready`` low and
 waits until no lookup is in flight. It then writes the seed, the depth limit
 and the enables together, so every lookup runs under one setting. The enables
 of a configure with tree update clear are applied at once, and its seed and
@@ -479,7 +488,9 @@ Both resets are asynchronous and active low. The core domain has a reset
 synchronizer that asserts at once and releases two edges of ``core_clk``
 after the pin rises. Each ready is the AND of its port register and the
 reset state of the logic behind the port. ``hdr_ready`` therefore falls at
-the assertion of ``core_rst_n`` without a clock edge.
+the assertion of ``core_rst_n`` without a clock edge. ``match_valid`` is gated
+by the core reset state in the same way, so it also falls at the assertion of
+``core_rst_n``.
 
 The host side takes both resets through a two-flop synchronizer, for the
 assertion as well as the release, because the write pointer and the entry
@@ -491,8 +502,11 @@ therefore still be taken at the first two edges (three in the second case),
 while the write side is not yet in reset. Its outcome is given in Where
 requests meet.
 
-The readies rise again at the edges below. Edge 1 is the first
-rising edge of the named clock after the reset pin rises.
+The readies rise again at the edges below, given for each reset alone. Edge 1
+is the first rising edge of the named clock after the reset pin rises. When
+the two resets overlap, ``hdr_ready`` rises as after ``core_rst_n`` alone, and
+``host_cmd_ready`` rises once both releases are complete as the table gives
+them, at an edge that is otherwise free.
 
 .. list-table::
    :header-rows: 1
@@ -525,4 +539,5 @@ Clocks
 
 The functional clocks are given with the ports. The periods of both modes and
 the clock uncertainties are given in the specification, section Clocks and
-modes.
+modes. ``host_clk`` may be slower than 600 MHz. The release edges in Resets
+are those at 600 MHz with ``core_clk`` at 900 MHz.
