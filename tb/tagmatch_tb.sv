@@ -2750,6 +2750,54 @@ module tagmatch_tb;
     end
   endtask
 
+  // Three keys of one hash share a list, beside two keys whose hashes differ from it in h[0]
+  // and in h[2]. Headers on the list queue behind a held match-out while posts append to it,
+  // and match-out is then released at once or at random, so that a walk whose tail the
+  // appends have moved reaches its candidate as the unit's refill read of that row returns.
+  task automatic case_refill_race();
+    begin_case("refill_race");
+    for (int variant = 0; variant < 20; variant++) begin
+      logic [15:0] hash;
+      logic [67:0] keys[5];
+      hash = free_hash(16'(random32()));
+      for (int i = 0; i < 3; i++)
+        keys[i] = key_for_hash(hash);
+      keys[3] = key_for_hash(hash ^ 16'h0001);
+      keys[4] = key_for_hash(hash ^ 16'h0004);
+      for (int i = 0; i < 10; i++)
+        void'(post_exact(keys[random_below(4)]));
+      drain();
+      for (int round = 0; round < 8; round++) begin
+        int posts;
+        int span;
+        repeat (4 + random_below(8))
+          void'(send_header(keys[random_below(4)]));
+        wait_cycles(random_below(20));
+        stall_hold = 1;
+        posts = 4 + random_below(12);
+        span = 50 + random_below(150);
+        for (int i = 0; i < posts; i++) begin
+          logic [67:0] key;
+          bit any_source;
+          key = keys[random_below(5)];
+          any_source = chance(50);
+          if (chance(10) && model.live_count(1, 0) < wild_entries - 8)
+            void'(post_wild(key, any_source, !any_source || chance(50), span / posts / 2));
+          else
+            void'(post_exact(key, span / posts / 2));
+        end
+        wait_cycles(span);
+        stall_hold = 0;
+        stall_percent = chance(50) ? 50 : 0;
+        repeat (random_below(8))
+          void'(send_header(keys[random_below(4)]));
+      end
+      stall_percent = 0;
+      drain();
+      sweep();
+    end
+  endtask
+
   task automatic test_same_key();
     logic [67:0] key;
     start_up();
@@ -2768,6 +2816,8 @@ module tagmatch_tb;
       case_writeback_race();
     if (case_wanted("append_under_walk"))
       case_append_under_walk();
+    if (case_wanted("refill_race"))
+      case_refill_race();
     if (case_wanted("twin_walk"))
       case_twin_walk();
   endtask
