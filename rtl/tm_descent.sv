@@ -665,7 +665,13 @@ module tm_descent
     assert property (@(posedge clock) disable iff (!reset_n) !(restart[c] && parked_q && leaf_fetching))
       else $error("context %0d restarts from the busy leaf while it still fetches", c);
 
-    assert property (@(posedge clock) disable iff (!reset_n) !(held_candidate && $past(held_candidate) && !leaf_hit[c]))
+    // $past of this flag is sampled in the bench after the busy leaf's flops have moved at
+    // the same edge, so the previous cycle is kept in a flop of its own.
+    logic held_last;
+    always_ff @(posedge clock)
+      held_last <= held_candidate;
+
+    assert property (@(posedge clock) disable iff (!reset_n) !(held_candidate && held_last && !leaf_hit[c]))
       else $error("context %0d walk candidate %0d is held by the busy leaf without a match bit", c, walk_row);
 
   end
