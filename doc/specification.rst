@@ -401,18 +401,22 @@ Each case has one rule:
   the next cycle and frees that row, or clears its valid bit when it leaves
   an empty marker, so the rule above empties the unit at the edge that ends
   the write cycle, with no decision from the unit in that cycle.
-* A walk candidate that is also a head row is not decided until the bits for
-  that row are set, one cycle later, so that head rows are taken only from
-  the unit. A context accepted at the edge at which a head row is captured is
-  compared with that row.
+* A walk candidate that is also a head row, or that a head read of the unit
+  returns in that cycle, is not decided until the bits for that row are set,
+  so that head rows are taken only from the unit. The returned row is
+  captured at the end of its cycle and has its bits one cycle later. The hold
+  is formed from the unit's read registers, so it also applies to a returned
+  row that the unit does not keep. A context accepted at the edge at which a
+  head row is captured is compared with that row.
 * A post's write group is never issued in the cycle of a decision. The unit
   makes no decision in a cycle in which a post's group is ready to be issued,
   and a decision from a walk in that cycle goes first while the post waits a
   cycle. Posts therefore keep their rate while the unit decides every cycle.
 
-A tail or a head row can therefore be freed or cleared only while the unit
-is clean, because every walk that could take it is held while the tail is
-dirty.
+A walk therefore never takes a head row. A walk ends at its own tail, which
+is the unit's tail or a row before it, so it takes the unit's tail only when
+that is its own tail, and such a walk is held while the tail is dirty. A tail
+or a head row can therefore be freed or cleared only while the unit is clean.
 
 A post that appends to the unit's list writes ``T.next = R`` and
 ``R.next = T.next`` from ``tail_data`` (see Deferred tail). At the post's

@@ -136,6 +136,8 @@ module tagmatch
   logic [23:0]                         leaf_handle;
   logic [LEAF_ROWS-1:0]                head_valid;
   logic [LEAF_ROWS-1:0][8:0]           head_row;
+  logic                                head_return;
+  logic [8:0]                          head_return_row;
   logic                                pop_valid;
   logic                                pop_defer;
   logic                                leaf_dirty;
@@ -256,6 +258,8 @@ module tagmatch
     .leaf_sequence       (leaf_sequence),
     .head_valid          (head_valid),
     .head_row            (head_row),
+    .head_return         (head_return),
+    .head_return_row     (head_return_row),
     .leaf_tail_row       (leaf_tail_row),
     .leaf_dirty          (leaf_dirty),
     .leaf_fetching       (leaf_fetching),
@@ -397,6 +401,8 @@ module tagmatch
     .leaf_handle        (leaf_handle),
     .head_valid         (head_valid),
     .head_row           (head_row),
+    .head_return        (head_return),
+    .head_return_row    (head_return_row),
     .pop_valid          (pop_valid),
     .pop_defer          (pop_defer),
     .pop_row            (pop_row),

@@ -22,6 +22,8 @@ module tm_busy_leaf
   output logic [23:0]                          leaf_handle,
   output logic [LEAF_ROWS-1:0]                 head_valid,
   output logic [LEAF_ROWS-1:0][8:0]            head_row,
+  output logic                                 head_return,
+  output logic [8:0]                           head_return_row,
 
   output logic                                 pop_valid,
   output logic                                 pop_defer,
@@ -370,6 +372,12 @@ module tm_busy_leaf
                     && fresh_data[ROW_KEY +: 68] == context_key[c]
                     && sequence_older(fresh_data[ROW_SEQUENCE +: 24], context_view[c]);
   end
+
+  // A walk must not decide on a row that can become a head row at this edge. The flag
+  // covers every head_accept and is formed from registers only, to keep the read data out
+  // of the decision.
+  assign head_return = read_active && !read_tail && read_granted[read_row[8]] && state == LEAF_READY;
+  assign head_return_row = read_row;
 
   // the returned row goes into the slot after the last one in use
   logic [R-1:0] append_slot;

@@ -73,6 +73,8 @@ module tm_descent
   input  logic [CONTEXTS-1:0][23:0]               leaf_sequence,
   input  logic [LEAF_ROWS-1:0]                    head_valid,
   input  logic [LEAF_ROWS-1:0][8:0]               head_row,
+  input  logic                                    head_return,
+  input  logic [8:0]                              head_return_row,
   input  logic [8:0]                              leaf_tail_row,
   input  logic                                    leaf_dirty,
   input  logic                                    leaf_fetching,
@@ -739,11 +741,14 @@ module tm_descent
         if (previous_ok && previous == group_receive_row[r])
           oldest_restart = 1'b1;
       end
-    // A walk candidate that the busy leaf holds is taken from there, a cycle later. A walk
-    // on the busy leaf's list waits while the tail row in its bank is stale.
+    // A walk candidate that the busy leaf holds, or that its read returns in this cycle, is
+    // taken from there once its match bit is set. A walk on the busy leaf's list waits while
+    // the tail row in its bank is stale.
     for (int i = 0; i < LEAF_ROWS; i++)
       if (found_ok && head_valid[i] && current == head_row[i])
         oldest_restart = 1'b1;
+    if (found_ok && head_return && current == head_return_row)
+      oldest_restart = 1'b1;
     if (tail_ok && leaf_dirty && tail == leaf_tail_row)
       oldest_restart = 1'b1;
   end
