@@ -1439,7 +1439,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
        and the busy-leaf unit's races: ``load_post_race``,
-       ``tail_taken_by_walk``, ``writeback_race`` and ``twin_walk``
+       ``tail_taken_by_walk``, ``writeback_race``, ``refill_race`` and
+       ``twin_walk``
    * - ``workload``
      - the sustained workload below
 
