@@ -73,6 +73,8 @@ module tm_descent
   input  logic [CONTEXTS-1:0][23:0]               leaf_sequence,
   input  logic [LEAF_ROWS-1:0]                    head_valid,
   input  logic [LEAF_ROWS-1:0][8:0]               head_row,
+  input  logic                                    head_return,
+  input  logic [8:0]                              head_return_row,
   input  logic [8:0]                              leaf_tail_row,
   input  logic                                    leaf_dirty,
   input  logic                                    leaf_fetching,
@@ -665,7 +667,13 @@ module tm_descent
     assert property (@(posedge clock) disable iff (!reset_n) !(restart[c] && parked_q && leaf_fetching))
       else $error("context %0d restarts from the busy leaf while it still fetches", c);
 
-    assert property (@(posedge clock) disable iff (!reset_n) !(held_candidate && $past(held_candidate) && !leaf_hit[c]))
+    // $past of this flag is sampled in the bench after the busy leaf's flops have moved at
+    // the same edge, so the previous cycle is kept in a flop of its own.
+    logic held_last;
+    always_ff @(posedge clock)
+      held_last <= held_candidate;
+
+    assert property (@(posedge clock) disable iff (!reset_n) !(held_candidate && held_last && !leaf_hit[c]))
       else $error("context %0d walk candidate %0d is held by the busy leaf without a match bit", c, walk_row);
 
   end
@@ -733,11 +741,14 @@ module tm_descent
         if (previous_ok && previous == group_receive_row[r])
           oldest_restart = 1'b1;
       end
-    // A walk candidate that the busy leaf holds is taken from there, a cycle later. A walk
-    // on the busy leaf's list waits while the tail row in its bank is stale.
+    // A walk candidate that the busy leaf holds, or that its read returns in this cycle, is
+    // taken from there once its match bit is set. A walk on the busy leaf's list waits while
+    // the tail row in its bank is stale.
     for (int i = 0; i < LEAF_ROWS; i++)
       if (found_ok && head_valid[i] && current == head_row[i])
         oldest_restart = 1'b1;
+    if (found_ok && head_return && current == head_return_row)
+      oldest_restart = 1'b1;
     if (tail_ok && leaf_dirty && tail == leaf_tail_row)
       oldest_restart = 1'b1;
   end
