@@ -1441,10 +1441,18 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
 
 The workload runs one window for each of eight seeds, counted up from the
 run's seed (``+seeds=N`` changes the count). Each window starts from a reset
-of both domains and first posts receives so that most headers match. It then
-offers a header every cycle and a post every eight core cycles for 2,000
-cycles, with ``match_ready`` high. The run prints each window's figures and
-then the worst of each over the windows, which sign-off reads as
+of both domains and posts 250 exact receives of random keys. It then offers a
+header every cycle and a post every eight core cycles, with ``match_ready``
+high, and measures the 6,000 cycles that start 300 cycles later. A header
+carries the key of a posted receive with a chance of one in 1,000 for each
+receive posted, so about a quarter of the headers match and the posted count
+settles where removals keep pace with posts. The posts are mostly exact
+receives of new random keys, with some of the hash of a posted receive and
+some wildcards. Each removal from a level-1 list leaves an empty marker, and
+the window is long enough for the table to reach its steady state of
+markers and free rows, which takes about 3,500 cycles. The run prints the
+results and posts of each 1,000 cycles of a window, each window's figures
+and then the worst of each over the windows, which sign-off reads as
 ``bench_matches_per_kcycle``, ``bench_posts_per_kcycle`` and
 ``bench_latency_cycles``. The first window gives the activity for the power
 analysis.

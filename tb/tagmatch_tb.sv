@@ -366,6 +366,8 @@ module tagmatch_tb;
   int window_end = -1;
   int window_results = 0;
   int window_posts = 0;
+  int window_posts_by_kcycle[int];
+  int window_results_by_kcycle[int];
   int window_latency_max = 0;
   int window_uncontended = 0;
   int window_latency_count[int];
@@ -617,8 +619,10 @@ module tagmatch_tb;
                        latency_limit_by_message[message]));
       latency_limit_by_message.delete(message);
     end
-    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
       window_results++;
+      window_results_by_kcycle[(cycle - window_start) / 1000]++;
+    end
     if (window_start >= 0 && header.accept_cycle >= window_start && header.accept_cycle < window_end &&
         header.contended) begin
       if (window_contended.exists(header.contention_kind))
@@ -680,11 +684,19 @@ module tagmatch_tb;
     header_idle = -1;
   endfunction
 
-  // workload headers
+  // Workload headers take a posted key with a chance of one in 1,000 for each receive posted.
+  // Back-to-back posts keep pushing the model's latest commit out, so a receive that entered
+  // the FIFO long ago is also a target. The model allows a miss on it while it is not surely
+  // committed.
+  localparam int STREAM_SETTLED = 200;
+
   function automatic logic [67:0] stream_key();
     tm_command eligible[$];
+    if (random_below(1000) >= model.receives.size())
+      return random_key();
     foreach (model.receives[i])
-      if (model.receives[i].wanted_by == 0 && model.surely_visible(model.receives[i], cycle))
+      if (model.receives[i].wanted_by == 0 && model.receives[i].uncertain == 0 &&
+          (model.surely_visible(model.receives[i], cycle) || cycle - model.receives[i].entry_cycle > STREAM_SETTLED))
         eligible.push_back(model.receives[i]);
     if (eligible.size() == 0)
       return random_key();
@@ -723,8 +735,10 @@ module tagmatch_tb;
                  host_cmd_data[127:124], host_cmd_data[91:68], host_cmd_data[67:0]);
       check(model.command_entered(host_cmd_data, cycle));
       if (window_start >= 0 && cycle >= window_start && cycle < window_end &&
-          model.last_command.accepted)
+          model.last_command.accepted) begin
         window_posts++;
+        window_posts_by_kcycle[(cycle - window_start) / 1000]++;
+      end
     end
   endfunction
 
@@ -2836,13 +2850,20 @@ module tagmatch_tb;
 
   int workload_seeds = 8;
 
+  // The window starts after the lead and ends well after the free rows have run out, which
+  // takes about 3,500 cycles from a table of 250 receives.
+  localparam int WORKLOAD_PREFILL = 250;
+  localparam int WORKLOAD_LEAD = 300;
+  localparam int WORKLOAD_CYCLES = 6000;
+
   // one window from a fresh reset; returns results, posts and latency
   task automatic workload_window(output int results, output int posts, output int latency);
-    int exact_prefill;
     int headers;
     start_up();
     window_results = 0;
     window_posts = 0;
+    window_posts_by_kcycle.delete();
+    window_results_by_kcycle.delete();
     window_latency_max = 0;
     window_uncontended = 0;
     window_latency_count.delete();
@@ -2853,34 +2874,30 @@ module tagmatch_tb;
     window_refused_run = 0;
     window_refused_run_max = 0;
     slow_reports = 0;
-    for (int i = 0; i < 24; i++) begin
-      logic [15:0] hash;
-      hash = 16'(random32());
-      void'(post_exact(key_for_hash(hash)));
-      void'(post_exact(key_for_hash(hash)));
-      throttle(16);
-    end
-    exact_prefill = EXACT_ROWS - 32;
-    for (int i = 48; i < exact_prefill; i++) begin
+    for (int i = 0; i < WORKLOAD_PREFILL; i++) begin
       void'(post_exact(random_key()));
       throttle(16);
     end
-    for (int i = 0; i < wild_entries - 8; i++)
-      void'(post_wild(random_key(), chance(50), chance(50)));
     drain();
     $display("workload: %0d receives posted before the window", model.receives.size());
     headers = model.header_count;
-    window_start = cycle + 48;
+    window_start = cycle + WORKLOAD_LEAD;
     window_start += 8 - window_start % 8;
-    window_end = window_start + 2000;
+    window_end = window_start + WORKLOAD_CYCLES;
     stream_headers = 1;
-    while (cycle < window_start - 8)
-      @(core_sampled);
     workload_posting = 1;
     while (cycle < window_end)
       @(core_sampled);
     stream_headers = 0;
     workload_posting = 0;
+    begin
+      string spread;
+      spread = "";
+      foreach (window_results_by_kcycle[part])
+        spread = {spread, $sformatf(" %0d/%0d", window_results_by_kcycle[part], window_posts_by_kcycle[part])};
+      $display("workload: results/posts in each 1000 cycles%s, %0d receives posted and %0d posts owed by the host at the end",
+               spread, model.receives.size(), posts_due + command_queue.size() + command_presenting);
+    end
     posts_due = 0;
     drain();
     $display("workload: %0d header results and %0d posts in %0d cycles, %0d uncontended headers, %0d headers",
