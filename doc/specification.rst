@@ -86,10 +86,13 @@ points to. It holds ``[8:1]`` its bin and ``[10:9]`` its slot. A removal that
 empties a level-1 list writes the marker into the receive row instead of
 writing the bin table, because the bin table is the busiest memory. A
 lookup that reaches a marker misses. A post that reaches a marker takes its
-row. Markers are reclaimed (the bin slot cleared and the row freed) by the
-update engine while fewer than 8 receive rows are free. A reclaim reads and
-writes the bin row, so it runs only in cycles in which no command is waiting,
-and goes ahead of a command only when no free row is left.
+row. A post that writes its bin row and needs a new row takes the row of a
+marker in another slot of that bin row ahead of a free row, and clears that
+slot in the same write. Other markers are reclaimed (the bin slot cleared and
+the row freed) by the update engine while fewer than 8 receive rows are free.
+A reclaim reads and writes the bin row, so it runs only in cycles in which no
+command is waiting, and goes ahead of a command only when no free row is
+left.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -640,7 +643,12 @@ A post exact descends like a lookup from its hash. It then writes one group:
        first new node
 
 The resolved hash of a leaf is taken from its tail's key. A new row is taken
-from the receive bank that does not hold the tail where it can be. A post
+from the receive bank that does not hold the tail where it can be. When the
+leaf is at level 1 and another slot of the bin row points to a marker, as
+the marker bitmap shows, ``R`` is that marker's row instead. The bin write
+of the group then also clears that slot, and no free row is taken. Without
+this, markers of level-1 removals take up the spare rows of a table in
+steady traffic, and nearly every post waits for a reclaim. A post
 wildcard writes its flop entry and its payload row. The post is committed,
 and the counter advanced, in the cycle of its write group. When the busy-leaf
 unit holds the tail as the group is issued, ``T`` and ``R.next`` are written
@@ -1572,48 +1580,48 @@ Every run of the sign-off testbench passes in this build:
      - least margin to the latest edge
    * - ``directed``
      - 3,880
-     - 6 to 96
+     - 6 to 80
      - 32
    * - ``random``
-     - 1,520
-     - 7 to 72
-     - 26
+     - 1,456
+     - 7 to 87
+     - 28
    * - ``wildcard``
-     - 1,399
+     - 1,404
      - 6 to 60
-     - 27
+     - 35
    * - ``full``
      - 2,641
-     - 6 to 91
-     - 34
+     - 6 to 86
+     - 33
    * - ``backpressure``
-     - 887
-     - 6 to 421
-     - 26
+     - 874
+     - 6 to 210
+     - 28
    * - ``sequence``
      - 920
-     - 6 to 89
-     - 37
+     - 6 to 46
+     - 39
    * - ``config``
-     - 559
-     - 6 to 82
-     - 28
-   * - ``core_reset``
-     - 712
-     - 6 to 71
+     - 534
+     - 6 to 74
      - 29
+   * - ``core_reset``
+     - 721
+     - 7 to 78
+     - 31
    * - ``host_reset``
-     - 785
-     - 6 to 91
+     - 805
+     - 6 to 82
      - 29
    * - ``same_key``
      - 3,136
      - 8 to 76
      - 29
    * - ``workload``
-     - 5,976
-     - 6 to 68
-     - 29
+     - 8,304
+     - 6 to 42
+     - 33
 
 Commits more than 50 cycles after the FIFO write are posts queued behind
 other commands, whose bound runs from the end of the command before them.

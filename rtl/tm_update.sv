@@ -172,6 +172,7 @@ module tm_update
   logic [125:0]       tail_data;
   logic [2:0]         split_level;
   logic [8:0]         new_row;
+  logic               spare_taken;
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
@@ -599,6 +600,36 @@ module tm_update
     end
   end
 
+  // A post that writes its bin row takes the row of a marker in another slot of that row
+  // ahead of a free row, and clears that slot in the same write. Markers are then reclaimed
+  // by the posts themselves, without the bin read and write of a reclaim.
+  logic       spare_valid;
+  logic [1:0] spare_slot;
+  logic [8:0] spare_row;
+  logic       spare_use;
+  logic       spare_clear;
+  logic [8:0] post_row;
+
+  always_comb begin
+    logic [10:0] slot;
+    spare_valid = 1'b0;
+    spare_slot = '0;
+    spare_row = '0;
+    for (int k = 3; k >= 0; k--) begin
+      slot = leaf_row[k*11 +: 11];
+      if (2'(k) != hash_select(post_hash[7:0], 3'd1) && slot[10:9] == 2'b10 && marker[slot[8:0]]) begin
+        spare_valid = 1'b1;
+        spare_slot = 2'(k);
+        spare_row = slot[8:0];
+      end
+    end
+  end
+
+  assign spare_use = state == STATE_RESERVE && job == JOB_POST && post_leaf_level == 3'd1 && leaf_case != LEAF_MARKER
+                  && spare_valid;
+  assign spare_clear = (state == STATE_RESERVE) ? spare_use : spare_taken;
+  assign post_row = spare_use ? spare_row : new_row;
+
   // writes of one group
   logic [5:0]                 job_write;
   logic [5:0][2:0]            job_memory;
@@ -640,7 +671,9 @@ module tm_update
         if (leaf_case == LEAF_SPLIT)
           job_tree_data[0] = tree_slot_write(leaf_row, hash_select(post_hash[7:0], post_leaf_level), {1'b0, new_node[0]});
         else
-          job_tree_data[0] = tree_slot_write(leaf_row, hash_select(post_hash[7:0], post_leaf_level), {2'b10, new_row});
+          job_tree_data[0] = tree_slot_write(leaf_row, hash_select(post_hash[7:0], post_leaf_level), {2'b10, post_row});
+        if (spare_clear)
+          job_tree_data[0] = tree_slot_write(job_tree_data[0], spare_slot, 11'd0);
         for (int n = 0; n < 3; n++)
           if (leaf_case == LEAF_SPLIT && 2'(n) < new_node_needed) begin
             node = new_node[n];
@@ -652,22 +685,22 @@ module tm_update
             else
               job_tree_data[1 + n] = tree_slot_write(
                 tree_slot_write(44'd0, hash_select(tail_select, split_level), {2'b10, tail}),
-                hash_select(post_hash[7:0], split_level), {2'b10, new_row});
+                hash_select(post_hash[7:0], split_level), {2'b10, post_row});
           end
         job_write[4] = 1'b1;
-        job_memory[4] = 3'(MEMORY_RECEIVE + new_row[8]);
-        job_address[4] = new_row[7:0];
+        job_memory[4] = 3'(MEMORY_RECEIVE + post_row[8]);
+        job_address[4] = post_row[7:0];
         job_receive_data[0][ROW_VALID] = 1'b1;
         job_receive_data[0][ROW_KEY +: 68] = command[67:0];
         job_receive_data[0][ROW_SEQUENCE +: 24] = sequence_counter;
         job_receive_data[0][ROW_HANDLE +: 24] = command[91:68];
-        job_receive_data[0][ROW_NEXT +: 9] = (leaf_case == LEAF_APPEND) ? tail_link : new_row;
+        job_receive_data[0][ROW_NEXT +: 9] = (leaf_case == LEAF_APPEND) ? tail_link : post_row;
         if (leaf_case == LEAF_APPEND) begin
           job_write[5] = 1'b1;
           job_memory[5] = 3'(MEMORY_RECEIVE + tail[8]);
           job_address[5] = tail[7:0];
           job_receive_data[1] = tail_current;
-          job_receive_data[1][ROW_NEXT +: 9] = new_row;
+          job_receive_data[1][ROW_NEXT +: 9] = post_row;
         end
       end
       JOB_RECLAIM: begin
@@ -775,7 +808,7 @@ module tm_update
       free_count_next = free_count_next + 10'd1;
     if (group_last && job == JOB_RECLAIM)
       free_count_next = free_count_next + 10'd1;
-    if (post_commit && leaf_case != LEAF_MARKER)
+    if (post_commit && leaf_case != LEAF_MARKER && !spare_taken)
       free_count_next = free_count_next - 10'd1;
     posted_exact_next = posted_exact;
     if (take_exact)
@@ -798,7 +831,7 @@ module tm_update
 
   assign sequence_stepping = group_last && (job == JOB_POST || job == JOB_WILD);
   assign rows_back = 2'(release_receive_valid) + 2'(group_last && job == JOB_RECLAIM);
-  assign rows_taken = post_commit && leaf_case != LEAF_MARKER;
+  assign rows_taken = post_commit && leaf_case != LEAF_MARKER && !spare_taken;
   assign posted_full = posted_exact == 10'd512 || (posted_exact == 10'd511 && post_commit);
 
   always_comb begin
@@ -899,8 +932,8 @@ module tm_update
 
   assign receive_set = release_receive_valid || (group_last && job == JOB_RECLAIM);
   assign receive_set_row = release_receive_valid ? release_receive_row : reclaim_row;
-  assign receive_clear = post_commit && leaf_case != LEAF_MARKER;
-  assign marker_clear = (post_commit && leaf_case == LEAF_MARKER) || (group_last && job == JOB_RECLAIM);
+  assign receive_clear = post_commit && leaf_case != LEAF_MARKER && !spare_taken;
+  assign marker_clear = (post_commit && (leaf_case == LEAF_MARKER || spare_taken)) || (group_last && job == JOB_RECLAIM);
   assign marker_clear_row = (job == JOB_RECLAIM) ? reclaim_row : new_row;
 
   always_comb begin
@@ -1140,6 +1173,7 @@ module tm_update
       bank_toggle <= 1'b0;
       rank_final <= 1'b0;
       new_node_needed <= '0;
+      spare_taken <= 1'b0;
     end
     else begin
       sequence_counter <= sequence_next;
@@ -1217,10 +1251,14 @@ module tm_update
         group_tree_index <= (job == JOB_RECLAIM) ? {2'b00, reclaim_bin}
                           : (post_leaf_level == 3'd1) ? {2'b00, post_hash[15:8]} : path_index[post_leaf_level - 3'd1];
         group_receive_valid[0] <= job_write[4];
-        group_receive_row[0] <= (job == JOB_RENUMBER) ? pass_index[8:0] : new_row;
+        group_receive_row[0] <= (job == JOB_RENUMBER) ? pass_index[8:0] : post_row;
         group_receive_valid[1] <= job_write[5];
         group_receive_row[1] <= tail;
         group_append <= job == JOB_POST && leaf_case == LEAF_APPEND;
+        if (state == STATE_RESERVE) begin
+          new_row <= post_row;
+          spare_taken <= spare_use;
+        end
         if (job == JOB_RECLAIM) begin
           group_receive_valid[2] <= 1'b1;
           group_receive_row[2] <= reclaim_row;
@@ -1252,6 +1290,7 @@ module tm_update
         tail_valid <= 1'b0;
         new_node_needed <= '0;
         rank_final <= 1'b0;
+        spare_taken <= 1'b0;
       end
 
       if (take_command) begin

@@ -101,13 +101,6 @@ record of each run.
   Every bench case passes, and the worst seed gives 13 cycles, lost to
   older tree reads and to restarted and wildcard decisions. It is not
   placed. None of this is in release 1.0.
-- Posts per 1,000 cycles on the sustained workload, 118 against 125, the
-  worst of eight seeds. The workload runs 6,000 cycles into the steady state
-  of the table with about a quarter of the headers matching. Empty markers
-  keep their rows and are reclaimed only while fewer than 8 rows are free,
-  so after about 3,500 cycles nearly every post exact waits for a reclaim.
-  Release 1.0 gave 125 over the earlier window of 2,000 cycles from a filled
-  table, which ends before that state.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
