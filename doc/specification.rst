@@ -87,12 +87,12 @@ empties a level-1 list writes the marker into the receive row instead of
 writing the bin table, because the bin table is the busiest memory. A
 lookup that reaches a marker misses. A post that reaches a marker takes its
 row. A post that writes its bin row and needs a new row takes the row of a
-marker in another slot of that bin row ahead of a free row, and clears that
-slot in the same write. Other markers are reclaimed (the bin slot cleared and
-the row freed) by the update engine while fewer than 8 receive rows are free.
-A reclaim reads and writes the bin row, so it runs only in cycles in which no
-command is waiting, and goes ahead of a command only when no free row is
-left.
+marker in one of the next two slots of that bin row ahead of a free row, and
+clears that slot in the same write. Other markers are reclaimed (the bin
+slot cleared and the row freed) by the update engine while fewer than 8
+receive rows are free. A reclaim reads and writes the bin row, so it runs
+only in cycles in which no command is waiting, and goes ahead of a command
+only when no free row is left.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -644,13 +644,16 @@ A post exact descends like a lookup from its hash. It then writes one group:
 
 The resolved hash of a leaf is taken from its tail's key. A new row is taken
 from the receive bank that does not hold the tail where it can be. When the
-leaf is at level 1 and another slot of the bin row points to a marker, as
-the marker bitmap shows, ``R`` is that marker's row instead. The bin write
-of the group then also clears that slot, and no free row is taken. Without
-this, markers of level-1 removals take up the spare rows of a table in
-steady traffic, and nearly every post waits for a reclaim. A post
-wildcard writes its flop entry and its payload row. The post is committed,
-and the counter advanced, in the cycle of its write group. When the busy-leaf
+leaf is at level 1 and slot ``k + 1`` or ``k + 2`` (modulo 4) of the bin row
+points to a marker, where ``k`` is the post's own slot, ``R`` is that
+marker's row instead, slot ``k + 1`` first. The marker bitmap tells markers
+from live rows. The bin write of the group then also clears that slot, and
+no free row is taken. Without this, markers of level-1 removals take up
+the spare rows of a table in steady traffic, and nearly every post waits for
+a reclaim.
+
+A post wildcard writes its flop entry and its payload row. The post is
+committed, and the counter advanced, in the cycle of its write group. When the busy-leaf
 unit holds the tail as the group is issued, ``T`` and ``R.next`` are written
 from the unit's copy (rule 5), and at the commit ``R`` becomes the unit's
 tail.
@@ -1580,36 +1583,36 @@ Every run of the sign-off testbench passes in this build:
      - least margin to the latest edge
    * - ``directed``
      - 3,880
-     - 6 to 80
+     - 6 to 95
      - 32
    * - ``random``
-     - 1,456
-     - 7 to 87
-     - 28
+     - 1,515
+     - 7 to 82
+     - 31
    * - ``wildcard``
-     - 1,404
-     - 6 to 60
-     - 35
+     - 1,386
+     - 6 to 61
+     - 32
    * - ``full``
      - 2,641
-     - 6 to 86
-     - 33
+     - 6 to 90
+     - 35
    * - ``backpressure``
-     - 874
-     - 6 to 210
-     - 28
+     - 878
+     - 6 to 247
+     - 15
    * - ``sequence``
      - 920
      - 6 to 46
      - 39
    * - ``config``
-     - 534
-     - 6 to 74
+     - 500
+     - 6 to 84
      - 29
    * - ``core_reset``
-     - 721
-     - 7 to 78
-     - 31
+     - 728
+     - 6 to 61
+     - 35
    * - ``host_reset``
      - 805
      - 6 to 82
@@ -1621,7 +1624,7 @@ Every run of the sign-off testbench passes in this build:
    * - ``workload``
      - 8,304
      - 6 to 42
-     - 33
+     - 32
 
 Commits more than 50 cycles after the FIFO write are posts queued behind
 other commands, whose bound runs from the end of the command before them.

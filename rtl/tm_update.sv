@@ -600,9 +600,10 @@ module tm_update
     end
   end
 
-  // A post that writes its bin row takes the row of a marker in another slot of that row
-  // ahead of a free row, and clears that slot in the same write. Markers are then reclaimed
-  // by the posts themselves, without the bin read and write of a reclaim.
+  // A post that writes its bin row takes the row of a marker in one of the next two slots
+  // of that row ahead of a free row, and clears that slot in the same write. Markers are
+  // then reclaimed by the posts themselves, without the bin read and write of a reclaim.
+  // Two slots take markers about as fast as all three and need two bitmap selects only.
   logic       spare_valid;
   logic [1:0] spare_slot;
   logic [8:0] spare_row;
@@ -615,11 +616,13 @@ module tm_update
     spare_valid = 1'b0;
     spare_slot = '0;
     spare_row = '0;
-    for (int k = 3; k >= 0; k--) begin
-      slot = leaf_row[k*11 +: 11];
-      if (2'(k) != hash_select(post_hash[7:0], 3'd1) && slot[10:9] == 2'b10 && marker[slot[8:0]]) begin
+    for (int j = 2; j >= 1; j--) begin
+      logic [1:0] k;
+      k = hash_select(post_hash[7:0], 3'd1) + 2'(j);
+      slot = tree_slot(leaf_row, k);
+      if (slot[10:9] == 2'b10 && marker[slot[8:0]]) begin
         spare_valid = 1'b1;
-        spare_slot = 2'(k);
+        spare_slot = k;
         spare_row = slot[8:0];
       end
     end
