@@ -331,6 +331,14 @@ What the models leave out
      - the reclaim may run in any idle cycle, which includes every cycle in
        which fewer than 8 rows are free and no command waits, the threshold
        of the design
+   * - a post that takes the marker of another slot
+     - pipeline
+     - the model has one bin slot. Such a post writes the bin row and the
+       marker's row in its own write group, which restarts every context
+       that rests on either as for any post. No context can take a marker,
+       so no removal writes that row between the post's bin read and its
+       write, and a removal that writes the bin row sends the post back to
+       its bin read (rule 5)
    * - timing of a walk's tail read on the dirty tail
      - pipeline
      - a context reads its tail a cycle after its leaf read, after that
