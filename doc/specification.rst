@@ -86,13 +86,15 @@ points to. It holds ``[8:1]`` its bin and ``[10:9]`` its slot. A removal that
 empties a level-1 list writes the marker into the receive row instead of
 writing the bin table, because the bin table is the busiest memory. A
 lookup that reaches a marker misses. A post that reaches a marker takes its
-row. Markers are reclaimed (the bin slot cleared and the row freed) by the
-update engine while fewer than 8 receive rows are free. A reclaim reads and
-writes the bin row, so it runs only in cycles in which no command is waiting,
-and goes ahead of a command only when no free row is left. A marker enters
-its bitmap at the second edge after the decision that makes it, so while no
-row is free the engine also takes no command in the cycle of that decision
-or in the next.
+row. A post that writes its bin row and needs a new row takes the row of a
+marker in one of the next two slots of that bin row ahead of a free row, and
+clears that slot in the same write. Other markers are reclaimed (the bin
+slot cleared and the row freed) by the update engine while fewer than 8
+receive rows are free. A reclaim reads and writes the bin row, so it runs
+only in cycles in which no command is waiting, and goes ahead of a command
+only when no free row is left. A marker enters its bitmap at the second edge
+after the decision that makes it, so while no row is free the engine also
+takes no command in the cycle of that decision or in the next.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -647,9 +649,17 @@ A post exact descends like a lookup from its hash. It then writes one group:
        first new node
 
 The resolved hash of a leaf is taken from its tail's key. A new row is taken
-from the receive bank that does not hold the tail where it can be. A post
-wildcard writes its flop entry and its payload row. The post is committed,
-and the counter advanced, in the cycle of its write group. When the busy-leaf
+from the receive bank that does not hold the tail where it can be. When the
+leaf is at level 1 and slot ``k + 1`` or ``k + 2`` (modulo 4) of the bin row
+points to a marker, where ``k`` is the post's own slot, ``R`` is that
+marker's row instead, slot ``k + 1`` first. The marker bitmap tells markers
+from live rows. The bin write of the group then also clears that slot, and
+no free row is taken. Without this, markers of level-1 removals take up
+the spare rows of a table in steady traffic, and nearly every post waits for
+a reclaim.
+
+A post wildcard writes its flop entry and its payload row. The post is
+committed, and the counter advanced, in the cycle of its write group. When the busy-leaf
 unit holds the tail as the group is issued, ``T`` and ``R.next`` are written
 from the unit's copy (rule 5), and at the commit ``R`` becomes the unit's
 tail.
@@ -1461,29 +1471,21 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
 
 The workload runs one window for each of eight seeds, counted up from the
 run's seed (``+seeds=N`` changes the count). Each window starts from a reset
-of both domains and first posts 496 receives: 24 pairs of exact receives whose
-keys share a hash, 432 exact receives of random keys and ``WILD_ENTRIES - 8``
-wildcard entries (16) of random keys and flags. It then offers a header every
-cycle, starting 49 to 56 cycles before the window, and a post every eight core
-cycles, starting 4 cycles before it, with ``match_ready`` high. The window
-lasts 2,000 cycles.
-
-Each header carries the key of a posted receive that no earlier header takes
-and that the reference model counts as surely committed, or a random key,
-which misses, when no such receive is left. A post of the window counts as
-surely committed only at its latest commit, 50 cycles after that of the post
-before it, or once a header takes it or a later post, so the window's posts
-add one such receive about every 50 cycles. Every header therefore matches
-until the receives posted first are used up, 750 to 1,000 cycles into the
-window, and almost every later header misses. For every seed of the run 536
-headers match, 44% to 46% of the 1,159 to 1,213 headers taken, and 211
-receives are left posted at the end of the window, so the window does not
-reach a steady state of the table.
-
-The run prints each window's figures and then the worst of each over the
-windows, which sign-off reads as ``bench_matches_per_kcycle``,
-``bench_posts_per_kcycle`` and ``bench_latency_cycles``. The first window
-gives the activity for the power analysis.
+of both domains and posts 250 exact receives of random keys. It then offers a
+header every cycle and a post every eight core cycles, with ``match_ready``
+high, and measures the 6,000 cycles that start 300 cycles later. A header
+carries the key of a posted receive with a chance of one in 1,000 for each
+receive posted, so about a quarter of the headers match and the posted count
+settles where removals keep pace with posts. The posts are mostly exact
+receives of new random keys, with some of the hash of a posted receive and
+some wildcards. Each removal from a level-1 list leaves an empty marker, and
+the window is long enough for the table to reach its steady state of
+markers and free rows, which takes about 3,500 cycles. The run prints the
+results and posts of each 1,000 cycles of a window, each window's figures
+and then the worst of each over the windows, which sign-off reads as
+``bench_matches_per_kcycle``, ``bench_posts_per_kcycle`` and
+``bench_latency_cycles``. The first window gives the activity for the power
+analysis.
 
 .. list-table::
    :header-rows: 1
@@ -1600,28 +1602,28 @@ Every run of the sign-off testbench passes in this build:
      - least margin to the latest edge
    * - ``directed``
      - 3,880
-     - 6 to 96
+     - 6 to 95
      - 32
    * - ``random``
-     - 1,520
-     - 7 to 72
-     - 26
+     - 1,515
+     - 7 to 82
+     - 31
    * - ``wildcard``
-     - 1,399
-     - 6 to 60
-     - 27
+     - 1,386
+     - 6 to 61
+     - 32
    * - ``full``
      - 2,641
-     - 6 to 91
-     - 34
+     - 6 to 90
+     - 35
    * - ``backpressure``
-     - 887
-     - 6 to 421
-     - 26
+     - 878
+     - 6 to 247
+     - 15
    * - ``sequence``
      - 920
-     - 6 to 89
-     - 37
+     - 6 to 46
+     - 39
    * - ``config``
      - 559
      - 6 to 82
@@ -1630,6 +1632,10 @@ Every run of the sign-off testbench passes in this build:
      - 710
      - 6 to 67
      - 29
+   * - ``core_reset``
+     - 728
+     - 6 to 61
+     - 35
    * - ``host_reset``
      - 1,185
      - 6 to 82
@@ -1639,9 +1645,9 @@ Every run of the sign-off testbench passes in this build:
      - 8 to 76
      - 29
    * - ``workload``
-     - 5,976
-     - 6 to 68
-     - 29
+     - 8,304
+     - 6 to 42
+     - 32
 
 Commits more than 50 cycles after the FIFO write are posts queued behind
 other commands, whose bound runs from the end of the command before them.
