@@ -325,11 +325,18 @@ in slot order from ``head_pointer`` is the oldest exact match of the
 header. A context with a match bit is parked: it drops its reads, holds no
 port and ignores write groups. A parked context that loses its last bit,
 because older headers took those rows, stays parked while the unit is ready
-and still fetching (it has room for a row and has not reached its tail),
-because the next row fetched may be its match. A bit set at the edge at
-which the last one is lost keeps the context parked. Once the unit is full,
-has reached its tail or is emptied, a parked context with no bit restarts
-from the bin read.
+and still fetching (it has room for a row and has not reached its tail, or
+it captured a row in the cycle before), because the next row fetched may be
+its match. A bit set at the edge at which the last one is lost keeps the
+context parked. Once the unit holds every row of the list with its bits, a
+parked context with no bit whose key differs from the tail's, or whose view
+is older than the tail, has no exact match in the list, because every later
+post is younger than its view. It is then done with a miss, rests on no
+table row and is not restarted by any write group. A parked context with no
+bit whose candidate can only be the tail stays parked while a post that has
+read the unit's tail is under way, because that post turns the tail into a
+head row. In any other case a parked context with no bit restarts from the
+bin read once the unit is full, has reached its tail or is emptied.
 
 The oldest context decides from its first set bit as from a walk candidate,
 without waiting for its descent. The row's sequence is ordered against the
@@ -495,6 +502,11 @@ Ordering rules
    the walk, unless the walk has ended in a miss, which writes nothing. So
    does the append when the busy-leaf unit holds that tail dirty, because
    the walk may have read a stale link.
+   A post that appends to the tail of a lookup whose tail read has not
+   returned, or whose tree read returns that tail in the cycle of the
+   append, restarts it from the tail read of the appended row, which names
+   the head, and the lookup keeps its tree rows. Its tail is then the new
+   row, which is younger than its view.
 5. The update engine reads the rows of a post, a reclaim or a renumbering
    step and then writes them in one write group. If a removal writes or
    frees one of its rows in between, it reads them again. The exception is a
@@ -1434,7 +1446,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
-       and the busy-leaf unit's races: ``load_post_race``,
+       case ``short_list`` on a list that stays short, and the busy-leaf
+       unit's races: ``load_post_race``,
        ``tail_taken_by_walk``, ``writeback_race`` and ``twin_walk``
    * - ``workload``
      - the sustained workload below
@@ -1488,6 +1501,17 @@ kept. The case ``same_key/one_key`` offers a header on one key at every edge
 and posts that key at every eighth edge, against a list of 400 receives of
 the key at the start of a 600-cycle window, and meets the goal (623 results
 and 125 posts in samekey-3).
+
+The case ``same_key/short_list`` posts ten receives of one key, then offers a
+header of the key at every edge and posts it at every eighth edge, and counts
+1,200 cycles after the first 200. The headers outpace the posts, so the list
+stays short, which is the steady state of any stream of one key. Every post
+is taken (125 per 1,000 cycles), but the case gives 445 results per 1,000
+cycles and does not meet the goal. The oldest header that sees the tail can
+take it only by a walk or after the next post turns it into a head row, and
+the younger headers wait for its decision. The miss stands as an open item of
+the block, and the case prints its result rate and fails only on the post
+rate.
 
 The case ``same_key/stream`` mixes headers of other keys into a stream of
 one key and does not meet the goal. It gives 123 results per 1,000 cycles

@@ -84,3 +84,4 @@ clock-7,2026-12-24,e94fa99 (branch clock-7),global route of the branch (no dummy
 route-15,2026-12-24,3b886f7,final (make signoff on 10 threads from a clean clone with no stop; databases equal to route-13's through the clock tree and every figure equal),+0.4,0,+8.7,0,1,15625,117339
 signoff-14,2026-12-24,3b886f7,make signoff's own sign-off run on route-15 (SIGNOFF OPEN; 27 pass; open goals; lock not applicable in the clone; runs/signoff.csv unchanged),+0.4,0,+8.7,0,pass,15625,117339
 ci-10,2026-12-24,6b35b5c,.ci/run on a clean clone with 8 threads on an idle machine (CI PASS in 23.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+samekey-4,2026-12-24,a646a40,bench (RTL simulation only),n/a,n/a,n/a,n/a,n/a,n/a,n/a
