@@ -1587,45 +1587,45 @@ Every run of the sign-off testbench passes in this build:
      - cycles from FIFO write to commit
      - least margin to the latest edge
    * - ``directed``
-     - 3,880
-     - 6 to 96
+     - 3,878
+     - 6 to 95
      - 32
    * - ``random``
-     - 1,520
-     - 7 to 72
-     - 26
+     - 1,463
+     - 6 to 75
+     - 32
    * - ``wildcard``
-     - 1,399
-     - 6 to 60
-     - 27
+     - 1,416
+     - 6 to 67
+     - 31
    * - ``full``
      - 2,641
      - 6 to 91
      - 34
    * - ``backpressure``
-     - 887
-     - 6 to 421
-     - 26
+     - 884
+     - 6 to 74
+     - 18
    * - ``sequence``
      - 920
      - 6 to 89
      - 37
    * - ``config``
-     - 559
-     - 6 to 82
-     - 28
+     - 524
+     - 6 to 73
+     - 32
    * - ``core_reset``
      - 712
      - 6 to 71
      - 29
    * - ``host_reset``
-     - 785
-     - 6 to 91
+     - 809
+     - 6 to 86
      - 29
    * - ``same_key``
-     - 3,136
+     - 3,322
      - 8 to 76
-     - 29
+     - 28
    * - ``workload``
      - 5,976
      - 6 to 68
