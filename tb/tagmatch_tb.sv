@@ -2710,6 +2710,36 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // Ten receives of the key, then a header of the key at every edge and a post of it at every
+  // eighth. The headers outpace the posts, so the list stays short, which is the steady state
+  // of any such stream. The goals apply to 1,200 cycles after the first 200.
+  task automatic case_short_list();
+    logic [67:0] key;
+    int results;
+    int posts;
+    begin_case("short_list");
+    key = key_for_hash(16'(random32()));
+    for (int i = 0; i < 10; i++)
+      void'(post_exact(key));
+    drain();
+    start_key_stream(key, key, 0);
+    wait_cycles(200);
+    results = model.matched + model.missed;
+    posts = model.exact_posts;
+    wait_cycles(1200);
+    results = model.matched + model.missed - results;
+    posts = model.exact_posts - posts;
+    stop_key_stream();
+    $display("short-list stream: %0d header results and %0d posts in 1200 cycles, %0d and %0d per 1000 cycles",
+             results, posts, results * 1000 / 1200, posts * 1000 / 1200);
+    if (results * 1000 / 1200 < 500)
+      fail($sformatf("short-list stream: %0d header results per 1000 cycles, goal at least 500", results * 1000 / 1200));
+    if (posts * 1000 / 1200 < 125)
+      fail($sformatf("short-list stream: %0d posts per 1000 cycles, goal at least 125", posts * 1000 / 1200));
+    drain();
+    sweep();
+  endtask
+
   // A list of 96 receives of the key, with a header at every edge, one in twenty on a twin key
   // of the same hash that is not posted, and a post of the key at every eighth edge. Each
   // twin header walks the list to a miss while appends go on, and must end its walk.
@@ -2973,6 +3003,8 @@ module tagmatch_tb;
       case_burst(key);
     if (case_wanted("one_key"))
       case_one_key();
+    if (case_wanted("short_list"))
+      case_short_list();
     if (case_wanted("load_post_race"))
       case_load_post_race();
     if (case_wanted("tail_taken_by_walk"))
