@@ -170,8 +170,8 @@ testbench.
        for random keys with one post every eight cycles.
      - low
      - None in the design, because the rule costs rate and not correctness.
-       The workload gives 562 to 588 results per 1,000 cycles over eight
-       seeds against the goal of 500 (bench-1). No cause of a refusal waits
+       The workload gives 580 to 593 results per 1,000 cycles over eight
+       seeds against the goal of 500 (bench-4). No cause of a refusal waits
        for a new header, so the rule cannot deadlock. Busy contexts end at their
        decisions, lost and claimed reads are served by the port order, and a
        restart lasts one cycle. No bound on a run of refusals is derived for

@@ -161,7 +161,10 @@ the bin table. It is therefore often low while contexts are free. A post
 exact holds it low for the two cycles of its bin claim, a marker reclaim for
 its bin read, and a context's bin read that loses the port for one more
 cycle. With random keys and one post every eight cycles, headers offered
-every cycle are taken at more than one every two cycles on average. No cause
+every cycle are taken at more than one every two cycles on average, and every
+post is taken, also once the table has reached its steady state of markers
+and free rows (sustained workload of the testbench, 250 receives posted first
+and about a quarter of the headers matching). No cause
 of a low ``hdr_ready`` waits for a new header, so it cannot stay low for
 ever.
 
@@ -376,8 +379,8 @@ wait is not counted.
 
 The bound of 11 cycles is the target of the design. This release does not
 meet it under the sustained workload. Over eight workload seeds the slowest
-uncontended header took 15 cycles, and 35 of 8,029 uncontended headers took
-more than 11 (bench-1). Their tail reads wait for a receive bank behind the
+uncontended header took 13 cycles, and 32 of 24,163 uncontended headers took
+more than 11 (bench-4). Their tail reads wait for a receive bank behind the
 write groups of the update engine and behind older lookups, which hold both
 receive banks while their tree reads are in flight. The miss is one of the
 open items of the sign-off configuration.

@@ -840,9 +840,9 @@ R8 requires. It also raises the rate, because a header can be taken while five
 are in flight, but each lookup then meets more port contention. In the
 workload window of seed 1 with six contexts, 572 results per 1,000 cycles were
 decided and the slowest header whose leaf and wildcard candidates no other
-header wanted took 11 cycles (signoff-5). Over eight seeds, and with
-contention as the interface description defines it, the slowest uncontended
-header takes 15 cycles (bench-1).
+header wanted took 11 cycles (signoff-5). Over eight seeds of the
+steady-state workload, and with contention as the interface description
+defines it, the slowest uncontended header takes 13 cycles (bench-4).
 
 Latency
 ~~~~~~~
@@ -1463,6 +1463,7 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
+       case ``short_list`` with a header every cycle on a short list,
        and the busy-leaf unit's races: ``load_post_race``,
        ``tail_taken_by_walk``, ``writeback_race``, ``refill_race`` and
        ``twin_walk``
@@ -1535,6 +1536,16 @@ under Sizes and margins). The miss stands as an open item of the block. As
 written, the case offers a header every second cycle and a post with every
 eighth header, so it cannot show more than 500 results or 62 posts per 1,000
 cycles, and it prints only its result rate.
+
+The case ``same_key/short_list`` posts ten receives of one key and then
+offers a header of the key at every edge and a post of it at every eighth,
+so the list stays short, which is the steady state of any stream of one key
+whose headers outpace its posts. It counts the 1,200 cycles after the first
+200 and does not meet the goal, with 208 results and 125 posts per 1,000
+cycles (bench-4). Parked contexts restart from the bin read once the
+busy-leaf unit reaches its tail, and the bin write of every append restarts
+the lookups of its bin. The case prints its result rate as an open miss and
+fails on a post rate below 125.
 
 In ``same_key/twin_walk`` one header in twenty carries a key of the same hash
 that is not posted, against a list that starts at 96 receives, and no header
