@@ -1624,9 +1624,9 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 61
      - 32
    * - ``full``
-     - 2,641
-     - 6 to 90
-     - 35
+     - 3,189
+     - 6 to 98
+     - 34
    * - ``backpressure``
      - 878
      - 6 to 247
@@ -1636,25 +1636,21 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 46
      - 39
    * - ``config``
-     - 559
-     - 6 to 82
-     - 28
+     - 523
+     - 6 to 74
+     - 32
    * - ``core_reset``
-     - 710
-     - 6 to 67
-     - 29
-   * - ``core_reset``
-     - 728
-     - 6 to 61
-     - 35
+     - 706
+     - 6 to 72
+     - 33
    * - ``host_reset``
-     - 1,185
-     - 6 to 82
+     - 1,144
+     - 6 to 88
      - 29
    * - ``same_key``
-     - 3,136
-     - 8 to 76
-     - 29
+     - 4,949
+     - 6 to 93
+     - 20
    * - ``workload``
      - 8,304
      - 6 to 42
