@@ -3,9 +3,9 @@ Bench-4: the mends of release 2.0 together
 
 The RTL of release 2.0 mends six faults of release 1.0 that were found at the
 ports with legal input. Each mend was made and tested on its own branch, and
-the branches were merged at commit f18c502. Faults 1, 4, 5 and 6 have their
-own records (walk-1, postrate-1, samekey-4, reset-2). Fault 5's changes are
-not in the release.
+the branches were merged at commit f18c502. Four of them have records of
+their own (walk-1, postrate-1, samekey-4, reset-2). The changes for the
+short-list stream are not in the release.
 
 .. list-table::
    :header-rows: 1
