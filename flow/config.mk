@@ -56,6 +56,10 @@ export PRE_MACRO_PLACE_TCL = $(FLOW)/scan_swap.tcl
 # markers in those channels. At 0.56 they spread over the free core.
 export PLACE_DENSITY ?= 0.56
 export PRE_DETAIL_PLACE_TCL = $(FLOW)/padding.tcl
+# The placement optimizer after legalization ignores the masters' padding. In
+# route-16 it put one padded cell against its neighbour, and the placement
+# check stopped the stage.
+export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW)/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW)/detail_place.tcl
 
