@@ -348,6 +348,7 @@ module tagmatch_tb;
   int last_stall_cycle = -1;
 
   bit stream_headers = 0;
+  int stream_match_percent = 0;
   tm_command stream_target = null;
   bit key_headers = 0;
   logic [67:0] stream_one_key = '0;
@@ -696,7 +697,8 @@ module tagmatch_tb;
     header_idle = -1;
   endfunction
 
-  // Workload headers take a posted key with a chance of one in 1,000 for each receive posted.
+  // Workload headers take a posted key with a chance of one in 1,000 for each receive posted,
+  // or with a fixed chance where stream_match_percent is set.
   // Back-to-back posts keep pushing the model's latest commit out, so a receive that entered
   // the FIFO long ago is also a target. The model allows a miss on it while it is not surely
   // committed.
@@ -704,7 +706,8 @@ module tagmatch_tb;
 
   function automatic logic [67:0] stream_key();
     tm_command eligible[$];
-    if (random_below(1000) >= model.receives.size())
+    if (stream_match_percent > 0 ? random_below(100) >= stream_match_percent :
+        random_below(1000) >= model.receives.size())
       return random_key();
     foreach (model.receives[i])
       if (model.receives[i].wanted_by == 0 && model.receives[i].uncertain == 0 &&
@@ -2101,13 +2104,43 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // The workload's traffic on a table of 500 receives, with a quarter of the headers on posted
+  // keys, so that removals keep pace with posts and the table stays near full. It starts from a
+  // reset. The post rate is below its goal and is reported as an open miss.
+  localparam int SUSTAINED_PREFILL = 500;
+
+  task automatic case_sustained_full();
+    int results;
+    int posts;
+    int latency;
+    begin_case("sustained_full");
+    stream_match_percent = 25;
+    workload_window("sustained full table", SUSTAINED_PREFILL, results, posts, latency);
+    stream_match_percent = 0;
+    window_start = -1;
+    $display("sustained full table: %0d header results and %0d posts per 1000 cycles, latency %0d cycles", results,
+             posts, latency);
+    if (results < 500)
+      fail($sformatf("sustained full table: %0d header results per 1000 cycles, goal at least 500", results));
+    if (posts < 125)
+      $display("sustained full table: open miss, %0d posts per 1000 cycles against at least 125", posts);
+    sweep();
+  endtask
+
   task automatic test_full();
     start_up();
-    case_full_list_race();
-    case_rejection_and_resume();
-    case_table_churn();
-    case_marker_reclaim();
-    case_marker_race();
+    if (case_wanted("full_list_race"))
+      case_full_list_race();
+    if (case_wanted("rejection"))
+      case_rejection_and_resume();
+    if (case_wanted("table_churn"))
+      case_table_churn();
+    if (case_wanted("marker_reclaim"))
+      case_marker_reclaim();
+    if (case_wanted("marker_race"))
+      case_marker_race();
+    if (case_wanted("sustained_full"))
+      case_sustained_full();
   endtask
 
   // backpressure
@@ -3091,7 +3124,8 @@ module tagmatch_tb;
   localparam int WORKLOAD_CYCLES = 6000;
 
   // one window from a fresh reset; returns results, posts and latency
-  task automatic workload_window(output int results, output int posts, output int latency);
+  task automatic workload_window(input string label, input int prefill, output int results, output int posts,
+                                 output int latency);
     int headers;
     start_up();
     window_results = 0;
@@ -3108,12 +3142,12 @@ module tagmatch_tb;
     window_refused_run = 0;
     window_refused_run_max = 0;
     slow_reports = 0;
-    for (int i = 0; i < WORKLOAD_PREFILL; i++) begin
+    for (int i = 0; i < prefill; i++) begin
       void'(post_exact(random_key()));
       throttle(16);
     end
     drain();
-    $display("workload: %0d receives posted before the window", model.receives.size());
+    $display("%s: %0d receives posted before the window", label, model.receives.size());
     headers = model.header_count;
     window_start = cycle + WORKLOAD_LEAD;
     window_start += 8 - window_start % 8;
@@ -3129,25 +3163,25 @@ module tagmatch_tb;
       spread = "";
       foreach (window_results_by_kcycle[part])
         spread = {spread, $sformatf(" %0d/%0d", window_results_by_kcycle[part], window_posts_by_kcycle[part])};
-      $display("workload: results/posts in each 1000 cycles%s, %0d receives posted and %0d posts owed by the host at the end",
-               spread, model.receives.size(), posts_due + command_queue.size() + command_presenting);
+      $display("%s: results/posts in each 1000 cycles%s, %0d receives posted and %0d posts owed by the host at the end",
+               label, spread, model.receives.size(), posts_due + command_queue.size() + command_presenting);
     end
     posts_due = 0;
     drain();
-    $display("workload: %0d header results and %0d posts in %0d cycles, %0d uncontended headers, %0d headers",
-             window_results, window_posts, window_end - window_start, window_uncontended,
+    $display("%s: %0d header results and %0d posts in %0d cycles, %0d uncontended headers, %0d headers",
+             label, window_results, window_posts, window_end - window_start, window_uncontended,
              model.header_count - headers);
     begin
       string spread;
       spread = "";
       foreach (window_latency_count[latency])
         spread = {spread, $sformatf(" %0d:%0d", latency, window_latency_count[latency])};
-      $display("workload: uncontended headers by latency in cycles (latency:count)%s", spread);
+      $display("%s: uncontended headers by latency in cycles (latency:count)%s", label, spread);
       foreach (window_contended[kind])
-        $display("workload: %0d headers contended by the rule: %s", window_contended[kind], kind);
+        $display("%s: %0d headers contended by the rule: %s", label, window_contended[kind], kind);
     end
-    $display("workload: header offered at %0d edges, refused at %0d, %0d of them with a context free (longest run %0d)",
-             window_offered, window_refused, window_refused_free, window_refused_run_max);
+    $display("%s: header offered at %0d edges, refused at %0d, %0d of them with a context free (longest run %0d)",
+             label, window_offered, window_refused, window_refused_free, window_refused_run_max);
     results = window_results * 1000 / (window_end - window_start);
     posts = window_posts * 1000 / (window_end - window_start);
     latency = window_latency_max;
@@ -3169,7 +3203,7 @@ module tagmatch_tb;
       if (run > 0)
         reseed(seed + run);
       begin_case($sformatf("seed_%0d", seed + run));
-      workload_window(results, posts, latency);
+      workload_window("workload", WORKLOAD_PREFILL, results, posts, latency);
       $display("workload seed %0d: %0d results and %0d posts per 1000 cycles, latency %0d cycles",
                seed + run, results, posts, latency);
       if (run == 0) begin
