@@ -1438,7 +1438,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        rejections until resume, posts that meet a full wildcard list while a
        header takes an entry, and case ``marker_race`` with posts exact that
        meet full receive banks while a header turns the only receive of a
-       level-1 slot into an empty marker
+       level-1 slot into an empty marker, and case ``sustained_full`` with
+       the workload's traffic on a near-full table
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``
@@ -1504,6 +1505,14 @@ analysis.
      - largest latency from acceptance to result over uncontended headers,
        as the interface description defines them (section Latency)
      - at most 11
+
+Case ``full/sustained_full`` runs one workload window on a near-full table.
+After the reset it posts 500 exact receives of random keys, and a fixed
+quarter of its headers carry the key of a posted receive, so the posted count
+stays above 400 and few rows are free. The posts, the window and the goals are
+those of the workload. The case fails on fewer than 500 results per 1,000
+cycles, and a post rate below 125 is printed as an open miss, which does not
+fail the run.
 
 The case ``directed/node_refill`` repeats the pair fill of ``node_pool`` on
 the table that ``node_pool`` has emptied: 256 pairs, one in each bin, whose

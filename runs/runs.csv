@@ -88,3 +88,4 @@ reset-2,2026-12-24,d8154dc,RTL reset cone check and bench (RESET_CONE FAIL on 3d
 walk-1,2026-12-24,9bf1252,bench (RTL simulation; the busy leaf holds a walk on its returning head read),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 postrate-1,2026-12-24,a3b5b8a and the next commit,bench and commit window (RTL simulation; workload posts 118 to 125 per 1000 cycles; testbench at 23e454b),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 samekey-4,2026-12-24,a646a40 (branch one-key),bench (RTL simulation only; same_key/short_list 210 -> 445 results per 1000 cycles; not in the release),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+postrate-2,2026-12-24,f2f56f8,bench (RTL simulation; full/sustained_full posts 113 to 116 per 1000 cycles; open),n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -104,6 +104,10 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
+- Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
+  cycles against 125 (postrate-2). With about one free row, over a third of the
+  posts wait for a marker reclaim of 8 cycles, and the update engine spends
+  8.6 to 8.8 cycles a post.
 - Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
   the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
   whole tree sits late, with the gated lookup contexts holding the latest
