@@ -42,8 +42,14 @@ release 1.0 RTL (3d0de00) and on the current RTL.
      - 516, 109, 92
      - 511, 116, 53
 
-In the ``full`` run of the bench (seed 1, after the other cases) the case gives
-516 results and 119 posts per 1,000 cycles on the current RTL.
+Seeds 5 to 8 give 112 to 115 posts on the current RTL and 105 to 108 on
+release 1.0, with 512 to 521 results. In the ``full`` run of the bench
+(seed 1, after the other cases) the case gives 516 results and 119 posts per
+1,000 cycles on the current RTL. All 11 bench runs pass, also in the commit
+window build, where the ``full`` run commits its 4,445 posts 6 to 129 cycles
+after their FIFO writes with a least margin of 27 cycles. The workload keeps
+580 results, 125 posts and 13 cycles, and ``signoff run --only bench`` passes
+its 15 items with the same figures.
 
 Cause
 -----
@@ -109,7 +115,7 @@ must fit in 8 cycles.
 Not checked
 -----------
 
-Seeds 5 and over, the commit window build and coverage were not run with the
-case. The result rate of the case is close to its goal (511 on three seeds),
-with the header refused at about 2,900 of the 6,000 edges, most of them with a
-context free. No change of the RTL was tried.
+Coverage, mutants and gate simulation were not run with the case. The result
+rate of the case is close to its goal (511 on three seeds), with the header
+refused at about 2,900 of the 6,000 edges, most of them with a context free.
+No change of the RTL was tried.
