@@ -1633,9 +1633,9 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 61
      - 32
    * - ``full``
-     - 3,189
-     - 6 to 98
-     - 34
+     - 4,445
+     - 6 to 129
+     - 27
    * - ``backpressure``
      - 878
      - 6 to 247
