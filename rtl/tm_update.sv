@@ -607,29 +607,46 @@ module tm_update
   // of that row ahead of a free row, and clears that slot in the same write. Markers are
   // then reclaimed by the posts themselves, without the bin read and write of a reclaim.
   // Two slots take markers about as fast as all three and need two bitmap selects only.
+  // The choice is registered a cycle ahead, from the row that leaf_row loads and the bitmap
+  // with any marker that enters it at that edge, to keep the bitmap select off the write
+  // group. No marker is cleared between a post's bin read and its write group, and the
+  // choice is held while the group is written.
   logic       spare_valid;
   logic [1:0] spare_slot;
   logic [8:0] spare_row;
   logic       spare_use;
   logic       spare_clear;
   logic [8:0] post_row;
+  logic [43:0] leaf_row_next;
+  logic        spare_valid_next;
+  logic [1:0]  spare_slot_next;
+  logic [8:0]  spare_row_next;
+
+  assign leaf_row_next = (state == STATE_DATA && (purpose == PURPOSE_TREE || purpose == PURPOSE_RECLAIM_BIN)) ? tree_row : leaf_row;
 
   always_comb begin
     logic [10:0] slot;
-    spare_valid = 1'b0;
-    spare_slot = '0;
-    spare_row = '0;
+    spare_valid_next = 1'b0;
+    spare_slot_next = '0;
+    spare_row_next = '0;
     for (int j = 2; j >= 1; j--) begin
       logic [1:0] k;
       k = hash_select(post_hash[7:0], 3'd1) + 2'(j);
-      slot = tree_slot(leaf_row, k);
-      if (slot[10:9] == 2'b10 && marker[slot[8:0]]) begin
-        spare_valid = 1'b1;
-        spare_slot = k;
-        spare_row = slot[8:0];
+      slot = tree_slot(leaf_row_next, k);
+      if (slot[10:9] == 2'b10 && (marker[slot[8:0]] || (marker_set_valid && marker_set_row == slot[8:0]))) begin
+        spare_valid_next = 1'b1;
+        spare_slot_next = k;
+        spare_row_next = slot[8:0];
       end
     end
   end
+
+  always_ff @(posedge clock)
+    if (state != STATE_WRITE) begin
+      spare_valid <= spare_valid_next;
+      spare_slot <= spare_slot_next;
+      spare_row <= spare_row_next;
+    end
 
   assign spare_use = state == STATE_RESERVE && job == JOB_POST && post_leaf_level == 3'd1 && leaf_case != LEAF_MARKER
                   && spare_valid;
