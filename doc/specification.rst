@@ -93,8 +93,10 @@ slot cleared and the row freed) by the update engine while fewer than 8
 receive rows are free. A reclaim reads and writes the bin row, so it runs
 only in cycles in which no command is waiting, and goes ahead of a command
 only when no free row is left. A marker enters its bitmap at the second edge
-after the decision that makes it, so while no row is free the engine also
-takes no command in the cycle of that decision or in the next.
+after the decision that makes it, so while no row is free the engine takes
+no command in the cycle after that decision. A post exact taken in the
+decision cycle itself reaches the decode cycle, which returns it to the idle
+state without a status, and it is decoded again once a row is free.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top

@@ -174,6 +174,7 @@ module tm_update
   logic [8:0]         new_row;
   logic               new_row_found;
   logic               spare_taken;
+  logic               post_returned;
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
@@ -842,8 +843,7 @@ module tm_update
   end
 
   // The command handshake is worked out from registers, so that it reaches the command
-  // registers early, except for the hold behind a marker decision below. The next free
-  // count and sequence are compared without their adders.
+  // registers early. The next free count and sequence are compared without their adders.
   // A removal in the same cycle is not counted in posted_full, and such a post goes
   // through the decode cycle instead.
   logic       sequence_stepping;
@@ -886,7 +886,6 @@ module tm_update
   // command scheduling
   logic reclaim_due;
   logic need_reclaim;
-  logic marker_making;
   logic hold_posts;
   logic head_post;
   logic head_blocked;
@@ -900,16 +899,17 @@ module tm_update
   assign reclaim_due = (|marker) && free_few;
   assign need_reclaim = reclaim_due && (free_none || !cmd_valid);
 
-  // A marker enters the bitmap at the second edge after its decision. While no row is
-  // free, a command waits in the decision cycle and the one after it, so that a post
-  // never descends without a row.
-  assign marker_making = marker_set_valid || (take_exact && removal_marker);
+  // A marker enters the bitmap at the second edge after its decision, so a post exact must
+  // not descend in the two cycles after the decision while no row is free. In the cycle
+  // after it, commands wait. A post taken in the decision cycle itself has seen 512 posted
+  // and reaches the decode cycle, which returns it to idle and decodes it again once the
+  // marker is reclaimed. The decision is too late to hold the handshake itself.
   assign hold_posts = (pass_due || renumber_active) && (sequence_stepping ? sequence_counter[21:0] == 22'h3FFFFE : sequence_counter[21:0] == 22'h3FFFFF);
   assign head_post = cmd_data[127:124] == COMMAND_POST_EXACT || cmd_data[127:124] == COMMAND_POST_WILDCARD;
   assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && (pass_due || renumber_active)));
   assign do_pass = renumber_active && (pass_turn || !cmd_valid || head_blocked);
   assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked
-                  && !(free_none && marker_making);
+                  && !(free_none && marker_set_valid) && !post_returned;
   assign take_command = cmd_valid && cmd_ready;
   assign fast_post = cmd_data[127:124] == COMMAND_POST_EXACT && !rejecting && !posted_full;
   assign fast_wild = cmd_data[127:124] == COMMAND_POST_WILDCARD && !rejecting && entry_count_next != 6'(WILD_ENTRIES);
@@ -1208,6 +1208,7 @@ module tm_update
       rank_final <= 1'b0;
       new_node_needed <= '0;
       spare_taken <= 1'b0;
+      post_returned <= 1'b0;
     end
     else begin
       sequence_counter <= sequence_next;
@@ -1359,6 +1360,10 @@ module tm_update
         read_address <= marker_first[7:0];
         state <= STATE_READ;
       end
+      else if (state == STATE_IDLE && post_returned && !free_none) begin
+        post_returned <= 1'b0;
+        state <= STATE_DECODE;
+      end
       else if (state == STATE_IDLE && do_pass) begin
         pass_turn <= 1'b0;
         if (!pass_assigned) begin
@@ -1400,6 +1405,11 @@ module tm_update
               else if (posted_exact == 10'd512) begin
                 rejecting <= 1'b1;
                 status_data <= reject_word(1'b0, command[91:68], REASON_NO_ROW);
+              end
+              else if (free_none && marker_set_valid) begin
+                post_returned <= 1'b1;
+                status_valid <= 1'b0;
+                state <= STATE_IDLE;
               end
               else begin
                 job <= JOB_POST;
