@@ -174,6 +174,7 @@ module tm_update
   logic [8:0]         new_row;
   logic               new_row_found;
   logic               spare_taken;
+  logic               post_returned;
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
@@ -607,29 +608,46 @@ module tm_update
   // of that row ahead of a free row, and clears that slot in the same write. Markers are
   // then reclaimed by the posts themselves, without the bin read and write of a reclaim.
   // Two slots take markers about as fast as all three and need two bitmap selects only.
+  // The choice is registered a cycle ahead, from the row that leaf_row loads and the bitmap
+  // with any marker that enters it at that edge, to keep the bitmap select off the write
+  // group. No marker is cleared between a post's bin read and its write group, and the
+  // choice is held while the group is written.
   logic       spare_valid;
   logic [1:0] spare_slot;
   logic [8:0] spare_row;
   logic       spare_use;
   logic       spare_clear;
   logic [8:0] post_row;
+  logic [43:0] leaf_row_next;
+  logic        spare_valid_next;
+  logic [1:0]  spare_slot_next;
+  logic [8:0]  spare_row_next;
+
+  assign leaf_row_next = (state == STATE_DATA && (purpose == PURPOSE_TREE || purpose == PURPOSE_RECLAIM_BIN)) ? tree_row : leaf_row;
 
   always_comb begin
     logic [10:0] slot;
-    spare_valid = 1'b0;
-    spare_slot = '0;
-    spare_row = '0;
+    spare_valid_next = 1'b0;
+    spare_slot_next = '0;
+    spare_row_next = '0;
     for (int j = 2; j >= 1; j--) begin
       logic [1:0] k;
       k = hash_select(post_hash[7:0], 3'd1) + 2'(j);
-      slot = tree_slot(leaf_row, k);
-      if (slot[10:9] == 2'b10 && marker[slot[8:0]]) begin
-        spare_valid = 1'b1;
-        spare_slot = k;
-        spare_row = slot[8:0];
+      slot = tree_slot(leaf_row_next, k);
+      if (slot[10:9] == 2'b10 && (marker[slot[8:0]] || (marker_set_valid && marker_set_row == slot[8:0]))) begin
+        spare_valid_next = 1'b1;
+        spare_slot_next = k;
+        spare_row_next = slot[8:0];
       end
     end
   end
+
+  always_ff @(posedge clock)
+    if (state != STATE_WRITE) begin
+      spare_valid <= spare_valid_next;
+      spare_slot <= spare_slot_next;
+      spare_row <= spare_row_next;
+    end
 
   assign spare_use = state == STATE_RESERVE && job == JOB_POST && post_leaf_level == 3'd1 && leaf_case != LEAF_MARKER
                   && spare_valid;
@@ -825,8 +843,7 @@ module tm_update
   end
 
   // The command handshake is worked out from registers, so that it reaches the command
-  // registers early, except for the hold behind a marker decision below. The next free
-  // count and sequence are compared without their adders.
+  // registers early. The next free count and sequence are compared without their adders.
   // A removal in the same cycle is not counted in posted_full, and such a post goes
   // through the decode cycle instead.
   logic       sequence_stepping;
@@ -869,7 +886,6 @@ module tm_update
   // command scheduling
   logic reclaim_due;
   logic need_reclaim;
-  logic marker_making;
   logic hold_posts;
   logic head_post;
   logic head_blocked;
@@ -883,16 +899,17 @@ module tm_update
   assign reclaim_due = (|marker) && free_few;
   assign need_reclaim = reclaim_due && (free_none || !cmd_valid);
 
-  // A marker enters the bitmap at the second edge after its decision. While no row is
-  // free, a command waits in the decision cycle and the one after it, so that a post
-  // never descends without a row.
-  assign marker_making = marker_set_valid || (take_exact && removal_marker);
+  // A marker enters the bitmap at the second edge after its decision, so a post exact must
+  // not descend in the two cycles after the decision while no row is free. In the cycle
+  // after it, commands wait. A post taken in the decision cycle itself has seen 512 posted
+  // and reaches the decode cycle, which returns it to idle and decodes it again once the
+  // marker is reclaimed. The decision is too late to hold the handshake itself.
   assign hold_posts = (pass_due || renumber_active) && (sequence_stepping ? sequence_counter[21:0] == 22'h3FFFFE : sequence_counter[21:0] == 22'h3FFFFF);
   assign head_post = cmd_data[127:124] == COMMAND_POST_EXACT || cmd_data[127:124] == COMMAND_POST_WILDCARD;
   assign head_blocked = cmd_valid && ((head_post && hold_posts) || (cmd_data[127:124] == COMMAND_ADVANCE && (pass_due || renumber_active)));
   assign do_pass = renumber_active && (pass_turn || !cmd_valid || head_blocked);
   assign cmd_ready = (state == STATE_IDLE || (group_last && !renumber_active)) && !need_reclaim && !do_pass && !head_blocked
-                  && !(free_none && marker_making);
+                  && !(free_none && marker_set_valid) && !post_returned;
   assign take_command = cmd_valid && cmd_ready;
   assign fast_post = cmd_data[127:124] == COMMAND_POST_EXACT && !rejecting && !posted_full;
   assign fast_wild = cmd_data[127:124] == COMMAND_POST_WILDCARD && !rejecting && entry_count_next != 6'(WILD_ENTRIES);
@@ -1191,6 +1208,7 @@ module tm_update
       rank_final <= 1'b0;
       new_node_needed <= '0;
       spare_taken <= 1'b0;
+      post_returned <= 1'b0;
     end
     else begin
       sequence_counter <= sequence_next;
@@ -1342,6 +1360,10 @@ module tm_update
         read_address <= marker_first[7:0];
         state <= STATE_READ;
       end
+      else if (state == STATE_IDLE && post_returned && !free_none) begin
+        post_returned <= 1'b0;
+        state <= STATE_DECODE;
+      end
       else if (state == STATE_IDLE && do_pass) begin
         pass_turn <= 1'b0;
         if (!pass_assigned) begin
@@ -1383,6 +1405,11 @@ module tm_update
               else if (posted_exact == 10'd512) begin
                 rejecting <= 1'b1;
                 status_data <= reject_word(1'b0, command[91:68], REASON_NO_ROW);
+              end
+              else if (free_none && marker_set_valid) begin
+                post_returned <= 1'b1;
+                status_valid <= 1'b0;
+                state <= STATE_IDLE;
               end
               else begin
                 job <= JOB_POST;
