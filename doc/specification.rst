@@ -1635,9 +1635,9 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 61
      - 32
    * - ``full``
-     - 4,445
-     - 6 to 129
-     - 27
+     - 4,434
+     - 6 to 128
+     - 25
    * - ``backpressure``
      - 878
      - 6 to 247

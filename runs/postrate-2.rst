@@ -119,3 +119,9 @@ Coverage, mutants and gate simulation were not run with the case. The result
 rate of the case is close to its goal (511 on three seeds), with the header
 refused at about 2,900 of the 6,000 edges, most of them with a context free.
 No change of the RTL was tried.
+
+On the RTL of commit a391fb1, whose decode cycle returns a post that meets a
+marker decision with no row free, seeds 1 to 4 of the case give the same 113
+to 116 posts, and the case gives 517 results and 117 posts in the ``full``
+run, whose commit window build commits 4,434 posts 6 to 128 cycles after
+their FIFO writes with a least margin of 25 cycles.
