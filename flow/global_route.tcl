@@ -47,6 +47,25 @@ proc repair_on_global_routes {round} {
 # the second round's new routes again left a pin at 150.6 ps, on a net of
 # 11 pins across 117 um that reached 151.5 ps as routed, so a last round
 # repairs transition alone, which touches only the nets over the limit.
+# useful skew for the spare row choice
+# Its registers in the update engine take a node bank's read data through the
+# marker bitmap select, and after the tree they missed setup by 42 ps on 12
+# endpoints (route-17). They feed the post's write group one gate later, so
+# their clock pins get a buffer of their own on each leaf net, which moves
+# their edge about 35 ps later.
+set skew_loads [dict create]
+foreach pin [get_pins {u_update.spare_row*/CLK u_update.spare_slot*/CLK u_update.spare_valid*/CLK}] {
+    dict lappend skew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set skew_index 0
+dict for {net loads} $skew_loads {
+    insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name spare_skew_$skew_index -net_name spare_skew_net_$skew_index
+    incr skew_index
+}
+puts "useful skew: $skew_index buffers for [llength [concat {*}[dict values $skew_loads]]] clock pins"
+route_again 0
+
 report_global_routes "before the repair"
 repair_on_global_routes 1
 report_global_routes "after the first repair"
