@@ -91,3 +91,4 @@ samekey-4,2026-12-24,a646a40 (branch one-key),bench (RTL simulation only; same_k
 bench-4,2026-12-24,f18c502,function part of sign-off (lock design bench mutants coverage on 2 threads; workload 580 results 125 posts 13 cycles; mutants 28 of 30 and 19 of 20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 postrate-2,2026-12-24,f2f56f8,bench (RTL simulation; full/sustained_full posts 113 to 116 per 1000 cycles; open),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ci-11,2026-12-24,cc4bb2d,.ci/run on a clean clone with 4 threads beside a release build on 12 (CI PASS in 37.1 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-16,2026-12-24,f18c502 with cc4bb2d,cts (make signoff on 12 threads; stopped in the tree stage's repair at -84.8 ps on 1785 endpoints; placed -27.4 ps on 837),-84.8,n/a,n/a,n/a,n/a,n/a,n/a
