@@ -45,6 +45,37 @@ Route-12
 (commit 176f10a, signoff-8 and signoff-9) was the earlier release candidate.
 It left 132 pins over the transition limit and is superseded.
 
+## RTL after release 1.0
+
+The RTL, testbench and documents on this branch mend six faults of release
+1.0 that were found at the ports with legal input (bench-4):
+
+- A walk took the row that the busy-leaf unit captured at the same edge, so a
+  receive could be taken twice and a tail write was lost (walk-1).
+- A post exact taken while no row was free and a marker was only being made
+  got a row in use, so receives were lost and lookups could hang.
+- A configure with tree update and a bad depth limit while receives were
+  posted gave status 2 instead of 1.
+- Posts fell behind in the steady state of the table, because empty markers
+  kept the free rows (postrate-1).
+- A host reset near a `host_clk` edge could reach the command FIFO's write
+  pointer, and the core could run a command twice (reset-2).
+- A stream of one key on a short list gives about 208 results per 1,000
+  cycles. This one is not mended and stays a listed miss (samekey-4).
+
+The interface description, the specification and the port behaviour in the
+integration notes describe this RTL. Its layout is not finished. Route-16
+stopped in the tree stage, where the spare row choice and the hold of the
+marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
+registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
+commit 86fc298 gives the choice's registers a clock buffer of their own
+before the repair on the global routes. Route-17 builds a391fb1 with the
+global-route script of 86fc298 and was not finished (run record route-17).
+Until a run of this RTL is signed off, the views in views/, the aged-slack
+table and the figures of the integration notes are those of route-13, whose
+RTL is that of commit 0e4a6ec, and `make signoff` on this branch builds the
+unfinished layout.
+
 ## Targets
 
 Figures come from route-13 and signoff-10 unless a run is named. Timing
@@ -70,14 +101,21 @@ configuration.
 | DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too | both pass |
 | sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-11), 28 checks pass; open goals | SIGNOFF OPEN (signoff-9), 27 checks pass |
 
-| function target | limit | release 1.0 (signoff-10) |
-|---|---|---|
-| header results per 1,000 cycles, sustained workload | at least 500 | 562, worst of eight seeds |
-| posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds |
-| latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds |
-| results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) |
-| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% |
-| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 |
+| function target | limit | release 1.0 (signoff-10) | RTL of this branch (bench-4) |
+|---|---|---|---|
+| header results per 1,000 cycles, sustained workload | at least 500 | 562, worst of eight seeds | 580, worst of eight seeds in the steady state |
+| posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds | 125 on every seed |
+| latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
+| results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
+| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 208 and 125 |
+| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 113 to 116 |
+| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 98.4%, 98.6% |
+| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+
+Release 1.0's workload measured 2,000 cycles from a table filled with 496
+receives. The workload of this branch measures 6,000 cycles in the steady
+state of markers and free rows, on which release 1.0's RTL gives 550 results,
+118 posts and 16 cycles (postrate-1).
 
 Aged slack per clock (setup at SS with and without the derate, hold at FF,
 both modes) is in the integration notes, section Aged slack. runs/ holds the
@@ -85,7 +123,11 @@ record of each run.
 
 ## Open items
 
-- Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10).
+- Layout of the RTL of this branch: not finished (route-16, route-17). See
+  RTL after release 1.0.
+- Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
+  and 13 cycles on the steady-state workload with the RTL of this branch
+  (bench-4).
   Tail reads wait for a receive bank behind write groups and older lookups.
   Receive write buffers on the development branch `latency` bring it to 12
   cycles in RTL simulation (latency-1), but miss setup after placement by
@@ -104,6 +146,12 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
+- Results on a short list of one key, same_key/short_list, 208 per 1,000
+  cycles against 500 (bench-4). Parked contexts restart from the bin read
+  once the busy-leaf unit reaches its tail, and every append restarts the
+  lookups of its bin. Removing four kinds of restart gives 445 in RTL
+  simulation (samekey-4, branch `one-key`), short of the goal, and is not
+  taken.
 - Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
   cycles against 125 (postrate-2). With about one free row, over a third of the
   posts wait for a marker reclaim of 8 cycles, and the update engine spends
@@ -150,7 +198,9 @@ With the commit window runs, CI passed in 24.8 minutes on eight threads on an
 otherwise idle machine (ci-9, commit 7b43b0c). The commit window runs end
 before placement does, and placement and the function part of sign-off, whose
 inputs are unchanged since ci-7, each took about 30% longer, so the aim of 20
-minutes is missed on that machine.
+minutes is missed on that machine. With the reset cone check, CI passed in
+37.1 minutes on four threads beside a release build on twelve (ci-11,
+commit cc4bb2d).
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
