@@ -1,0 +1,57 @@
+Route-17: the mends with the spare row choice registered
+========================================================
+
+``make signoff NUM_CORES=14`` on a clean clone of commit a391fb1, with
+flow/global_route.tcl of commit 86fc298 put into the clone before the
+global-route stage began (the only change of that commit). The run was not
+finished in this record.
+
+Placement and clock tree
+------------------------
+
+Registering the spare row choice and taking the marker-race hold off
+``cmd_ready`` left 12 failing endpoints after placement, all of them the
+choice's own registers, whose data now start at a node bank's read data::
+
+    u_node_store.u_node_bank3.u_macro/rd_out[22]   261.9
+    ...
+    u_update.spare_slot[1]$_DFFE_PP_/D            1073.0   slack -25.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - route-16 (f18c502)
+     - route-17 (a391fb1)
+   * - placement repair
+     - -27.4 ps, 837 endpoints, endpoint TNS -10,508 ps
+     - -22.6 ps, 12 endpoints, endpoint TNS -157 ps
+   * - tree repair
+     - -84.8 ps, 1,785 endpoints (stopped)
+     - -42.3 ps, 12 endpoints, endpoint TNS -359 ps
+
+The 12 endpoints are registers that feed only the post's write group, one
+gate later, so commit 86fc298 moves their clock edge later. A trial on the
+tree's database with a BUFx2_ASAP7_75t_R on each of their leaf nets read
+setup at -29.6 ps against -64.2 ps on placement parasitics before the
+tree's repair, and left the hold of their scan inputs at -0.1 ps. In the
+run the step placed 4 buffers for 12 clock pins.
+
+Global routing
+--------------
+
+The first global route took 35 minutes (2,081 s) against a few in earlier
+runs. Its overflow lay in single cells next to the clock nets of the host
+FIFO entries (x = 16.5 um) and of wildcard entry 14 (x = 200 um), and the
+router dropped the non-default rule of seven clock nets one at a time, with
+30 iterations after each. Before the repair the global routes read::
+
+    pins over the transition limit: 777
+    worst slack max -134.0
+    worst slack min -5.8
+    tns max -15867.7
+
+against 910 pins over and -564.9 ps in route-13.
+
+Not reached in this record: the end of the repair on the global routes,
+detailed routing, the ECO stage, the views and sign-off.
