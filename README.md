@@ -200,7 +200,8 @@ before placement does, and placement and the function part of sign-off, whose
 inputs are unchanged since ci-7, each took about 30% longer, so the aim of 20
 minutes is missed on that machine. With the reset cone check, CI passed in
 37.1 minutes on four threads beside a release build on twelve (ci-11,
-commit cc4bb2d).
+commit cc4bb2d), and with the RTL of this branch in 30.2 minutes on four
+threads beside a release build on fourteen (ci-12, commit 51e73da).
 
 `make signoff` builds the level from its sources to GDS (`make route` with
 the ECO stage, `make final`), writes and reads back the hand-off views
