@@ -4,8 +4,10 @@ Design review
 Each row below is a failing case found in the specification of the engine,
 with its severity, its fix or the reason for none, and the test or run that
 covers it. Rows R1 to R12 hold the cases of the first outline of the design,
-rows S1 to S7 those of its revision, and rows U1 to U17 those of the
-busy-leaf unit. Every fix is part of the specification. Runs and cases of the
+rows S1 to S7 those of its revision, rows U1 to U17 those of the
+busy-leaf unit, and rows V1 to V10 those of the mends after release 1.0.
+Every fix is part of the specification, and rows whose fix is "none yet"
+name faults that are not mended. Runs and cases of the
 testbench are named as in the specification, section Reference model and
 testbench.
 
@@ -314,3 +316,100 @@ testbench.
      - The step ends without a write and is taken again. Deferral is off while
        a pass is due or running, so the wait ends with the write-back.
      - not modelled, no directed case
+   * - V1
+     - Release 1.0: a walk whose tail had been moved by appends takes the row
+       that the busy-leaf unit's head read returns and captures at the same
+       edge. Its removal frees a held row while the tail is dirty, and a
+       receive is given twice or lost.
+     - high
+     - ``head_return`` and ``head_return_row``, formed from the unit's read
+       registers, hold the oldest walk's decision as a held row does. The row
+       is taken from the unit a cycle later (Busy leaf, Coherence).
+     - ``same_key/refill_race`` (walk-1)
+   * - V2
+     - Release 1.0: with every row holding a receive and no marker, a post
+       exact taken at the decision edge that makes a marker, or at the next
+       edge, descends with no row free and takes a row in use. The free
+       count wraps, receives are lost and lookups can hang.
+     - high
+     - ``cmd_ready`` is low while no row is free and ``marker_set_valid`` is
+       set. A post taken at the decision edge is returned from the decode
+       cycle (``post_returned``) and decoded again once a row is free, and a
+       post whose free-row search found none reads again (``row_missing``,
+       with an assertion).
+     - ``full/marker_race``
+   * - V3
+     - The first form of the V2 mend held ``cmd_ready`` on the lookup
+       decision itself, a late path into the command registers and the
+       FIFO read (180 endpoints failing at 900 MHz).
+     - medium
+     - Only the registered half of the hold stays on ``cmd_ready``. A post
+       that meets the decision has seen 512 posted, so it always reaches the
+       decode cycle and is returned there (V2).
+     - ``full/marker_race``, route-17 (no endpoint of the hold fails)
+   * - V4
+     - Release 1.0: in the steady state of the table empty markers keep the
+       spare rows, nearly every post exact waits for a reclaim, and posts fall
+       to 118 per 1,000 cycles.
+     - medium
+     - A post that writes its bin row takes the row of a marker in the next
+       two slots of that row and clears the slot in the same write.
+     - ``workload`` (postrate-1)
+   * - V5
+     - The V4 choice was made in the reserve cycle from the 512-bit marker
+       bitmap into every write enable of the group, and missed setup by
+       32.7 ps on 837 endpoints.
+     - medium
+     - ``spare_valid``, ``spare_slot`` and ``spare_row`` are loaded a cycle
+       ahead from the row that ``leaf_row`` loads and the bitmap with the
+       marker entering it, and held in the write state. The review found no
+       case of a bin row rewrite, marker set or marker clear in which the
+       registered choice differs. The 12 choice registers still miss setup by
+       42.3 ps after the tree.
+     - ``full/marker_race``, ``workload``, route-17 (open)
+   * - V6
+     - On a table that stays near full few bin rows hold a marker, and posts
+       reach 113 to 116 per 1,000 cycles against 125.
+     - medium
+     - Open, a listed miss.
+     - ``full/sustained_full`` (postrate-2)
+   * - V7
+     - Release 1.0: a host reset just before a ``host_clk`` edge with a push
+       reaches the write pointer and an entry's clock gate inside their
+       capture windows, and the core can run a command twice.
+     - high
+     - Both resets reach the host side only through a two-flop synchronizer,
+       and the read side takes a synchronized ``core_reset_n``.
+       ``host_cmd_ready`` falls two host edges after an assertion, and a
+       command taken in those edges is completed or dropped (interface,
+       Resets and Where requests meet).
+     - tests/reset_cone, ``host_reset`` cases ``edge_0`` to ``edge_3``
+       (they pass on both RTLs in zero-delay simulation)
+   * - V8
+     - A core reset held across two ``core_clk`` edges but no ``host_clk``
+       edge, as the integration notes allow, never reaches the host side
+       since V7. ``host_cmd_ready`` does not fall, and the read side is
+       cleared while the write pointer is not, so ``flush_ack`` stays set with
+       the FIFO not empty. The commands taken after the reset are never run,
+       and the port stops once the FIFO shows full.
+     - high
+     - None yet. The host side needs the core reset stretched to a
+       ``host_clk`` edge, or the notes a longer core reset.
+     - no case in the bench. A scratch case with ``core_rst_n`` low for
+       1.23 ns from 0.06 ns after a host edge fails on this RTL and passes on
+       release 1.0
+   * - V9
+     - Release 1.0: a configure with tree update and depth limit 0, 5, 6 or 7
+       while a receive is posted gives status 2 instead of 1.
+     - low
+     - The decode tests the posted counts before the depth, as does the
+       reference model.
+     - ``config/bad_depth_posted``
+   * - V10
+     - A stream of one key on a short list gives 208 results per 1,000
+       cycles against 500, because parked contexts restart at the unit's
+       tail and every append restarts the lookups of its bin.
+     - medium
+     - Open, a listed miss. Removing four kinds of restart gave 445 and was
+       not taken.
+     - ``same_key/short_list`` (samekey-4)
