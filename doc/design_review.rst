@@ -393,11 +393,12 @@ testbench.
        the FIFO not empty. The commands taken after the reset are never run,
        and the port stops once the FIFO shows full.
      - high
-     - None yet. The host side needs the core reset stretched to a
-       ``host_clk`` edge, or the notes a longer core reset.
-     - no case in the bench. A scratch case with ``core_rst_n`` low for
-       1.23 ns from 0.06 ns after a host edge fails on this RTL and passes on
-       release 1.0
+     - The interface description and the integration notes require
+       ``core_rst_n`` to stay low across two ``host_clk`` edges. The RTL does
+       not stretch a shorter core reset.
+     - no case in the bench, because the pulse breaks the rule. A scratch
+       case with ``core_rst_n`` low for 1.23 ns from 0.06 ns after a host
+       edge fails on this RTL and passes on release 1.0
    * - V9
      - Release 1.0: a configure with tree update and depth limit 0, 5, 6 or 7
        while a receive is posted gives status 2 instead of 1.

@@ -186,7 +186,9 @@ Resets
 Both resets are asynchronous and active low. Each may be asserted alone, in
 any order and at any time, and both clocks must run while either is asserted.
 A reset must be held low for at least two edges of its own clock, because the
-flops behind each reset synchronizer take their reset on clock edges. A
+flops behind each reset synchronizer take their reset on clock edges.
+``core_rst_n`` must also stay low across two ``host_clk`` edges, because the
+host side of the command FIFO sees it only at those edges. A
 transfer may take place at the first edge after a reset at which ready is
 high.
 

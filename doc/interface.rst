@@ -503,7 +503,10 @@ clock gates of the command FIFO have no reset and must see a reset only at a
 the assertion falls within the setup window of the first. A command can
 therefore still be taken at the first two edges (three in the second case),
 while the write side is not yet in reset. Its outcome is given in Where
-requests meet.
+requests meet. For the same reason ``core_rst_n`` must be held low across at
+least two rising ``host_clk`` edges as well as two ``core_clk`` edges. A
+shorter core reset can fall between host edges, and the host side then never
+enters reset, so the commands taken after it are never run.
 
 The readies rise again at the edges below, given for each reset alone. Edge 1
 is the first rising edge of the named clock after the reset pin rises. When
