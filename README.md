@@ -63,8 +63,12 @@ The RTL, testbench and documents on this branch mend six faults of release
 - A stream of one key on a short list gives about 208 results per 1,000
   cycles. This one is not mended and stays a listed miss (samekey-4).
 
-The interface description, the specification and the port behaviour in the
-integration notes describe this RTL. Its layout is not finished. Route-16
+The design review records the mends as rows V1 to V10. Row V8 is a fault of
+the host reset mend: a core reset shorter than two `host_clk` edges never
+reaches the host side, so the interface now requires `core_rst_n` to stay
+low across two `host_clk` edges. The interface description, the
+specification and the port behaviour in the integration notes describe this
+RTL. Its layout is not finished. Route-16
 stopped in the tree stage, where the spare row choice and the hold of the
 marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
 registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
