@@ -364,8 +364,10 @@ testbench.
        ahead from the row that ``leaf_row`` loads and the bitmap with the
        marker entering it, and held in the write state. The review found no
        case of a bin row rewrite, marker set or marker clear in which the
-       registered choice differs. The 12 choice registers still miss setup by
-       42.3 ps after the tree.
+       registered choice differs. The 12 choice registers missed setup by
+       42.3 ps after the tree, and get a clock buffer of their own before
+       the repair on the global routes, whose setup and hold round then met
+       setup in route-17.
      - ``full/marker_race``, ``workload``, route-17 (open)
    * - V6
      - On a table that stays near full few bin rows hold a marker, and posts

@@ -53,5 +53,30 @@ router dropped the non-default rule of seven clock nets one at a time, with
 
 against 910 pins over and -564.9 ps in route-13.
 
-Not reached in this record: the end of the repair on the global routes,
-detailed routing, the ECO stage, the views and sign-off.
+The rounds of the repair on the global routes (flow/global_route.tcl of
+86fc298, 3,976 s in all, the stage 1 h 43 min)::
+
+    global routes: after the first repair            122 pins over, setup -42.2 ps (TNS -264.5 ps), hold +10.0 ps
+    global routes: after the second repair            28 pins over, setup  -1.8 ps (TNS   -6.2 ps), hold +10.0 ps
+    global routes: after the transition repair        14 pins over, setup -41.5 ps (TNS -2,280.0 ps), hold +10.0 ps
+    global routes: after the setup and hold repair    14 pins over, setup   0.0 ps (TNS    0.0 ps), hold +10.0 ps
+    global routes: after the last transition repair   14 pins over, setup -39.2 ps (TNS -2,928.7 ps), hold +10.0 ps
+
+The setup and hold round after the transition round met setup on the global
+routes, as route-13's trial had shown. The last transition round then
+found nothing that it could repair and still cost 39.2 ps, through the
+legalization and the new routes of its round. The 14 pins left over the
+limit are on a clock net, not a signal net, which ``repair_design`` does not
+touch::
+
+    clkbuf_leaf_13_core_clk_root/A        100.0  193.8  -93.8 (VIOLATED)
+
+The seven nets whose non-default rule the first global route dropped are
+clock nets of the host FIFO entries 0 to 2, lookup context 4 and wildcard
+entry 14, in the cells where the router found its overflow. The next run
+should end the stage after the setup and hold round when no signal pin is
+over the limit, and the trunk net into ``clkbuf_leaf_13_core_clk_root`` needs
+its detour traced before the clock transition limit can be met.
+
+Detailed routing started at 21:16 and was still running when this record
+was written. Not reached: the ECO stage, the views and sign-off.

@@ -92,5 +92,5 @@ bench-4,2026-12-24,f18c502,function part of sign-off (lock design bench mutants 
 postrate-2,2026-12-24,f2f56f8,bench (RTL simulation; full/sustained_full posts 113 to 116 per 1000 cycles; open),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ci-11,2026-12-24,cc4bb2d,.ci/run on a clean clone with 4 threads beside a release build on 12 (CI PASS in 37.1 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-16,2026-12-24,f18c502 with cc4bb2d,cts (make signoff on 12 threads; stopped in the tree stage's repair at -84.8 ps on 1785 endpoints; placed -27.4 ps on 837),-84.8,n/a,n/a,n/a,n/a,n/a,n/a
-route-17,2026-12-24,a391fb1 with flow/global_route.tcl of 86fc298,global route (make signoff on 14 threads; tree -42.3 ps on 12 endpoints; before the global-route repair -134.0 ps and 777 pins over; not finished),-134.0,-15868,-5.8,n/a,n/a,n/a,n/a
+route-17,2026-12-24,a391fb1 with flow/global_route.tcl of 86fc298,global route (make signoff on 14 threads; tree -42.3 ps on 12 endpoints; 0.0 ps after the setup and hold round and -39.2 ps after the last transition round; 14 pins over on one clock net; detailed routing not finished),-39.2,-2929,+10.0,n/a,n/a,n/a,n/a
 ci-12,2026-12-24,51e73da,.ci/run on a clean clone with 4 threads beside a release build on 14 (CI PASS in 30.2 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a

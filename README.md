@@ -74,7 +74,11 @@ marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
 registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
 commit 86fc298 gives the choice's registers a clock buffer of their own
 before the repair on the global routes. Route-17 builds a391fb1 with the
-global-route script of 86fc298 and was not finished (run record route-17).
+global-route script of 86fc298. Its repair on the global routes met setup
+(0.0 ps) in the setup and hold round, lost 39.2 ps again in the last
+transition round, and left 14 pins of one clock net over the transition
+limit (193.8 ps). Its detailed routing was not finished (run record
+route-17).
 Until a run of this RTL is signed off, the views in views/, the aged-slack
 table and the figures of the integration notes are those of route-13, whose
 RTL is that of commit 0e4a6ec, and `make signoff` on this branch builds the
