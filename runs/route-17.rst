@@ -78,5 +78,6 @@ should end the stage after the setup and hold round when no signal pin is
 over the limit, and the trunk net into ``clkbuf_leaf_13_core_clk_root`` needs
 its detour traced before the clock transition limit can be met.
 
-Detailed routing started at 21:16 and was still running when this record
-was written. Not reached: the ECO stage, the views and sign-off.
+Detailed routing started and was stopped after a few minutes, before its
+first pass ended, because it could not end before the session did. Not
+reached: detailed routing, the ECO stage, the views and sign-off.
