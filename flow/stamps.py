@@ -49,10 +49,16 @@ def stage_hashes(root, verilog):
 
 
 def results_of(results, prefix):
-    found = glob.glob(os.path.join(results, prefix + "*"))
+    """A stage's results, in the order in which the flow writes them."""
+    found = sorted(glob.glob(os.path.join(results, prefix + "*")))
+    # results that synthesis and global routing write without a stage prefix:
+    # synthesis writes the clock period first
+    if prefix == "1_":
+        found = sorted(glob.glob(os.path.join(results, "clock_period.txt"))) + \
+            sorted(glob.glob(os.path.join(results, "mem.json"))) + found
     if prefix == "5_":
         found += glob.glob(os.path.join(results, "route.guide"))
-    return sorted(found)
+    return found
 
 
 def main():
@@ -62,7 +68,14 @@ def main():
     stamps = os.path.join(work, "stamps")
     os.makedirs(stamps, exist_ok=True)
     changed = False
-    now = time.time()
+    # kept results must be newer than every input, also in a checkout made
+    # moments ago
+    newest = 0.0
+    for folder in ("rtl", "constraints", "flow"):
+        for path in glob.glob(os.path.join(root, folder, "**"), recursive=True):
+            if os.path.isfile(path):
+                newest = max(newest, os.path.getmtime(path))
+    now = max(time.time(), newest + 11)
     for index, ((name, digest), (_, _, prefix)) in enumerate(zip(stage_hashes(root, verilog), STAGES)):
         stamp = os.path.join(stamps, name)
         old = open(stamp).read().strip() if os.path.exists(stamp) else None
