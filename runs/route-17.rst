@@ -63,11 +63,12 @@ The rounds of the repair on the global routes (flow/global_route.tcl of
     global routes: after the last transition repair   14 pins over, setup -39.2 ps (TNS -2,928.7 ps), hold +10.0 ps
 
 The setup and hold round after the transition round met setup on the global
-routes, as route-13's trial had shown. The last transition round then
-found nothing that it could repair and still cost 39.2 ps, through the
-legalization and the new routes of its round. The 14 pins left over the
-limit are on a clock net, not a signal net, which ``repair_design`` does not
-touch::
+routes, as route-13's trial had shown. It left no signal pin over the
+100 ps limit. The last transition round, which aims at 70 ps with the 30%
+margin, then found 12 signal nets between 70 and 100 ps and inserted 16
+buffers in them (``RSZ-0034``, ``RSZ-0038``), and the round cost 39.2 ps of
+setup. The 14 pins left over the limit are on a clock net, not a signal
+net, which ``repair_design`` does not touch::
 
     clkbuf_leaf_13_core_clk_root/A        100.0  193.8  -93.8 (VIOLATED)
 
