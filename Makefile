@@ -49,11 +49,17 @@ cts:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/report.tcl STAGE=cts RUN_LOG_NAME_STEM=4_report
 
 # The ECO stage repairs the routed database in place of the router's result,
-# so the finishing stage streams the repaired one.
+# so the finishing stage streams the repaired one: first clock nets over the
+# transition limit (flow/eco_clock.tcl), then setup by threshold-voltage
+# swaps on the parasitics of the result (flow/eco.tcl).
 route:
 	$(PRUNE)
 	$(ORFS) route; status=$$?; $(RECORD); exit $$status
 	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	test -f $(RESULTS)/5_4_clock.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock
+	test -f $(RESULTS)/5_4_eco.odb || cmp -s $(RESULTS)/5_4_clock.odb $(RESULTS)/5_route.odb || \
+		{ cp $(RESULTS)/5_4_clock.odb $(RESULTS)/5_route.odb && \
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_clock; }
 	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(RESULTS)/5_4_eco.odb || $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply
 	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# port registers clocked too early, by slower flavors on their clock paths
+# (flow/port_skew.tcl), before the setup swaps, which then see the new clocks
+source $::env(FLOW)/port_skew.tcl
+repair_port_skew
+eco_report "after the port skew repair"
+
 repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100 -verbose
 set changed 0
 foreach inst [$block getInsts] {

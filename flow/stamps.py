@@ -23,7 +23,8 @@ STAGES = [
                "flow/padding.tcl"], "3_"),
     ("cts", ["flow/clock_prepare.tcl", "flow/clock_sides.tcl", "flow/clock.tcl"], "4_"),
     ("route", ["flow/route_prepare.tcl", "flow/global_route.tcl", "flow/repair_hold.tcl",
-               "flow/eco.tcl", "flow/eco_apply.tcl", "flow/eco_extract.tcl",
+               "flow/eco.tcl", "flow/eco_apply.tcl", "flow/eco_extract.tcl", "flow/eco_clock.tcl",
+               "flow/port_skew.tcl",
                "flow/extract.tcl"], "5_"),
     ("final", ["flow/layer_rc.tcl"], "6_"),
 ]
