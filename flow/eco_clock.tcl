@@ -210,7 +210,23 @@ clock_report "after the split, the split nets estimated from placement"
 set margin [expr {max(0.0, min([sta::time_sta_ui $hold_before], $::env(HOLD_SLACK_MARGIN)))}]
 puts "eco clock: hold repaired to $margin ps"
 repair_hold_with_scan_in $margin
+
+# Only the new cells are legalized, into the room that the fillers left:
+# every cell of the routed block is locked meanwhile, so no routed pin moves.
+# When legalization moved the routed cells too, their pins met the wires of
+# untouched nets, and the router's third pass stopped on a scan enable pin
+# with no access point (DRT-1231, route-18).
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 clock_report "after the hold repair"
 
@@ -246,7 +262,43 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
         lappend route_args $flag $::env($variable)
     }
 }
-detailed_route {*}$route_args
+# A pin that the router finds no access point for stops it (DRT-1231). The
+# wires of every net of the cells beside a new cell are then destroyed too,
+# and the router runs once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {2 * $dbu}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $places [$inst getName]]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set again 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach near $boxes {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                        incr again
+                    }
+                }
+                break
+            }
+        }
+    }
+    puts "eco clock: the router stopped on a pin without access; wires of $again nets beside the new cells destroyed"
+    detailed_route {*}$route_args
+}
 # markers left are listed, as flow/eco.tcl lists the router's; sign-off's
 # routing check judges the block
 set file [open $::env(REPORTS_DIR)/5_4_clock_drc.rpt]
