@@ -68,21 +68,35 @@ the host reset mend: a core reset shorter than two `host_clk` edges never
 reaches the host side, so the interface now requires `core_rst_n` to stay
 low across two `host_clk` edges. The interface description, the
 specification and the port behaviour in the integration notes describe this
-RTL. Its layout is not finished. Route-16
+RTL. Its layout is not signed off yet. Route-16
 stopped in the tree stage, where the spare row choice and the hold of the
 marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
 registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
 commit 86fc298 gives the choice's registers a clock buffer of their own
 before the repair on the global routes. Route-17 builds a391fb1 with the
-global-route script of 86fc298. Its repair on the global routes met setup
-(0.0 ps) in the setup and hold round, lost 39.2 ps again in the last
-transition round, and left 14 pins of one clock net over the transition
-limit (193.8 ps). Its detailed routing was not finished (run record
-route-17).
-Until a run of this RTL is signed off, the views in views/, the aged-slack
-table and the figures of the integration notes are those of route-13, whose
-RTL is that of commit 0e4a6ec, and `make signoff` on this branch builds the
-unfinished layout.
+global-route script of 86fc298 up to the global routes (run record
+route-17), and route-18 routes its work folder in detail, with no marker
+left, and repairs setup by threshold-voltage swaps to +0.1 ps. Sign-off of
+that block (run record route-18) passed setup, hold (+8.6 ps at FF), routing,
+DRC, LVS, the bench, equivalence and power (signoff-15). Besides the
+comparison with release 1.0's committed views, it failed two items:
+
+- signal transition on one clock trunk net of the east half, which runs
+  360 um, 211 um of it on M4 and M5, with 13 pins up to 177.3 ps at SS
+  against 100 ps;
+- port skew, where the header capture registers of lookup contexts 2 and 5
+  are clocked 64.5 ps before the port registers' mean at SS against 55.6 ps.
+
+The ECO stage now repairs both on the routed block: flow/eco_clock.tcl
+splits a clock net with a pin over the limit and repairs the hold that the
+split costs, and flow/port_skew.tcl swaps the clock buffers above early port
+registers to a slower flavor. The port skew repair brings the 25 registers
+over the limit to none in a trial on route-18's block. The clock split's
+detailed routing on the routed block, with nearly a thousand markers after
+each of its first passes, was not finished in route-18, so the repaired
+block is neither routed nor signed off. The views in views/, the aged-slack
+table and the figures of the integration notes are therefore still those of
+route-13, whose RTL is that of commit 0e4a6ec.
 
 ## Targets
 
@@ -131,8 +145,10 @@ record of each run.
 
 ## Open items
 
-- Layout of the RTL of this branch: not finished (route-16, route-17). See
-  RTL after release 1.0.
+- Layout of the RTL of this branch: routed in route-18, but one clock net
+  over the transition limit and the port skew of two lookup contexts fail
+  sign-off, and the ECO stage that repairs them was not finished (route-16
+  to route-18). See RTL after release 1.0.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -212,7 +228,9 @@ commit cc4bb2d), and with the RTL of this branch in 30.2 minutes on four
 threads beside a release build on fourteen (ci-12, commit 51e73da).
 
 `make signoff` builds the level from its sources to GDS (`make route` with
-the ECO stage, `make final`), writes and reads back the hand-off views
+the ECO stage, which splits clock nets over the transition limit, moves
+early port registers' clocks and repairs setup by threshold-voltage swaps on
+the routed block, then `make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
 checks (`make physical-checks`, `make scan-sim`). A stage is redone only
