@@ -24,7 +24,7 @@ STAGES = [
     ("cts", ["flow/clock_prepare.tcl", "flow/clock_sides.tcl", "flow/clock.tcl"], "4_"),
     ("route", ["flow/route_prepare.tcl", "flow/global_route.tcl", "flow/repair_hold.tcl",
                "flow/eco.tcl", "flow/eco_apply.tcl", "flow/eco_extract.tcl", "flow/eco_clock.tcl",
-               "flow/port_skew.tcl",
+               "flow/port_skew.tcl", "flow/clock_split.tcl",
                "flow/extract.tcl"], "5_"),
     ("final", ["flow/layer_rc.tcl"], "6_"),
 ]
