@@ -15,7 +15,8 @@
 # Sourced by flow/eco.tcl with the routed parasitics loaded and the global
 # router open for incremental work.
 
-set port_skew_margin 8.0
+# global: flow/global_route.tcl sources this file inside the flow's hook procedure
+set ::port_skew_margin 8.0
 
 proc port_skew_registers {} {
     set registers [dict create]

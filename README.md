@@ -227,10 +227,11 @@ minutes is missed on that machine. With the reset cone check, CI passed in
 commit cc4bb2d), and with the RTL of this branch in 30.2 minutes on four
 threads beside a release build on fourteen (ci-12, commit 51e73da).
 
-`make signoff` builds the level from its sources to GDS (`make route` with
-the ECO stage, which splits clock nets over the transition limit, moves
-early port registers' clocks and repairs setup by threshold-voltage swaps on
-the routed block, then `make final`), writes and reads back the hand-off views
+`make signoff` builds the level from its sources to GDS (`make route`, whose
+repair on the global routes also splits clock nets over the transition
+limit and slows early port registers' clocks, and whose ECO stage repeats
+both on the routed block and repairs setup by threshold-voltage swaps, then
+`make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
 checks (`make physical-checks`, `make scan-sim`). A stage is redone only
