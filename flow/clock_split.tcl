@@ -4,8 +4,8 @@
 # takes over long runs below M6 keeps the transition that the tree gave it.
 # Each such net is split: its loads fall into two groups by location, and
 # the group farther from the driver gets a buffer of the driver's cell at its
-# centre, on a net of its own. Sourced by flow/global_route.tcl, on the
-# global routes, and by flow/eco_clock.tcl, on the routed block.
+# centre, on a net of its own. Sourced by flow/eco_clock.tcl on the routed
+# block; on the global routes it was tried in route-19.
 
 # clock nets with a pin over the limit, from the violator report
 proc clock_nets_over {block} {

@@ -66,26 +66,6 @@ dict for {net loads} $skew_loads {
 puts "useful skew: $skew_index buffers for [llength [concat {*}[dict values $skew_loads]]] clock pins"
 route_again 0
 
-# clock nets over the transition limit
-# repair_design does not touch them: in route-18 one trunk net of the east
-# half came through this stage at 193.8 ps and read 177.3 ps as routed, and
-# splitting it on the routed block meant detailed routing of the whole block
-# again. Such a net is split here (flow/clock_split.tcl), before the repair
-# rounds, which then repair the timing that the split moves.
-source $::env(FLOW)/clock_split.tcl
-estimate_parasitics -global_routing
-if {[llength [split_clock_nets [ord::get_db_block] "clock split"]]} {
-    route_again clock_split
-}
-
-# port registers clocked too early (flow/port_skew.tcl)
-# In route-18 the tree clocked the header capture registers of two lookup
-# contexts 64.5 ps before the port registers' mean. Slower flavors on their
-# clock paths here leave the repair rounds to meet setup on the new clocks.
-source $::env(FLOW)/port_skew.tcl
-estimate_parasitics -global_routing
-repair_port_skew
-
 report_global_routes "before the repair"
 repair_on_global_routes 1
 report_global_routes "after the first repair"

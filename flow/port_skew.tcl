@@ -15,7 +15,7 @@
 # Sourced by flow/eco.tcl with the routed parasitics loaded and the global
 # router open for incremental work.
 
-# global: flow/global_route.tcl sources this file inside the flow's hook procedure
+# global, since a flow hook sources its files inside a procedure (route-19)
 set ::port_skew_margin 8.0
 
 proc port_skew_registers {} {

@@ -146,8 +146,9 @@ unchanged.
    * - commit 5e60947: the routed cells locked while the new ones are
        legalized
      - 56
-     - 969 markers after the first pass and 894 during the second (about 15
-       and 12 minutes)
+     - 969 markers after the first pass and 883 after the second (about 15
+       and 12 minutes); stopped in the third pass, since the stage and the
+       views and sign-off after it could not end within the session
 
 Legalizing the new cells with the routed ones free moved routed cells, and
 their pins met the wires of nets that were not routed again. With the routed
@@ -163,9 +164,7 @@ stays the release.
 Next run
 --------
 
-Both faults of the routed block can be mended before detailed routing, where
-the repair on the global routes and the one detailed route take care of the
-timing and the wires: the clock split on the global routes, as the useful
-skew buffers are, and the port skew swaps after the tree. The split net
-came through the tree stage unchanged, so the tree stage's own report shows
-it.
+Both faults could be mended before detailed routing, where the repair
+rounds on the global routes and the one detailed route take care of the
+timing and the wires. Route-19 tried that at the global routes: the clock
+split worked there, the port skew swaps did not (run record route-19).

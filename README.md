@@ -88,15 +88,20 @@ comparison with release 1.0's committed views, it failed two items:
   are clocked 64.5 ps before the port registers' mean at SS against 55.6 ps.
 
 The ECO stage now repairs both on the routed block: flow/eco_clock.tcl
-splits a clock net with a pin over the limit and repairs the hold that the
-split costs, and flow/port_skew.tcl swaps the clock buffers above early port
-registers to a slower flavor. The port skew repair brings the 25 registers
-over the limit to none in a trial on route-18's block. The clock split's
-detailed routing on the routed block, with nearly a thousand markers after
-each of its first passes, was not finished in route-18, so the repaired
-block is neither routed nor signed off. The views in views/, the aged-slack
-table and the figures of the integration notes are therefore still those of
-route-13, whose RTL is that of commit 0e4a6ec.
+splits each clock net with a pin over the limit (flow/clock_split.tcl) and
+repairs the hold that the split costs, and flow/port_skew.tcl swaps the
+clock buffers above early port registers to a slower flavor. On route-18's
+routed block the port skew repair brought the 25 registers over the limit
+to none. The clock split there needed detailed routing of the whole block
+again, which left nearly a thousand markers after each of its first passes
+and was not finished (route-18). Moved to the global routes (route-19), the
+split of the same net worked, but the port skew swaps there did not bring
+the registers in on the global-route estimates, and the repair round after
+them stopped on the estimator (`EST-0104 inconsistent parasitics state`), so
+the global-route stage is left as route-18 ran it. No run of the current flow
+has reached sign-off, so the views in views/, the aged-slack table and the
+figures of the integration notes are still those of route-13, whose RTL is
+that of commit 0e4a6ec.
 
 ## Targets
 
@@ -147,8 +152,8 @@ record of each run.
 
 - Layout of the RTL of this branch: routed in route-18, but one clock net
   over the transition limit and the port skew of two lookup contexts fail
-  sign-off, and the ECO stage that repairs them was not finished (route-16
-  to route-18). See RTL after release 1.0.
+  sign-off. The ECO stage's repairs of both have not been through a whole
+  run (route-16 to route-19). See RTL after release 1.0.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -227,11 +232,10 @@ minutes is missed on that machine. With the reset cone check, CI passed in
 commit cc4bb2d), and with the RTL of this branch in 30.2 minutes on four
 threads beside a release build on fourteen (ci-12, commit 51e73da).
 
-`make signoff` builds the level from its sources to GDS (`make route`, whose
-repair on the global routes also splits clock nets over the transition
-limit and slows early port registers' clocks, and whose ECO stage repeats
-both on the routed block and repairs setup by threshold-voltage swaps, then
-`make final`), writes and reads back the hand-off views
+`make signoff` builds the level from its sources to GDS (`make route` with
+the ECO stage, which splits clock nets over the transition limit, slows
+early port registers' clocks and repairs setup by threshold-voltage swaps on
+the routed block, then `make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
 checks (`make physical-checks`, `make scan-sim`). A stage is redone only
