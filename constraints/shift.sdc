@@ -37,9 +37,10 @@ set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[0]}]
 
 # resets
 set reset_inputs [get_ports {core_rst_n host_rst_n}]
-# Both resets reach only their synchronizers, the core one through its
-# asynchronous reset pins and the host one through its first stage, so they
-# are bounded to one core period with no hold check.
+# Both resets reach only their synchronizers: the core one through the
+# asynchronous reset pins of the core's synchronizer and of the host side's
+# catch, and the host one through a first stage. They are bounded to one core
+# period with no hold check.
 set_max_delay -ignore_clock_latency 1111 -from $reset_inputs
 # reset release is retimed by the synchronizers
 set_false_path -hold -from $reset_inputs

@@ -15,6 +15,7 @@ module tm_host_ingress (
 );
 
   logic host_reset_n;
+  logic core_reset_caught_n;
   logic core_reset_seen;
   logic running_seen;
   logic flush_ack_seen;
@@ -39,12 +40,20 @@ module tm_host_ingress (
   logic read_empty;
 
   // host-domain reset state, set by either pin
-  // The assertion passes the synchronizer as well as the release, so that the
-  // FIFO pointers and entry clock gates, which have no reset, see it only at a
-  // host_clk edge.
+  // A core reset can begin and end between two host_clk edges, so it is first
+  // caught by a synchronizer that asserts at once and releases two host_clk
+  // edges after the pin. The assertion of either reset then passes the
+  // two-flop synchronizer as well as the release, so that the FIFO pointers
+  // and entry clock gates, which have no reset, see it only at a host_clk edge.
+  tm_reset_sync u_core_reset_catch (
+    .clock        (host_clk),
+    .reset_n      (core_rst_n),
+    .sync_reset_n (core_reset_caught_n)
+  );
+
   tm_sync u_host_reset (
     .clock (host_clk),
-    .d     (host_rst_n & core_rst_n),
+    .d     (host_rst_n & core_reset_caught_n),
     .q     (host_reset_n)
   );
 

@@ -68,8 +68,8 @@ reason = "the host reset is asserted and released through a two-flop synchronize
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.sync_reset_n", "u_host_ingress.u_host_reset.first_stage"]
-reason = "the core reset is asserted at once in the core domain and released through its synchronizer, and reaches the host domain only through the host-side two-flop synchronizer"
+to = ["u_core_reset.first_stage", "u_core_reset.sync_reset_n", "u_host_ingress.u_core_reset_catch.first_stage", "u_host_ingress.u_core_reset_catch.sync_reset_n"]
+reason = "the core reset is asserted at once and released through a synchronizer in each domain: the core's own, and in the host domain a catch whose output reaches the host side only through the host-side two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
