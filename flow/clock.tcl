@@ -87,6 +87,26 @@ foreach entry $::sram_clocks {
 set ::clock_tree_built 1
 source $::env(TAGMATCH_SDC)
 estimate_parasitics -placement
+
+# long clock nets
+# The tree builder can hang a dozen leaf buffers spread over 200 um on one
+# net, which repair_design never touches. In route-18 such a net reached
+# 177 ps as routed, against the 100 ps limit, and it already read 161 ps
+# here. Each clock net over the limit gets a buffer for each half of its
+# loads, up to three rounds.
+source [file join $::env(FLOW) clock_split.tcl]
+for {set round 0} {$round < 3} {incr round} {
+    set long_nets [clock_nets_slower_than $block 100]
+    if {$long_nets eq ""} {
+        break
+    }
+    buffer_clock_groups $block "clock split $round" $long_nets
+    detailed_placement
+    estimate_parasitics -placement
+}
+if {[clock_nets_slower_than $block 100] ne ""} {
+    puts "clock: [llength [clock_nets_slower_than $block 100]] clock nets still over 100 ps"
+}
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 report_clock_skew
 

@@ -1,11 +1,15 @@
-# Splitting of clock nets over the transition limit
+# Splitting of long clock nets
 #
-# repair_design touches only signal nets, so a clock net that the router
-# takes over long runs below M6 keeps the transition that the tree gave it.
-# Each such net is split: its loads fall into two groups by location, and
-# the group farther from the driver gets a buffer of the driver's cell at its
-# centre, on a net of its own. Sourced by flow/eco_clock.tcl on the routed
-# block; on the global routes it was tried in route-19.
+# repair_design touches only signal nets, so a clock net whose loads the tree
+# builder spread far keeps the transition that the tree gave it. Each such net
+# is split: its loads fall into two groups by location, and the group farther
+# from the driver gets a buffer of the driver's cell at its centre, on a net
+# of its own. flow/eco_clock.tcl splits the nets that are still over on the
+# routed block.
+#
+# On the built tree, flow/clock.tcl instead gives both groups of such a net a
+# buffer, so that the driver sees two short branches and every load of the
+# net keeps the same number of buffers above it.
 
 # clock nets with a pin over the limit, from the violator report
 proc clock_nets_over {block} {
@@ -81,10 +85,33 @@ proc split_loads {loads} {
     return [list $groups $centres]
 }
 
-# splits every clock net over the limit and returns the names of the nets
-# that lost loads
-proc split_clock_nets {block label} {
-    set clock_nets [clock_nets_over $block]
+# clock nets with an input pin whose transition exceeds limit (ps)
+proc clock_nets_slower_than {block limit} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# splits each given clock net, by default every one over the limit of the
+# violator report, and returns the names of the nets that lost loads
+proc split_clock_nets {block label {clock_nets ""}} {
+    if {$clock_nets eq ""} {
+        set clock_nets [clock_nets_over $block]
+    }
     puts "$label: [llength $clock_nets] clock nets with a pin over the limit"
     set split_index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_split_*]]
     foreach net $clock_nets {
@@ -109,14 +136,62 @@ proc split_clock_nets {block label} {
         set cell [[[$driver getInst] getMaster] getName]
         puts "$label: [$net getName], [llength $loads] loads; $cell clock_split_$split_index at\
               [format {(%.1f, %.1f)} {*}$at] takes [llength $group] of them"
+        set rule [$net getNonDefaultRule]
         insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $cell \
             -location $at -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
+        foreach new_net [$block getNets] {
+            if {[string match clock_split_net_${split_index}* [$new_net getName]]} {
+                $new_net setSigType CLOCK
+                if {$rule ne "NULL" && [$new_net getNonDefaultRule] eq "NULL"} {
+                    $new_net setNonDefaultRule $rule
+                }
+            }
+        }
         incr split_index
     }
-    foreach net [$block getNets] {
-        if {[string match clock_split_net_* [$net getName]]} {
-            $net setSigType CLOCK
+    return [lmap net $clock_nets {$net getName}]
+}
+
+# gives each of the two groups of loads of each net its own buffer of the
+# driver's cell at the group's centre, and returns the number of nets split
+proc buffer_clock_groups {block label clock_nets} {
+    set split_index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_split_*]]
+    foreach net $clock_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 2} {
+            error "$label: [$net getName] has no driver or fewer than two loads"
+        }
+        lassign [split_loads $loads] groups centres
+        set cell [[[$driver getInst] getMaster] getName]
+        set rule [$net getNonDefaultRule]
+        set net_name [$net getName]
+        foreach group $groups at $centres {
+            if {[llength $group] == 0} {
+                continue
+            }
+            set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            puts "$label: $net_name, [llength $loads] loads; $cell clock_split_$split_index at\
+                  [format {(%.1f, %.1f)} {*}$at] takes [llength $group] of them"
+            insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $cell \
+                -location $at -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
+            foreach new_net [$block getNets] {
+                if {[string match clock_split_net_${split_index}* [$new_net getName]]} {
+                    $new_net setSigType CLOCK
+                    if {$rule ne "NULL" && [$new_net getNonDefaultRule] eq "NULL"} {
+                        $new_net setNonDefaultRule $rule
+                    }
+                }
+            }
+            incr split_index
         }
     }
-    return [lmap net $clock_nets {$net getName}]
+    return [llength $clock_nets]
 }

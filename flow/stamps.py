@@ -21,10 +21,11 @@ STAGES = [
     ("place", ["flow/global_place_done.tcl", "flow/clock_gate_clone.tcl",
                "flow/scan_stitch.tcl", "flow/detail_place.tcl",
                "flow/padding.tcl"], "3_"),
-    ("cts", ["flow/clock_prepare.tcl", "flow/clock_sides.tcl", "flow/clock.tcl"], "4_"),
+    ("cts", ["flow/clock_prepare.tcl", "flow/clock_sides.tcl", "flow/clock.tcl",
+             "flow/clock_split.tcl"], "4_"),
     ("route", ["flow/route_prepare.tcl", "flow/global_route.tcl", "flow/repair_hold.tcl",
                "flow/eco.tcl", "flow/eco_apply.tcl", "flow/eco_extract.tcl", "flow/eco_clock.tcl",
-               "flow/port_skew.tcl", "flow/clock_split.tcl",
+               "flow/port_skew.tcl",
                "flow/extract.tcl"], "5_"),
     ("final", ["flow/layer_rc.tcl"], "6_"),
 ]
