@@ -336,6 +336,7 @@ module tagmatch_tb;
 
   int core_release_cycle = 0;
   bit ready_seen = 0;
+  realtime initialised_at = -1.0;
   int reset_edges = 0;
   bit result_holding = 0;
   logic [63:0] result_held = '0;
@@ -487,6 +488,7 @@ module tagmatch_tb;
     if (!ready_seen) begin
       if (hdr_ready) begin
         ready_seen = 1;
+        initialised_at = core_rise_before;
         if (cycle - core_release_cycle < INIT_CYCLES_MIN)
           fail($sformatf("hdr_ready high %0d cycles after core reset, before the bin table can be initialised",
                          cycle - core_release_cycle));
@@ -747,14 +749,21 @@ module tagmatch_tb;
   endfunction
 
   int late_commands = 0;
+  int early_ready_release = -1;
 
+  // A core reset can end before host_cmd_ready falls, so the edges after the assertion are
+  // also let off once it is released. An early ready is reported once for each release.
   function automatic void watch_commands();
     if ((!core_rst_n || !host_rst_n) && host_cmd_ready &&
         host_cycle - reset_asserted_edge > ready_edges_after_assertion())
       fail($sformatf("host_cmd_ready high at host edge %0d after %s was asserted", host_cycle - reset_asserted_edge,
                      core_rst_n ? "host_rst_n" : "core_rst_n"));
-    if (core_rst_n && host_cmd_ready && cycle - core_release_cycle < INIT_CYCLES_MIN)
+    if (core_rst_n && host_cmd_ready && cycle - core_release_cycle < INIT_CYCLES_MIN &&
+        host_cycle - reset_asserted_edge > ready_edges_after_assertion() &&
+        early_ready_release != core_release_cycle) begin
+      early_ready_release = core_release_cycle;
       fail($sformatf("host_cmd_ready high %0d core cycles after core reset", cycle - core_release_cycle));
+    end
     command_taken = host_cmd_valid && host_cmd_ready;
     if (command_taken && !core_rst_n) begin
       // taken before the host side saw the core reset, and flushed with the FIFO
@@ -2563,6 +2572,8 @@ module tagmatch_tb;
     end
     if (case_wanted("busy_leaf"))
       case_busy_leaf_reset();
+    if (case_wanted("between_host_edges"))
+      case_between_host_edges();
   endtask
 
   // A core reset in a stream of headers on one key, while the unit's tail is dirty and younger
@@ -2604,6 +2615,94 @@ module tagmatch_tb;
         void'(send_header(key, 0, handles[i]));
       void'(send_header(key, 0, EXPECT_MISS));
       drain();
+    end
+  endtask
+
+  // A core reset of two core_clk edges that falls between two host_clk edges, with the FIFO
+  // pointers away from zero. Each phase is the time from the host edge to the next core edge.
+  task automatic case_between_host_edges();
+    real phases[5] = '{0.030, 0.120, 0.210, 0.300, 0.390};
+    begin_case("between_host_edges");
+    foreach (phases[i]) begin
+      realtime next_core;
+      realtime low_edges[$];
+      int host_edge;
+      int after_assertion;
+      int after_initialisation;
+      int statuses;
+
+      // commands ahead of the reset
+      low_edges.delete();
+      repeat (1 + random_below(5))
+        void'(post_exact(random_key()));
+      unknown_command(4'he);
+      drain();
+
+      // a host edge with the next core edge at the phase
+      for (int tries = 0; ; tries++) begin
+        @(host_sampled);
+        next_core = core_rise + (core_rise - core_rise_before);
+        if (next_core - host_rise >= phases[i] && next_core - host_rise < phases[i] + 0.010)
+          break;
+        if (tries > 20000) begin
+          fail($sformatf("no host_clk edge with a core_clk edge %0.3f ns after it", phases[i]));
+          finish_run();
+        end
+      end
+      host_edge = host_cycle;
+
+      // the pulse
+      #0.005;
+      if (hdr_valid || host_cmd_valid)
+        fail("hdr_valid or host_cmd_valid high at the assertion");
+      core_rst_n = 1'b0;
+      model.core_reset();
+      wait_cycles(2);
+      #0.020;
+      if (host_cycle != host_edge)
+        fail("core reset still asserted at the next host_clk edge");
+      core_rst_n = 1'b1;
+      core_release_cycle = cycle;
+      ready_seen = 0;
+      $display("core reset from 0.005 ns after host edge %0d to 0.020 ns after core edge %0d, core edge %0.3f ns after the host edge, release %0.3f ns before the next",
+               host_edge, cycle, next_core - host_rise, host_rise + host_period_ns - $realtime);
+
+      // host_cmd_ready may be high at the first two host edges only, then low until initialisation ends
+      forever begin
+        @(host_sampled);
+        after_assertion = host_cycle - host_edge;
+        if (after_assertion > 2 && host_cmd_ready_seen)
+          break;
+        if (after_assertion > 2)
+          low_edges.push_back(host_rise);
+        if (after_assertion > HOST_READY_LIMIT + INIT_CYCLES_MAX) begin
+          fail("host_cmd_ready still low after the core reset");
+          finish_run();
+        end
+      end
+      if (!ready_seen) begin
+        fail($sformatf("host_cmd_ready high at host edge %0d after the core reset's assertion, before initialisation ended",
+                       after_assertion));
+      end else begin
+        after_initialisation = 1;
+        foreach (low_edges[j])
+          if (low_edges[j] > initialised_at)
+            after_initialisation++;
+        $display("host_cmd_ready low from host edge 3 after the assertion, high again at host edge %0d after initialisation",
+                 after_initialisation);
+        if (!(after_initialisation inside {[4:5]}))
+          fail($sformatf("host_cmd_ready high again at host edge %0d after initialisation ended, expected edge 4 or 5",
+                         after_initialisation));
+      end
+
+      // two commands once both readies are high
+      wait_ready();
+      statuses = model.statuses;
+      unknown_command(4'h6);
+      unknown_command(4'he);
+      drain();
+      if (model.statuses != statuses + 2)
+        fail($sformatf("%0d of the two commands after the core reset answered", model.statuses - statuses));
     end
   endtask
 
