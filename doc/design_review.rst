@@ -388,19 +388,22 @@ testbench.
      - tests/reset_cone, ``host_reset`` cases ``edge_0`` to ``edge_3``
        (they pass on both RTLs in zero-delay simulation)
    * - V8
-     - A core reset held across two ``core_clk`` edges but no ``host_clk``
-       edge, as the integration notes allow, never reaches the host side
-       since V7. ``host_cmd_ready`` does not fall, and the read side is
-       cleared while the write pointer is not, so ``flush_ack`` stays set with
-       the FIFO not empty. The commands taken after the reset are never run,
-       and the port stops once the FIFO shows full.
+     - With the V7 mend, a core reset held across two ``core_clk`` edges but
+       no ``host_clk`` edge never reaches the host side, whose synchronizer
+       samples ``host_rst_n & core_rst_n`` only at ``host_clk`` edges.
+       ``host_cmd_ready`` does not fall, and the read side is cleared while
+       the write pointer is not, so ``flush_ack`` stays set with the FIFO not
+       empty. The commands taken after the reset are never run, and the port
+       stops once the FIFO shows full.
      - high
-     - The interface description and the integration notes require
-       ``core_rst_n`` to stay low across two ``host_clk`` edges. The RTL does
-       not stretch a shorter core reset.
-     - no case in the bench, because the pulse breaks the rule. A scratch
-       case with ``core_rst_n`` low for 1.23 ns from 0.06 ns after a host
-       edge fails on this RTL and passes on release 1.0
+     - ``core_rst_n`` first clears a reset synchronizer on ``host_clk``
+       (``u_core_reset_catch``) that asserts at once and releases two host
+       edges after the pin rises, and its output takes the place of
+       ``core_rst_n`` at the host-side synchronizer. The write side enters
+       reset for at least two host edges however short the core reset, so
+       a core reset needs only two edges of its own clock.
+     - ``core_reset/between_host_edges`` (fails on the RTL of V7, passes
+       with the catch), tests/reset_cone
    * - V9
      - Release 1.0: a configure with tree update and depth limit 0, 5, 6 or 7
        while a receive is posted gives status 2 instead of 1.

@@ -186,9 +186,7 @@ Resets
 Both resets are asynchronous and active low. Each may be asserted alone, in
 any order and at any time, and both clocks must run while either is asserted.
 A reset must be held low for at least two edges of its own clock, because the
-flops behind each reset synchronizer take their reset on clock edges.
-``core_rst_n`` must also stay low across two ``host_clk`` edges, because the
-host side of the command FIFO sees it only at those edges. A
+flops behind each reset synchronizer take their reset on clock edges. A
 transfer may take place at the first edge after a reset at which ready is
 high.
 
@@ -200,9 +198,10 @@ high.
      - effect at the ports
    * - ``core_rst_n``
      - ``hdr_ready`` and ``match_valid`` fall at once and ``host_cmd_ready``
-       after the second ``host_clk`` edge. Headers in flight are dropped
-       without a result and the command FIFO is flushed. After the release the
-       tables are initialised. ``hdr_ready`` rises after the 259th
+       after the second ``host_clk`` edge, also when the reset has ended
+       before that edge. Headers in flight are dropped without a result and
+       the command FIFO is flushed. After the release the tables are
+       initialised. ``hdr_ready`` rises after the 259th
        ``core_clk`` edge from the release, and ``host_cmd_ready`` three or four
        ``host_clk`` edges later.
    * - ``host_rst_n``

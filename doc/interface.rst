@@ -498,15 +498,16 @@ by the core reset state in the same way, so it also falls at the assertion of
 The host side takes both resets through a two-flop synchronizer, for the
 assertion as well as the release, because the write pointer and the entry
 clock gates of the command FIFO have no reset and must see a reset only at a
-``host_clk`` edge. ``host_cmd_ready`` falls just after the second rising
-``host_clk`` edge after either reset is asserted, and after the third when
-the assertion falls within the setup window of the first. A command can
-therefore still be taken at the first two edges (three in the second case),
-while the write side is not yet in reset. Its outcome is given in Where
-requests meet. For the same reason ``core_rst_n`` must be held low across at
-least two rising ``host_clk`` edges as well as two ``core_clk`` edges. A
-shorter core reset can fall between host edges, and the host side then never
-enters reset, so the commands taken after it are never run.
+``host_clk`` edge. ``core_rst_n`` reaches that synchronizer through a reset
+synchronizer on ``host_clk`` that asserts at once and releases two
+``host_clk`` edges after the pin rises, so a core reset that begins and ends
+between two ``host_clk`` edges also puts the host side into reset.
+``host_cmd_ready`` falls just after the second rising ``host_clk`` edge after
+either reset is asserted, also when the reset has ended before that edge, and
+after the third when the assertion falls within the setup window of the
+first. A command can therefore still be taken at the first two edges (three
+in the second case), while the write side is not yet in reset. Its outcome is
+given in Where requests meet.
 
 The readies rise again at the edges below, given for each reset alone. Edge 1
 is the first rising edge of the named clock after the reset pin rises. When

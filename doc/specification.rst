@@ -1157,8 +1157,14 @@ reason in the constraints:
 
 * the core reset synchronizer, which asserts at once and releases after two
   edges of ``core_clk``
-* the host-domain synchronizer of either reset, which asserts and releases at
-  ``host_clk`` edges and gates ``host_cmd_ready``
+* the catch of the core reset in the host domain (``u_core_reset_catch``), a
+  reset synchronizer on ``host_clk`` that asserts at once and releases after
+  two edges of ``host_clk``. A core reset of two ``core_clk`` edges can begin
+  and end between two ``host_clk`` edges, and the catch holds it until the
+  host side has sampled it
+* the host-domain synchronizer (``u_host_reset``) of ``host_rst_n`` and the
+  catch's output, which asserts and releases at ``host_clk`` edges and gates
+  ``host_cmd_ready``
 * the copy of the core reset state that clears the read pointer and resets
   the flush handshake at ``core_clk`` edges
 * the host reset request into the core domain and its acknowledge back to
@@ -1167,7 +1173,10 @@ reason in the constraints:
 No reset reaches a FIFO pointer, an entry clock gate or a flush handshake
 register between two edges of its clock, because none of them has a reset of
 its own and a reset inside its capture window could give a pointer value that
-the other side never wrote. A host reset alone flushes the FIFO without
+the other side never wrote. The core reset reaches the write side only
+through the catch and ``u_host_reset``, so the write side enters reset at a
+``host_clk`` edge and stays in it for at least two edges, however short the
+pulse. A host reset alone flushes the FIFO without
 touching the tables. Its assertion is synchronized into the core domain. The core stops reading the FIFO at the
 next command boundary, so a command it has started completes, and then
 acknowledges. The host-side pointers are cleared only after the acknowledge
@@ -1190,8 +1199,9 @@ would drive a port.
 Every clock gate (``tm_clock_gate`` on ``ICGx*_ASAP7_75t_*``) takes
 ``scan_en`` on its test enable, so every flop of a chain shifts. Flops behind
 the reset synchronizers use a synchronous reset, because no ASAP7 scan flop
-has an asynchronous one. The two flops of the core reset synchronizer need the
-asynchronous reset and are therefore the only flops left off the chains.
+has an asynchronous one. The two flops of the core reset synchronizer and the
+two of the catch in the host domain need the asynchronous reset and are
+therefore the only flops left off the chains.
 
 Floorplan
 ---------
@@ -1455,7 +1465,14 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``core_reset``
      - a core reset alone in mid-traffic, valid held across its assertion
        and a transfer in the first cycle after it, case ``busy_leaf`` with
-       the busy-leaf unit's tail dirty and contexts parked at the reset
+       the busy-leaf unit's tail dirty and contexts parked at the reset, and
+       case ``between_host_edges`` with a reset of two ``core_clk`` edges
+       that begins 5 ps after a ``host_clk`` edge and ends before the next,
+       at five phases of the host edge against the next core edge (30 to
+       390 ps). It checks that ``host_cmd_ready`` is low from the third host
+       edge after the assertion until three or four host edges after
+       initialisation, and that the unknown commands of kinds 6 and 14 sent
+       then are both answered
    * - ``host_reset``
      - the same for a host reset, with commands in the FIFO, and
        ``host_cmd_ready`` low until after host edge 14 of the release, the
@@ -1711,7 +1728,8 @@ A zero-delay simulation cannot show a reset that changes a register's input
 inside its capture window, and the crossing check of sign-off does not judge
 reset-domain crossings. tests/reset_cone therefore elaborates the RTL with
 Yosys and follows ``host_rst_n`` and ``core_rst_n`` forward through logic and
-through the asynchronous reset pins of ``u_core_reset``. It fails if the cone
+through the asynchronous reset pins of ``u_core_reset`` and
+``u_core_reset_catch``. It fails if the cone
 reaches, in ``u_host_ingress``, a D or enable input of a register that does
 not take the same reset asynchronously, or the enable of an entry clock gate.
 The cone may end at the first stage of a synchronizer. The rest of the core
