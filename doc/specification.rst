@@ -1668,7 +1668,7 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 74
      - 32
    * - ``core_reset``
-     - 706
+     - 728
      - 6 to 72
      - 33
    * - ``host_reset``
