@@ -88,24 +88,47 @@ set ::clock_tree_built 1
 source $::env(TAGMATCH_SDC)
 estimate_parasitics -placement
 
-# long clock nets
-# The tree builder can hang a dozen leaf buffers spread over 200 um on one
-# net, which repair_design never touches. In route-18 such a net reached
-# 177 ps as routed, against the 100 ps limit, and it already read 161 ps
-# here. Each clock net over the limit gets a buffer for each half of its
-# loads, up to three rounds.
+# slow clock nets
+# repair_design never touches a clock net, so the tree is judged here on the
+# placement estimate with the M6 clock wire. As routed, route-18's worst net
+# read 10% above this estimate (177 ps against 161 ps), so a net is treated
+# from 85 ps against the 100 ps limit. A net whose load dominates gets the
+# next larger buffer, which took route-20's worst leaf-level nets from 97 and
+# 95 ps to 82 and 80 ps. A net still over, whose wire dominates, gets a buffer
+# for each half of its loads. The tree builder had hung route-18's worst net,
+# eleven leaf buffers and a delay buffer spread over 200 um, on one driver in
+# their middle.
 source [file join $::env(FLOW) clock_split.tcl]
+set clock_slew_bound 85
+set upsized {}
 for {set round 0} {$round < 3} {incr round} {
-    set long_nets [clock_nets_slower_than $block 100]
-    if {$long_nets eq ""} {
+    set slow_nets [clock_nets_slower_than $block $clock_slew_bound]
+    if {$slow_nets eq ""} {
         break
     }
-    buffer_clock_groups $block "clock split $round" $long_nets
+    set wire_bound {}
+    foreach net $slow_nets {
+        set driver [net_driver $net]
+        if {[[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_L" && [lsearch -exact $upsized [$net getName]] < 0} {
+            set before [net_worst_slew $net]
+            replace_cell [get_cells [$driver getName]] BUFx16f_ASAP7_75t_L
+            # Read at once: left unread until the next estimate, the net kept
+            # the slews of the old cell through that estimate.
+            puts [format "clock: %s, driver %s to BUFx16f_ASAP7_75t_L, %.1f ps to %.1f ps" \
+                [$net getName] [$driver getName] $before [net_worst_slew $net]]
+            lappend upsized [$net getName]
+        } else {
+            lappend wire_bound $net
+        }
+    }
+    if {$wire_bound ne ""} {
+        buffer_clock_groups $block "clock split $round" $wire_bound
+    }
     detailed_placement
     estimate_parasitics -placement
 }
-if {[clock_nets_slower_than $block 100] ne ""} {
-    puts "clock: [llength [clock_nets_slower_than $block 100]] clock nets still over 100 ps"
+foreach net [clock_nets_slower_than $block $clock_slew_bound] {
+    puts "clock: [$net getName] still over $clock_slew_bound ps"
 }
 orfs_write_db $::env(RESULTS_DIR)/4_0_tree.odb
 report_clock_skew

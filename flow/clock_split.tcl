@@ -85,22 +85,27 @@ proc split_loads {loads} {
     return [list $groups $centres]
 }
 
+# worst transition (ps) at the input pins of a net
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
 # clock nets with an input pin whose transition exceeds limit (ps)
 proc clock_nets_slower_than {block limit} {
     set nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-                lappend nets $net
-                break
-            }
+        if {[$net getSigType] eq "CLOCK" && [net_worst_slew $net] > $limit} {
+            lappend nets $net
         }
     }
     return $nets
@@ -152,8 +157,18 @@ proc split_clock_nets {block label {clock_nets ""}} {
     return [lmap net $clock_nets {$net getName}]
 }
 
-# gives each of the two groups of loads of each net its own buffer of the
-# driver's cell at the group's centre, and returns the number of nets split
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$net getName] has no driver"
+}
+
+# gives each of the two groups of loads of each net its own buffer at the
+# group's centre, of the driver's cell where that is a buffer, and returns the
+# number of nets split
 proc buffer_clock_groups {block label clock_nets} {
     set split_index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_split_*]]
     foreach net $clock_nets {
@@ -171,6 +186,9 @@ proc buffer_clock_groups {block label clock_nets} {
         }
         lassign [split_loads $loads] groups centres
         set cell [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $cell]} {
+            set cell BUFx12f_ASAP7_75t_L
+        }
         set rule [$net getNonDefaultRule]
         set net_name [$net getName]
         foreach group $groups at $centres {
