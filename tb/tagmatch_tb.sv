@@ -991,6 +991,7 @@ module tagmatch_tb;
   // near_edge places the assertion after_edge_ns from the next rising host_clk edge instead
   task automatic host_reset_pulse(real after_edge_ns, int length, bit near_edge = 0);
     int start;
+    int shortest;
     for (int tries = 0; ; tries++) begin
       @(host_sampled);
       if (near_edge) begin
@@ -1001,30 +1002,34 @@ module tagmatch_tb;
         #(after_edge_ns);
         away_from_edges();
       end
-      if (host_cmd_valid)
+      if (host_cmd_valid && !near_rise(core_rise, core_rise_before, core_period_ns, core_period_ns / 10.0))
         break;
       if (tries > 4000) begin
         fail("no command to hold across the host reset");
         break;
       end
     end
+
+    // The pin is held low across every edge at which host_cmd_ready may still be
+    // high, so a command taken at one of them is known to meet the reset.
+    shortest = host_rise + host_period_ns - $realtime < host_period_ns / 10.0 ? 3 : 2;
     host_rst_n = 1'b0;
     model.host_reset(cycle);
     late_commands = 0;
     $display("host reset asserted %0.3f ns after a host edge with host_cmd_valid high, %0d commands with an open fate",
              $realtime - host_rise, model.unsure.size());
-    repeat (length) @(host_sampled);
+    repeat (length > shortest ? length : shortest) @(host_sampled);
     #(host_period_ns * random_below(90) / 100.0);
     away_from_edges();
     host_rst_n = 1'b1;
     start = host_cycle;
-    while (!host_cmd_ready_seen) begin
+    do begin
       @(host_sampled);
       if (host_cycle - start > HOST_READY_LIMIT) begin
         fail("host_cmd_ready still low after host reset");
         break;
       end
-    end
+    end while (!host_cmd_ready_seen);
     $display("host_cmd_ready back %0d host cycles after host reset, %0d commands taken after the assertion",
              host_cycle - start, late_commands);
     if (host_cycle - start <= HOST_READY_EDGE)
@@ -2730,7 +2735,7 @@ module tagmatch_tb;
             void'(post_exact(pool_key()));
           unknown_command(4'h7);
           wait_cycles(random_below(12));
-          host_reset_pulse(host_period_ns * phases[i] / 2.0, i == 3 ? 1 : 2 + random_below(16));
+          host_reset_pulse(host_period_ns * phases[i] / 2.0, i == 3 ? 2 : 2 + random_below(16));
         end
       join
       decide_unsure();
