@@ -1476,10 +1476,14 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``host_reset``
      - the same for a host reset, with commands in the FIFO, and
        ``host_cmd_ready`` low until after host edge 14 of the release, the
-       earliest edge of the interface description. Cases ``edge_0`` to
-       ``edge_3`` assert the reset 4 to 300 ps from a ``host_clk`` edge while a
-       command is offered, and check that no command runs twice and that a
-       dropped command gives no result
+       earliest edge of the interface description. Each reset is held across
+       every ``host_clk`` edge at which ``host_cmd_ready`` may still be high
+       (two edges, or three when it is asserted within a tenth of a host
+       period ahead of an edge), so a command taken at one of them is known
+       to meet the reset. Case ``reset_3`` is the shortest such reset. Cases
+       ``edge_0`` to ``edge_3`` assert the reset 4 to 300 ps from a
+       ``host_clk`` edge while a command is offered, and check that no command
+       runs twice and that a dropped command gives no result
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
@@ -1672,8 +1676,8 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 72
      - 33
    * - ``host_reset``
-     - 1,144
-     - 6 to 88
+     - 1,156
+     - 6 to 81
      - 29
    * - ``same_key``
      - 4,949
