@@ -99,3 +99,4 @@ signoff-15,2026-12-25,fb169f5,make signoff's own sign-off run on route-18 before
 ci-13,2026-12-25,cd25450,.ci/run on a clean clone with 4 threads beside a global-route trial on 8 (CI PASS in 31.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-19,2026-12-25,083eb3b and 56d6c05 from route-17's clock tree,global route trial (make route on 8 and 12 threads; the clock split of route-18's net and one more worked; port skew swaps left 25 registers over on the estimates and the repair after them stopped on EST-0104; global-route script restored to 86fc298's),-145.4,-15247,-8.3,n/a,n/a,n/a,n/a
 ci-14,2026-12-25,06e762e,.ci/run on a clean clone with 4 threads beside a release build's tree stage on 14 (CI PASS in 35.0 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-20,2026-12-25,dc32f91 with the flow of 06e762e,global route (make signoff on 14 threads; slow clock nets upsized or split at the tree stage; placement 5% longer than route-17's; stopped in the second repair round at -422.7 ps on a memory read-data net of 93.7 fF),-429.3,-25841,+7.0,0,n/a,n/a,n/a
