@@ -349,6 +349,7 @@ module tagmatch_tb;
 
   bit stream_headers = 0;
   int stream_match_percent = 0;
+  int stream_match_crowded_percent = 0;
   tm_command stream_target = null;
   bit key_headers = 0;
   logic [67:0] stream_one_key = '0;
@@ -362,6 +363,7 @@ module tagmatch_tb;
   int oldest_longest = 0;
   bit oldest_reported = 0;
   bit workload_posting = 0;
+  bit workload_exact = 0;
   int posts_due = 0;
   int window_start = -1;
   int window_end = -1;
@@ -378,6 +380,7 @@ module tagmatch_tb;
   int window_refused_free = 0;
   int window_refused_run = 0;
   int window_refused_run_max = 0;
+  int window_host_busy = 0;
 
   // Inputs change at the falling edge only, resets away from the rising edges of both
   // clocks, and outputs are read at the rising edge before any register updates. An input
@@ -543,7 +546,11 @@ module tagmatch_tb;
     int flight;
     flight = flight_before;
     flight_before = model.in_flight.size();
-    if (window_start < 0 || cycle <= window_start || cycle > window_end || !hdr_valid)
+    if (window_start < 0 || cycle <= window_start || cycle > window_end)
+      return;
+    if (!host_cmd_ready)
+      window_host_busy++;
+    if (!hdr_valid)
       return;
     window_offered++;
     if (hdr_ready) begin
@@ -698,16 +705,21 @@ module tagmatch_tb;
   endfunction
 
   // Workload headers take a posted key with a chance of one in 1,000 for each receive posted,
-  // or with a fixed chance where stream_match_percent is set.
+  // or with a fixed chance where stream_match_percent is set, and the crowded chance while more
+  // than STREAM_CROWDED receives are posted.
   // Back-to-back posts keep pushing the model's latest commit out, so a receive that entered
   // the FIFO long ago is also a target. The model allows a miss on it while it is not surely
   // committed.
   localparam int STREAM_SETTLED = 200;
+  localparam int STREAM_CROWDED = 480;
 
   function automatic logic [67:0] stream_key();
     tm_command eligible[$];
-    if (stream_match_percent > 0 ? random_below(100) >= stream_match_percent :
-        random_below(1000) >= model.receives.size())
+    int share;
+    share = stream_match_percent;
+    if (stream_match_crowded_percent > 0 && model.receives.size() > STREAM_CROWDED)
+      share = stream_match_crowded_percent;
+    if (share > 0 ? random_below(100) >= share : random_below(1000) >= model.receives.size())
       return random_key();
     foreach (model.receives[i])
       if (model.receives[i].wanted_by == 0 && model.receives[i].uncertain == 0 &&
@@ -811,6 +823,10 @@ module tagmatch_tb;
   function automatic void workload_post();
     if (key_posting) begin
       void'(post_exact(stream_one_key));
+      return;
+    end
+    if (workload_exact) begin
+      void'(post_exact(random_key()));
       return;
     end
     if (model.live_count(1, 0) < wild_entries - 6 && chance(8)) begin
@@ -2127,6 +2143,32 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // Posts exact of new random keys on a table of 500 receives, with a fifth of the headers on
+  // posted keys, or 30% while more than STREAM_CROWDED are posted, over 3,000 cycles from the
+  // start of the traffic.
+  localparam int CROWDED_PREFILL = 500;
+  localparam int CROWDED_CYCLES = 3000;
+
+  task automatic case_posts_near_full();
+    int results;
+    int posts;
+    int latency;
+    begin_case("posts_near_full");
+    stream_match_percent = 20;
+    stream_match_crowded_percent = 30;
+    workload_exact = 1;
+    workload_window("posts near full", CROWDED_PREFILL, results, posts, latency, 0, CROWDED_CYCLES);
+    workload_exact = 0;
+    stream_match_percent = 0;
+    stream_match_crowded_percent = 0;
+    $display("posts near full: %0d header results and %0d posts per 1000 cycles, host_cmd_ready low at %0d%% of the core edges",
+             results, posts, window_host_busy * 100 / (window_end - window_start));
+    window_start = -1;
+    if (posts < 125)
+      fail($sformatf("posts near full: %0d posts per 1000 cycles, goal at least 125", posts));
+    sweep();
+  endtask
+
   task automatic test_full();
     start_up();
     if (case_wanted("full_list_race"))
@@ -2141,6 +2183,8 @@ module tagmatch_tb;
       case_marker_race();
     if (case_wanted("sustained_full"))
       case_sustained_full();
+    if (case_wanted("posts_near_full"))
+      case_posts_near_full();
   endtask
 
   // backpressure
@@ -3125,7 +3169,8 @@ module tagmatch_tb;
 
   // one window from a fresh reset; returns results, posts and latency
   task automatic workload_window(input string label, input int prefill, output int results, output int posts,
-                                 output int latency);
+                                 output int latency, input int lead = WORKLOAD_LEAD,
+                                 input int length = WORKLOAD_CYCLES);
     int headers;
     start_up();
     window_results = 0;
@@ -3141,6 +3186,7 @@ module tagmatch_tb;
     window_refused_free = 0;
     window_refused_run = 0;
     window_refused_run_max = 0;
+    window_host_busy = 0;
     slow_reports = 0;
     for (int i = 0; i < prefill; i++) begin
       void'(post_exact(random_key()));
@@ -3149,9 +3195,9 @@ module tagmatch_tb;
     drain();
     $display("%s: %0d receives posted before the window", label, model.receives.size());
     headers = model.header_count;
-    window_start = cycle + WORKLOAD_LEAD;
+    window_start = cycle + lead;
     window_start += 8 - window_start % 8;
-    window_end = window_start + WORKLOAD_CYCLES;
+    window_end = window_start + length;
     stream_headers = 1;
     workload_posting = 1;
     while (cycle < window_end)
