@@ -893,11 +893,18 @@ module tm_update
   logic take_command;
   logic fast_post;
   logic fast_wild;
+  logic kept_ready;
+  logic kept_reclaim;
+  logic bitmap_reclaim;
 
-  // Markers are reclaimed while no command waits, and ahead of a command only once no
-  // free row is left, because each reclaim costs a bin read and a bin write.
+  // Markers are reclaimed while fewer than 8 rows are free and no command waits, and ahead
+  // of a command once no row is free. A marker kept from its removal costs the bin write
+  // alone. One taken from the bitmap costs a marker read and a bin read as well, with
+  // lookups ahead of both, so it waits until no row is free and none is kept.
   assign reclaim_due = (|marker) && free_few;
   assign need_reclaim = reclaim_due && (free_none || !cmd_valid);
+  assign kept_reclaim = state == STATE_IDLE && need_reclaim && kept_ready;
+  assign bitmap_reclaim = state == STATE_IDLE && reclaim_due && free_none && !kept_ready;
 
   // A marker enters the bitmap at the second edge after its decision, so a post exact must
   // not descend in the two cycles after the decision while no row is free. In the cycle
@@ -1053,6 +1060,87 @@ module tm_update
   assign marker_first0 = first_set_256(marker[255:0]);
   assign marker_first1 = first_set_256(marker[511:256]);
   assign marker_first = marker_first0[8] ? {1'b0, marker_first0[7:0]} : {marker_first1[8], marker_first1[7:0]};
+
+  // A removal that makes a marker knows the bin, the slot and the bin row from the path of
+  // its context, so the marker's reclaim needs neither the marker read nor the bin read. An
+  // entry is kept only while no write group writes its bin row and no commit clears its
+  // marker, the same group signals on which the lookups restart. While every entry is in
+  // use, a new marker is left to the bitmap.
+  localparam int KEPT_MARKERS = 4;
+
+  logic        bin_written;
+  logic [7:0]  made_bin;
+  logic [1:0]  made_slot;
+  logic [43:0] made_data;
+  logic        made_spoiled;
+  logic        made_keep;
+  logic [KEPT_MARKERS-1:0]       kept_valid;
+  logic [KEPT_MARKERS-1:0][7:0]  kept_bin;
+  logic [KEPT_MARKERS-1:0][1:0]  kept_slot;
+  logic [KEPT_MARKERS-1:0][8:0]  kept_row;
+  logic [KEPT_MARKERS-1:0][43:0] kept_data;
+  logic [KEPT_MARKERS-1:0]       kept_usable;
+  logic [KEPT_MARKERS-1:0]       kept_pick;
+  logic [KEPT_MARKERS-1:0]       kept_load;
+  logic [7:0]  kept_pick_bin;
+  logic [1:0]  kept_pick_slot;
+  logic [8:0]  kept_pick_row;
+  logic [43:0] kept_pick_data;
+
+  assign bin_written = group_tree_valid && group_tree_bin;
+
+  always_ff @(posedge clock) begin
+    made_bin <= taken_hash[15:8];
+    made_slot <= taken_hash[7:6];
+    made_data <= removal_leaf_row;
+    made_spoiled <= bin_written && group_tree_index[7:0] == taken_hash[15:8];
+  end
+
+  assign made_keep = marker_set_valid && !made_spoiled && !(bin_written && group_tree_index[7:0] == made_bin)
+                   && !(marker_clear && marker_clear_row == marker_set_row);
+
+  always_comb begin
+    logic placed;
+    placed = 1'b0;
+    kept_load = '0;
+    kept_pick = '0;
+    kept_pick_bin = '0;
+    kept_pick_slot = '0;
+    kept_pick_row = '0;
+    kept_pick_data = '0;
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      kept_usable[e] = kept_valid[e] && !(bin_written && group_tree_index[7:0] == kept_bin[e])
+                     && !(marker_clear && marker_clear_row == kept_row[e]);
+    for (int e = KEPT_MARKERS - 1; e >= 0; e--)
+      if (kept_usable[e]) begin
+        kept_pick = KEPT_MARKERS'(1) << e;
+        kept_pick_bin = kept_bin[e];
+        kept_pick_slot = kept_slot[e];
+        kept_pick_row = kept_row[e];
+        kept_pick_data = kept_data[e];
+      end
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      if (made_keep && !placed && !kept_usable[e]) begin
+        kept_load[e] = 1'b1;
+        placed = 1'b1;
+      end
+  end
+
+  assign kept_ready = kept_usable != '0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      kept_valid <= '0;
+    else
+      kept_valid <= (kept_usable & ~(kept_reclaim ? kept_pick : '0)) | kept_load;
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      if (kept_load[e]) begin
+        kept_bin[e] <= made_bin;
+        kept_slot[e] <= made_slot;
+        kept_row[e] <= marker_set_row;
+        kept_data[e] <= made_data;
+      end
+  end
 
   function automatic logic [63:0] status_word(input logic [3:0] kind, input logic [3:0] status);
     return {53'd0, status, kind, 1'b0, RESULT_STATUS};
@@ -1351,7 +1439,17 @@ module tm_update
         else
           state <= STATE_DECODE;
       end
-      else if (state == STATE_IDLE && need_reclaim) begin
+      else if (kept_reclaim) begin
+        job <= JOB_RECLAIM;
+        purpose <= PURPOSE_RECLAIM_BIN;
+        reclaim_bin <= kept_pick_bin;
+        reclaim_slot <= kept_pick_slot;
+        reclaim_row <= kept_pick_row;
+        leaf_row <= kept_pick_data;
+        bin_read <= 1'b1;
+        state <= STATE_RESERVE;
+      end
+      else if (bitmap_reclaim) begin
         job <= JOB_RECLAIM;
         purpose <= PURPOSE_MARKER;
         reclaim_row <= marker_first;
@@ -1623,6 +1721,17 @@ module tm_update
 
   assert property (@(posedge clock) disable iff (!reset_n) !(group_issue && state == STATE_RESERVE && job == JOB_POST && take_exact))
     else $error("post write group issued in the cycle of a decision");
+
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !(running && $past(running) && write_enable[MEMORY_BIN]
+                     && !(bin_written && group_tree_index[7:0] == write_address[MEMORY_BIN])))
+    else $error("bin row %0d written without its write group", write_address[MEMORY_BIN]);
+
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !(state == STATE_RESERVE && job == JOB_RECLAIM && !job_reread
+                     && (tree_slot(leaf_row, reclaim_slot) != {2'b10, reclaim_row} || !marker[reclaim_row])))
+    else $error("reclaim of row %0d finds slot %0d of bin %0d holding %h", reclaim_row, reclaim_slot, reclaim_bin,
+                tree_slot(leaf_row, reclaim_slot));
 
   assert property (@(posedge clock) disable iff (!reset_n) !(state == STATE_RESERVE && row_missing))
     else $error("post of handle %h finds no free receive row, %0d counted free", command[91:68], free_count);
