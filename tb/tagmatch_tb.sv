@@ -2122,7 +2122,7 @@ module tagmatch_tb;
 
   // The workload's traffic on a table of 500 receives, with a quarter of the headers on posted
   // keys, so that removals keep pace with posts and the table stays near full. It starts from a
-  // reset. The post rate is below its goal and is reported as an open miss.
+  // reset.
   localparam int SUSTAINED_PREFILL = 500;
 
   task automatic case_sustained_full();
@@ -2139,7 +2139,7 @@ module tagmatch_tb;
     if (results < 500)
       fail($sformatf("sustained full table: %0d header results per 1000 cycles, goal at least 500", results));
     if (posts < 125)
-      $display("sustained full table: open miss, %0d posts per 1000 cycles against at least 125", posts);
+      fail($sformatf("sustained full table: %0d posts per 1000 cycles, goal at least 125", posts));
     sweep();
   endtask
 
