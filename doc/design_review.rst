@@ -373,8 +373,11 @@ testbench.
      - On a table that stays near full few bin rows hold a marker, and posts
        reach 113 to 116 per 1,000 cycles against 125.
      - medium
-     - Open, a listed miss.
-     - ``full/sustained_full`` (postrate-2)
+     - The removal that makes a marker leaves its bin, slot and bin row in
+       one of four kept markers, whose reclaim is the bin write alone. A
+       reclaim from the bitmap waits until no row is free and no kept marker
+       can be used.
+     - ``full/sustained_full``, ``full/posts_near_full`` (postrate-3)
    * - V7
      - Release 1.0: a host reset just before a ``host_clk`` edge with a push
        reaches the write pointer and an entry's clock gate inside their

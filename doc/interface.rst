@@ -158,13 +158,15 @@ reset intervenes. Header results leave in acceptance order.
 ``hdr_ready`` is high only when the engine can start the header's lookup at
 once, that is when a lookup context is free and no other read is waiting for
 the bin table. It is therefore often low while contexts are free. A post
-exact holds it low for the two cycles of its bin claim, a marker reclaim for
-its bin read, and a context's bin read that loses the port for one more
-cycle. With random keys and one post every eight cycles, headers offered
-every cycle are taken at more than one every two cycles on average, and every
-post is taken, also once the table has reached its steady state of markers
-and free rows (sustained workload of the testbench, 250 receives posted first
-and about a quarter of the headers matching). No cause
+exact holds it low for the two cycles of its bin claim, a marker reclaim
+that reads the bin row for its bin read, and a context's bin read that loses
+the port for one more cycle. With random keys and one post every eight cycles,
+headers offered every cycle are taken at more than one every two cycles on
+average, and every post is taken, also once the table has reached its steady
+state of markers and free rows (sustained workload of the testbench, 250
+receives posted first and about a quarter of the headers matching) and on a
+table that stays near full (400 to 500 receives posted, cases
+``full/sustained_full`` and ``full/posts_near_full``). No cause
 of a low ``hdr_ready`` waits for a new header, so it cannot stay low for
 ever.
 

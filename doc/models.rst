@@ -329,8 +329,17 @@ What the models leave out
    * - marker reclaim threshold
      - pipeline
      - the reclaim may run in any idle cycle, which includes every cycle in
-       which fewer than 8 rows are free and no command waits, the threshold
-       of the design
+       which the design reclaims: below 8 free rows for a kept marker, and
+       with no row free for one from the bitmap
+   * - kept markers
+     - pipeline
+     - the model's reclaim reads the bin row itself, and its write checks
+       the slot as it stands. The design also reclaims from the bin row that
+       the removal's context held at its decision, and drops the kept marker
+       at any write group to that bin row, the condition on which the
+       context itself restarts (rule 4). An RTL assertion checks that such a
+       reclaim finds its marker in the slot that it clears. The models were
+       not extended or rerun for kept markers
    * - a post that takes the marker of another slot
      - pipeline
      - the model has one bin slot. Such a post writes the bin row and the

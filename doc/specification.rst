@@ -90,13 +90,44 @@ row. A post that writes its bin row and needs a new row takes the row of a
 marker in one of the next two slots of that bin row ahead of a free row, and
 clears that slot in the same write. Other markers are reclaimed (the bin
 slot cleared and the row freed) by the update engine while fewer than 8
-receive rows are free. A reclaim reads and writes the bin row, so it runs
-only in cycles in which no command is waiting, and goes ahead of a command
-only when no free row is left. A marker enters its bitmap at the second edge
-after the decision that makes it, so while no row is free the engine takes
-no command in the cycle after that decision. A post exact taken in the
-decision cycle itself reaches the decode cycle, which returns it to the idle
-state without a status, and it is decoded again once a row is free.
+receive rows are free.
+
+The removal that makes a marker holds its bin, its slot and the bin row in
+the path of its context. The update engine keeps these in one of four kept
+markers, entered at the second edge after the decision together with the
+marker's bitmap bit, and a reclaim of a kept marker is the bin write alone.
+A kept marker is dropped when a write group writes its bin row or a commit
+clears its marker, and a marker made while all four are in use is not kept.
+A marker that is not kept is reclaimed from the bitmap, which reads the
+marker row for its bin and slot, then the bin row, and then writes the bin
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - reclaim
+     - runs
+     - cost
+   * - kept marker
+     - while fewer than 8 rows are free and no command waits, and ahead of a
+       command while no row is free
+     - the bin write
+   * - marker from the bitmap
+     - while no row is free and no kept marker can be used
+     - marker read, bin read and bin write, the reads behind lookups
+
+Reclaims from the bitmap are held back because they cost about 8 cycles,
+against the 8 cycles between posts. With about 480 receives posted, 20 to 30
+markers and 4 to 8 free rows on average (case ``full/posts_near_full``),
+nearly every reclaim is of a kept marker, and a post and its share of the
+reclaims take less than 8 cycles.
+
+A marker enters its bitmap at the second edge after the decision that makes
+it, so while no row is free the engine takes no command in the cycle after
+that decision. A post exact taken in the decision cycle itself reaches the
+decode cycle, which returns it to the idle state without a status, and it is
+decoded again once a row is free.
 
 Leaves are placed lazily. A slot above the depth limit ``D`` holds a leaf
 while every receive below it has the same resolved hash, the top
@@ -508,7 +539,12 @@ Ordering rules
    the walk may have read a stale link.
 5. The update engine reads the rows of a post, a reclaim or a renumbering
    step and then writes them in one write group. If a removal writes or
-   frees one of its rows in between, it reads them again. The exception is a
+   frees one of its rows in between, it reads them again. A kept marker's
+   bin row was read by the context whose removal made the marker, and rule
+   4 keeps it current until that decision. Any write group that writes the
+   bin row from the decision on drops the kept marker, and a removal that
+   writes it while the reclaim is being issued sends the reclaim back to the
+   idle state. The exception is a
    post's tail that the busy-leaf unit holds in the cycle in which the post
    issues its write group: the post then takes its contents from the unit's
    copy in that cycle, unless a write by another group changes the tail in
@@ -596,7 +632,8 @@ silent. Each reading is part of the ordering rules.
        lookup is in flight, and ``hdr_ready`` is held low meanwhile
    * - marker reclaim
      - the reclaim reads the bin row and writes it in one group, like a
-       post
+       post. The model does not keep markers (see the document on the
+       protocol models)
 
 Removals
 --------
@@ -1440,8 +1477,9 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        rejections until resume, posts that meet a full wildcard list while a
        header takes an entry, and case ``marker_race`` with posts exact that
        meet full receive banks while a header turns the only receive of a
-       level-1 slot into an empty marker, and case ``sustained_full`` with
-       the workload's traffic on a near-full table
+       level-1 slot into an empty marker, case ``sustained_full`` with the
+       workload's traffic on a near-full table and case ``posts_near_full``
+       with posts exact on a table kept near full
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``
@@ -1513,9 +1551,21 @@ Case ``full/sustained_full`` runs one workload window on a near-full table.
 After the reset it posts 500 exact receives of random keys, and a fixed
 quarter of its headers carry the key of a posted receive, so the posted count
 stays above 400 and few rows are free. The posts, the window and the goals are
-those of the workload. The case fails on fewer than 500 results per 1,000
-cycles, and a post rate below 125 is printed as an open miss, which does not
-fail the run.
+those of the workload. The case fails on fewer than 500 results or 125 posts
+per 1,000 cycles.
+
+Case ``full/posts_near_full`` also starts from a reset with 500 exact
+receives of random keys. It then offers a header at every edge with a fifth
+of the headers on posted keys, 30% while more than 480 receives are posted,
+and a post exact of a new random key every eight cycles, with ``match_ready``
+high. The posted count therefore stays near 480, with few rows free. It
+counts the posts written into the command FIFO over the 3,000 cycles from
+the start of the traffic, fails below 125 per 1,000 cycles and prints the
+share of core edges at which ``host_cmd_ready`` was low. With a fixed quarter
+of the headers on posted keys, as in ``sustained_full``, the posted count can
+climb to 512 once posts keep up. The reference model cannot then tell whether
+a post is rejected while headers are in flight, and the rising share keeps
+the case clear of that.
 
 The case ``directed/node_refill`` repeats the pair fill of ``node_pool`` on
 the table that ``node_pool`` has emptied: 256 pairs, one in each bin, whose
@@ -1627,17 +1677,17 @@ Every run of the sign-off testbench passes in this build:
      - 6 to 95
      - 32
    * - ``random``
-     - 1,515
-     - 7 to 82
-     - 31
+     - 1,504
+     - 6 to 75
+     - 30
    * - ``wildcard``
      - 1,386
      - 6 to 61
      - 32
    * - ``full``
-     - 4,434
-     - 6 to 128
-     - 25
+     - 5,352
+     - 6 to 96
+     - 30
    * - ``backpressure``
      - 878
      - 6 to 247

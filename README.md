@@ -47,8 +47,8 @@ It left 132 pins over the transition limit and is superseded.
 
 ## RTL after release 1.0
 
-The RTL, testbench and documents on this branch mend six faults of release
-1.0 that were found at the ports with legal input (bench-4):
+The RTL, testbench and documents on this branch mend seven faults of release
+1.0 that were found at the ports with legal input (bench-4, postrate-2):
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -58,6 +58,9 @@ The RTL, testbench and documents on this branch mend six faults of release
   posted gave status 2 instead of 1.
 - Posts fell behind in the steady state of the table, because empty markers
   kept the free rows (postrate-1).
+- Posts fell behind on a table that stays near full, because over a third of
+  them waited for a marker reclaim that reads the marker row and the bin row
+  (postrate-3).
 - A host reset near a `host_clk` edge could reach the command FIFO's write
   pointer, and the core could run a command twice (reset-2).
 - A stream of one key on a short list gives about 208 results per 1,000
@@ -135,7 +138,8 @@ configuration.
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
 | results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 208 and 125 |
-| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 113 to 116 |
+| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 16 (postrate-3) |
+| posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 16 (postrate-3) |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 98.4%, 98.6% |
 | mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
@@ -153,7 +157,9 @@ record of each run.
 - Layout of the RTL of this branch: routed in route-18, but one clock net
   over the transition limit and the port skew of two lookup contexts fail
   sign-off. The ECO stage's repairs of both have not been through a whole
-  run (route-16 to route-19). See RTL after release 1.0.
+  run (route-16 to route-19). See RTL after release 1.0. The kept markers of
+  the update engine (postrate-3) came after route-19 and have been neither
+  synthesized nor placed.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -181,10 +187,6 @@ record of each run.
   lookups of its bin. Removing four kinds of restart gives 445 in RTL
   simulation (samekey-4, branch `one-key`), short of the goal, and is not
   taken.
-- Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
-  cycles against 125 (postrate-2). With about one free row, over a third of the
-  posts wait for a marker reclaim of 8 cycles, and the update engine spends
-  8.6 to 8.8 cycles a post.
 - Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
   the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
   whole tree sits late, with the gated lookup contexts holding the latest
