@@ -107,7 +107,12 @@ other cases) ``sustained_full`` gives 546 results and 125 posts and
  The commit window
 build passes every run, and the ``full`` run there commits 5,352 posts 6 to
 96 cycles after their FIFO writes with a least margin of 30 cycles. The
-four-state reset simulation and the reset cone check pass.
+four-state reset simulation and the reset cone check pass, and
+``signoff run signoff/tagmatch.toml --only bench`` on one thread passes its
+15 items::
+
+    PASS  bench        15 of 15 items passed, 113 s
+    figures: bench_matches_per_kcycle=580 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
 
 Counters bound into ``tm_update`` for this run (not committed) covered the
 measured window of seeds 1 to 4.
@@ -207,7 +212,9 @@ of ``tm_update``:
   in series with it.
 
 ``cmd_ready`` and the command handshake are unchanged. The flow was not run,
-so none of this is measured.
+so none of this is measured. Yosys (generic cells, ``synth`` and ``abc`` on
+``tm_update`` alone) counts 38,476 cells against 36,066 at commit 43b4187, 312
+of them flops.
 
 Not checked
 -----------
