@@ -128,7 +128,11 @@ decision, with the writes of the table Removals. A post descends like a
 lookup, reads again when a removal hits one of its rows (rule 5), and writes
 one group. All four leaf states of the table Posts, empty markers, their
 reclaim and the collapse of a level-2 node are reached, as is the two-cycle
-write group of a post whose new row shares a bank with its tail.
+write group of a post whose new row shares a bank with its tail. The removal
+that makes a marker keeps it, and a reclaim of the kept marker writes the bin
+slot without the bin read. A write of the bin slot, or a post or free of the
+marker's row, drops the kept marker, and the reclaim asserts that the slot
+still points to the marker's row.
 
 The busy-leaf unit is modelled with the tail and up to two head rows of one
 list, the number chosen as 1 or 2 at the start. With one the unit leaves a row
@@ -158,9 +162,9 @@ that the unit holds waits for its match bit.
 
 Cover points report that a post appends to a tail that the unit is loading,
 that a walk takes the unit's tail while a younger context is parked on the
-unit, that the write-back lands while a walk holds the tail, and that a walk
-decides after a post appended to its tail. A cover point that is never hit
-fails the run.
+unit, that the write-back lands while a walk holds the tail, that a walk
+decides after a post appended to its tail, and that a kept marker is
+reclaimed. A cover point that is never hit fails the run.
 
 Sequences are only compared with each other here, so they are stored as
 ranks.
@@ -187,14 +191,14 @@ from a run on one thread with the limit raised (model-1).
      - 303 s
      - no error
    * - pipeline
-     - 230,171
-     - 2,762,004
-     - 127 s
+     - 230,063
+     - 2,760,708
+     - 116 s
      - no error
    * - pipeline4
-     - 1,080,126
-     - 12,961,471
-     - 191 s
+     - 1,080,054
+     - 12,960,607
+     - 302 s
      - no error
 
 Each check was seen to fail on a faulty model. The messages model finds
@@ -212,10 +216,16 @@ a free of a held row does not empty it,
 on the tree invariant when a post writes from its own read although the unit
 holds the tail, and, in the four-row configuration, on the invariant that the
 unit's tail is a leaf's tail when a walk removes its old tail after an append
-as if it were still the tail.
+as if it were still the tail. It fails on its assertion that a kept marker is
+still in its slot when a post that takes the marker's row does not drop it.
 
-The pipeline figures above come from run samekey-3, with two threads
-(``make model THREADS=2``). The pipeline model had 63,597 states before the
+The pipeline figures above come from run postrate-3, each verifier built
+with ``rumur --threads 1`` on a loaded machine rather than by ``make model``,
+which runs four threads. On one thread pipeline4 took 2 s more than the
+five-minute limit of ``make model``. The messages model was not rerun there,
+and its figures are those of model-1. Before kept markers the pipeline model had
+230,171 states and pipeline4 1,080,126, in 127 s and 191 s. The pipeline
+model had 63,597 states before the
 busy-leaf unit, 243,691 before the coherence rules of the unit were settled,
 and 223,779 while a walk that took a held row emptied the unit at its own
 decision (samekey-2).
@@ -333,13 +343,12 @@ What the models leave out
        with no row free for one from the bitmap
    * - kept markers
      - pipeline
-     - the model's reclaim reads the bin row itself, and its write checks
-       the slot as it stands. The design also reclaims from the bin row that
-       the removal's context held at its decision, and drops the kept marker
-       at any write group to that bin row, the condition on which the
-       context itself restarts (rule 4). An RTL assertion checks that such a
-       reclaim finds its marker in the slot that it clears. The models were
-       not extended or rerun for kept markers
+     - the design keeps four, the model one, since its one bin slot holds at
+       most one marker. With one slot no removal writes the bin row while it
+       holds the marker, so the return of a kept reclaim to the idle state
+       on such a write is not reached. In the design a removal in another
+       slot of the bin row can, and an RTL assertion checks that every
+       reclaim finds its marker in the slot that it clears
    * - a post that takes the marker of another slot
      - pipeline
      - the model has one bin slot. Such a post writes the bin row and the

@@ -632,8 +632,9 @@ silent. Each reading is part of the ordering rules.
        lookup is in flight, and ``hdr_ready`` is held low meanwhile
    * - marker reclaim
      - the reclaim reads the bin row and writes it in one group, like a
-       post. The model does not keep markers (see the document on the
-       protocol models)
+       post. A reclaim of a kept marker writes the bin slot without the
+       read, and any write of the bin slot, or a post or free of the
+       marker's row, drops the kept marker first
 
 Removals
 --------

@@ -98,6 +98,12 @@ var
   removalPending: boolean;
   removal: Removal;
 
+-- the marker of the bin slot as its removal left it, for a reclaim without
+-- the bin read
+  kept: boolean;
+  keptRow: RowIndex;
+  reclaimKept: boolean;
+
   ghost: array [RowIndex] of GhostReceive;
   ghostCount: RowCount;
 
@@ -207,6 +213,7 @@ begin
   postTailRead := false;
   undefine postTailRow;
   postTailHit := false;
+  reclaimKept := false;
 end;
 
 procedure rereadPost();
@@ -422,6 +429,8 @@ begin
   counter := 0;
   undefine contexts;
   contextCount := 0;
+  kept := false;
+  undefine keptRow;
   idleUpdate();
   removalPending := false;
   undefine removal;
@@ -506,7 +515,9 @@ var
   appendRestart: boolean;
   walkTaken: boolean;
   walkRow: RowIndex;
+  keptReclaimed: boolean;
 begin
+  keptReclaimed := false;
   walkTaken := false;
   walkRow := 0;
   appendRestart := false;
@@ -549,6 +560,8 @@ begin
       undefine rows[x.taken].seq;
       undefine rows[x.taken].next;
       writeRow(x.taken);
+      kept := true;
+      keptRow := x.taken;
     case Collapse:
       slot.kind := LeafSlot;
       slot.tail := x.sibling;
@@ -735,6 +748,21 @@ begin
         idleUpdate();
       endif;
     endif;
+
+  elsif update = ReclaimWrite & !headFreed & reclaimKept then
+    -- A removal that writes the bin row in this cycle sends the reclaim back.
+    -- With one bin slot no removal can while the slot holds the marker.
+    if kept & !hitBin then
+      assert binSlot.kind = LeafSlot & binSlot.tail = keptRow & !rowFree[keptRow] & !rows[keptRow].valid
+        "kept marker no longer in its slot";
+      freeRow(keptRow);
+      binSlot.kind := Empty;
+      undefine binSlot.tail;
+      hitBin := true;
+      portBusy[0] := true;
+      keptReclaimed := true;
+    endif;
+    idleUpdate();
 
   elsif update = ReclaimWrite & !headFreed then
     if binSlot.kind = LeafSlot & !rowFree[binSlot.tail] & !rows[binSlot.tail].valid then
@@ -1192,7 +1220,10 @@ begin
         postKey := command - 1;
       endif;
     elsif command = 3 then
-      if binSlot.kind = LeafSlot then
+      if kept & !hitBin & !rows[keptRow].valid & !freedRow[keptRow] & !rowFree[keptRow] then
+        update := ReclaimWrite;
+        reclaimKept := true;
+      elsif binSlot.kind = LeafSlot then
         if !rows[binSlot.tail].valid then
           update := ReclaimBin;
         endif;
@@ -1220,6 +1251,15 @@ begin
       removal.kind := WriteBack;
       removal.tail := leafTail;
       removal.takenNext := leafTailCopy.next;
+    endif;
+  endif;
+
+  -- a write of the bin row, or a post or free of the marker's row, drops the
+  -- kept marker
+  if kept then
+    if hitBin | freedRow[keptRow] | rows[keptRow].valid then
+      kept := false;
+      undefine keptRow;
     endif;
   endif;
 
@@ -1253,6 +1293,7 @@ begin
   cover ROWS < 4 | appendWhileLoading "a post appends to the tail that the unit is loading";
   cover ROWS < 4 | appendedDecision "a walk decides after a post appended to its tail";
   cover ROWS < 4 | appendRestart "an append restarts a walk past its tail read";
+  cover keptReclaimed "a kept marker is reclaimed by the bin write alone";
 end;
 endruleset;
 

@@ -189,6 +189,24 @@ the same counters.
      - the removal alone, with the reclaims below 8 free rows, does as well
        without taps on the bin table's ports or a bitmap search
 
+Protocol model
+--------------
+
+The pipeline model now keeps the marker of its bin slot from the removal that
+makes it, reclaims it by the bin write alone, drops it at any write of the
+bin slot or any post or free of the marker's row, and asserts at the reclaim
+that the slot still points to the marker's row. Each verifier was built with
+``rumur --threads 1`` and run on one thread::
+
+    pipeline:  230063 states, 2760708 rules fired in 116s, No error found
+    pipeline4: 1080054 states, 12960607 rules fired in 302s, No error found
+    cover "a kept marker is reclaimed by the bin write alone" hit 2736 times
+
+With the drop on a post of the marker's row taken out, the pipeline model
+fails on ``kept marker no longer in its slot``. ``make model`` was not run,
+because it runs four threads, and pipeline4 took 2 s more than its limit on
+one thread. The messages model has no markers and was not rerun.
+
 Timing
 ------
 
@@ -213,17 +231,19 @@ of ``tm_update``:
 
 ``cmd_ready`` and the command handshake are unchanged. The flow was not run,
 so none of this is measured. Yosys (generic cells, ``synth`` and ``abc`` on
-``tm_update`` alone) counts 38,476 cells against 36,066 at commit 43b4187, 312
-of them flops.
+``tm_update`` alone) counts 38,476 cells against 36,066 at commit 43b4187.
+Of the 2,410 more, 312 are flops.
 
 Not checked
 -----------
 
-The Murphi models were not extended for kept markers or rerun, and coverage,
-mutants and gate simulation were not run. With a fixed quarter of the headers
-on posted keys the posted count of ``sustained_full`` can now climb to 512 once
-posts keep up: one trial RTL that kept markers without the idle reclaims
-reached it on seed 7, where the reference model stopped on a post that met a
-full table while headers were in flight. The committed RTL stays clear of
-it on seeds 1 to 16, and ``posts_near_full`` raises its share of matching
-headers above 480 receives for that reason.
+Mutants and gate simulation were not run. ``signoff run --only coverage`` on
+one thread passes with 99.0% of the lines and 98.8% of the branches.
+
+With a fixed quarter of the headers on posted keys, the posted count of
+``sustained_full`` can climb to 512 now that posts keep up. One trial RTL,
+which kept markers but made no reclaims in idle cycles, reached it on seed 7,
+and the reference model stopped on a post that met a full table while
+headers were in flight. The committed RTL stays below it on seeds 1 to 16.
+``posts_near_full`` raises its share of matching headers above 480 receives
+for that reason.
