@@ -240,6 +240,15 @@ Not checked
 Mutants and gate simulation were not run. ``signoff run --only coverage`` on
 one thread passes with 99.0% of the lines and 98.8% of the branches.
 
+Seeds 11 to 14 of every run but ``workload`` pass on this RTL, except
+``host_reset`` seeds 11 and 13, which fail in the same way on the RTL of
+commits 43b4187 and 67bbee3. The first error is in case ``reset_3``, and later
+headers take receives out of posting order::
+
+    ERROR host_reset/reset_3 cycle 3824 (4252.248 ns): host_cmd_ready seen high at host edge 1 after the host reset ends, but it may rise only after edge 14
+
+That fault lies outside the update engine and was not looked into.
+
 With a fixed quarter of the headers on posted keys, the posted count of
 ``sustained_full`` can climb to 512 now that posts keep up. One trial RTL,
 which kept markers but made no reclaims in idle cycles, reached it on seed 7,
