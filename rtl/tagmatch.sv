@@ -130,6 +130,7 @@ module tagmatch
   logic [CONTEXTS-1:0][23:0]           context_view;
   logic [CONTEXTS-1:0]                 leaf_hit;
   logic [CONTEXTS-1:0]                 leaf_moved;
+  logic [CONTEXTS-1:0]                 leaf_miss;
   logic [CONTEXTS-1:0][23:0]           leaf_sequence;
   logic                                leaf_block;
   logic                                post_issuing;
@@ -152,6 +153,7 @@ module tagmatch
   logic                                leaf_load;
   logic [8:0]                          leaf_load_tail;
   logic                                leaf_append;
+  logic                                leaf_post;
   logic [8:0]                          leaf_append_tail;
   logic [8:0]                          leaf_append_row;
   logic [125:0]                        leaf_append_data;
@@ -255,6 +257,7 @@ module tagmatch
     .context_view        (context_view),
     .leaf_hit            (leaf_hit),
     .leaf_moved          (leaf_moved),
+    .leaf_miss           (leaf_miss),
     .leaf_sequence       (leaf_sequence),
     .head_valid          (head_valid),
     .head_row            (head_row),
@@ -263,6 +266,7 @@ module tagmatch
     .leaf_tail_row       (leaf_tail_row),
     .leaf_dirty          (leaf_dirty),
     .leaf_fetching       (leaf_fetching),
+    .leaf_post           (leaf_post),
     .leaf_tail_held      (leaf_tail_held)
   );
 
@@ -374,6 +378,7 @@ module tagmatch
     .leaf_load            (leaf_load),
     .leaf_load_tail       (leaf_load_tail),
     .leaf_append          (leaf_append),
+    .leaf_post            (leaf_post),
     .leaf_append_tail     (leaf_append_tail),
     .leaf_append_row      (leaf_append_row),
     .leaf_append_data     (leaf_append_data),
@@ -396,6 +401,7 @@ module tagmatch
     .take_leaf          (take_leaf),
     .leaf_hit           (leaf_hit),
     .leaf_moved         (leaf_moved),
+    .leaf_miss          (leaf_miss),
     .leaf_sequence      (leaf_sequence),
     .leaf_block         (leaf_block),
     .leaf_handle        (leaf_handle),

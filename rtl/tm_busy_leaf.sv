@@ -17,6 +17,7 @@ module tm_busy_leaf
 
   output logic [CONTEXTS-1:0]                  leaf_hit,
   output logic [CONTEXTS-1:0]                  leaf_moved,
+  output logic [CONTEXTS-1:0]                  leaf_miss,
   output logic [CONTEXTS-1:0][23:0]            leaf_sequence,
   output logic                                 leaf_block,
   output logic [23:0]                          leaf_handle,
@@ -302,7 +303,8 @@ module tm_busy_leaf
   logic [P:0]    head_room;
 
   assign read_data = receive_read_data[read_row[8]][125:0];
-  assign leaf_fetching = state == LEAF_READY && !full && link != tail_row;
+  // a row captured in the last cycle gets its bits at the next edge, so it counts as fetching
+  assign leaf_fetching = state == LEAF_READY && (!full && link != tail_row || head_fresh != '0);
   assign head_room = head_fill - (P+1)'(advance);
   assign full = head_room == (P+1)'(R);
   assign nearly_full = head_room >= (P+1)'(R - 1);
@@ -348,6 +350,15 @@ module tm_busy_leaf
       leaf_memory[target[8]] = 1'b1;
     leaf_address = chain ? read_data[ROW_NEXT +: 8] : target[7:0];
   end
+
+  // Once every row of the list is held and has its bits, a context with no bit whose key or
+  // view rules out the tail has no exact match in the list, since posts are younger than
+  // every view. Parked, it is decided as a miss without reading the tables again.
+  always_comb
+    for (int c = 0; c < CONTEXTS; c++)
+      leaf_miss[c] = state == LEAF_READY && link == tail_row && head_fresh == '0 && match[c] == '0
+                  && !(tail_data[ROW_KEY +: 68] == context_key[c]
+                       && sequence_older(tail_data[ROW_SEQUENCE +: 24], context_view[c]));
 
   // match bits of a new context against the head rows, and of a new head row against the
   // contexts, each a cycle after it is registered

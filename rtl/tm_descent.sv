@@ -70,6 +70,7 @@ module tm_descent
   output logic [CONTEXTS-1:0][23:0]               context_view,
   input  logic [CONTEXTS-1:0]                     leaf_hit,
   input  logic [CONTEXTS-1:0]                     leaf_moved,
+  input  logic [CONTEXTS-1:0]                     leaf_miss,
   input  logic [CONTEXTS-1:0][23:0]               leaf_sequence,
   input  logic [LEAF_ROWS-1:0]                    head_valid,
   input  logic [LEAF_ROWS-1:0][8:0]               head_row,
@@ -78,6 +79,7 @@ module tm_descent
   input  logic [8:0]                              leaf_tail_row,
   input  logic                                    leaf_dirty,
   input  logic                                    leaf_fetching,
+  input  logic                                    leaf_post,
   output logic                                    leaf_tail_held
 );
 
@@ -93,6 +95,7 @@ module tm_descent
   logic [CONTEXTS-1:0]               append_hit;
   logic [CONTEXTS-1:0]               walk_valid;
   logic [CONTEXTS-1:0]               previous_valid;
+  logic [CONTEXTS-1:0]               leaf_missed;
 
   // header register and allocation
   assign accept = hdr_valid & hdr_ready_register;
@@ -178,6 +181,7 @@ module tm_descent
 
     logic                    busy_q;
     logic                    parked_q;
+    logic                    leaf_missed_q;
     logic                    leaf_hit_last_q;
     logic                    done_q;
     logic                    candidate_q;
@@ -207,6 +211,7 @@ module tm_descent
     logic                    tail_single_q;
     logic                    appended_q;
     logic                    append_here;
+    logic                    append_ahead;
     logic [8:0]              walk_row;
     logic [8:0]              previous_walk_row;
     logic [23:0]             candidate_sequence;
@@ -396,10 +401,18 @@ module tm_descent
     assign append_here = group_append && group_receive_valid[1] && group_receive_row[1] == tail_row_q
                       && leaf_found_q && previous_valid_q && !(leaf_dirty && leaf_tail_row == tail_row_q);
 
+    // A post that appends to the tail of a lookup whose tail read has not returned moves the
+    // lookup's tail to the new row, which names the head, so it restarts from that tail read
+    // and keeps its tree rows. The same holds for a tree read that returns the old tail in the
+    // cycle of the append.
+    assign append_ahead = group_append && group_receive_valid[1]
+                       && (leaf_found_q && !previous_valid_q && group_receive_row[1] == tail_row_q
+                           || inflight_q && inflight_kind_q == READ_TREE && slot_leaf && slot[8:0] == group_receive_row[1]);
+
     // rows that the context rests on
     always_comb begin
       hit_tree = 1'b0;
-      if (group_tree_valid && !appended_q && !append_here) begin
+      if (group_tree_valid && !appended_q && !append_here && !leaf_missed_q) begin
         if (group_tree_bin)
           hit_tree = group_tree_index[7:0] == context_hash_q[15:8];
         else
@@ -421,10 +434,13 @@ module tm_descent
 
     // A context whose oldest match is a head row of the busy leaf is parked: it drops its
     // reads and ignores writes. If it loses its match bits before its decision it waits
-    // while the leaf still fetches rows, since the next one may be its match, and
-    // restarts from the bin read once the leaf is full, at its tail or gone.
-    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && (parked_q ? !leaf_fetching : hit_tree || hit_receive);
-    assign restart_from_bin = hit_tree || !leaf_found_q || appended_q || append_here;
+    // while the leaf still fetches rows, since the next one may be its match. Once the leaf
+    // holds the whole list it is a miss unless the tail matches. A tail that matches becomes
+    // a head row when a post under way appends to it, so the context waits for that post too.
+    // Otherwise it restarts from the bin read once the leaf is full, at its tail or gone. A
+    // miss found in the leaf rests on no table row, so no write restarts it.
+    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && (parked_q ? !leaf_fetching && !leaf_post && !leaf_miss[c] : hit_tree || hit_receive);
+    assign restart_from_bin = !append_ahead && (hit_tree || !leaf_found_q) || appended_q || append_here;
 
     assign bin_restart[c] = restart[c] && restart_from_bin;
 
@@ -438,6 +454,7 @@ module tm_descent
       if (!reset_n) begin
         busy_q <= 1'b0;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -451,6 +468,7 @@ module tm_descent
       else if (decide[c]) begin
         busy_q <= 1'b0;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -464,6 +482,7 @@ module tm_descent
       else if (accept && allocate[c]) begin
         busy_q <= 1'b1;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -487,6 +506,7 @@ module tm_descent
       end
       else if (busy_q && leaf_hit[c]) begin
         parked_q <= 1'b1;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -497,8 +517,14 @@ module tm_descent
         walk_valid_q <= 1'b0;
         previous_valid_q <= 1'b0;
       end
+      else if (parked_q && leaf_miss[c]) begin
+        parked_q <= 1'b0;
+        leaf_missed_q <= 1'b1;
+        done_q <= 1'b1;
+      end
       else if (restart[c]) begin
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -514,6 +540,12 @@ module tm_descent
           pending_address_q <= context_hash_q[15:8];
           pending_kind_q <= READ_TREE;
           pending_level_q <= 3'd1;
+        end
+        else if (append_ahead) begin
+          leaf_found_q <= 1'b1;
+          pending_memory_q[MEMORY_RECEIVE + int'(group_receive_row[0][8])] <= 1'b1;
+          pending_address_q <= group_receive_row[0][7:0];
+          pending_kind_q <= READ_TAIL;
         end
         else begin
           pending_memory_q[MEMORY_RECEIVE + int'(tail_row_q[8])] <= 1'b1;
@@ -595,6 +627,8 @@ module tm_descent
         if (inflight_level_q != 3'd4)
           path_node_q[inflight_level_q] <= slot[9:0];
       end
+      if (restart[c] && append_ahead && !restart_from_bin)
+        tail_row_q <= group_receive_row[0];
       if (inflight_q && inflight_kind_q == READ_TAIL)
         tail_single_q <= row_next == tail_row_q;
     end
@@ -632,6 +666,7 @@ module tm_descent
     assign leaf_found[c] = leaf_found_q;
     assign walk_valid[c] = walk_valid_q;
     assign previous_valid[c] = previous_valid_q;
+    assign leaf_missed[c] = leaf_missed_q;
     assign done[c] = done_q;
     assign candidate[c] = candidate_q;
     assign compare_ok[c] = compare_ok_q && leaf_hit[c] == leaf_hit_last_q && !leaf_moved[c];
@@ -695,6 +730,7 @@ module tm_descent
     logic            moved;
     logic            appending;
     logic            missed;
+    logic            settled;
     valid_nodes = '0;
     nodes = '0;
     bin = '0;
@@ -708,8 +744,10 @@ module tm_descent
     moved = 1'b0;
     appending = 1'b0;
     missed = 1'b0;
+    settled = 1'b0;
     for (int c = 0; c < CONTEXTS; c++)
       if (oldest[c]) begin
+        settled = leaf_missed[c];
         found_ok = candidate[c];
         moved = tail_moved[c];
         appending = append_hit[c];
@@ -725,7 +763,7 @@ module tm_descent
         previous = previous_row[c];
       end
     oldest_restart = 1'b0;
-    if (group_tree_valid && !moved) begin
+    if (group_tree_valid && !moved && !settled) begin
       if (group_tree_bin && group_tree_index[7:0] == bin)
         oldest_restart = 1'b1;
       for (int l = 1; l <= 3; l++)

@@ -90,6 +90,7 @@ module tm_update
   output logic                                 leaf_load,
   output logic [8:0]                           leaf_load_tail,
   output logic                                 leaf_append,
+  output logic                                 leaf_post,
   output logic [8:0]                           leaf_append_tail,
   output logic [8:0]                           leaf_append_row,
   output logic [125:0]                         leaf_append_data,
@@ -1107,6 +1108,7 @@ module tm_update
 
   // a post that appends to the busy leaf's list gives the leaf its new tail
   assign leaf_append = post_commit && leaf_case == LEAF_APPEND;
+  assign leaf_post = job == JOB_POST && tail_valid && tail_from_leaf;
   assign leaf_append_tail = tail;
   assign leaf_append_row = new_row;
   assign leaf_append_data = job_receive_data[0];
