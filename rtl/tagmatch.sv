@@ -131,6 +131,7 @@ module tagmatch
   logic [CONTEXTS-1:0]                 leaf_hit;
   logic [CONTEXTS-1:0]                 leaf_moved;
   logic [CONTEXTS-1:0]                 leaf_miss;
+  logic [CONTEXTS-1:0]                 leaf_key;
   logic [CONTEXTS-1:0][23:0]           leaf_sequence;
   logic                                leaf_block;
   logic                                post_issuing;
@@ -140,6 +141,7 @@ module tagmatch
   logic                                head_return;
   logic [8:0]                          head_return_row;
   logic                                pop_valid;
+  logic                                pop_tail;
   logic                                pop_defer;
   logic                                leaf_dirty;
   logic                                defer_enable;
@@ -152,6 +154,11 @@ module tagmatch
   logic [125:0]                        pop_previous_data;
   logic                                leaf_load;
   logic [8:0]                          leaf_load_tail;
+  logic                                leaf_load_first;
+  logic                                leaf_append_first;
+  logic                                leaf_split;
+  logic                                leaf_refill;
+  logic                                post_group;
   logic                                leaf_append;
   logic                                leaf_post;
   logic [8:0]                          leaf_append_tail;
@@ -258,6 +265,7 @@ module tagmatch
     .leaf_hit            (leaf_hit),
     .leaf_moved          (leaf_moved),
     .leaf_miss           (leaf_miss),
+    .leaf_key            (leaf_key),
     .leaf_sequence       (leaf_sequence),
     .head_valid          (head_valid),
     .head_row            (head_row),
@@ -363,6 +371,7 @@ module tagmatch
     .status_data          (status_data),
     .status_ready         (status_ready),
     .pop_valid            (pop_valid),
+    .pop_tail             (pop_tail),
     .pop_defer            (pop_defer),
     .pop_row              (pop_row),
     .pop_next             (pop_next),
@@ -377,8 +386,13 @@ module tagmatch
     .defer_enable         (defer_enable),
     .leaf_load            (leaf_load),
     .leaf_load_tail       (leaf_load_tail),
+    .leaf_load_first      (leaf_load_first),
     .leaf_append          (leaf_append),
     .leaf_post            (leaf_post),
+    .leaf_append_first    (leaf_append_first),
+    .leaf_split           (leaf_split),
+    .leaf_refill          (leaf_refill),
+    .post_group           (post_group),
     .leaf_append_tail     (leaf_append_tail),
     .leaf_append_row      (leaf_append_row),
     .leaf_append_data     (leaf_append_data),
@@ -402,6 +416,7 @@ module tagmatch
     .leaf_hit           (leaf_hit),
     .leaf_moved         (leaf_moved),
     .leaf_miss          (leaf_miss),
+    .leaf_key           (leaf_key),
     .leaf_sequence      (leaf_sequence),
     .leaf_block         (leaf_block),
     .leaf_handle        (leaf_handle),
@@ -410,6 +425,7 @@ module tagmatch
     .head_return        (head_return),
     .head_return_row    (head_return_row),
     .pop_valid          (pop_valid),
+    .pop_tail           (pop_tail),
     .pop_defer          (pop_defer),
     .pop_row            (pop_row),
     .pop_next           (pop_next),
@@ -417,7 +433,12 @@ module tagmatch
     .pop_previous_data  (pop_previous_data),
     .leaf_load          (leaf_load),
     .leaf_load_tail     (leaf_load_tail),
+    .leaf_load_first    (leaf_load_first),
     .leaf_append        (leaf_append),
+    .leaf_append_first  (leaf_append_first),
+    .leaf_split         (leaf_split),
+    .leaf_refill        (leaf_refill),
+    .post_group         (post_group),
     .leaf_append_tail   (leaf_append_tail),
     .leaf_append_row    (leaf_append_row),
     .leaf_append_data   (leaf_append_data),

@@ -18,6 +18,7 @@ module tm_busy_leaf
   output logic [CONTEXTS-1:0]                  leaf_hit,
   output logic [CONTEXTS-1:0]                  leaf_moved,
   output logic [CONTEXTS-1:0]                  leaf_miss,
+  output logic [CONTEXTS-1:0]                  leaf_key,
   output logic [CONTEXTS-1:0][23:0]            leaf_sequence,
   output logic                                 leaf_block,
   output logic [23:0]                          leaf_handle,
@@ -27,6 +28,7 @@ module tm_busy_leaf
   output logic [8:0]                           head_return_row,
 
   output logic                                 pop_valid,
+  output logic                                 pop_tail,
   output logic                                 pop_defer,
   output logic [8:0]                           pop_row,
   output logic [8:0]                           pop_next,
@@ -35,7 +37,12 @@ module tm_busy_leaf
 
   input  logic                                 leaf_load,
   input  logic [8:0]                           leaf_load_tail,
+  input  logic                                 leaf_load_first,
   input  logic                                 leaf_append,
+  input  logic                                 leaf_append_first,
+  input  logic                                 leaf_split,
+  input  logic                                 leaf_refill,
+  input  logic                                 post_group,
   input  logic [8:0]                           leaf_append_tail,
   input  logic [8:0]                           leaf_append_row,
   input  logic [125:0]                         leaf_append_data,
@@ -87,8 +94,14 @@ module tm_busy_leaf
   logic                        clean_last;
   logic                        wanted;
   logic                        dirty;
+  logic                        first_level;
+  logic                        empty;
+  logic [CONTEXTS-1:0]         key_match;
+  logic                        tail_alone;
+  logic [CONTEXTS-1:0]         tail_match;
+  logic [CONTEXTS-1:0]         tail_hit;
 
-  assign leaf_ready = state == LEAF_READY;
+  assign leaf_ready = state == LEAF_READY && !empty;
   assign leaf_dirty = dirty;
   assign leaf_tail_row = tail_row;
   assign leaf_tail_data = tail_data;
@@ -161,7 +174,7 @@ module tm_busy_leaf
   // While the tail is dirty its row in the bank still names an old head. A lookup that holds
   // it, a pass or an idle unit has it written back, from the copy as it stands, so not in a
   // cycle in which another write changes the tail.
-  assign clean_request = dirty && !clean_last && (leaf_tail_held || !defer_enable || match == '0) && !tail_written
+  assign clean_request = dirty && !clean_last && (leaf_tail_held || !defer_enable || match == '0 && tail_hit == '0) && !tail_written
                       && !leaf_append;
 
   // A list is worth holding when a younger header in flight has the hash of the oldest,
@@ -241,13 +254,14 @@ module tm_busy_leaf
           previous_slot = to_slot(R'(1) << k, head_pointer);
     previous_tail = previous_slot == '0;
 
-    pop_row = '0;
-    pop_next = '0;
+    // with no head row held the candidate is the tail
+    pop_row = tail_row;
+    pop_next = tail_data[ROW_NEXT +: 9];
     pop_previous_row = tail_row;
     pop_previous_data = tail_data;
-    leaf_handle = '0;
-    oldest_sequence = '0;
-    second_sequence = '0;
+    leaf_handle = tail_data[ROW_HANDLE +: 24];
+    oldest_sequence = tail_data[ROW_SEQUENCE +: 24];
+    second_sequence = tail_data[ROW_SEQUENCE +: 24];
     for (int i = 0; i < R; i++) begin
       if (oldest_first[i]) begin
         pop_row = head_row[i];
@@ -264,12 +278,14 @@ module tm_busy_leaf
     end
   end
 
-  assign pop_valid = oldest_match != '0;
-  assign pop_defer = previous_tail && defer_enable;
+  assign pop_valid = oldest_match != '0 || (oldest & tail_hit) != '0;
+  assign pop_tail = oldest_match == '0;
+  assign pop_defer = previous_tail && defer_enable && !pop_tail;
   assign pop = take_leaf;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
-    assign leaf_hit[c] = match[c] != '0;
+    assign tail_hit[c] = tail_alone && tail_match[c];
+    assign leaf_hit[c] = match[c] != '0 || tail_hit[c];
     assign leaf_sequence[c] = oldest[c] ? oldest_sequence : second_sequence;
   end
 
@@ -351,14 +367,51 @@ module tm_busy_leaf
     leaf_address = chain ? read_data[ROW_NEXT +: 8] : target[7:0];
   end
 
-  // Once every row of the list is held and has its bits, a context with no bit whose key or
-  // view rules out the tail has no exact match in the list, since posts are younger than
-  // every view. Parked, it is decided as a miss without reading the tables again.
+  // tail match bits
+  // The tail is compared with every context at each edge, so a bit is current only while
+  // the tail has not changed at the edge before. The tail is a candidate of its own only when
+  // it is the last row of a level-1 list and no post is writing its group. Taking it then
+  // leaves an empty marker, a receive row write only, and no tree row is needed.
+  logic          load_start;
+  logic          tail_change;
+  logic          tail_single;
+  logic          tail_steady;
+
+  assign load_start = leaf_load && wanted && !dirty && match == '0 && tail_hit == '0
+                   && (state == LEAF_IDLE || tail_row != leaf_load_tail);
+  assign tail_change = load_start || flush || tail_accept || tail_written || pop && pop_tail
+                    || tail_retry && read_clean && !read_data[ROW_VALID] || empty && busy == '0
+                    || (leaf_append || leaf_split || leaf_refill) && leaf_append_tail == tail_row;
+  assign tail_single = pop ? (head_valid & ~oldest_first) == '0 && pop_next == tail_row
+                           : head_valid == '0 && tail_data[ROW_NEXT +: 9] == tail_row;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      tail_steady <= 1'b0;
+      tail_alone <= 1'b0;
+      tail_match <= '0;
+    end
+    else begin
+      tail_steady <= state == LEAF_READY && (!tail_change || pop && pop_tail);
+      tail_alone <= state == LEAF_READY && !empty && !tail_change && !head_accept && tail_single && first_level && !post_group;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        key_match[c] <= busy[c] && tail_data[ROW_KEY +: 68] == context_key[c];
+        tail_match[c] <= busy[c] && !(pop && oldest[c]) && !empty && !(pop && pop_tail) && tail_data[ROW_KEY +: 68] == context_key[c]
+                      && sequence_older(tail_data[ROW_SEQUENCE +: 24], context_view[c]);
+      end
+    end
+  end
+
+  // Once every row of the list is held and has its bits, a context of the list with no bit
+  // whose key or view rules out the tail has no exact match, since posts are younger than
+  // every view. It is decided as a miss without reading the tables again. A context is of
+  // the list when it is parked or has the tail's key, and an emptied list matches none.
   always_comb
-    for (int c = 0; c < CONTEXTS; c++)
-      leaf_miss[c] = state == LEAF_READY && link == tail_row && head_fresh == '0 && match[c] == '0
-                  && !(tail_data[ROW_KEY +: 68] == context_key[c]
-                       && sequence_older(tail_data[ROW_SEQUENCE +: 24], context_view[c]));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      leaf_miss[c] = state == LEAF_READY && tail_steady && match[c] == '0
+                  && (empty || link == tail_row && head_fresh == '0 && !tail_match[c]);
+      leaf_key[c] = key_match[c] && tail_steady;
+    end
 
   // match bits of a new context against the head rows, and of a new head row against the
   // contexts, each a cycle after it is registered
@@ -397,6 +450,7 @@ module tm_busy_leaf
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       state <= LEAF_IDLE;
+      empty <= 1'b0;
       head_valid <= '0;
       head_fresh <= '0;
       head_pointer <= '0;
@@ -407,6 +461,7 @@ module tm_busy_leaf
       pop_wrote_last <= 1'b0;
       clean_last <= 1'b0;
       dirty <= 1'b0;
+      first_level <= 1'b0;
       leaf_moved <= '0;
     end
     else begin
@@ -425,9 +480,11 @@ module tm_busy_leaf
       read_tail <= !chain && state == LEAF_LOAD;
       read_row <= chain ? read_data[ROW_NEXT +: 9] : target;
 
-      if (leaf_load && wanted && !dirty && match == '0 && (state == LEAF_IDLE || tail_row != leaf_load_tail)) begin
+      if (load_start) begin
         state <= LEAF_LOAD;
+        empty <= 1'b0;
         tail_row <= leaf_load_tail;
+        first_level <= leaf_load_first;
         head_valid <= '0;
         head_fresh <= '0;
         head_pointer <= '0;
@@ -437,6 +494,7 @@ module tm_busy_leaf
       end
       else if (flush) begin
         state <= LEAF_IDLE;
+        empty <= 1'b0;
         dirty <= 1'b0;
         head_valid <= '0;
         head_fresh <= '0;
@@ -486,13 +544,53 @@ module tm_busy_leaf
         else if (tail_retry && read_clean && !read_data[ROW_VALID])
           state <= LEAF_IDLE;
 
-        // the appended row becomes the tail, and the old tail an ordinary row
+        // A post that reuses the marker of the emptied list gives the unit its new tail. Any
+        // other write to the marker row, or a time with no lookup in flight, ends the list.
+        if (empty) begin
+          if (leaf_refill && leaf_append_tail == tail_row) begin
+            empty <= 1'b0;
+            tail_data <= leaf_append_data;
+          end
+          else if (tail_written || busy == '0) begin
+            state <= LEAF_IDLE;
+            empty <= 1'b0;
+          end
+        end
+
+        // The appended row becomes the tail, and the old tail an ordinary row. An old tail that
+        // was the whole list is kept as the first head row, with the link that the post wrote,
+        // so that headers waiting for it need no read.
         if (leaf_append && state != LEAF_IDLE && leaf_append_tail == tail_row) begin
           state <= LEAF_READY;
           tail_row <= leaf_append_row;
           tail_data <= leaf_append_data;
+          first_level <= leaf_append_first;
           read_active <= 1'b0;
           dirty <= 1'b0;
+          if (state == LEAF_READY && !empty && head_fill == '0 && tail_data[ROW_NEXT +: 9] == tail_row) begin
+            head_row[head_pointer] <= tail_row;
+            head_data[head_pointer] <= tail_data;
+            head_data[head_pointer][ROW_NEXT +: 9] <= leaf_append_row;
+            head_valid[head_pointer] <= 1'b1;
+            head_fresh <= R'(1) << head_pointer;
+            head_fill <= (P+1)'(1);
+          end
+        end
+        if (leaf_split && leaf_append_tail == tail_row)
+          first_level <= 1'b0;
+
+        // The last row taken leaves an empty marker whose write replaces the whole row, so
+        // a dirty tail needs no write-back. The unit keeps the emptied list with the key of its
+        // last row, and the marker row as its tail.
+        if (pop && pop_tail) begin
+          empty <= 1'b1;
+          dirty <= 1'b0;
+          head_valid <= '0;
+          head_fresh <= '0;
+          head_pointer <= '0;
+          head_fill <= '0;
+          match <= '0;
+          read_active <= 1'b0;
         end
       end
     end
@@ -512,5 +610,11 @@ module tm_busy_leaf
 
   assert property (@(posedge clock) disable iff (!reset_n) !(pop && !pop_valid))
     else $error("busy leaf decides with no match bit in the oldest context");
+
+  assert property (@(posedge clock) disable iff (!reset_n) !(tail_alone && (match != '0 || head_valid != '0)))
+    else $error("busy leaf offers its tail while it holds head rows or their bits");
+
+  assert property (@(posedge clock) disable iff (!reset_n) !(pop && pop_tail && !first_level))
+    else $error("busy leaf takes its tail off the first level");
 
 endmodule

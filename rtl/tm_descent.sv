@@ -71,6 +71,7 @@ module tm_descent
   input  logic [CONTEXTS-1:0]                     leaf_hit,
   input  logic [CONTEXTS-1:0]                     leaf_moved,
   input  logic [CONTEXTS-1:0]                     leaf_miss,
+  input  logic [CONTEXTS-1:0]                     leaf_key,
   input  logic [CONTEXTS-1:0][23:0]               leaf_sequence,
   input  logic [LEAF_ROWS-1:0]                    head_valid,
   input  logic [LEAF_ROWS-1:0][8:0]               head_row,
@@ -211,7 +212,7 @@ module tm_descent
     logic                    tail_single_q;
     logic                    appended_q;
     logic                    append_here;
-    logic                    append_ahead;
+    logic                    leaf_done;
     logic [8:0]              walk_row;
     logic [8:0]              previous_walk_row;
     logic [23:0]             candidate_sequence;
@@ -401,14 +402,6 @@ module tm_descent
     assign append_here = group_append && group_receive_valid[1] && group_receive_row[1] == tail_row_q
                       && leaf_found_q && previous_valid_q && !(leaf_dirty && leaf_tail_row == tail_row_q);
 
-    // A post that appends to the tail of a lookup whose tail read has not returned moves the
-    // lookup's tail to the new row, which names the head, so it restarts from that tail read
-    // and keeps its tree rows. The same holds for a tree read that returns the old tail in the
-    // cycle of the append.
-    assign append_ahead = group_append && group_receive_valid[1]
-                       && (leaf_found_q && !previous_valid_q && group_receive_row[1] == tail_row_q
-                           || inflight_q && inflight_kind_q == READ_TREE && slot_leaf && slot[8:0] == group_receive_row[1]);
-
     // rows that the context rests on
     always_comb begin
       hit_tree = 1'b0;
@@ -432,15 +425,15 @@ module tm_descent
         end
     end
 
-    // A context whose oldest match is a head row of the busy leaf is parked: it drops its
-    // reads and ignores writes. If it loses its match bits before its decision it waits
-    // while the leaf still fetches rows, since the next one may be its match. Once the leaf
-    // holds the whole list it is a miss unless the tail matches. A tail that matches becomes
-    // a head row when a post under way appends to it, so the context waits for that post too.
-    // Otherwise it restarts from the bin read once the leaf is full, at its tail or gone. A
-    // miss found in the leaf rests on no table row, so no write restarts it.
-    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && (parked_q ? !leaf_fetching && !leaf_post && !leaf_miss[c] : hit_tree || hit_receive);
-    assign restart_from_bin = !append_ahead && (hit_tree || !leaf_found_q) || appended_q || append_here;
+    // A context whose oldest match is a row of the busy leaf is parked: it drops its reads
+    // and ignores writes. If it loses its match bits before its decision it waits while the
+    // leaf still fetches rows, since the next one may be its match, and while a post that
+    // read the leaf's tail is under way, since that tail becomes a head row. A context of
+    // the leaf's list that the leaf rules out is a miss resting on no table row, so no write
+    // restarts it. Any other parked context restarts from the bin read.
+    assign leaf_done = (parked_q || leaf_key[c]) && leaf_miss[c];
+    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && !leaf_done && (parked_q ? !leaf_fetching && !leaf_post : hit_tree || hit_receive);
+    assign restart_from_bin = hit_tree || !leaf_found_q || appended_q || append_here;
 
     assign bin_restart[c] = restart[c] && restart_from_bin;
 
@@ -517,10 +510,18 @@ module tm_descent
         walk_valid_q <= 1'b0;
         previous_valid_q <= 1'b0;
       end
-      else if (parked_q && leaf_miss[c]) begin
+      else if (leaf_done) begin
         parked_q <= 1'b0;
         leaf_missed_q <= 1'b1;
+        appended_q <= 1'b0;
         done_q <= 1'b1;
+        candidate_q <= 1'b0;
+        pending_q <= 1'b0;
+        inflight_q <= 1'b0;
+        node_valid_q <= '0;
+        leaf_found_q <= 1'b0;
+        walk_valid_q <= 1'b0;
+        previous_valid_q <= 1'b0;
       end
       else if (restart[c]) begin
         parked_q <= 1'b0;
@@ -540,12 +541,6 @@ module tm_descent
           pending_address_q <= context_hash_q[15:8];
           pending_kind_q <= READ_TREE;
           pending_level_q <= 3'd1;
-        end
-        else if (append_ahead) begin
-          leaf_found_q <= 1'b1;
-          pending_memory_q[MEMORY_RECEIVE + int'(group_receive_row[0][8])] <= 1'b1;
-          pending_address_q <= group_receive_row[0][7:0];
-          pending_kind_q <= READ_TAIL;
         end
         else begin
           pending_memory_q[MEMORY_RECEIVE + int'(tail_row_q[8])] <= 1'b1;
@@ -627,8 +622,6 @@ module tm_descent
         if (inflight_level_q != 3'd4)
           path_node_q[inflight_level_q] <= slot[9:0];
       end
-      if (restart[c] && append_ahead && !restart_from_bin)
-        tail_row_q <= group_receive_row[0];
       if (inflight_q && inflight_kind_q == READ_TAIL)
         tail_single_q <= row_next == tail_row_q;
     end

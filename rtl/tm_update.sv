@@ -75,6 +75,7 @@ module tm_update
   input  logic                                 status_ready,
 
   input  logic                                 pop_valid,
+  input  logic                                 pop_tail,
   input  logic                                 pop_defer,
   input  logic [8:0]                           pop_row,
   input  logic [8:0]                           pop_next,
@@ -89,8 +90,13 @@ module tm_update
   output logic                                 defer_enable,
   output logic                                 leaf_load,
   output logic [8:0]                           leaf_load_tail,
+  output logic                                 leaf_load_first,
   output logic                                 leaf_append,
   output logic                                 leaf_post,
+  output logic                                 leaf_append_first,
+  output logic                                 leaf_split,
+  output logic                                 leaf_refill,
+  output logic                                 post_group,
   output logic [8:0]                           leaf_append_tail,
   output logic [8:0]                           leaf_append_row,
   output logic [125:0]                         leaf_append_data,
@@ -179,6 +185,8 @@ module tm_update
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
+  logic               job_hit_tree;
+  logic               tail_marked;
   logic               bin_read;
   logic [MEMORIES-1:0] read_memory;
   logic [7:0]         read_address;
@@ -273,8 +281,10 @@ module tm_update
       taken_previous = pop_previous_row;
       taken_previous_data = pop_previous_data;
       taken_tail = leaf_tail_row;
-      taken_single = 1'b0;
+      taken_single = pop_tail;
       taken_moved = 1'b0;
+      if (pop_tail)
+        taken_level = 3'd1;
     end
   end
 
@@ -297,7 +307,7 @@ module tm_update
 
   // Once a post has appended to a walk's tail, that row is an inner row whose link the
   // walk read afresh, so its removal is a plain unlink.
-  assign removal_only = taken_row == taken_tail && taken_single && !taken_moved;
+  assign removal_only = pop_valid ? pop_tail : taken_row == taken_tail && taken_single && !taken_moved;
   assign removal_marker = removal_only && taken_level == 3'd1;
   assign removal_collapse = removal_only && taken_level != 3'd1;
   assign removal_tail_move = !removal_only && taken_row == taken_tail && !taken_moved;
@@ -761,23 +771,28 @@ module tm_update
 
   // rows that a removal may change under a job
   logic hit_now;
+  logic hit_tree_now;
   logic hit_tail_now;
   logic removal_leaf;
   logic job_reread;
+  logic tail_reread;
+  logic marker_reuse;
 
   always_comb begin
     hit_now = 1'b0;
+    hit_tree_now = 1'b0;
     hit_tail_now = 1'b0;
     if (group_removal) begin
       if (group_tree_valid && group_tree_bin && bin_read) begin
         if (job == JOB_POST && group_tree_index[7:0] == post_hash[15:8])
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
         if (job == JOB_RECLAIM && group_tree_index[7:0] == reclaim_bin)
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
       end
       for (int l = 1; l <= 3; l++)
         if (group_tree_valid && !group_tree_bin && path_valid[l] && path_index[l] == group_tree_index && job == JOB_POST)
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
+      hit_now = hit_tree_now;
       for (int r = 0; r < 3; r++)
         if (group_receive_valid[r]) begin
           if (job == JOB_POST && tail_valid && tail == group_receive_row[r]) begin
@@ -935,6 +950,17 @@ module tm_update
   assign row_missing = job == JOB_POST && leaf_case != LEAF_MARKER && !new_row_found && !spare_use;
   assign job_reread = job_hit || (group_removal && hit_now) || (job == JOB_POST && job_hit_tail && !tail_from_leaf)
                    || (group_removal && hit_tail_now && !tail_from_leaf) || row_missing;
+
+  // A removal that changed only the post's tail row leaves its tree rows as they were read,
+  // so the post reads the tail alone again. On a short list this is the common case, since
+  // a header takes the tail as the last row of its list while the post appends to it.
+  assign tail_reread = job == JOB_POST && tail_valid && !row_missing && !job_hit_tree && !(group_removal && hit_tree_now);
+  assign post_group = job == JOB_POST && (state == STATE_WRITE || post_issuing);
+
+  // A tail that a removal has left as an empty marker is what the post would read again,
+  // so the post reuses that row as a marker at once.
+  assign marker_reuse = job == JOB_POST && tail_valid && !job_hit_tree && !(group_removal && hit_tree_now)
+                     && (tail_marked || group_removal && marker_set_valid && marker_set_row == tail);
   assign group_loading = (state == STATE_RESERVE && !job_reread)
                       || (state == STATE_WRITE && write_pending != '0);
   assign removal_writes = take_exact && !(pop_valid && pop_defer);
@@ -1099,8 +1125,10 @@ module tm_update
     end
   end
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     leaf_load_tail <= taken_tail;
+    leaf_load_first <= taken_level == 3'd1;
+  end
 
   // The busy leaf defers its tail writes except while a renumbering pass may read the tail.
   assign defer_enable = !renumber_active && !pass_due;
@@ -1109,6 +1137,9 @@ module tm_update
   // a post that appends to the busy leaf's list gives the leaf its new tail
   assign leaf_append = post_commit && leaf_case == LEAF_APPEND;
   assign leaf_post = job == JOB_POST && tail_valid && tail_from_leaf;
+  assign leaf_append_first = post_leaf_level == 3'd1;
+  assign leaf_split = post_commit && leaf_case == LEAF_SPLIT;
+  assign leaf_refill = post_commit && leaf_case == LEAF_MARKER;
   assign leaf_append_tail = tail;
   assign leaf_append_row = new_row;
   assign leaf_append_data = job_receive_data[0];
@@ -1229,6 +1260,10 @@ module tm_update
 
       if (group_removal && hit_now)
         job_hit <= 1'b1;
+      if (group_removal && hit_tree_now)
+        job_hit_tree <= 1'b1;
+      if (group_removal && marker_set_valid && job == JOB_POST && tail_valid && marker_set_row == tail)
+        tail_marked <= 1'b1;
       if (group_removal && hit_tail_now)
         job_hit_tail <= 1'b1;
 
@@ -1323,6 +1358,8 @@ module tm_update
       // next job
       if (state == STATE_IDLE || group_last) begin
         job_hit <= 1'b0;
+        job_hit_tree <= 1'b0;
+        tail_marked <= 1'b0;
         job_hit_tail <= 1'b0;
         bin_read <= 1'b0;
         path_valid <= '0;
@@ -1596,8 +1633,21 @@ module tm_update
           else if (job_reread) begin
             // a removal changed a row that the job read, so it reads again
             job_hit <= 1'b0;
+            job_hit_tree <= 1'b0;
             job_hit_tail <= 1'b0;
-            if (job == JOB_POST) begin
+            tail_marked <= 1'b0;
+            if (marker_reuse) begin
+              leaf_case <= LEAF_MARKER;
+              new_row <= tail;
+              new_row_found <= 1'b1;
+            end
+            else if (tail_reread) begin
+              purpose <= PURPOSE_TAIL;
+              read_memory <= MEMORIES'(1) << (MEMORY_RECEIVE + int'(tail[8]));
+              read_address <= tail[7:0];
+              state <= STATE_READ;
+            end
+            else if (job == JOB_POST) begin
               path_valid <= '0;
               tail_valid <= 1'b0;
               new_node_needed <= '0;
