@@ -497,24 +497,13 @@ module tm_descent
         pending_kind_q <= READ_TREE;
         pending_level_q <= 3'd1;
       end
-      else if (busy_q && leaf_hit[c]) begin
-        parked_q <= 1'b1;
-        leaf_missed_q <= 1'b0;
+      // Parking and a miss from the busy leaf share one branch, so that the returned row
+      // meets no more priority levels on its way to the read state than before.
+      else if (busy_q && (leaf_hit[c] || leaf_done)) begin
+        parked_q <= leaf_hit[c];
+        leaf_missed_q <= leaf_done;
         appended_q <= 1'b0;
-        done_q <= 1'b0;
-        candidate_q <= 1'b0;
-        pending_q <= 1'b0;
-        inflight_q <= 1'b0;
-        node_valid_q <= '0;
-        leaf_found_q <= 1'b0;
-        walk_valid_q <= 1'b0;
-        previous_valid_q <= 1'b0;
-      end
-      else if (leaf_done) begin
-        parked_q <= 1'b0;
-        leaf_missed_q <= 1'b1;
-        appended_q <= 1'b0;
-        done_q <= 1'b1;
+        done_q <= leaf_done;
         candidate_q <= 1'b0;
         pending_q <= 1'b0;
         inflight_q <= 1'b0;
