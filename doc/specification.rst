@@ -261,7 +261,8 @@ before it. The busy-leaf unit (``tm_busy_leaf``) therefore holds one list in
 flops: its tail and the first rows from its head, in list order. A header
 whose oldest match is among these rows is decided from the flops, one
 decision a cycle at most, without restarting any context, and the tail row in
-its bank is written back only when something reads it.
+its bank is written back only when something reads it. A header of the list
+with no match among them is decided as a miss from the flops.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +286,19 @@ its bank is written back only when something reads it.
    * - ``match``
      - for each context and slot, whether the row is a candidate of its
        header
+   * - ``tail_match``, ``key_match``
+     - for each context, whether the tail is a candidate of its header, and
+       whether the header has the tail's key
+   * - ``tail_alone``, ``tail_steady``
+     - the tail may be taken from the unit (see Taking the tail), and the
+       tail did not change at the edge before, so that ``tail_match`` and
+       ``key_match`` are current
+   * - ``first_level``
+     - the list's leaf was at level 1 when the unit loaded it or when a post
+       last appended to it, and no split has moved it since
+   * - ``empty``
+     - the unit's last row was taken and its row is an empty marker, so the
+       list is empty
 
 Loading
 ~~~~~~~
@@ -312,8 +326,11 @@ it. While the unit is loading, these rules apply to the tail:
 
 While ready and holding fewer than four rows, the unit reads the row that the
 last one names (the tail's next link when it holds none) and stops at the
-tail. A read from a registered link holds the bank of that row. In the cycle
-in which a row returns, the unit asks for the row that it names at the same
+tail. A post that appends to a tail that is the whole list, while no slot is
+in use, makes that old tail the first head row at its commit, with ``R`` in
+its next link as the post wrote it, so the row is not read. Its bits are set
+a cycle later, as for a returned row. A read from a registered link holds the
+bank of that row. In the cycle in which a row returns, the unit asks for the row that it names at the same
 address in both receive banks, because its bank is not yet known. The
 returned row is kept only if its own bank was granted, the row before it (the
 last one held, or the tail) still names it, and no other write group writes
@@ -329,14 +346,26 @@ compared with every busy context in the cycle after it is captured, and a
 context with every head row in the cycle after its acceptance. Because the
 head rows are the first rows of the list in posting order, the first set bit
 in slot order from ``head_pointer`` is the oldest exact match of the
-header. A context with a match bit is parked: it drops its reads, holds no
-port and ignores write groups. A parked context that loses its last bit,
-because older headers took those rows, stays parked while the unit is ready
-and still fetching (it has room for a row and has not reached its tail),
-because the next row fetched may be its match. A bit set at the edge at
-which the last one is lost keeps the context parked. Once the unit is full,
-has reached its tail or is emptied, a parked context with no bit restarts
-from the bin read.
+header. The tail is compared with every busy context at every edge. Its bit
+(``tail_match``) counts as a match bit only while ``tail_alone`` is set (see
+Taking the tail), and it is the last in list order. A context with a match
+bit is parked: it drops its reads, holds no port and ignores write groups. A
+parked context that loses its last bit, because older headers took those
+rows, stays parked while the unit is ready and still fetching (it has room
+for a row and has not reached its tail, or captured a row at the edge
+before), because the next row fetched may be its match. It also stays parked
+while a post that has read the unit's tail is under way, because that tail
+becomes a head row at the post's commit. A bit set at the edge at which the
+last one is lost keeps the context parked.
+
+A context is of the unit's list when it is parked or has the tail's key
+(``key_match``). Once the unit holds every row of the list (the last row held,
+or the tail, names the tail) and every captured row has its bits, a context
+of the list with no bit whose tail bit is clear has no exact candidate,
+because every later post is younger than its view. While the list is empty no
+context of it has one. Such a context is decided as a miss without reading
+the tables again. It rests on no table row, so no write group restarts it. Any
+other parked context with no bit restarts from the bin read.
 
 The oldest context decides from its first set bit as from a walk candidate,
 without waiting for its descent. The row's sequence is ordered against the
@@ -363,6 +392,39 @@ while deferral is off, and the write-back) change the copy at the decision
 or issue edge and the bank row one cycle later. Apart from the next link of
 a dirty tail, this is the only way in which a copy may differ from its row.
 
+Taking the tail
+~~~~~~~~~~~~~~~
+
+On a short list the oldest header often finds that its only candidate is the
+tail, because older headers have taken every row before it. The unit takes
+the tail itself when it is the last row of the list and the list's removal
+needs no tree row. ``tail_alone`` is registered at each edge and is set when,
+at that edge, all of the following hold:
+
+* the unit is ready, holds no head row and its tail names itself, or the
+  decision of the cycle takes the last head row and leaves it so
+* the tail did not change, and no row was captured
+* ``first_level`` is set
+* no post exact issued or wrote its write group in the cycle
+
+The last condition keeps the decision out of the write cycle of a post's
+group. An append writes the tail and holds the decision anyway, but a split
+of the list moves it below level 1 at its commit without writing the tail. A
+decision from a tail bit takes the tail as the only row of a level-1 list (see
+Removals). Its removal writes the empty marker into the tail row in the next
+cycle, and a dirty tail therefore needs no write-back. A post that read the
+tail before the marker reuses the row as in the marker case of Posts.
+
+At the decision edge the unit keeps the list with ``empty`` set: the marker
+row stays ``tail_row``, and ``tail_data`` keeps the key of the last row for
+``key_match``. The list holds no row, so every context of it is decided as a
+miss. At the commit of a post that reuses that marker, its new row becomes the
+unit's tail and ``empty`` clears. Any other write to the marker row, a free
+of it, or a cycle with no context busy returns the unit to idle. The last of
+these ends the list before a configure with tree update can change the hash.
+While ``empty`` is set the unit is not ready for the update engine, so a post
+never takes the marker row's contents from the unit's copy.
+
 Deferred tail
 ~~~~~~~~~~~~~
 
@@ -379,8 +441,8 @@ already taken, so nothing may follow it:
   is taken again. The unit writes its tail through, and writes back a dirty
   tail, while a pass is due or running, so the step is repeated only until
   the write-back has landed.
-* The unit also writes the tail back when no context has a match bit, and it
-  takes another list only when clean.
+* The unit also writes the tail back when no context has a match bit or a
+  counted tail bit, and it takes another list only when clean.
 
 The write-back is a write group of the update engine (rule 3) and takes the
 first place in the port order, as any write group does. It is issued in a
@@ -495,7 +557,8 @@ Ordering rules
    cycle of its own decision, and that decision is withdrawn. The decision
    therefore always rests on rows that are still current, and no freed row
    needs a quarantine. A parked context rests on the busy-leaf unit instead
-   (rule 10).
+   (rule 10), and a context that the unit has decided as a miss rests on no
+   row.
    A post that appends to the tail of a walk whose tail read has returned
    does not restart it through the tail or the tree rows. The walk ends at
    that row or earlier, and the appended row is younger than its view. From
@@ -508,8 +571,11 @@ Ordering rules
    the walk may have read a stale link.
 5. The update engine reads the rows of a post, a reclaim or a renumbering
    step and then writes them in one write group. If a removal writes or
-   frees one of its rows in between, it reads them again. The exception is a
-   post's tail that the busy-leaf unit holds in the cycle in which the post
+   frees one of its rows in between, it reads them again, a post only its
+   tail when no tree row of it was written. A post whose tail a removal has
+   left as an empty marker reuses that row as in the marker case, without a
+   read, since that is what its read would find. The exception is a post's
+   tail that the busy-leaf unit holds in the cycle in which the post
    issues its write group: the post then takes its contents from the unit's
    copy in that cycle, unless a write by another group changes the tail in
    that same cycle.
@@ -547,9 +613,12 @@ Ordering rules
     written, or in which a post's write group is ready to be issued. A walk
     decision that takes a held row empties the unit at the edge that ends
     its removal's write cycle. Head rows are taken only by decisions made
-    from the unit. A walk whose tail is the
-    dirty tail makes no decision, and a post takes a tail that the unit holds
-    from its copy.
+    from the unit. The unit takes its tail only as the last row of a level-1
+    list, and not in a cycle that follows the issue or the write of a post's
+    group. While the list is empty the unit holds no copy, only the marker
+    row and the key of the last row. A walk whose tail is the dirty tail
+    makes no decision, and a post takes a tail that the unit holds from its
+    copy.
 
 Decisions of the models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,10 +694,12 @@ and tail ``T``:
 Every case frees ``X``, except the marker. A removal writes at most one
 receive row and one tree row, which lie in different memories.
 
-A decision made from the busy-leaf unit takes a head row, never the tail, so
-it is one of the two unlink cases: ``P`` is the tail for the first head row
-and the head row before ``X`` otherwise, and its contents come from the
-unit's copy. The write of ``T`` is deferred (see Busy leaf).
+A decision made from the busy-leaf unit that takes a head row is one of the
+two unlink cases: ``P`` is the tail for the first head row and the head row
+before ``X`` otherwise, and its contents come from the unit's copy. The write
+of ``T`` is deferred (see Busy leaf). A decision from the unit that takes the
+tail takes the only row of a level-1 list, which becomes an empty marker (see
+Taking the tail).
 
 Posts
 -----
@@ -810,9 +881,23 @@ decision. The requirements allow a cycle for each row of a full collision.
 The unit does not shorten that walk, so a stream that mixes such headers into
 a stream of one key misses the rate goal (see Reference model and testbench).
 
-The unit holds 762 flops: five rows of 126 bits with their row indices, the
-match bits and its slot and read state. Its copies, their updates and the
-compares of keys and sequences add about 15% to the synthesized cells
+A stream of one key whose headers outpace its posts ends on a short list, in
+which each post's row is taken by the first header that sees it and every
+other header misses. At one post every eight cycles the rate goal needs three
+misses and a match in each eight cycles. The unit decides all of them from
+its flops: the match when the tail is the last row (see Taking the tail) or
+when the next post has made it a head row, and the misses from the tail and
+key bits. No context then reads the tail, and the tables are read only by the
+bin read of each header and the reads of each post. A post that has read the
+tail before the header takes it reuses the marker without a read. With ten
+receives posted first, 750 results and 125 posts per 1,000 cycles were
+measured, with no context restarted in the window, against 208 and 125
+before (samekey-5).
+
+The unit holds 778 flops: five rows of 126 bits with their row indices, the
+match, tail and key bits, and its slot, tail and read state. Its copies, their
+updates and the compares of keys and sequences add about 15% to the
+synthesized cells
 (place-14, against the frozen RTL of route-8 in the same flow). The cell
 counts are given under Planned size.
 
@@ -1552,11 +1637,9 @@ The case ``same_key/short_list`` posts ten receives of one key and then
 offers a header of the key at every edge and a post of it at every eighth,
 so the list stays short, which is the steady state of any stream of one key
 whose headers outpace its posts. It counts the 1,200 cycles after the first
-200 and does not meet the goal, with 208 results and 125 posts per 1,000
-cycles (bench-4). Parked contexts restart from the bin read once the
-busy-leaf unit reaches its tail, and the bin write of every append restarts
-the lookups of its bin. The case prints its result rate as an open miss and
-fails on a post rate below 125.
+200 and meets the goal, with 750 results and 125 posts per 1,000 cycles
+(samekey-5). The case fails on a post rate below 125, and prints a result
+rate below 500 as an open miss.
 
 In ``same_key/twin_walk`` one header in twenty carries a key of the same hash
 that is not posted, against a list that starts at 96 receives, and no header
@@ -1687,7 +1770,9 @@ Two Murphi models check the ordering rules before the RTL of ``tm_descent``,
 between the ports and the tables, and one the lookup pipeline cycle by cycle
 with its tables, stalls and bypasses. ``make model`` runs them outside CI.
 Their scope, what they leave out and the tests taken from their
-counterexamples are described in the document on the protocol models.
+counterexamples are described in the document on the protocol models. The
+busy-leaf unit's decision of its tail, its emptied list, its misses and a
+post's reuse of a marker without a read are not in the models.
 
 Mutants, coverage and gate simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,3 +98,4 @@ route-18,2026-12-25,fb169f5 from route-17's global routes; ECO stage of 6ff279f 
 signoff-15,2026-12-25,fb169f5,make signoff's own sign-off run on route-18 before the clock repairs (SIGNOFF FAIL; 24 pass; failed clocks (port skew 64.5 ps against 55.6) electrical (13 clock pins up to 177.3 ps) and rebuilt (release 1.0's views); open goals),+0.1,0,+8.6,0,pass,15773,119262
 ci-13,2026-12-25,cd25450,.ci/run on a clean clone with 4 threads beside a global-route trial on 8 (CI PASS in 31.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-19,2026-12-25,083eb3b and 56d6c05 from route-17's clock tree,global route trial (make route on 8 and 12 threads; the clock split of route-18's net and one more worked; port skew swaps left 25 registers over on the estimates and the repair after them stopped on EST-0104; global-route script restored to 86fc298's),-145.4,-15247,-8.3,n/a,n/a,n/a,n/a
+samekey-5,2026-12-25,aec4683,bench and commit window (RTL simulation only; same_key/short_list 208 -> 750 results per 1000 cycles; host_reset seed 5 fails in reset_3 as the branch point does on other seeds),n/a,n/a,n/a,n/a,n/a,n/a,n/a

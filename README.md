@@ -48,7 +48,7 @@ It left 132 pins over the transition limit and is superseded.
 ## RTL after release 1.0
 
 The RTL, testbench and documents on this branch mend six faults of release
-1.0 that were found at the ports with legal input (bench-4):
+1.0 that were found at the ports with legal input (bench-4, samekey-5):
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -60,8 +60,10 @@ The RTL, testbench and documents on this branch mend six faults of release
   kept the free rows (postrate-1).
 - A host reset near a `host_clk` edge could reach the command FIFO's write
   pointer, and the core could run a command twice (reset-2).
-- A stream of one key on a short list gives about 208 results per 1,000
-  cycles. This one is not mended and stays a listed miss (samekey-4).
+- A stream of one key on a short list gave about 208 results per 1,000
+  cycles, because the oldest header that saw the tail could take it only by a
+  walk. The busy-leaf unit now takes the last row of a level-1 list and
+  decides the misses of its list, and the stream gives 750 (samekey-5).
 
 The design review records the mends as rows V1 to V10. Row V8 is a fault of
 the host reset mend: a core reset shorter than two `host_clk` edges never
@@ -134,7 +136,7 @@ configuration.
 | posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds | 125 on every seed |
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
-| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 208 and 125 |
+| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (samekey-5) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 113 to 116 |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 98.4%, 98.6% |
 | mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
@@ -175,12 +177,13 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
-- Results on a short list of one key, same_key/short_list, 208 per 1,000
-  cycles against 500 (bench-4). Parked contexts restart from the bin read
-  once the busy-leaf unit reaches its tail, and every append restarts the
-  lookups of its bin. Removing four kinds of restart gives 445 in RTL
-  simulation (samekey-4, branch `one-key`), short of the goal, and is not
-  taken.
+- The bench run host_reset (seed 5) and tests/commit_window fail in
+  host_reset/reset_3, where a host reset held across one `host_clk` edge is
+  released before the second edge after its assertion. The RTL still takes a
+  command at that edge, as the interface allows for the first two edges after
+  an assertion, and the flush drops it, while the testbench counts it as taken
+  after the reset. The branch point 43b4187 fails the same case with seeds 6,
+  7, 11, 13, 15 and 16 (samekey-5).
 - Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
   cycles against 125 (postrate-2). With about one free row, over a third of the
   posts wait for a marker reclaim of 8 cycles, and the update engine spends
