@@ -393,10 +393,11 @@ module tm_busy_leaf
     end
     else begin
       tail_steady <= state == LEAF_READY && (!tail_change || pop && pop_tail);
-      tail_alone <= state == LEAF_READY && !empty && !tail_change && !head_accept && tail_single && first_level && !post_group;
+      tail_alone <= state == LEAF_READY && !empty && !tail_change && !head_accept && tail_single && first_level
+                 && !post_group;
       for (int c = 0; c < CONTEXTS; c++) begin
         key_match[c] <= busy[c] && tail_data[ROW_KEY +: 68] == context_key[c];
-        tail_match[c] <= busy[c] && !(pop && oldest[c]) && !empty && !(pop && pop_tail) && tail_data[ROW_KEY +: 68] == context_key[c]
+        tail_match[c] <= busy[c] && !empty && !(pop && (oldest[c] || pop_tail)) && tail_data[ROW_KEY +: 68] == context_key[c]
                       && sequence_older(tail_data[ROW_SEQUENCE +: 24], context_view[c]);
       end
     end
