@@ -114,6 +114,8 @@ command. The RTL of 43b4187 fails the same case with seeds 6, 7, 11, 13, 15
 and 16. Seed 5 reaches it because the traffic before it has moved. It stands
 in signoff/pending.
 
-Not run: the protocol models, which do not have the tail decision or the
-emptied list, synthesis and timing in the flow, coverage and mutants.
-tests/reset_x and tests/reset_cone pass.
+``signoff run --only bench`` gives 14 of 15 items and OPEN on that row.
+``signoff run --only coverage,mutants`` stops on the same run before it
+judges anything, because every run must pass with no mutant on. Not run: the
+protocol models, which do not have the tail decision or the emptied list, and
+synthesis and timing in the flow. tests/reset_x and tests/reset_cone pass.

@@ -183,7 +183,8 @@ record of each run.
   command at that edge, as the interface allows for the first two edges after
   an assertion, and the flush drops it, while the testbench counts it as taken
   after the reset. The branch point 43b4187 fails the same case with seeds 6,
-  7, 11, 13, 15 and 16 (samekey-5).
+  7, 11, 13, 15 and 16 (samekey-5). Coverage and mutants are not judged
+  while a run fails.
 - Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
   cycles against 125 (postrate-2). With about one free row, over a third of the
   posts wait for a marker reclaim of 8 cycles, and the update engine spends
