@@ -100,3 +100,4 @@ ci-13,2026-12-25,cd25450,.ci/run on a clean clone with 4 threads beside a global
 route-19,2026-12-25,083eb3b and 56d6c05 from route-17's clock tree,global route trial (make route on 8 and 12 threads; the clock split of route-18's net and one more worked; port skew swaps left 25 registers over on the estimates and the repair after them stopped on EST-0104; global-route script restored to 86fc298's),-145.4,-15247,-8.3,n/a,n/a,n/a,n/a
 ci-14,2026-12-25,06e762e,.ci/run on a clean clone with 4 threads beside a release build's tree stage on 14 (CI PASS in 35.0 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 postrate-3,2026-12-25,a3f53fe and 72c30b5,bench and commit window (RTL simulation; full/sustained_full 113 to 116 -> 125 and full/posts_near_full 101 to 105 -> 125 posts per 1000 cycles on seeds 1 to 4),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+samekey-5,2026-12-25,aec4683,bench and commit window (RTL simulation only; same_key/short_list 208 -> 750 results per 1000 cycles; host_reset seed 5 fails in reset_3 as the branch point does on other seeds),n/a,n/a,n/a,n/a,n/a,n/a,n/a

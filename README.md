@@ -63,8 +63,10 @@ The RTL, testbench and documents on this branch mend seven faults of release
   (postrate-3).
 - A host reset near a `host_clk` edge could reach the command FIFO's write
   pointer, and the core could run a command twice (reset-2).
-- A stream of one key on a short list gives about 208 results per 1,000
-  cycles. This one is not mended and stays a listed miss (samekey-4).
+- A stream of one key on a short list gave about 208 results per 1,000
+  cycles, because the oldest header that saw the tail could take it only by a
+  walk. The busy-leaf unit now takes the last row of a level-1 list and
+  decides the misses of its list, and the stream gives 750 (samekey-5).
 
 The design review records the mends as rows V1 to V10. Row V8 is a fault of
 the host reset mend: a core reset shorter than two `host_clk` edges never
@@ -137,7 +139,7 @@ configuration.
 | posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds | 125 on every seed |
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
-| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 208 and 125 |
+| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (samekey-5) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 16 (postrate-3) |
 | posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 16 (postrate-3) |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.0%, 98.8% (postrate-3) |
@@ -158,8 +160,9 @@ record of each run.
   over the transition limit and the port skew of two lookup contexts fail
   sign-off. The ECO stage's repairs of both have not been through a whole
   run (route-16 to route-19). See RTL after release 1.0. The kept markers of
-  the update engine (postrate-3) came after route-19 and have been neither
-  synthesized nor placed.
+  the update engine (postrate-3) and the busy-leaf unit's tail decision
+  (samekey-5) came after route-19 and have been neither synthesized nor
+  placed.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -181,12 +184,6 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
-- Results on a short list of one key, same_key/short_list, 208 per 1,000
-  cycles against 500 (bench-4). Parked contexts restart from the bin read
-  once the busy-leaf unit reaches its tail, and every append restarts the
-  lookups of its bin. Removing four kinds of restart gives 445 in RTL
-  simulation (samekey-4, branch `one-key`), short of the goal, and is not
-  taken.
 - Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
   the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
   whole tree sits late, with the gated lookup contexts holding the latest
