@@ -2183,6 +2183,74 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // A nearly full table, and a list of three receives alone in its level-1 slot with a
+  // receive in each other slot of the bin. A walk takes the first row and loads the unit, and
+  // a header decides the second from the unit, which then holds the lone tail. Headers on
+  // other bins pass through every lookup context, and a header on the key then parks on the
+  // tail before its own bin read returns. The marker that it leaves is reclaimed at once,
+  // because fewer than 8 rows are free, and the receives of the other slots must still
+  // match. On odd passes a walk to a miss in another bin holds the decision a while.
+  localparam int KEPT_TAIL_FILL = 504;
+  localparam int KEPT_TAIL_WALK = 24;
+
+  task automatic case_kept_tail_marker();
+    begin_case("kept_tail_marker");
+    for (int pass = 0; pass < 8; pass++) begin
+      logic [15:0] hash;
+      logic [15:0] walk_hash;
+      logic [67:0] key;
+      logic [67:0] twin;
+      logic [67:0] walk_key;
+      logic [67:0] beside_key[3];
+      int list[3];
+      int beside[3];
+      hash = 16'(random32());
+      do
+        walk_hash = 16'(random32());
+      while (walk_hash[15:8] == hash[15:8]);
+      key = key_for_hash(hash);
+      twin = key_for_hash(hash);
+      walk_key = key_for_hash(walk_hash);
+      foreach (list[i])
+        list[i] = post_exact(key);
+      for (int s = 0; s < 3; s++) begin
+        beside_key[s] = key_for_hash({hash[15:8], 2'(hash[7:6] + 2'(s + 1)), 6'(random32())});
+        beside[s] = post_exact(beside_key[s]);
+      end
+      for (int i = 0; i < KEPT_TAIL_WALK; i++) begin
+        void'(post_exact(walk_key));
+        throttle(16);
+      end
+      drain();
+      for (int i = model.live_count(0, 0); i < KEPT_TAIL_FILL; i++) begin
+        logic [67:0] other;
+        do
+          other = random_key();
+        while (hash_of(other) >> 8 == hash >> 8 || hash_of(other) >> 8 == walk_hash >> 8);
+        void'(post_exact(other));
+        throttle(16);
+      end
+      drain();
+      void'(send_header(key, 0, list[0]));
+      void'(send_header(twin, 0, EXPECT_MISS));
+      void'(send_header(key, 0, list[1]));
+      drain();
+      for (int i = 0; i < 6; i++)
+        void'(send_header(key_for_hash({~hash[15:8], 8'(random32())}), 0, EXPECT_MISS));
+      drain();
+      wait_cycles(4);
+      if (pass % 2 == 1)
+        void'(send_header(key_for_hash(walk_hash), 0, EXPECT_MISS));
+      void'(send_header(key, 0, list[2]));
+      drain();
+      wait_cycles(40);
+      foreach (beside[s])
+        void'(send_header(beside_key[s], 0, beside[s]));
+      drain();
+      sweep();
+    end
+  endtask
+
   task automatic test_full();
     start_up();
     if (case_wanted("full_list_race"))
@@ -2199,6 +2267,8 @@ module tagmatch_tb;
       case_sustained_full();
     if (case_wanted("posts_near_full"))
       case_posts_near_full();
+    if (case_wanted("kept_tail_marker"))
+      case_kept_tail_marker();
   endtask
 
   // backpressure
@@ -2893,8 +2963,7 @@ module tagmatch_tb;
 
   // Ten receives of the key, then a header of the key at every edge and a post of it at every
   // eighth. The headers outpace the posts, so the list stays short, which is the steady state
-  // of any such stream. The goals apply to 1,200 cycles after the first 200. The result rate
-  // is below its goal and is reported as an open miss, as in same_key/stream.
+  // of any such stream. The goals apply to 1,200 cycles after the first 200.
   task automatic case_short_list();
     logic [67:0] key;
     int results;
@@ -2915,7 +2984,7 @@ module tagmatch_tb;
     $display("short-list stream: %0d header results and %0d posts in 1200 cycles, %0d and %0d per 1000 cycles",
              results, posts, results * 1000 / 1200, posts * 1000 / 1200);
     if (results * 1000 / 1200 < 500)
-      $display("short-list stream: open miss, %0d header results per 1000 cycles against at least 500", results * 1000 / 1200);
+      fail($sformatf("short-list stream: %0d header results per 1000 cycles, goal at least 500", results * 1000 / 1200));
     if (posts * 1000 / 1200 < 125)
       fail($sformatf("short-list stream: %0d posts per 1000 cycles, goal at least 125", posts * 1000 / 1200));
     drain();
