@@ -5,7 +5,7 @@ Each row below is a failing case found in the specification of the engine,
 with its severity, its fix or the reason for none, and the test or run that
 covers it. Rows R1 to R12 hold the cases of the first outline of the design,
 rows S1 to S7 those of its revision, rows U1 to U17 those of the
-busy-leaf unit, and rows V1 to V10 those of the mends after release 1.0.
+busy-leaf unit, and rows V1 to V11 those of the mends after release 1.0.
 Every fix is part of the specification, and rows whose fix is "none yet"
 name faults that are not mended. Runs and cases of the
 testbench are named as in the specification, section Reference model and
@@ -419,6 +419,17 @@ testbench.
        cycles against 500, because parked contexts restart at the unit's
        tail and every append restarts the lookups of its bin.
      - medium
-     - Open, a listed miss. Removing four kinds of restart gave 445 and was
-       not taken.
-     - ``same_key/short_list`` (samekey-4)
+     - The busy-leaf unit takes the tail when it is the last row of a
+       level-1 list and decides the misses of its list from its flops. A
+       post whose tail a removal left as a marker reuses it without a read.
+     - ``same_key/short_list`` (samekey-5)
+   * - V11
+     - A header that decides from the unit's tail bit parked on it, maybe
+       before its own bin read returned, and ignored bin writes from then
+       on. The V6 kept marker of its removal took the context's path row as
+       the bin row, and its reclaim wrote that row, which can belong to
+       another bin, over the bin's other slots.
+     - high
+     - A marker that a decision from the unit's tail makes is not kept. It is
+       reused by the next post of its key or reclaimed from the bitmap.
+     - ``full/kept_tail_marker``

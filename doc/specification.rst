@@ -98,6 +98,9 @@ markers, entered at the second edge after the decision together with the
 marker's bitmap bit, and a reclaim of a kept marker is the bin write alone.
 A kept marker is dropped when a write group writes its bin row or a commit
 clears its marker, and a marker made while all four are in use is not kept.
+Nor is the marker of a decision from the busy-leaf unit's tail (see Taking
+the tail), because its context parked on the tail bit, maybe before its own
+bin read returned, and ignored bin writes from then on.
 A marker that is not kept is reclaimed from the bitmap, which reads the
 marker row for its bin and slot, then the bin row, and then writes the bin
 row.

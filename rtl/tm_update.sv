@@ -1093,6 +1093,9 @@ module tm_update
   // entry is kept only while no write group writes its bin row and no commit clears its
   // marker, the same group signals on which the lookups restart. While every entry is in
   // use, a new marker is left to the bitmap.
+  // A marker that the busy leaf's tail leaves is left to the bitmap as well. Its context
+  // parked on the tail bit, maybe before its own bin read returned, and ignored bin writes
+  // from then on, so its path row is no copy of the bin row.
   localparam int KEPT_MARKERS = 4;
 
   logic        bin_written;
@@ -1100,6 +1103,7 @@ module tm_update
   logic [1:0]  made_slot;
   logic [43:0] made_data;
   logic        made_spoiled;
+  logic        made_parked;
   logic        made_keep;
   logic [KEPT_MARKERS-1:0]       kept_valid;
   logic [KEPT_MARKERS-1:0][7:0]  kept_bin;
@@ -1121,9 +1125,10 @@ module tm_update
     made_slot <= taken_hash[7:6];
     made_data <= removal_leaf_row;
     made_spoiled <= bin_written && group_tree_index[7:0] == taken_hash[15:8];
+    made_parked <= pop_valid;
   end
 
-  assign made_keep = marker_set_valid && !made_spoiled && !(bin_written && group_tree_index[7:0] == made_bin)
+  assign made_keep = marker_set_valid && !made_spoiled && !made_parked && !(bin_written && group_tree_index[7:0] == made_bin)
                    && !(marker_clear && marker_clear_row == marker_set_row);
 
   always_comb begin

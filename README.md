@@ -68,12 +68,13 @@ The RTL, testbench and documents on this branch mend seven faults of release
   walk. The busy-leaf unit now takes the last row of a level-1 list and
   decides the misses of its list, and the stream gives 750 (samekey-5).
 
-The design review records the mends as rows V1 to V10. Row V8 is a fault of
-the host reset mend: a core reset shorter than two `host_clk` edges never
-reaches the host side, so the interface now requires `core_rst_n` to stay
-low across two `host_clk` edges. The interface description, the
-specification and the port behaviour in the integration notes describe this
-RTL. Its layout is not signed off yet. Route-16
+The design review records the mends as rows V1 to V11. Row V8 is a fault of
+the host reset mend: a core reset that spans no `host_clk` edge never reached
+the host side, so a reset synchronizer on `host_clk` now catches
+`core_rst_n`, and a core reset needs only two edges of its own clock. Row
+V11 arose where the kept markers (V6) meet the tail decision of the
+busy-leaf unit (V10). The interface description, the specification and the
+port behaviour in the integration notes describe this RTL. Its layout is not signed off yet. Route-16
 stopped in the tree stage, where the spare row choice and the hold of the
 marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
 registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
