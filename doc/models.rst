@@ -349,6 +349,14 @@ What the models leave out
        on such a write is not reached. In the design a removal in another
        slot of the bin row can, and an RTL assertion checks that every
        reclaim finds its marker in the slot that it clears
+   * - the busy-leaf unit's tail decision
+     - pipeline
+     - the unit of the model decides head rows only. It never takes its
+       tail, keeps no emptied list and decides no miss, and no post reuses
+       a tail that a removal has just left as a marker. The marker of a
+       decision from the tail is never kept in the design, because its
+       context may rest on no bin row, and case ``full/kept_tail_marker``
+       covers that instead
    * - a post that takes the marker of another slot
      - pipeline
      - the model has one bin slot. Such a post writes the bin row and the

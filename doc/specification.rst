@@ -1576,8 +1576,10 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        header takes an entry, and case ``marker_race`` with posts exact that
        meet full receive banks while a header turns the only receive of a
        level-1 slot into an empty marker, case ``sustained_full`` with the
-       workload's traffic on a near-full table and case ``posts_near_full``
-       with posts exact on a table kept near full
+       workload's traffic on a near-full table, case ``posts_near_full``
+       with posts exact on a table kept near full, and case
+       ``kept_tail_marker``, in which the busy-leaf unit's tail is taken on a
+       near-full table
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``
@@ -1676,6 +1678,19 @@ climb to 512 once posts keep up. The reference model cannot then tell whether
 a post is rejected while headers are in flight, and the rising share keeps
 the case clear of that.
 
+Case ``full/kept_tail_marker`` checks that a marker made by a decision from
+the busy-leaf unit's tail is reclaimed without harm to the rest of its bin
+row. On each of eight passes it posts three receives of one key, alone in
+their level-1 slot, one receive in each other slot of the bin, and then other
+keys up to 504 receives, so fewer than 8 rows are free. A header on the key
+and one on a twin key of the same hash load the unit, and a second header on
+the key takes the next row from it, so the unit holds the lone tail. Six
+headers on other bins then pass through the lookup contexts, and a header on
+the key parks on the tail bit before its own bin read returns and takes the
+tail. On odd passes a walk to a miss in another bin is accepted just ahead
+of it. Forty cycles later the receives of the other three slots must match,
+and a sweep empties the table.
+
 The case ``directed/node_refill`` repeats the pair fill of ``node_pool`` on
 the table that ``node_pool`` has emptied: 256 pairs, one in each bin, whose
 resolved hashes differ only in ``h[1:0]``. That shape needs 256 nodes at each
@@ -1712,8 +1727,8 @@ offers a header of the key at every edge and a post of it at every eighth,
 so the list stays short, which is the steady state of any stream of one key
 whose headers outpace its posts. It counts the 1,200 cycles after the first
 200 and meets the goal, with 750 results and 125 posts per 1,000 cycles
-(samekey-5). The case fails on a post rate below 125, and prints a result
-rate below 500 as an open miss.
+(samekey-5). The case fails on fewer than 500 results or 125 posts per
+1,000 cycles.
 
 In ``same_key/twin_walk`` one header in twenty carries a key of the same hash
 that is not posted, against a list that starts at 96 receives, and no header
@@ -1780,49 +1795,49 @@ Every run of the sign-off testbench passes in this build:
      - cycles from FIFO write to commit
      - least margin to the latest edge
    * - ``directed``
-     - 3,880
-     - 6 to 95
-     - 32
+     - 3,893
+     - 6 to 96
+     - 35
    * - ``random``
-     - 1,504
+     - 1,523
      - 6 to 75
      - 30
    * - ``wildcard``
-     - 1,386
-     - 6 to 61
-     - 32
+     - 1,413
+     - 6 to 60
+     - 35
    * - ``full``
-     - 5,352
-     - 6 to 96
+     - 9,385
+     - 6 to 99
      - 30
    * - ``backpressure``
-     - 878
-     - 6 to 247
-     - 15
+     - 907
+     - 6 to 404
+     - 19
    * - ``sequence``
      - 920
      - 6 to 46
      - 39
    * - ``config``
-     - 523
-     - 6 to 74
-     - 32
-   * - ``core_reset``
-     - 728
+     - 512
      - 6 to 72
      - 33
+   * - ``core_reset``
+     - 733
+     - 6 to 75
+     - 34
    * - ``host_reset``
-     - 1,156
-     - 6 to 81
-     - 29
+     - 1,148
+     - 6 to 84
+     - 30
    * - ``same_key``
-     - 4,949
-     - 6 to 93
-     - 20
+     - 5,028
+     - 6 to 95
+     - 29
    * - ``workload``
      - 8,304
-     - 6 to 42
-     - 32
+     - 6 to 41
+     - 30
 
 Commits more than 50 cycles after the FIFO write are posts queued behind
 other commands, whose bound runs from the end of the command before them.

@@ -101,3 +101,4 @@ route-19,2026-12-25,083eb3b and 56d6c05 from route-17's clock tree,global route 
 ci-14,2026-12-25,06e762e,.ci/run on a clean clone with 4 threads beside a release build's tree stage on 14 (CI PASS in 35.0 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 postrate-3,2026-12-25,a3f53fe and 72c30b5,bench and commit window (RTL simulation; full/sustained_full 113 to 116 -> 125 and full/posts_near_full 101 to 105 -> 125 posts per 1000 cycles on seeds 1 to 4),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 samekey-5,2026-12-25,aec4683,bench and commit window (RTL simulation only; same_key/short_list 208 -> 750 results per 1000 cycles; host_reset seed 5 fails in reset_3 as the branch point does on other seeds),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+rates-1,2026-12-25,6be48cd,bench and commit window after merging post-rate-full and short-list-rate (RTL simulation; full/kept_tail_marker stops on the reclaim assertion at 90b995d and passes with markers from the busy leaf tail not kept; short_list 750 and 125; sustained_full and posts_near_full 125 posts on seeds 1 to 4; host_reset seeds 1 to 20 pass),n/a,n/a,n/a,n/a,n/a,n/a,n/a
