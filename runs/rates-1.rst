@@ -105,6 +105,22 @@ threads passes every run, the ``full`` run committing 9,385 posts 6 to 99
 cycles after their FIFO writes with a least margin of 30 cycles.
 tests/reset_x and tests/reset_cone pass.
 
+``signoff run signoff/tagmatch.toml --only bench,coverage,mutants -j 2``
+passes all three, the first time that coverage and mutants are judged since
+bench-4::
+
+    PASS  coverage     3 of 3 items passed, 109 s
+    PASS  bench        15 of 15 items passed, 147 s
+    PASS  mutants      2 of 2 items passed, 556 s
+    figures: bench_matches_per_kcycle=581 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
+
+Coverage reaches 99.2% of the lines (1,792 of 1,806) and 99.1% of the
+branches (684 of 690). Mutants give 28 of 30 caught over all modules and 19
+of 20 over the control logic, with one equivalent in each draw. The three
+survivors are those of bench-4: ``read_granted[0]`` stuck at 1 in
+``head_return``, ``context_hash[58]`` stuck at 0 in the unit's ``wanted``,
+and ``written_row[b] == last_row`` inverted in ``read_clean``. None is new.
+
 Timing
 ------
 

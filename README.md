@@ -143,8 +143,8 @@ configuration.
 | results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (samekey-5) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 16 (postrate-3) |
 | posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 16 (postrate-3) |
-| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.0%, 98.8% (postrate-3) |
-| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
+| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (rates-1) |
 
 Release 1.0's workload measured 2,000 cycles from a table filled with 496
 receives. The workload of this branch measures 6,000 cycles in the steady
