@@ -173,9 +173,9 @@ Results
 -------
 
 ``make model`` builds both verifiers with ``cc -std=c11 -O2 -mcx16`` and runs
-each with four threads and a limit of five minutes. A verifier that reports
-an error or runs past the limit fails the target. The figures below come
-from a run on one thread with the limit raised (model-1).
+each with four threads and a limit of five minutes (``THREADS`` sets the
+count). A verifier that reports an error or runs past the limit fails the
+target. The figures below come from ``make model THREADS=2`` (rates-1).
 
 .. list-table::
    :header-rows: 1
@@ -183,22 +183,22 @@ from a run on one thread with the limit raised (model-1).
    * - model
      - states
      - rules fired
-     - run time, one thread
+     - run time, two threads
      - result
    * - messages
      - 10,110,196
      - 32,409,312
-     - 303 s
+     - 132 s
      - no error
    * - pipeline
      - 230,063
      - 2,760,708
-     - 116 s
+     - 87 s
      - no error
    * - pipeline4
      - 1,080,054
      - 12,960,607
-     - 302 s
+     - 153 s
      - no error
 
 Each check was seen to fail on a faulty model. The messages model finds
@@ -219,16 +219,12 @@ unit's tail is a leaf's tail when a walk removes its old tail after an append
 as if it were still the tail. It fails on its assertion that a kept marker is
 still in its slot when a post that takes the marker's row does not drop it.
 
-The pipeline figures above come from run postrate-3, each verifier built
-with ``rumur --threads 1`` on a loaded machine rather than by ``make model``,
-which runs four threads. On one thread pipeline4 took 2 s more than the
-five-minute limit of ``make model``. The messages model was not rerun there,
-and its figures are those of model-1. Before kept markers the pipeline model had
-230,171 states and pipeline4 1,080,126, in 127 s and 191 s. The pipeline
-model had 63,597 states before the
-busy-leaf unit, 243,691 before the coherence rules of the unit were settled,
-and 223,779 while a walk that took a held row emptied the unit at its own
-decision (samekey-2).
+On one thread pipeline4 takes about five minutes, at the limit of ``make
+model`` (postrate-3). Before kept markers the pipeline model had 230,171
+states and pipeline4 1,080,126. The pipeline model had 63,597 states before
+the busy-leaf unit, 243,691 before the coherence rules of the unit were
+settled, and 223,779 while a walk that took a held row emptied the unit at
+its own decision (samekey-2).
 
 Counterexamples
 ---------------

@@ -137,10 +137,22 @@ synthesis), and the unit's tail compares and head row multiplexers. Neither
 the merged RTL nor either branch has been synthesized with the kit or
 placed, so none of this is measured at 900 MHz at SS.
 
+Protocol models
+---------------
+
+``make model THREADS=2`` passes, each verifier within its five-minute limit::
+
+    messages:  10110196 states, 32409312 rules fired in 132s, No error found
+    pipeline:  230063 states, 2760708 rules fired in 87s, No error found
+    pipeline4: 1080054 states, 12960607 rules fired in 153s, No error found
+    cover "a kept marker is reclaimed by the bin write alone" hit 2736 times
+
+The state counts are those of postrate-3, since the pipeline model has
+neither the tail decision nor the emptied list, and so it does not show the
+fault above either. Case ``full/kept_tail_marker`` covers it instead.
+
 Not run
 -------
 
-The Murphi pipeline model was not run. ``make model`` runs four threads,
-and on one thread pipeline4 took 2 s more than its five-minute limit in
-postrate-3. The model has neither the tail decision nor the emptied list.
-Synthesis, placement and gate simulation were not run.
+Synthesis, placement and gate simulation were not run, and the window of
+the workload with 18 cycles of latency was not looked into.
