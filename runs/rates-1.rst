@@ -133,9 +133,35 @@ the post's ``marker_reuse`` and ``tail_reread`` choice, which loads the
 registers ``read_memory``, ``read_address``, ``new_row`` and ``leaf_case``.
 The paths that end nearest the memories are those of samekey-5: the header
 hash into ``pending_address_q`` one level longer (33 against 32 in a generic
-synthesis), and the unit's tail compares and head row multiplexers. Neither
-the merged RTL nor either branch has been synthesized with the kit or
-placed, so none of this is measured at 900 MHz at SS.
+synthesis), and the unit's tail compares and head row multiplexers.
+
+A generic Yosys synthesis of ``tm_update`` alone (``read_slang``, ``synth
+-flatten``, ``abc -g`` to simple gates, ``ltp -noff``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL of ``tm_update``
+     - gates and flops
+     - longest path, gate levels
+   * - short-list-rate (a6464ef)
+     - 37,174
+     - 56
+   * - post-rate-full (84a2cee)
+     - 39,036
+     - 56
+   * - merged (6be48cd)
+     - 38,913
+     - 56
+
+In all three the longest path runs from ``command`` to ``sequence_counter``,
+as before either branch. Neither the merged RTL nor either branch has been
+synthesized with the kit or placed, so no slack at 900 MHz at SS is measured.
+The paths to watch in the next placement are the kept reclaim into the
+reclaim registers, the post's choice between ``marker_reuse`` and
+``tail_reread`` into ``read_memory`` and ``read_address``, and the
+busy-leaf unit's tail compares into ``leaf_hit``, which reaches the
+contexts' state and ``pop_valid``.
 
 Protocol models
 ---------------
