@@ -90,8 +90,9 @@ cycles come from the window of seed 5 in the run of ``+seed=3``::
 
     workload seed 5: 582 results and 125 posts per 1000 cycles, latency 18 cycles
 
-The latency goal is an open item on any seed, and that window was not looked
-into. The bench run of ``workload`` (``+seed=1``) gives::
+Both branch heads give the same 18 cycles in that window with the same
+testbench command, so it does not come from the merge. The latency goal is
+an open item on any seed, and that window was not looked into further. The bench run of ``workload`` (``+seed=1``) gives::
 
     FIGURE matches_per_kcycle 581
     FIGURE posts_per_kcycle 125
@@ -180,5 +181,4 @@ fault above either. Case ``full/kept_tail_marker`` covers it instead.
 Not run
 -------
 
-Synthesis, placement and gate simulation were not run, and the window of
-the workload with 18 cycles of latency was not looked into.
+Synthesis with the kit, placement and gate simulation were not run.
