@@ -70,6 +70,8 @@ module tm_descent
   output logic [CONTEXTS-1:0][23:0]               context_view,
   input  logic [CONTEXTS-1:0]                     leaf_hit,
   input  logic [CONTEXTS-1:0]                     leaf_moved,
+  input  logic [CONTEXTS-1:0]                     leaf_miss,
+  input  logic [CONTEXTS-1:0]                     leaf_key,
   input  logic [CONTEXTS-1:0][23:0]               leaf_sequence,
   input  logic [LEAF_ROWS-1:0]                    head_valid,
   input  logic [LEAF_ROWS-1:0][8:0]               head_row,
@@ -78,6 +80,7 @@ module tm_descent
   input  logic [8:0]                              leaf_tail_row,
   input  logic                                    leaf_dirty,
   input  logic                                    leaf_fetching,
+  input  logic                                    leaf_post,
   output logic                                    leaf_tail_held
 );
 
@@ -93,6 +96,7 @@ module tm_descent
   logic [CONTEXTS-1:0]               append_hit;
   logic [CONTEXTS-1:0]               walk_valid;
   logic [CONTEXTS-1:0]               previous_valid;
+  logic [CONTEXTS-1:0]               leaf_missed;
 
   // header register and allocation
   assign accept = hdr_valid & hdr_ready_register;
@@ -178,6 +182,7 @@ module tm_descent
 
     logic                    busy_q;
     logic                    parked_q;
+    logic                    leaf_missed_q;
     logic                    leaf_hit_last_q;
     logic                    done_q;
     logic                    candidate_q;
@@ -207,6 +212,7 @@ module tm_descent
     logic                    tail_single_q;
     logic                    appended_q;
     logic                    append_here;
+    logic                    leaf_done;
     logic [8:0]              walk_row;
     logic [8:0]              previous_walk_row;
     logic [23:0]             candidate_sequence;
@@ -399,7 +405,7 @@ module tm_descent
     // rows that the context rests on
     always_comb begin
       hit_tree = 1'b0;
-      if (group_tree_valid && !appended_q && !append_here) begin
+      if (group_tree_valid && !appended_q && !append_here && !leaf_missed_q) begin
         if (group_tree_bin)
           hit_tree = group_tree_index[7:0] == context_hash_q[15:8];
         else
@@ -419,11 +425,14 @@ module tm_descent
         end
     end
 
-    // A context whose oldest match is a head row of the busy leaf is parked: it drops its
-    // reads and ignores writes. If it loses its match bits before its decision it waits
-    // while the leaf still fetches rows, since the next one may be its match, and
-    // restarts from the bin read once the leaf is full, at its tail or gone.
-    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && (parked_q ? !leaf_fetching : hit_tree || hit_receive);
+    // A context whose oldest match is a row of the busy leaf is parked: it drops its reads
+    // and ignores writes. If it loses its match bits before its decision it waits while the
+    // leaf still fetches rows, since the next one may be its match, and while a post that
+    // read the leaf's tail is under way, since that tail becomes a head row. A context of
+    // the leaf's list that the leaf rules out is a miss resting on no table row, so no write
+    // restarts it. Any other parked context restarts from the bin read.
+    assign leaf_done = (parked_q || leaf_key[c]) && leaf_miss[c];
+    assign restart[c] = busy_q && !starting[c] && !leaf_hit[c] && !leaf_done && (parked_q ? !leaf_fetching && !leaf_post : hit_tree || hit_receive);
     assign restart_from_bin = hit_tree || !leaf_found_q || appended_q || append_here;
 
     assign bin_restart[c] = restart[c] && restart_from_bin;
@@ -438,6 +447,7 @@ module tm_descent
       if (!reset_n) begin
         busy_q <= 1'b0;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -451,6 +461,7 @@ module tm_descent
       else if (decide[c]) begin
         busy_q <= 1'b0;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -464,6 +475,7 @@ module tm_descent
       else if (accept && allocate[c]) begin
         busy_q <= 1'b1;
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -485,10 +497,13 @@ module tm_descent
         pending_kind_q <= READ_TREE;
         pending_level_q <= 3'd1;
       end
-      else if (busy_q && leaf_hit[c]) begin
-        parked_q <= 1'b1;
+      // Parking and a miss from the busy leaf share one branch, so that the returned row
+      // meets no more priority levels on its way to the read state than before.
+      else if (busy_q && (leaf_hit[c] || leaf_done)) begin
+        parked_q <= leaf_hit[c];
+        leaf_missed_q <= leaf_done;
         appended_q <= 1'b0;
-        done_q <= 1'b0;
+        done_q <= leaf_done;
         candidate_q <= 1'b0;
         pending_q <= 1'b0;
         inflight_q <= 1'b0;
@@ -499,6 +514,7 @@ module tm_descent
       end
       else if (restart[c]) begin
         parked_q <= 1'b0;
+        leaf_missed_q <= 1'b0;
         appended_q <= 1'b0;
         done_q <= 1'b0;
         candidate_q <= 1'b0;
@@ -632,6 +648,7 @@ module tm_descent
     assign leaf_found[c] = leaf_found_q;
     assign walk_valid[c] = walk_valid_q;
     assign previous_valid[c] = previous_valid_q;
+    assign leaf_missed[c] = leaf_missed_q;
     assign done[c] = done_q;
     assign candidate[c] = candidate_q;
     assign compare_ok[c] = compare_ok_q && leaf_hit[c] == leaf_hit_last_q && !leaf_moved[c];
@@ -695,6 +712,7 @@ module tm_descent
     logic            moved;
     logic            appending;
     logic            missed;
+    logic            settled;
     valid_nodes = '0;
     nodes = '0;
     bin = '0;
@@ -708,8 +726,10 @@ module tm_descent
     moved = 1'b0;
     appending = 1'b0;
     missed = 1'b0;
+    settled = 1'b0;
     for (int c = 0; c < CONTEXTS; c++)
       if (oldest[c]) begin
+        settled = leaf_missed[c];
         found_ok = candidate[c];
         moved = tail_moved[c];
         appending = append_hit[c];
@@ -725,7 +745,7 @@ module tm_descent
         previous = previous_row[c];
       end
     oldest_restart = 1'b0;
-    if (group_tree_valid && !moved) begin
+    if (group_tree_valid && !moved && !settled) begin
       if (group_tree_bin && group_tree_index[7:0] == bin)
         oldest_restart = 1'b1;
       for (int l = 1; l <= 3; l++)

@@ -75,6 +75,7 @@ module tm_update
   input  logic                                 status_ready,
 
   input  logic                                 pop_valid,
+  input  logic                                 pop_tail,
   input  logic                                 pop_defer,
   input  logic [8:0]                           pop_row,
   input  logic [8:0]                           pop_next,
@@ -89,7 +90,13 @@ module tm_update
   output logic                                 defer_enable,
   output logic                                 leaf_load,
   output logic [8:0]                           leaf_load_tail,
+  output logic                                 leaf_load_first,
   output logic                                 leaf_append,
+  output logic                                 leaf_post,
+  output logic                                 leaf_append_first,
+  output logic                                 leaf_split,
+  output logic                                 leaf_refill,
+  output logic                                 post_group,
   output logic [8:0]                           leaf_append_tail,
   output logic [8:0]                           leaf_append_row,
   output logic [125:0]                         leaf_append_data,
@@ -178,6 +185,8 @@ module tm_update
   logic [1:0]         new_node_needed;
   logic [2:0][9:0]    new_node;
   logic               job_hit;
+  logic               job_hit_tree;
+  logic               tail_marked;
   logic               bin_read;
   logic [MEMORIES-1:0] read_memory;
   logic [7:0]         read_address;
@@ -272,8 +281,10 @@ module tm_update
       taken_previous = pop_previous_row;
       taken_previous_data = pop_previous_data;
       taken_tail = leaf_tail_row;
-      taken_single = 1'b0;
+      taken_single = pop_tail;
       taken_moved = 1'b0;
+      if (pop_tail)
+        taken_level = 3'd1;
     end
   end
 
@@ -296,7 +307,7 @@ module tm_update
 
   // Once a post has appended to a walk's tail, that row is an inner row whose link the
   // walk read afresh, so its removal is a plain unlink.
-  assign removal_only = taken_row == taken_tail && taken_single && !taken_moved;
+  assign removal_only = pop_valid ? pop_tail : taken_row == taken_tail && taken_single && !taken_moved;
   assign removal_marker = removal_only && taken_level == 3'd1;
   assign removal_collapse = removal_only && taken_level != 3'd1;
   assign removal_tail_move = !removal_only && taken_row == taken_tail && !taken_moved;
@@ -760,23 +771,28 @@ module tm_update
 
   // rows that a removal may change under a job
   logic hit_now;
+  logic hit_tree_now;
   logic hit_tail_now;
   logic removal_leaf;
   logic job_reread;
+  logic tail_reread;
+  logic marker_reuse;
 
   always_comb begin
     hit_now = 1'b0;
+    hit_tree_now = 1'b0;
     hit_tail_now = 1'b0;
     if (group_removal) begin
       if (group_tree_valid && group_tree_bin && bin_read) begin
         if (job == JOB_POST && group_tree_index[7:0] == post_hash[15:8])
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
         if (job == JOB_RECLAIM && group_tree_index[7:0] == reclaim_bin)
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
       end
       for (int l = 1; l <= 3; l++)
         if (group_tree_valid && !group_tree_bin && path_valid[l] && path_index[l] == group_tree_index && job == JOB_POST)
-          hit_now = 1'b1;
+          hit_tree_now = 1'b1;
+      hit_now = hit_tree_now;
       for (int r = 0; r < 3; r++)
         if (group_receive_valid[r]) begin
           if (job == JOB_POST && tail_valid && tail == group_receive_row[r]) begin
@@ -893,11 +909,18 @@ module tm_update
   logic take_command;
   logic fast_post;
   logic fast_wild;
+  logic kept_ready;
+  logic kept_reclaim;
+  logic bitmap_reclaim;
 
-  // Markers are reclaimed while no command waits, and ahead of a command only once no
-  // free row is left, because each reclaim costs a bin read and a bin write.
+  // Markers are reclaimed while fewer than 8 rows are free and no command waits, and ahead
+  // of a command once no row is free. A marker kept from its removal costs the bin write
+  // alone. One taken from the bitmap costs a marker read and a bin read as well, with
+  // lookups ahead of both, so it waits until no row is free and none is kept.
   assign reclaim_due = (|marker) && free_few;
   assign need_reclaim = reclaim_due && (free_none || !cmd_valid);
+  assign kept_reclaim = state == STATE_IDLE && need_reclaim && kept_ready;
+  assign bitmap_reclaim = state == STATE_IDLE && reclaim_due && free_none && !kept_ready;
 
   // A marker enters the bitmap at the second edge after its decision, so a post exact must
   // not descend in the two cycles after the decision while no row is free. In the cycle
@@ -934,6 +957,17 @@ module tm_update
   assign row_missing = job == JOB_POST && leaf_case != LEAF_MARKER && !new_row_found && !spare_use;
   assign job_reread = job_hit || (group_removal && hit_now) || (job == JOB_POST && job_hit_tail && !tail_from_leaf)
                    || (group_removal && hit_tail_now && !tail_from_leaf) || row_missing;
+
+  // A removal that changed only the post's tail row leaves its tree rows as they were read,
+  // so the post reads the tail alone again. On a short list this is the common case, since
+  // a header takes the tail as the last row of its list while the post appends to it.
+  assign tail_reread = job == JOB_POST && tail_valid && !row_missing && !job_hit_tree && !(group_removal && hit_tree_now);
+  assign post_group = job == JOB_POST && (state == STATE_WRITE || post_issuing);
+
+  // A tail that a removal has left as an empty marker is what the post would read again,
+  // so the post reuses that row as a marker at once.
+  assign marker_reuse = job == JOB_POST && tail_valid && !job_hit_tree && !(group_removal && hit_tree_now)
+                     && (tail_marked || group_removal && marker_set_valid && marker_set_row == tail);
   assign group_loading = (state == STATE_RESERVE && !job_reread)
                       || (state == STATE_WRITE && write_pending != '0);
   assign removal_writes = take_exact && !(pop_valid && pop_defer);
@@ -1054,6 +1088,92 @@ module tm_update
   assign marker_first1 = first_set_256(marker[511:256]);
   assign marker_first = marker_first0[8] ? {1'b0, marker_first0[7:0]} : {marker_first1[8], marker_first1[7:0]};
 
+  // A removal that makes a marker knows the bin, the slot and the bin row from the path of
+  // its context, so the marker's reclaim needs neither the marker read nor the bin read. An
+  // entry is kept only while no write group writes its bin row and no commit clears its
+  // marker, the same group signals on which the lookups restart. While every entry is in
+  // use, a new marker is left to the bitmap.
+  // A marker that the busy leaf's tail leaves is left to the bitmap as well. Its context
+  // parked on the tail bit, maybe before its own bin read returned, and ignored bin writes
+  // from then on, so its path row is no copy of the bin row.
+  localparam int KEPT_MARKERS = 4;
+
+  logic        bin_written;
+  logic [7:0]  made_bin;
+  logic [1:0]  made_slot;
+  logic [43:0] made_data;
+  logic        made_spoiled;
+  logic        made_parked;
+  logic        made_keep;
+  logic [KEPT_MARKERS-1:0]       kept_valid;
+  logic [KEPT_MARKERS-1:0][7:0]  kept_bin;
+  logic [KEPT_MARKERS-1:0][1:0]  kept_slot;
+  logic [KEPT_MARKERS-1:0][8:0]  kept_row;
+  logic [KEPT_MARKERS-1:0][43:0] kept_data;
+  logic [KEPT_MARKERS-1:0]       kept_usable;
+  logic [KEPT_MARKERS-1:0]       kept_pick;
+  logic [KEPT_MARKERS-1:0]       kept_load;
+  logic [7:0]  kept_pick_bin;
+  logic [1:0]  kept_pick_slot;
+  logic [8:0]  kept_pick_row;
+  logic [43:0] kept_pick_data;
+
+  assign bin_written = group_tree_valid && group_tree_bin;
+
+  always_ff @(posedge clock) begin
+    made_bin <= taken_hash[15:8];
+    made_slot <= taken_hash[7:6];
+    made_data <= removal_leaf_row;
+    made_spoiled <= bin_written && group_tree_index[7:0] == taken_hash[15:8];
+    made_parked <= pop_valid;
+  end
+
+  assign made_keep = marker_set_valid && !made_spoiled && !made_parked && !(bin_written && group_tree_index[7:0] == made_bin)
+                   && !(marker_clear && marker_clear_row == marker_set_row);
+
+  always_comb begin
+    logic placed;
+    placed = 1'b0;
+    kept_load = '0;
+    kept_pick = '0;
+    kept_pick_bin = '0;
+    kept_pick_slot = '0;
+    kept_pick_row = '0;
+    kept_pick_data = '0;
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      kept_usable[e] = kept_valid[e] && !(bin_written && group_tree_index[7:0] == kept_bin[e])
+                     && !(marker_clear && marker_clear_row == kept_row[e]);
+    for (int e = KEPT_MARKERS - 1; e >= 0; e--)
+      if (kept_usable[e]) begin
+        kept_pick = KEPT_MARKERS'(1) << e;
+        kept_pick_bin = kept_bin[e];
+        kept_pick_slot = kept_slot[e];
+        kept_pick_row = kept_row[e];
+        kept_pick_data = kept_data[e];
+      end
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      if (made_keep && !placed && !kept_usable[e]) begin
+        kept_load[e] = 1'b1;
+        placed = 1'b1;
+      end
+  end
+
+  assign kept_ready = kept_usable != '0;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n)
+      kept_valid <= '0;
+    else
+      kept_valid <= (kept_usable & ~(kept_reclaim ? kept_pick : '0)) | kept_load;
+    for (int e = 0; e < KEPT_MARKERS; e++)
+      if (kept_load[e]) begin
+        kept_bin[e] <= made_bin;
+        kept_slot[e] <= made_slot;
+        kept_row[e] <= marker_set_row;
+        kept_data[e] <= made_data;
+      end
+  end
+
   function automatic logic [63:0] status_word(input logic [3:0] kind, input logic [3:0] status);
     return {53'd0, status, kind, 1'b0, RESULT_STATUS};
   endfunction
@@ -1098,8 +1218,10 @@ module tm_update
     end
   end
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     leaf_load_tail <= taken_tail;
+    leaf_load_first <= taken_level == 3'd1;
+  end
 
   // The busy leaf defers its tail writes except while a renumbering pass may read the tail.
   assign defer_enable = !renumber_active && !pass_due;
@@ -1107,6 +1229,10 @@ module tm_update
 
   // a post that appends to the busy leaf's list gives the leaf its new tail
   assign leaf_append = post_commit && leaf_case == LEAF_APPEND;
+  assign leaf_post = job == JOB_POST && tail_valid && tail_from_leaf;
+  assign leaf_append_first = post_leaf_level == 3'd1;
+  assign leaf_split = post_commit && leaf_case == LEAF_SPLIT;
+  assign leaf_refill = post_commit && leaf_case == LEAF_MARKER;
   assign leaf_append_tail = tail;
   assign leaf_append_row = new_row;
   assign leaf_append_data = job_receive_data[0];
@@ -1227,6 +1353,10 @@ module tm_update
 
       if (group_removal && hit_now)
         job_hit <= 1'b1;
+      if (group_removal && hit_tree_now)
+        job_hit_tree <= 1'b1;
+      if (group_removal && marker_set_valid && job == JOB_POST && tail_valid && marker_set_row == tail)
+        tail_marked <= 1'b1;
       if (group_removal && hit_tail_now)
         job_hit_tail <= 1'b1;
 
@@ -1321,6 +1451,8 @@ module tm_update
       // next job
       if (state == STATE_IDLE || group_last) begin
         job_hit <= 1'b0;
+        job_hit_tree <= 1'b0;
+        tail_marked <= 1'b0;
         job_hit_tail <= 1'b0;
         bin_read <= 1'b0;
         path_valid <= '0;
@@ -1351,7 +1483,17 @@ module tm_update
         else
           state <= STATE_DECODE;
       end
-      else if (state == STATE_IDLE && need_reclaim) begin
+      else if (kept_reclaim) begin
+        job <= JOB_RECLAIM;
+        purpose <= PURPOSE_RECLAIM_BIN;
+        reclaim_bin <= kept_pick_bin;
+        reclaim_slot <= kept_pick_slot;
+        reclaim_row <= kept_pick_row;
+        leaf_row <= kept_pick_data;
+        bin_read <= 1'b1;
+        state <= STATE_RESERVE;
+      end
+      else if (bitmap_reclaim) begin
         job <= JOB_RECLAIM;
         purpose <= PURPOSE_MARKER;
         reclaim_row <= marker_first;
@@ -1594,8 +1736,21 @@ module tm_update
           else if (job_reread) begin
             // a removal changed a row that the job read, so it reads again
             job_hit <= 1'b0;
+            job_hit_tree <= 1'b0;
             job_hit_tail <= 1'b0;
-            if (job == JOB_POST) begin
+            tail_marked <= 1'b0;
+            if (marker_reuse) begin
+              leaf_case <= LEAF_MARKER;
+              new_row <= tail;
+              new_row_found <= 1'b1;
+            end
+            else if (tail_reread) begin
+              purpose <= PURPOSE_TAIL;
+              read_memory <= MEMORIES'(1) << (MEMORY_RECEIVE + int'(tail[8]));
+              read_address <= tail[7:0];
+              state <= STATE_READ;
+            end
+            else if (job == JOB_POST) begin
               path_valid <= '0;
               tail_valid <= 1'b0;
               new_node_needed <= '0;
@@ -1623,6 +1778,17 @@ module tm_update
 
   assert property (@(posedge clock) disable iff (!reset_n) !(group_issue && state == STATE_RESERVE && job == JOB_POST && take_exact))
     else $error("post write group issued in the cycle of a decision");
+
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !(running && $past(running) && write_enable[MEMORY_BIN]
+                     && !(bin_written && group_tree_index[7:0] == write_address[MEMORY_BIN])))
+    else $error("bin row %0d written without its write group", write_address[MEMORY_BIN]);
+
+  assert property (@(posedge clock) disable iff (!reset_n)
+                   !(state == STATE_RESERVE && job == JOB_RECLAIM && !job_reread
+                     && (tree_slot(leaf_row, reclaim_slot) != {2'b10, reclaim_row} || !marker[reclaim_row])))
+    else $error("reclaim of row %0d finds slot %0d of bin %0d holding %h", reclaim_row, reclaim_slot, reclaim_bin,
+                tree_slot(leaf_row, reclaim_slot));
 
   assert property (@(posedge clock) disable iff (!reset_n) !(state == STATE_RESERVE && row_missing))
     else $error("post of handle %h finds no free receive row, %0d counted free", command[91:68], free_count);

@@ -350,6 +350,7 @@ module tagmatch_tb;
 
   bit stream_headers = 0;
   int stream_match_percent = 0;
+  int stream_match_crowded_percent = 0;
   tm_command stream_target = null;
   bit key_headers = 0;
   logic [67:0] stream_one_key = '0;
@@ -363,6 +364,7 @@ module tagmatch_tb;
   int oldest_longest = 0;
   bit oldest_reported = 0;
   bit workload_posting = 0;
+  bit workload_exact = 0;
   int posts_due = 0;
   int window_start = -1;
   int window_end = -1;
@@ -379,6 +381,7 @@ module tagmatch_tb;
   int window_refused_free = 0;
   int window_refused_run = 0;
   int window_refused_run_max = 0;
+  int window_host_busy = 0;
 
   // Inputs change at the falling edge only, resets away from the rising edges of both
   // clocks, and outputs are read at the rising edge before any register updates. An input
@@ -545,7 +548,11 @@ module tagmatch_tb;
     int flight;
     flight = flight_before;
     flight_before = model.in_flight.size();
-    if (window_start < 0 || cycle <= window_start || cycle > window_end || !hdr_valid)
+    if (window_start < 0 || cycle <= window_start || cycle > window_end)
+      return;
+    if (!host_cmd_ready)
+      window_host_busy++;
+    if (!hdr_valid)
       return;
     window_offered++;
     if (hdr_ready) begin
@@ -700,16 +707,21 @@ module tagmatch_tb;
   endfunction
 
   // Workload headers take a posted key with a chance of one in 1,000 for each receive posted,
-  // or with a fixed chance where stream_match_percent is set.
+  // or with a fixed chance where stream_match_percent is set, and the crowded chance while more
+  // than STREAM_CROWDED receives are posted.
   // Back-to-back posts keep pushing the model's latest commit out, so a receive that entered
   // the FIFO long ago is also a target. The model allows a miss on it while it is not surely
   // committed.
   localparam int STREAM_SETTLED = 200;
+  localparam int STREAM_CROWDED = 480;
 
   function automatic logic [67:0] stream_key();
     tm_command eligible[$];
-    if (stream_match_percent > 0 ? random_below(100) >= stream_match_percent :
-        random_below(1000) >= model.receives.size())
+    int share;
+    share = stream_match_percent;
+    if (stream_match_crowded_percent > 0 && model.receives.size() > STREAM_CROWDED)
+      share = stream_match_crowded_percent;
+    if (share > 0 ? random_below(100) >= share : random_below(1000) >= model.receives.size())
       return random_key();
     foreach (model.receives[i])
       if (model.receives[i].wanted_by == 0 && model.receives[i].uncertain == 0 &&
@@ -820,6 +832,10 @@ module tagmatch_tb;
   function automatic void workload_post();
     if (key_posting) begin
       void'(post_exact(stream_one_key));
+      return;
+    end
+    if (workload_exact) begin
+      void'(post_exact(random_key()));
       return;
     end
     if (model.live_count(1, 0) < wild_entries - 6 && chance(8)) begin
@@ -2120,7 +2136,7 @@ module tagmatch_tb;
 
   // The workload's traffic on a table of 500 receives, with a quarter of the headers on posted
   // keys, so that removals keep pace with posts and the table stays near full. It starts from a
-  // reset. The post rate is below its goal and is reported as an open miss.
+  // reset.
   localparam int SUSTAINED_PREFILL = 500;
 
   task automatic case_sustained_full();
@@ -2137,8 +2153,102 @@ module tagmatch_tb;
     if (results < 500)
       fail($sformatf("sustained full table: %0d header results per 1000 cycles, goal at least 500", results));
     if (posts < 125)
-      $display("sustained full table: open miss, %0d posts per 1000 cycles against at least 125", posts);
+      fail($sformatf("sustained full table: %0d posts per 1000 cycles, goal at least 125", posts));
     sweep();
+  endtask
+
+  // Posts exact of new random keys on a table of 500 receives, with a fifth of the headers on
+  // posted keys, or 30% while more than STREAM_CROWDED are posted, over 3,000 cycles from the
+  // start of the traffic.
+  localparam int CROWDED_PREFILL = 500;
+  localparam int CROWDED_CYCLES = 3000;
+
+  task automatic case_posts_near_full();
+    int results;
+    int posts;
+    int latency;
+    begin_case("posts_near_full");
+    stream_match_percent = 20;
+    stream_match_crowded_percent = 30;
+    workload_exact = 1;
+    workload_window("posts near full", CROWDED_PREFILL, results, posts, latency, 0, CROWDED_CYCLES);
+    workload_exact = 0;
+    stream_match_percent = 0;
+    stream_match_crowded_percent = 0;
+    $display("posts near full: %0d header results and %0d posts per 1000 cycles, host_cmd_ready low at %0d%% of the core edges",
+             results, posts, window_host_busy * 100 / (window_end - window_start));
+    window_start = -1;
+    if (posts < 125)
+      fail($sformatf("posts near full: %0d posts per 1000 cycles, goal at least 125", posts));
+    sweep();
+  endtask
+
+  // A nearly full table, and a list of three receives alone in its level-1 slot with a
+  // receive in each other slot of the bin. A walk takes the first row and loads the unit, and
+  // a header decides the second from the unit, which then holds the lone tail. Headers on
+  // other bins pass through every lookup context, and a header on the key then parks on the
+  // tail before its own bin read returns. The marker that it leaves is reclaimed at once,
+  // because fewer than 8 rows are free, and the receives of the other slots must still
+  // match. On odd passes a walk to a miss in another bin holds the decision a while.
+  localparam int KEPT_TAIL_FILL = 504;
+  localparam int KEPT_TAIL_WALK = 24;
+
+  task automatic case_kept_tail_marker();
+    begin_case("kept_tail_marker");
+    for (int pass = 0; pass < 8; pass++) begin
+      logic [15:0] hash;
+      logic [15:0] walk_hash;
+      logic [67:0] key;
+      logic [67:0] twin;
+      logic [67:0] walk_key;
+      logic [67:0] beside_key[3];
+      int list[3];
+      int beside[3];
+      hash = 16'(random32());
+      do
+        walk_hash = 16'(random32());
+      while (walk_hash[15:8] == hash[15:8]);
+      key = key_for_hash(hash);
+      twin = key_for_hash(hash);
+      walk_key = key_for_hash(walk_hash);
+      foreach (list[i])
+        list[i] = post_exact(key);
+      for (int s = 0; s < 3; s++) begin
+        beside_key[s] = key_for_hash({hash[15:8], 2'(hash[7:6] + 2'(s + 1)), 6'(random32())});
+        beside[s] = post_exact(beside_key[s]);
+      end
+      for (int i = 0; i < KEPT_TAIL_WALK; i++) begin
+        void'(post_exact(walk_key));
+        throttle(16);
+      end
+      drain();
+      for (int i = model.live_count(0, 0); i < KEPT_TAIL_FILL; i++) begin
+        logic [67:0] other;
+        do
+          other = random_key();
+        while (hash_of(other) >> 8 == hash >> 8 || hash_of(other) >> 8 == walk_hash >> 8);
+        void'(post_exact(other));
+        throttle(16);
+      end
+      drain();
+      void'(send_header(key, 0, list[0]));
+      void'(send_header(twin, 0, EXPECT_MISS));
+      void'(send_header(key, 0, list[1]));
+      drain();
+      for (int i = 0; i < 6; i++)
+        void'(send_header(key_for_hash({~hash[15:8], 8'(random32())}), 0, EXPECT_MISS));
+      drain();
+      wait_cycles(4);
+      if (pass % 2 == 1)
+        void'(send_header(key_for_hash(walk_hash), 0, EXPECT_MISS));
+      void'(send_header(key, 0, list[2]));
+      drain();
+      wait_cycles(40);
+      foreach (beside[s])
+        void'(send_header(beside_key[s], 0, beside[s]));
+      drain();
+      sweep();
+    end
   endtask
 
   task automatic test_full();
@@ -2155,6 +2265,10 @@ module tagmatch_tb;
       case_marker_race();
     if (case_wanted("sustained_full"))
       case_sustained_full();
+    if (case_wanted("posts_near_full"))
+      case_posts_near_full();
+    if (case_wanted("kept_tail_marker"))
+      case_kept_tail_marker();
   endtask
 
   // backpressure
@@ -2849,8 +2963,7 @@ module tagmatch_tb;
 
   // Ten receives of the key, then a header of the key at every edge and a post of it at every
   // eighth. The headers outpace the posts, so the list stays short, which is the steady state
-  // of any such stream. The goals apply to 1,200 cycles after the first 200. The result rate
-  // is below its goal and is reported as an open miss, as in same_key/stream.
+  // of any such stream. The goals apply to 1,200 cycles after the first 200.
   task automatic case_short_list();
     logic [67:0] key;
     int results;
@@ -2871,7 +2984,7 @@ module tagmatch_tb;
     $display("short-list stream: %0d header results and %0d posts in 1200 cycles, %0d and %0d per 1000 cycles",
              results, posts, results * 1000 / 1200, posts * 1000 / 1200);
     if (results * 1000 / 1200 < 500)
-      $display("short-list stream: open miss, %0d header results per 1000 cycles against at least 500", results * 1000 / 1200);
+      fail($sformatf("short-list stream: %0d header results per 1000 cycles, goal at least 500", results * 1000 / 1200));
     if (posts * 1000 / 1200 < 125)
       fail($sformatf("short-list stream: %0d posts per 1000 cycles, goal at least 125", posts * 1000 / 1200));
     drain();
@@ -3229,7 +3342,8 @@ module tagmatch_tb;
 
   // one window from a fresh reset; returns results, posts and latency
   task automatic workload_window(input string label, input int prefill, output int results, output int posts,
-                                 output int latency);
+                                 output int latency, input int lead = WORKLOAD_LEAD,
+                                 input int length = WORKLOAD_CYCLES);
     int headers;
     start_up();
     window_results = 0;
@@ -3245,6 +3359,7 @@ module tagmatch_tb;
     window_refused_free = 0;
     window_refused_run = 0;
     window_refused_run_max = 0;
+    window_host_busy = 0;
     slow_reports = 0;
     for (int i = 0; i < prefill; i++) begin
       void'(post_exact(random_key()));
@@ -3253,9 +3368,9 @@ module tagmatch_tb;
     drain();
     $display("%s: %0d receives posted before the window", label, model.receives.size());
     headers = model.header_count;
-    window_start = cycle + WORKLOAD_LEAD;
+    window_start = cycle + lead;
     window_start += 8 - window_start % 8;
-    window_end = window_start + WORKLOAD_CYCLES;
+    window_end = window_start + length;
     stream_headers = 1;
     workload_posting = 1;
     while (cycle < window_end)

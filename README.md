@@ -47,8 +47,8 @@ It left 132 pins over the transition limit and is superseded.
 
 ## RTL after release 1.0
 
-The RTL, testbench and documents on this branch mend six faults of release
-1.0 that were found at the ports with legal input (bench-4):
+The RTL, testbench and documents on this branch mend seven faults of release
+1.0 that were found at the ports with legal input (bench-4, postrate-2):
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -58,17 +58,23 @@ The RTL, testbench and documents on this branch mend six faults of release
   posted gave status 2 instead of 1.
 - Posts fell behind in the steady state of the table, because empty markers
   kept the free rows (postrate-1).
+- Posts fell behind on a table that stays near full, because over a third of
+  them waited for a marker reclaim that reads the marker row and the bin row
+  (postrate-3).
 - A host reset near a `host_clk` edge could reach the command FIFO's write
   pointer, and the core could run a command twice (reset-2).
-- A stream of one key on a short list gives about 208 results per 1,000
-  cycles. This one is not mended and stays a listed miss (samekey-4).
+- A stream of one key on a short list gave about 208 results per 1,000
+  cycles, because the oldest header that saw the tail could take it only by a
+  walk. The busy-leaf unit now takes the last row of a level-1 list and
+  decides the misses of its list, and the stream gives 750 (samekey-5).
 
-The design review records the mends as rows V1 to V10. Row V8 is a fault of
-the host reset mend: a core reset shorter than two `host_clk` edges never
-reaches the host side, so the interface now requires `core_rst_n` to stay
-low across two `host_clk` edges. The interface description, the
-specification and the port behaviour in the integration notes describe this
-RTL. Its layout is not signed off yet. Route-16
+The design review records the mends as rows V1 to V11. Row V8 is a fault of
+the host reset mend: a core reset that spans no `host_clk` edge never reached
+the host side, so a reset synchronizer on `host_clk` now catches
+`core_rst_n`, and a core reset needs only two edges of its own clock. Row
+V11 arose where the kept markers (V6) meet the tail decision of the
+busy-leaf unit (V10). The interface description, the specification and the
+port behaviour in the integration notes describe this RTL. Its layout is not signed off yet. Route-16
 stopped in the tree stage, where the spare row choice and the hold of the
 marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
 registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
@@ -134,10 +140,11 @@ configuration.
 | posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds | 125 on every seed |
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
-| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 208 and 125 |
-| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 113 to 116 |
-| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 98.4%, 98.6% |
-| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (samekey-5) |
+| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 16 (postrate-3) |
+| posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 16 (postrate-3) |
+| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
+| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (rates-1) |
 
 Release 1.0's workload measured 2,000 cycles from a table filled with 496
 receives. The workload of this branch measures 6,000 cycles in the steady
@@ -153,7 +160,10 @@ record of each run.
 - Layout of the RTL of this branch: routed in route-18, but one clock net
   over the transition limit and the port skew of two lookup contexts fail
   sign-off. The ECO stage's repairs of both have not been through a whole
-  run (route-16 to route-19). See RTL after release 1.0.
+  run (route-16 to route-19). See RTL after release 1.0. The kept markers of
+  the update engine (postrate-3) and the busy-leaf unit's tail decision
+  (samekey-5) came after route-19 and have been neither synthesized nor
+  placed.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -175,16 +185,6 @@ record of each run.
 - Results on the mixed stream of one key, same_key/stream, 123 per 1,000
   cycles against 500 (samekey-3). The case offers a post with every eighth
   header, so it cannot show the 125 posts of the goal either.
-- Results on a short list of one key, same_key/short_list, 208 per 1,000
-  cycles against 500 (bench-4). Parked contexts restart from the bin read
-  once the busy-leaf unit reaches its tail, and every append restarts the
-  lookups of its bin. Removing four kinds of restart gives 445 in RTL
-  simulation (samekey-4, branch `one-key`), short of the goal, and is not
-  taken.
-- Posts on a near-full table, full/sustained_full, 113 to 116 per 1,000
-  cycles against 125 (postrate-2). With about one free row, over a third of the
-  posts wait for a marker reclaim of 8 cycles, and the update engine spends
-  8.6 to 8.8 cycles a post.
 - Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
   the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
   whole tree sits late, with the gated lookup contexts holding the latest
