@@ -48,7 +48,8 @@ It left 132 pins over the transition limit and is superseded.
 ## RTL after release 1.0
 
 The RTL, testbench and documents on this branch mend seven faults of release
-1.0 that were found at the ports with legal input (bench-4, postrate-2):
+1.0 that were found at the ports with legal input (bench-4, postrate-2), and
+one that the mend of the host reset brought in:
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -67,47 +68,43 @@ The RTL, testbench and documents on this branch mend seven faults of release
   cycles, because the oldest header that saw the tail could take it only by a
   walk. The busy-leaf unit now takes the last row of a level-1 list and
   decides the misses of its list, and the stream gives 750 (samekey-5).
+- After the host reset mend, a core reset that began and ended between two
+  `host_clk` edges never reached the host side, and no command ran again. A
+  reset synchronizer on `host_clk` now catches `core_rst_n`, and a core reset
+  needs only two edges of its own clock (reset-3).
 
-The design review records the mends as rows V1 to V11. Row V8 is a fault of
-the host reset mend: a core reset that spans no `host_clk` edge never reached
-the host side, so a reset synchronizer on `host_clk` now catches
-`core_rst_n`, and a core reset needs only two edges of its own clock. Row
-V11 arose where the kept markers (V6) meet the tail decision of the
-busy-leaf unit (V10). The interface description, the specification and the
-port behaviour in the integration notes describe this RTL. Its layout is not signed off yet. Route-16
-stopped in the tree stage, where the spare row choice and the hold of the
-marker-race mend missed setup by 84.8 ps on 1,785 endpoints. Commit a391fb1
-registers that choice a cycle ahead and takes the hold off `cmd_ready`, and
-commit 86fc298 gives the choice's registers a clock buffer of their own
-before the repair on the global routes. Route-17 builds a391fb1 with the
-global-route script of 86fc298 up to the global routes (run record
-route-17), and route-18 routes its work folder in detail, with no marker
-left, and repairs setup by threshold-voltage swaps to +0.1 ps. Sign-off of
-that block (run record route-18) passed setup, hold (+8.6 ps at FF), routing,
-DRC, LVS, the bench, equivalence and power (signoff-15). Besides the
-comparison with release 1.0's committed views, it failed two items:
+The design review records the mends as rows V1 to V11. Row V11 arose where
+the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
+(rates-1). The interface description, the specification and the port
+behaviour in the integration notes describe this RTL.
 
-- signal transition on one clock trunk net of the east half, which runs
-  360 um, 211 um of it on M4 and M5, with 13 pins up to 177.3 ps at SS
-  against 100 ps;
-- port skew, where the header capture registers of lookup contexts 2 and 5
-  are clocked 64.5 ps before the port registers' mean at SS against 55.6 ps.
+This RTL is not laid out, and no layout since release 1.0 is signed off:
 
-The ECO stage now repairs both on the routed block: flow/eco_clock.tcl
-splits each clock net with a pin over the limit (flow/clock_split.tcl) and
-repairs the hold that the split costs, and flow/port_skew.tcl swaps the
-clock buffers above early port registers to a slower flavor. On route-18's
-routed block the port skew repair brought the 25 registers over the limit
-to none. The clock split there needed detailed routing of the whole block
-again, which left nearly a thousand markers after each of its first passes
-and was not finished (route-18). Moved to the global routes (route-19), the
-split of the same net worked, but the port skew swaps there did not bring
-the registers in on the global-route estimates, and the repair round after
-them stopped on the estimator (`EST-0104 inconsistent parasitics state`), so
-the global-route stage is left as route-18 ran it. No run of the current flow
-has reached sign-off, so the views in views/, the aged-slack table and the
-figures of the integration notes are still those of route-13, whose RTL is
-that of commit 0e4a6ec.
+- Route-17 and route-18 laid out commit a391fb1, which has neither the
+  catch of reset-3 nor the mends of postrate-3 and samekey-5. The block
+  routed with no marker, setup met by threshold-voltage swaps (+0.1 ps) and
+  hold +8.6 ps at FF. Sign-off (signoff-15) failed signal transition on one
+  clock trunk net of the east half, 13 pins up to 177.3 ps at SS against
+  100 ps, and the port skew of core_clk, 64.5 ps against 55.6 ps.
+- The ECO stage swaps the clock buffers above early port registers to a
+  slower flavor (flow/port_skew.tcl), which took route-18's 25 registers
+  over the port skew limit to none. Its split of clock nets over the
+  transition limit on the routed block (flow/eco_clock.tcl) did not finish
+  its detailed routing (route-18), and both repairs failed on the global
+  routes (route-19).
+- The tree stage now judges every clock net on the placement estimate from
+  85 ps. A net with a BUFx12f driver gets a BUFx16f, and a net still over
+  gets a buffer for each half of its loads (flow/clock.tcl).
+- Route-20 laid out commit dc32f91 (route-18's RTL with the catch of
+  reset-3). No clock net was left over 85 ps at the tree, but the placement
+  came out 5% longer than route-17's, and a read-data net of receive bank 1,
+  whose only buffer the placement repair had put 75 um from the memory pin,
+  left setup 422.7 ps short through the repair on the global routes. The run
+  was stopped before detailed routing (route-20).
+
+The views in views/, the aged-slack table and the figures of the
+integration notes are still those of route-13, whose RTL is that of commit
+0e4a6ec.
 
 ## Targets
 
@@ -157,13 +154,14 @@ record of each run.
 
 ## Open items
 
-- Layout of the RTL of this branch: routed in route-18, but one clock net
-  over the transition limit and the port skew of two lookup contexts fail
-  sign-off. The ECO stage's repairs of both have not been through a whole
-  run (route-16 to route-19). See RTL after release 1.0. The kept markers of
-  the update engine (postrate-3) and the busy-leaf unit's tail decision
-  (samekey-5) came after route-19 and have been neither synthesized nor
-  placed.
+- Layout of the RTL of this branch: not built. The last run, route-20 on
+  commit dc32f91, stopped on the global routes with setup 422.7 ps short on
+  a memory read-data net whose buffer lay 75 um from the pin. Whether the
+  clock nets handled at the tree stay under the transition limit as routed,
+  and whether the ECO stage's port skew swaps bring the port registers in,
+  has not been seen in a whole run. The kept markers (postrate-3), the
+  busy-leaf unit's tail decision (samekey-5) and their meeting (rates-1)
+  have been neither synthesized nor placed.
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
