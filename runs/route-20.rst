@@ -116,13 +116,30 @@ pin. The worst path of that session (-357.2 ps) is of the same kind: a
 BUFx2 after ``u_busy_leaf.head_data[86]`` drives 60.8 fF at 261 ps of
 transition.
 
+A second session of its own took the tree's database, put a BUFx4f 1.5 um
+outside the memory at each of the 481 memory output pins (of 604) whose
+nearest load lay 15 um or more away, legalized, and routed globally with
+the same settings. The buffer took the load off the memory pin, but its own
+net carried the same wire::
+
+    u_node_store.u_receive_bank1.u_macro/rd_out[104] (fakeram_256x128)    1.5 fF   261.9  579.9
+    pin_buffer_43569684/Y (BUFx4f_ASAP7_75t_L)                          93.6 fF    41.3  621.2
+    _139712_/Y (AO21x1_ASAP7_75t_R)                                                1092.0 1713.2
+    slack -545.8
+
+Worst setup before any repair read -545.8 ps against -357.2 ps without the
+buffers, with 2,387 pins over the transition limit against 2,564. The cost
+lies in the global route of the 92 um from the south edge of receive bank 1
+to its readers, not in the driver, so a buffer at the pin does not cure it.
+The next layout must look at that route (the congestion map around the
+memory's pins and the guides of the net) before its repair rounds.
+
 Not done
 --------
 
 * Detailed routing, the ECO stage, the views and sign-off of this RTL.
 * Whether the clock nets handled at the tree stay under the limit as
   routed, and the port skew of this tree.
-* A repair of long memory read-data nets at placement (a buffer at the pin,
-  or a placement that keeps the memory's readers near its pins). The next
-  layout needs one, since the placement of this RTL is 5% longer than
-  route-17's with the same floorplan and settings.
+* A cure for the long global route of the memory read-data nets. The
+  placement of this RTL is 5% longer than route-17's with the same
+  floorplan and settings, and a buffer at the memory pin did not help.

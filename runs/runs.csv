@@ -103,3 +103,4 @@ postrate-3,2026-12-25,a3f53fe and 72c30b5,bench and commit window (RTL simulatio
 samekey-5,2026-12-25,aec4683,bench and commit window (RTL simulation only; same_key/short_list 208 -> 750 results per 1000 cycles; host_reset seed 5 fails in reset_3 as the branch point does on other seeds),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 rates-1,2026-12-25,6be48cd,bench and commit window after merging post-rate-full and short-list-rate (RTL simulation; full/kept_tail_marker stops on the reclaim assertion at 90b995d and passes with markers from the busy leaf tail not kept; short_list 750 and 125; sustained_full and posts_near_full 125 posts on seeds 1 to 4; host_reset seeds 1 to 20 pass),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-20,2026-12-25,dc32f91 with the flow of 06e762e,global route (make signoff on 14 threads; slow clock nets upsized or split at the tree stage; placement 5% longer than route-17's; stopped in the second repair round at -422.7 ps on a memory read-data net of 93.7 fF),-429.3,-25841,+7.0,0,n/a,n/a,n/a
+ci-15,2026-12-25,be0d47d,.ci/run on a clean clone with 4 threads beside a global-route trial on 12 (CI PASS in 29.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a

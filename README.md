@@ -100,7 +100,9 @@ This RTL is not laid out, and no layout since release 1.0 is signed off:
   came out 5% longer than route-17's, and a read-data net of receive bank 1,
   whose only buffer the placement repair had put 75 um from the memory pin,
   left setup 422.7 ps short through the repair on the global routes. The run
-  was stopped before detailed routing (route-20).
+  was stopped before detailed routing. A buffer at each memory output pin
+  did not help in a trial, since the cost lies in the global route of the
+  net itself (route-20).
 
 The views in views/, the aged-slack table and the figures of the
 integration notes are still those of route-13, whose RTL is that of commit
@@ -131,15 +133,15 @@ configuration.
 | DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too | both pass |
 | sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-11), 28 checks pass; open goals | SIGNOFF OPEN (signoff-9), 27 checks pass |
 
-| function target | limit | release 1.0 (signoff-10) | RTL of this branch (bench-4) |
+| function target | limit | release 1.0 (signoff-10) | RTL of this branch (bench-4, rates-1) |
 |---|---|---|---|
-| header results per 1,000 cycles, sustained workload | at least 500 | 562, worst of eight seeds | 580, worst of eight seeds in the steady state |
+| header results per 1,000 cycles, sustained workload | at least 500 | 562, worst of eight seeds | 581, worst of eight seeds in the steady state (rates-1) |
 | posts per 1,000 cycles, sustained workload | at least 125 | 125, worst of eight seeds | 125 on every seed |
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
-| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (samekey-5) |
-| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 16 (postrate-3) |
-| posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 16 (postrate-3) |
+| results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (rates-1) |
+| posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 4 (rates-1) |
+| posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 4 (rates-1) |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
 | mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (rates-1) |
 
