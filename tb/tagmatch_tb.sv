@@ -2991,6 +2991,49 @@ module tagmatch_tb;
     sweep();
   endtask
 
+  // The short-list stream on a list below level 1. One receive of a key whose hash differs
+  // from the stream key's in h[2] or h[0] puts the key's list at level 3 or 4, and 10 or 500
+  // receives of the key go first. Each variant starts from reset, and the goals apply to
+  // 1,200 cycles after the first 200.
+  task automatic case_deep_list();
+    int firsts[2] = '{10, 500};
+    begin_case("deep_list");
+    for (int level = 3; level <= 4; level++)
+      foreach (firsts[f]) begin
+        logic [15:0] hash;
+        logic [67:0] key;
+        int results;
+        int posts;
+        start_up();
+        hash = 16'(random32());
+        key = key_for_hash(hash);
+        void'(post_exact(key_for_hash(hash ^ (level == 3 ? 16'h0004 : 16'h0001))));
+        for (int i = 0; i < firsts[f]; i++) begin
+          void'(post_exact(key));
+          throttle(16);
+        end
+        drain();
+        start_key_stream(key, key, 0);
+        wait_cycles(200);
+        results = model.matched + model.missed;
+        posts = model.exact_posts;
+        wait_cycles(1200);
+        results = model.matched + model.missed - results;
+        posts = model.exact_posts - posts;
+        stop_key_stream();
+        $display("deep list at level %0d, %0d receives first: %0d header results and %0d posts in 1200 cycles, %0d and %0d per 1000 cycles",
+                 level, firsts[f], results, posts, results * 1000 / 1200, posts * 1000 / 1200);
+        if (results * 1000 / 1200 < 500)
+          fail($sformatf("deep list at level %0d, %0d receives first: %0d header results per 1000 cycles, goal at least 500",
+                         level, firsts[f], results * 1000 / 1200));
+        if (posts * 1000 / 1200 < 125)
+          fail($sformatf("deep list at level %0d, %0d receives first: %0d posts per 1000 cycles, goal at least 125",
+                         level, firsts[f], posts * 1000 / 1200));
+        drain();
+        sweep();
+      end
+  endtask
+
   // A list of 96 receives of the key, with a header at every edge, one in twenty on a twin key
   // of the same hash that is not posted, and a post of the key at every eighth edge. Each
   // twin header walks the list to a miss while appends go on, and must end its walk.
@@ -3256,6 +3299,8 @@ module tagmatch_tb;
       case_one_key();
     if (case_wanted("short_list"))
       case_short_list();
+    if (case_wanted("deep_list"))
+      case_deep_list();
     if (case_wanted("load_post_race"))
       case_load_post_race();
     if (case_wanted("tail_taken_by_walk"))
