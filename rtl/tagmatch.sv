@@ -165,6 +165,7 @@ module tagmatch
   logic [8:0]                          leaf_append_row;
   logic [125:0]                        leaf_append_data;
   logic                                leaf_ready;
+  logic                                leaf_first_level;
   logic                                leaf_fetching;
   logic [8:0]                          leaf_tail_row;
   logic [125:0]                        leaf_tail_data;
@@ -378,6 +379,7 @@ module tagmatch
     .pop_previous_row     (pop_previous_row),
     .pop_previous_data    (pop_previous_data),
     .leaf_ready           (leaf_ready),
+    .leaf_first_level     (leaf_first_level),
     .leaf_tail_row        (leaf_tail_row),
     .leaf_tail_data       (leaf_tail_data),
     .leaf_dirty           (leaf_dirty),
@@ -443,6 +445,7 @@ module tagmatch
     .leaf_append_row    (leaf_append_row),
     .leaf_append_data   (leaf_append_data),
     .leaf_ready         (leaf_ready),
+    .leaf_first_level   (leaf_first_level),
     .leaf_fetching      (leaf_fetching),
     .leaf_tail_row      (leaf_tail_row),
     .leaf_tail_data     (leaf_tail_data),

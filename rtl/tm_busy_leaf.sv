@@ -47,6 +47,7 @@ module tm_busy_leaf
   input  logic [8:0]                           leaf_append_row,
   input  logic [125:0]                         leaf_append_data,
   output logic                                 leaf_ready,
+  output logic                                 leaf_first_level,
   output logic                                 leaf_fetching,
   output logic [8:0]                           leaf_tail_row,
   output logic [125:0]                         leaf_tail_data,
@@ -103,6 +104,7 @@ module tm_busy_leaf
 
   assign leaf_ready = state == LEAF_READY && !empty;
   assign leaf_dirty = dirty;
+  assign leaf_first_level = first_level;
   assign leaf_tail_row = tail_row;
   assign leaf_tail_data = tail_data;
 

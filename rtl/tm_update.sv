@@ -82,6 +82,7 @@ module tm_update
   input  logic [8:0]                           pop_previous_row,
   input  logic [125:0]                         pop_previous_data,
   input  logic                                 leaf_ready,
+  input  logic                                 leaf_first_level,
   input  logic [8:0]                           leaf_tail_row,
   input  logic [125:0]                         leaf_tail_data,
   input  logic                                 leaf_dirty,
@@ -175,6 +176,7 @@ module tm_update
   logic [3:1]         path_valid;
   logic [2:0]         post_leaf_level;
   logic               tail_valid;
+  logic               tail_copy;
   logic [8:0]         tail;
   logic [125:0]       tail_data;
   logic [2:0]         split_level;
@@ -469,7 +471,7 @@ module tm_update
       if (read_memory[m])
         tree_row = tree_row | tree_word;
     end
-    receive_row = '0;
+    receive_row = tail_copy ? leaf_tail_data : '0;
     for (int b = 0; b < 2; b++) begin
       receive_word = 126'(receive_read_data[b]);
       if (read_memory[MEMORY_RECEIVE + b])
@@ -505,7 +507,11 @@ module tm_update
   // stream of lookups cannot starve posts. A bin read is claimed first, because hdr_ready
   // drops two cycles ahead of the header's own bin read, and it goes ahead only two
   // cycles after its claim, when no new header can be starting.
+  // A post of the busy leaf's key to a list below level 1 goes ahead at once. The header
+  // that it holds back is mostly one of that list, which the leaf parks a cycle later,
+  // and the post would otherwise need more than 8 cycles at levels 3 and 4.
   logic       read_wait;
+  logic       leaf_key_post;
   logic       bin_claim;
   logic [1:0] bin_claim_history;
 
@@ -536,19 +542,29 @@ module tm_update
 
   assign update_won = (update_grant & ((state == STATE_READ) ? read_memory : step_memory)) != '0;
 
+  // Lookups of the busy leaf's list hold both receive banks for their tree reads, so a
+  // post's tail read below level 1 that loses its port takes the leaf's copy of the tail
+  // in the next cycle, the row that it would take at its issue anyway. If the leaf has let
+  // the tail go by then, the post reads it from its bank. A level-1 list keeps the post
+  // rate without the copy, and there the earlier write group costs the list's lookups
+  // more header cycles than it saves.
+  logic tail_held;
+
+  assign tail_held = purpose == PURPOSE_TREE && post_slot[10] && level != 3'd1 && leaf_ready && leaf_tail_row == post_slot[8:0];
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       read_wait <= 1'b0;
       bin_claim_history <= '0;
     end
     else begin
-      read_wait <= (state == STATE_READ || step_request) && !update_won;
+      read_wait <= (state == STATE_READ || step_request || tail_copy) && !update_won;
       bin_claim_history <= {bin_claim_history[0], bin_claim};
     end
   end
 
   // an urgent read only comes from the read state, so its memory is a register
-  assign update_urgent = (state == STATE_READ && (read_memory[MEMORY_BIN] ? bin_claim_history[1] : read_wait)) ? read_memory : '0;
+  assign update_urgent = (state == STATE_READ && (read_memory[MEMORY_BIN] ? bin_claim_history[1] || leaf_key_post && job == JOB_POST : read_wait)) ? read_memory : '0;
   assign update_request = hold_memory != '0;
   assign update_memory = hold_memory;
   assign update_address = (state == STATE_READ) ? read_address : step_address;
@@ -1330,6 +1346,7 @@ module tm_update
       bin_read <= 1'b0;
       path_valid <= '0;
       tail_valid <= 1'b0;
+      tail_copy <= 1'b0;
       bank_toggle <= 1'b0;
       rank_final <= 1'b0;
       new_node_needed <= '0;
@@ -1361,6 +1378,7 @@ module tm_update
         job_hit_tail <= 1'b1;
 
       write_enable <= '0;
+      tail_copy <= 1'b0;
       group_tree_valid <= 1'b0;
       group_receive_valid <= '0;
       group_append <= 1'b0;
@@ -1463,6 +1481,7 @@ module tm_update
       end
 
       if (take_command) begin
+        leaf_key_post <= leaf_ready && !leaf_first_level && cmd_data[67:0] == leaf_tail_data[ROW_KEY +: 68];
         command <= cmd_data[93:0];
         command_kind <= cmd_data[127:124];
         post_hash <= incoming_hash;
@@ -1626,7 +1645,9 @@ module tm_update
         end
 
         STATE_DATA: begin
-          if (step_request) begin
+          if (step_request && !update_won && tail_held)
+            tail_copy <= 1'b1;
+          else if (step_request) begin
             read_memory <= step_memory;
             read_address <= step_address;
             if (!update_won)
@@ -1654,7 +1675,12 @@ module tm_update
                 state <= STATE_RESERVE;
               end
             end
-            PURPOSE_TAIL: begin
+            PURPOSE_TAIL: if (tail_copy && !tail_from_leaf) begin
+              read_memory <= MEMORIES'(1) << (MEMORY_RECEIVE + int'(tail[8]));
+              read_address <= tail[7:0];
+              state <= STATE_READ;
+            end
+            else begin
               tail_data <= receive_row;
               tail_select <= tail_hash[7:0];
               new_row <= receive_choice;
