@@ -474,7 +474,7 @@ module tm_update
     receive_row = tail_copy ? leaf_tail_data : '0;
     for (int b = 0; b < 2; b++) begin
       receive_word = 126'(receive_read_data[b]);
-      if (read_memory[MEMORY_RECEIVE + b])
+      if (read_memory[MEMORY_RECEIVE + b] && !tail_copy)
         receive_row = receive_row | receive_word;
     end
   end
@@ -1645,12 +1645,12 @@ module tm_update
         end
 
         STATE_DATA: begin
-          if (step_request && !update_won && tail_held)
-            tail_copy <= 1'b1;
-          else if (step_request) begin
+          if (step_request) begin
             read_memory <= step_memory;
             read_address <= step_address;
-            if (!update_won)
+            if (!update_won && tail_held)
+              tail_copy <= 1'b1;
+            else if (!update_won)
               state <= STATE_READ;
           end
           case (purpose)
@@ -1675,11 +1675,8 @@ module tm_update
                 state <= STATE_RESERVE;
               end
             end
-            PURPOSE_TAIL: if (tail_copy && !tail_from_leaf) begin
-              read_memory <= MEMORIES'(1) << (MEMORY_RECEIVE + int'(tail[8]));
-              read_address <= tail[7:0];
+            PURPOSE_TAIL: if (tail_copy && !tail_from_leaf)
               state <= STATE_READ;
-            end
             else begin
               tail_data <= receive_row;
               tail_select <= tail_hash[7:0];
