@@ -2992,13 +2992,13 @@ module tagmatch_tb;
   endtask
 
   // The short-list stream on a list below level 1. One receive of a key whose hash differs
-  // from the stream key's in h[2] or h[0] puts the key's list at level 3 or 4, and 10 or 500
-  // receives of the key go first. Each variant starts from reset, and the goals apply to
-  // 1,200 cycles after the first 200.
+  // from the stream key's in h[4], h[2] or h[0] puts the key's list at level 2, 3 or 4, and
+  // 10 or 500 receives of the key go first. Each variant starts from reset, and the goals
+  // apply to 1,200 cycles after the first 200.
   task automatic case_deep_list();
     int firsts[2] = '{10, 500};
     begin_case("deep_list");
-    for (int level = 3; level <= 4; level++)
+    for (int level = 2; level <= 4; level++)
       foreach (firsts[f]) begin
         logic [15:0] hash;
         logic [67:0] key;
@@ -3007,7 +3007,7 @@ module tagmatch_tb;
         start_up();
         hash = 16'(random32());
         key = key_for_hash(hash);
-        void'(post_exact(key_for_hash(hash ^ (level == 3 ? 16'h0004 : 16'h0001))));
+        void'(post_exact(key_for_hash(hash ^ (16'h0001 << (8 - 2 * level)))));
         for (int i = 0; i < firsts[f]; i++) begin
           void'(post_exact(key));
           throttle(16);
