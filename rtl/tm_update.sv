@@ -543,14 +543,14 @@ module tm_update
   assign update_won = (update_grant & ((state == STATE_READ) ? read_memory : step_memory)) != '0;
 
   // Lookups of the busy leaf's list hold both receive banks for their tree reads, so a
-  // post's tail read below level 1 that loses its port takes the leaf's copy of the tail
+  // post's tail read at level 3 or 4 that loses its port takes the leaf's copy of the tail
   // in the next cycle, the row that it would take at its issue anyway. If the leaf has let
-  // the tail go by then, the post reads it from its bank. A level-1 list keeps the post
+  // the tail go by then, the post reads it from its bank. Above level 3 the post keeps its
   // rate without the copy, and there the earlier write group costs the list's lookups
   // more header cycles than it saves.
   logic tail_held;
 
-  assign tail_held = purpose == PURPOSE_TREE && post_slot[10] && level != 3'd1 && leaf_ready && leaf_tail_row == post_slot[8:0];
+  assign tail_held = purpose == PURPOSE_TREE && post_slot[10] && level >= 3'd3 && leaf_ready && leaf_tail_row == post_slot[8:0];
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
