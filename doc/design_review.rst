@@ -5,7 +5,7 @@ Each row below is a failing case found in the specification of the engine,
 with its severity, its fix or the reason for none, and the test or run that
 covers it. Rows R1 to R12 hold the cases of the first outline of the design,
 rows S1 to S7 those of its revision, rows U1 to U17 those of the
-busy-leaf unit, and rows V1 to V11 those of the mends after release 1.0.
+busy-leaf unit, and rows V1 to V12 those of the mends after release 1.0.
 Every fix is part of the specification, and rows whose fix is "none yet"
 name faults that are not mended. Runs and cases of the
 testbench are named as in the specification, section Reference model and
@@ -433,3 +433,15 @@ testbench.
      - A marker that a decision from the unit's tail makes is not kept. It is
        reused by the next post of its key or reclaimed from the bitmap.
      - ``full/kept_tail_marker``
+   * - V12
+     - A stream of one key whose list lies at level 3 or 4 takes 115 or 103
+       posts per 1,000 cycles against 125. Each post loses its first bin read
+       to the header accepted as it was taken, and its tail read to lookups
+       whose tree reads hold both receive banks, so it takes 9 or 10 cycles.
+     - medium
+     - The first bin read of a post with the key of the unit's tail, on a
+       list below level 1, goes ahead of the contexts. Its tail read at level
+       3 or 4, when it loses while the unit holds that tail, takes the unit's
+       copy in the next cycle. No ordering rule changes, since a post already
+       takes that copy at its issue (rule 5).
+     - ``same_key/deep_list`` (deeplist-1)

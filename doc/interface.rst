@@ -166,9 +166,12 @@ average, and every post is taken, also once the table has reached its steady
 state of markers and free rows (sustained workload of the testbench, 250
 receives posted first and about a quarter of the headers matching) and on a
 table that stays near full (400 to 500 receives posted, cases
-``full/sustained_full`` and ``full/posts_near_full``). No cause
-of a low ``hdr_ready`` waits for a new header, so it cannot stay low for
-ever.
+``full/sustained_full`` and ``full/posts_near_full``). The same holds for
+headers of one key offered every cycle with a post of that key every eight
+cycles, whatever the tree level of the key's list, with at least 500 results
+per 1,000 cycles (cases ``same_key/short_list`` and ``same_key/deep_list``).
+No cause of a low ``hdr_ready`` waits for a new header, so it cannot stay low
+for ever.
 
 Host commands
 -------------

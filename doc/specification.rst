@@ -280,8 +280,10 @@ cycle only when, in the cycle before, all of the following held:
 
 ``hdr_ready`` is a register, so the header that it admits makes its bin read
 two cycles after these conditions were seen. That read is then served at once
-unless a write group takes the bin table in the same cycle. ``hdr_ready`` can
-therefore be low for a cycle while contexts are free.
+unless a write group takes the bin table in the same cycle, or the first bin
+read of a post to the busy-leaf unit's list goes first (see Port
+arbitration). ``hdr_ready`` can therefore be low for a cycle while contexts
+are free.
 
 Busy leaf
 ---------
@@ -535,7 +537,8 @@ Each memory has one port. In each cycle it is given in this order:
 #. the write group of the update engine, the busy-leaf unit's write-back
    included
 #. a read of the update engine that has lost once, on the bin table one that
-   was claimed two cycles before
+   was claimed two cycles before, and the first bin read of a post to the
+   busy-leaf unit's list below level 1
 #. a read of the busy-leaf unit
 #. reads of contexts, oldest first
 #. any other read of the update engine
@@ -569,6 +572,30 @@ the decode cycle of a post exact, and in every cycle in which its bin read has
 lost. The claim takes ``hdr_ready`` low (see Lookup pipeline), so two cycles
 later no newly accepted header starts a bin read, and the claimed read goes
 ahead of the contexts in that cycle without delaying one.
+
+A post to the busy-leaf unit's list is a post exact with the key of the
+unit's tail, taken while the unit is ready and its list lies below level 1
+(``first_level`` clear). The engine compares the key as it takes the post
+(``leaf_key_post``). The first bin read of such a post goes ahead of the
+contexts at once. It delays the bin read of the header accepted as the post
+was taken, which is mostly a header of the same list that the unit parks a
+cycle later, and that read goes ahead in the next cycle, in which no new
+header starts. Its tail read asks for its bank in the cycle in which the slot
+returns, and loses it whenever a context has a tree read in flight, which
+holds both receive banks. When the tail read of such a post at level 3 or 4
+loses while the unit holds that tail, the post takes the unit's copy of the
+tail as its read row in the next cycle (``tail_copy``), or reads the tail
+from its bank if the unit has let it go by then. A post below level 1 then
+keeps its rate with a header of the list at every edge (see Busy leaf under
+Sizes and margins).
+
+Each rule applies only where a post needs it. A post to a level-1 list keeps
+its rate without either, and one at level 2 without the copy. There the
+earlier write group of a faster post refuses header bin reads that the
+slower one did not. In trials the one-key stream (``same_key/one_key``) fell
+from 625 to 541 results per 1,000 cycles with both rules at level 1, and the
+short list of ``same_key/deep_list`` at level 2 fell from 500 to 458 with
+the copy there.
 
 Ordering rules
 --------------
@@ -616,7 +643,8 @@ Ordering rules
    exception is a post's tail that the busy-leaf unit holds in the cycle in
    which the post issues its write group: the post then takes its contents
    from the unit's copy in that cycle, unless a write by another group
-   changes the tail in that same cycle.
+   changes the tail in that same cycle. The tail read of a post to the
+   unit's list may also be served from that copy (see Port arbitration).
 6. A taken wildcard entry leaves the list at once. Every context's vector
    drops the bit and shifts with the compaction. A decision that takes a
    wildcard entry holds the next decision one cycle.
@@ -933,6 +961,19 @@ tail before the header takes it reuses the marker without a read. With ten
 receives posted first, 750 results and 125 posts per 1,000 cycles were
 measured, with no context restarted in the window, against 208 and 125
 before (samekey-5).
+
+When a short list lies below level 1 the unit does not take its tail,
+because the removal of the only row collapses the path in the tree. The header that
+sees the tail as its only candidate then waits until the next post makes the
+tail a head row, and the younger headers wait behind it. The stream gives one
+match and three misses in each eight cycles, 500 results per 1,000 cycles,
+which is the goal with no margin. A post to such a list reads the bin row,
+a node for each level below 1 and the tail, and then writes its group. With
+the rules for posts to the unit's list (see Port arbitration) it takes 7
+engine cycles at level 3 and 8 at level 4, so at level 4 the engine has no
+spare cycle on this stream. Without those rules the two reads lost a cycle
+each to the stream's lookups, and the posts fell to 115 and 103 per 1,000
+cycles (deeplist-1).
 
 The unit holds 778 flops: five rows of 126 bits with their row indices, the
 match, tail and key bits, and its slot, tail and read state. Its copies, their
@@ -1615,7 +1656,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
    * - ``same_key``
      - a stream of headers on one key with forced bank conflicts, case
        ``burst`` with 16 headers, case ``one_key`` with a header every cycle,
-       case ``short_list`` with a header every cycle on a short list,
+       case ``short_list`` with a header every cycle on a short list, case
+       ``deep_list`` with the same stream on a list at level 2, 3 or 4,
        and the busy-leaf unit's races: ``load_post_race``,
        ``tail_taken_by_walk``, ``writeback_race``, ``refill_race`` and
        ``twin_walk``
@@ -1729,6 +1771,16 @@ whose headers outpace its posts. It counts the 1,200 cycles after the first
 200 and meets the goal, with 750 results and 125 posts per 1,000 cycles
 (samekey-5). The case fails on fewer than 500 results or 125 posts per
 1,000 cycles.
+
+The case ``same_key/deep_list`` runs the stream of ``short_list`` on a list
+below level 1, in six passes that each start from a reset. A pass posts one
+receive of a key whose hash differs from the stream key's in ``h[4]``,
+``h[2]`` or ``h[0]``, which puts the stream key's list at level 2, 3 or 4.
+It then posts 10 or 500 receives of the stream key, runs the stream and
+counts the 1,200 cycles after the first 200. The case fails on fewer than
+500 results or 125 posts per 1,000 cycles in any pass. It gives 500 results
+with ten receives first, 585 at level 2 and 625 to 629 at levels 3 and 4
+with 500, and 125 posts in every pass (deeplist-1).
 
 In ``same_key/twin_walk`` one header in twenty carries a key of the same hash
 that is not posted, against a list that starts at 96 receives, and no header
@@ -1860,8 +1912,9 @@ between the ports and the tables, and one the lookup pipeline cycle by cycle
 with its tables, stalls and bypasses. ``make model`` runs them outside CI.
 Their scope, what they leave out and the tests taken from their
 counterexamples are described in the document on the protocol models. The
-busy-leaf unit's decision of its tail, its emptied list, its misses and a
-post's reuse of a marker without a read are not in the models.
+busy-leaf unit's decision of its tail, its emptied list, its misses, a
+post's reuse of a marker without a read and a post's tail read from the
+unit's copy are not in the models.
 
 Mutants, coverage and gate simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

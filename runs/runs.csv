@@ -104,3 +104,4 @@ samekey-5,2026-12-25,aec4683,bench and commit window (RTL simulation only; same_
 rates-1,2026-12-25,6be48cd,bench and commit window after merging post-rate-full and short-list-rate (RTL simulation; full/kept_tail_marker stops on the reclaim assertion at 90b995d and passes with markers from the busy leaf tail not kept; short_list 750 and 125; sustained_full and posts_near_full 125 posts on seeds 1 to 4; host_reset seeds 1 to 20 pass),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 route-20,2026-12-25,dc32f91 with the flow of 06e762e,global route (make signoff on 14 threads; slow clock nets upsized or split at the tree stage; placement 5% longer than route-17's; stopped in the second repair round at -422.7 ps on a memory read-data net of 93.7 fF),-429.3,-25841,+7.0,0,n/a,n/a,n/a
 ci-15,2026-12-25,be0d47d,.ci/run on a clean clone with 4 threads beside a global-route trial on 12 (CI PASS in 29.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+deeplist-1,2026-12-25,0bd532c and f016c77,bench and commit window (RTL simulation; same_key/deep_list 115 and 103 -> 125 posts per 1000 cycles at levels 3 and 4 with 500 to 629 results at levels 2 to 4; short_list 750 and 125; workload 581 125 13 unchanged),n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -73,7 +73,15 @@ one that the mend of the host reset brought in:
   reset synchronizer on `host_clk` now catches `core_rst_n`, and a core reset
   needs only two edges of its own clock (reset-3).
 
-The design review records the mends as rows V1 to V11. Row V11 arose where
+The RTL also mends the post rate of a stream of one key whose list lies at
+level 3 or 4. At commit 2e8ad69 it took 115 or 103 posts per 1,000 cycles,
+because each post lost its bin read and its tail read to the lookups of the
+stream. A post to the busy-leaf unit's list below level 1 now reads its bin
+row first, at levels 3 and 4 it takes a tail that the unit holds from the
+unit's copy, and every post is taken (deeplist-1). Release 1.0's RTL gives 174 to 474 results
+and 105 to 124 posts on the same case.
+
+The design review records the mends as rows V1 to V12. Row V11 arose where
 the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
 (rates-1). The interface description, the specification and the port
 behaviour in the integration notes describe this RTL.
@@ -140,6 +148,7 @@ configuration.
 | latency of uncontended headers | at most 11 cycles | 15, worst of eight seeds | 13, worst of eight seeds |
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
 | results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (rates-1) |
+| results and posts on a list of one key at level 2, 3 or 4 (same_key/deep_list) | at least 500 and 125 | 174 to 474 and 105 to 124 at levels 3 and 4 (deeplist-1) | 500 to 629 and 125 (deeplist-1) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 4 (rates-1) |
 | posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 4 (rates-1) |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
