@@ -439,9 +439,9 @@ testbench.
        to the header accepted as it was taken, and its tail read to lookups
        whose tree reads hold both receive banks, so it takes 9 or 10 cycles.
      - medium
-     - The first bin read of a post with the key of the unit's tail, on a
-       list below level 1, goes ahead of the contexts. Its tail read at level
-       3 or 4, when it loses while the unit holds that tail, takes the unit's
-       copy in the next cycle. No ordering rule changes, since a post already
-       takes that copy at its issue (rule 5).
+     - The bin read of a post with the key of the unit's tail, on a list
+       below level 1, goes ahead of the contexts from its first cycle. A
+       post's tail read at level 3 or 4 that loses while the unit holds that
+       tail takes the unit's copy in the next cycle. No ordering rule
+       changes, since a post already takes that copy at its issue (rule 5).
      - ``same_key/deep_list`` (deeplist-1)

@@ -348,10 +348,11 @@ What the models leave out
    * - a post's tail read served from the unit's copy
      - pipeline
      - the post of the model reads its tail from the bank. In the design the
-       tail read of a post to the unit's list at level 3 or 4 takes the unit's
-       copy when it loses its port. The copy differs from the row only in a
-       dirty tail's link, which the post of the model also takes from the
-       copy at its write, and case ``same_key/deep_list`` covers the read
+       tail read of a post at level 3 or 4 whose tail the unit holds takes
+       the unit's copy when it loses its port. The copy differs from the row
+       only in a dirty tail's link, which the post of the model also takes
+       from the copy at its write, and case ``same_key/deep_list`` covers the
+       read
    * - the busy-leaf unit's tail decision
      - pipeline
      - the unit of the model decides head rows only. It never takes its

@@ -280,9 +280,8 @@ cycle only when, in the cycle before, all of the following held:
 
 ``hdr_ready`` is a register, so the header that it admits makes its bin read
 two cycles after these conditions were seen. That read is then served at once
-unless a write group takes the bin table in the same cycle, or the first bin
-read of a post to the busy-leaf unit's list goes first (see Port
-arbitration). ``hdr_ready`` can therefore be low for a cycle while contexts
+unless a write group takes the bin table in the same cycle, or the bin read
+of a post to the busy-leaf unit's list goes first (see Port arbitration). ``hdr_ready`` can therefore be low for a cycle while contexts
 are free.
 
 Busy leaf
@@ -537,7 +536,7 @@ Each memory has one port. In each cycle it is given in this order:
 #. the write group of the update engine, the busy-leaf unit's write-back
    included
 #. a read of the update engine that has lost once, on the bin table one that
-   was claimed two cycles before, and the first bin read of a post to the
+   was claimed two cycles before, and any bin read of a post to the
    busy-leaf unit's list below level 1
 #. a read of the busy-leaf unit
 #. reads of contexts, oldest first
@@ -576,18 +575,18 @@ ahead of the contexts in that cycle without delaying one.
 A post to the busy-leaf unit's list is a post exact with the key of the
 unit's tail, taken while the unit is ready and its list lies below level 1
 (``first_level`` clear). The engine compares the key as it takes the post
-(``leaf_key_post``). The first bin read of such a post goes ahead of the
-contexts at once. It delays the bin read of the header accepted as the post
-was taken, which is mostly a header of the same list that the unit parks a
-cycle later, and that read goes ahead in the next cycle, in which no new
-header starts. Its tail read asks for its bank in the cycle in which the slot
-returns, and loses it whenever a context has a tree read in flight, which
-holds both receive banks. When the tail read of such a post at level 3 or 4
-loses while the unit holds that tail, the post takes the unit's copy of the
-tail as its read row in the next cycle (``tail_copy``), or reads the tail
-from its bank if the unit has let it go by then. A post below level 1 then
-keeps its rate with a header of the list at every edge (see Busy leaf under
-Sizes and margins).
+(``leaf_key_post``). The bin read of such a post goes ahead of the contexts
+from its first cycle, and so does a second one after a removal has changed
+its rows (rule 5). The first one delays the bin read of the header accepted
+as the post was taken, which is mostly a header of the same list that the
+unit parks a cycle later, and that read goes ahead in the next cycle, in
+which no new header starts. A post's tail read asks for its bank in the
+cycle in which the slot returns, and loses it whenever a context has a tree
+read in flight, which holds both receive banks. When the tail read of a post
+at level 3 or 4 loses while the unit holds that tail, the post takes the unit's copy of the tail as its read row in the next cycle
+(``tail_copy``), or reads the tail from its bank if the unit has let it go
+by then. A post below level 1 then keeps its rate with a header of the list
+at every edge (see Busy leaf under Sizes and margins).
 
 Each rule applies only where a post needs it. A post to a level-1 list keeps
 its rate without either, and one at level 2 without the copy. There the

@@ -46,7 +46,7 @@ Fix
 * ``leaf_key_post`` is loaded as the engine takes a command, from a compare
   of the command's key with the unit's tail while the unit is ready and its
   list lies below level 1 (``leaf_first_level``, the unit's ``first_level``).
-  The first bin read of such a post is urgent. The header that it holds back
+  Every bin read of such a post is urgent, the first one included. The header that it holds back
   is mostly one of the list, which the unit parks a cycle later.
 * A tail read at level 3 or 4 that loses its port while the unit holds that
   tail (``tail_held``) sets ``tail_copy``. In the next cycle the unit's copy
