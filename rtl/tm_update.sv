@@ -509,7 +509,7 @@ module tm_update
   // cycles after its claim, when no new header can be starting.
   // A post of the busy leaf's key to a list below level 1 goes ahead at once. The header
   // that it holds back is mostly one of that list, which the leaf parks a cycle later,
-  // and the post would otherwise need more than 8 cycles at levels 3 and 4.
+  // and at level 4 the post would otherwise need 9 cycles against the 8 between posts.
   logic       read_wait;
   logic       leaf_key_post;
   logic       bin_claim;
@@ -545,8 +545,8 @@ module tm_update
   // Lookups of the busy leaf's list hold both receive banks for their tree reads, so a
   // post's tail read at level 3 or 4 that loses its port takes the leaf's copy of the tail
   // in the next cycle, the row that it would take at its issue anyway. If the leaf has let
-  // the tail go by then, the post reads it from its bank. Above level 3 the post keeps its
-  // rate without the copy, and there the earlier write group costs the list's lookups
+  // the tail go by then, the post reads it from its bank. At levels 1 and 2 the post keeps
+  // its rate without the copy, and there the earlier write group costs the list's lookups
   // more header cycles than it saves.
   logic tail_held;
 
