@@ -141,27 +141,31 @@ the whole ``same_key`` run.
      - 581, 125, 13
 
 The workload gives the same line for each of its eight windows before and
-after, since none of its posts meets the unit's list below level 1.
+after, since none of its posts meets the unit's list below level 1. With
+``+seed`` 1 to 4 it gives its FIGURE lines as 581, 125, 13 and 581, 125, 13
+and 579, 125, 18 and 580, 125, 13, before and after alike. The 18 cycles
+are those of the window of seed 5, as in rates-1.
+
 ``one_key`` gives 625 before and after when run alone with
-``+case=one_key``. In the whole run it gives 623 after, because ``stream``,
-which runs ahead of it, meets the new rules and moves the phase at which
-``one_key`` starts, and no rule of the fix acts in its window.
+``+case=one_key``. In the whole run it gives 623 after, because the cases
+ahead of it end at another cycle (``stream`` takes 3,243 cycles against
+3,239), and no rule of the fix acts in its window.
 ``twin_walk``, which prints no goal, gives 475 results in 2,000 cycles and a
 longest wait of 110 cycles as the oldest header after, against 506 and 108
 before.
 
 On a short list below level 1 the stream gives exactly 500 results, one
 match and three misses in each eight cycles, because the unit takes a tail
-only as the last row of a level-1 list. At level 4 a post takes exactly the
-eight cycles between posts. Both figures meet their goals with no margin.
+only as the last row of a level-1 list. At level 4 a post takes 8.0 engine
+cycles, exactly the eight cycles between posts. At level 2 it takes 7.8 on
+the short list (8.0 on 2e8ad69), because its node read loses to contexts
+whose bin reads in flight hold node bank 0 (139 of 174 posts), and its tail
+is read in a cycle of its own. These figures meet their goals with no
+margin.
 
 The six passes make the ``same_key`` run about 139,000 core cycles long,
 past the testbench's watchdog of 150 us, which is now 200 us (commit
 f016c77).
-
-The workload with ``+seed`` 1 to 4 gives its FIGURE lines as 581, 125, 13
-and 581, 125, 13 and 579, 125, 18 and 580, 125, 13, before and after alike.
-The 18 cycles are those of the window of seed 5, as in rates-1.
 
 Checks
 ------
