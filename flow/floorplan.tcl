@@ -46,13 +46,18 @@ proc height_of {inst} {
 }
 
 # Column widths. The free width goes to the host region in the west, channel A
-# (descent), channel B (key compare) and the arbiter region in the east.
+# (descent) and channel B (key compare, arbiter and match-out). Receive bank 1
+# stands at the east core edge. With a region east of it (route-20), the
+# placer filled that region with logic tied to channel B, and 686 nets had to
+# cross the bank on M6, the only free horizontal layer over it. Global routing
+# then led one read-data bit 290 um around the column, and the repair on the
+# global routes stopped at -423 ps on it.
 set column [width_of $macro(node0)]
 set free [expr {$core_width - 4 * $column}]
 set site 0.054
 set west_region [expr {$site * round(0.22 * $free / $site)}]
 set channel_a [expr {$site * round(0.30 * $free / $site)}]
-set channel_b [expr {$site * round(0.20 * $free / $site)}]
+set channel_b [expr {$free - $west_region - $channel_a}]
 foreach {name gap} [list west $west_region "channel A" $channel_a "channel B" $channel_b] {
     if {$gap < 14.0} {
         error "floorplan: $name is $gap um wide, under the 14 um that keeps its rows tapped"
@@ -85,13 +90,15 @@ foreach role {node3 node1} {
 set x [expr {$x + $column}]
 place_macro -macro_name [$macro(receive0) getName] -location [list $x $core_south] -orientation MY
 
-# receive bank 1 with pins west into channel B
-set x [expr {$x + [width_of $macro(receive0)] + $channel_b}]
+# receive bank 1 at the east core edge with pins west into channel B
+set core_east [expr {$core_west + $core_width}]
+set x [expr {$core_east - [width_of $macro(receive1)]}]
 place_macro -macro_name [$macro(receive1) getName] -location [list $x $core_south] -orientation R0
 
-# payload abutting receive bank 1, pins east towards the arbiter
-set x [expr {$x + [width_of $macro(receive1)]}]
-place_macro -macro_name [$macro(payload) getName] -location [list $x $core_south] -orientation MY
+# payload on receive bank 1, flush east, pins west towards the arbiter
+set x [expr {$core_east - [width_of $macro(payload)]}]
+set y [expr {$core_south + [height_of $macro(receive1)] + $stack_gap}]
+place_macro -macro_name [$macro(payload) getName] -location [list $x $y] -orientation R0
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM

@@ -69,7 +69,7 @@ set layout {
     node3    u_node_store.u_node_bank3.*    R0 west
     receive0 u_node_store.u_receive_bank0.* MY east
     receive1 u_node_store.u_receive_bank1.* R0 west
-    payload  u_wildcard.u_payloads.*        MY east
+    payload  u_wildcard.u_payloads.*        R0 west
 }
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 check [expr {[llength $macros] == 8}] "[llength $macros] macros (8)"
@@ -105,14 +105,17 @@ proc stacked {upper lower} {
     return [expr {$gap >= 0 && $gap < $::row_height}]
 }
 if {[array size box] == 8} {
-    foreach role {node2 node3 receive0 receive1 payload} {
+    foreach role {node2 node3 receive0 receive1} {
         check [expr {[south $role] == $core_south}] "$role flush with the south core edge"
     }
     check [expr {[stacked node0 node2] && [stacked bin node0]}] "bin table over bank 0 over bank 2"
     check [expr {[west bin] == [west node0] && [west node0] == [west node2]}] "bin table and banks 0 and 2 in one column"
     check [expr {[stacked node1 node3] && [west node1] == [west node3]}] "bank 1 over bank 3 in one column"
     check [expr {[west receive0] == [east node1]}] "receive bank 0 abuts banks 1 and 3"
-    check [expr {[west payload] == [east receive1]}] "payload abuts receive bank 1"
+    set core_east [um [$core xMax]]
+    check [expr {[east receive1] == $core_east && [east payload] == $core_east}] \
+        "receive bank 1 and the payload flush with the east core edge"
+    check [expr {[stacked payload receive1]}] "payload over receive bank 1"
     set channel_a [expr {[west node1] - [east node0]}]
     set channel_b [expr {[west receive1] - [east receive0]}]
     check [expr {$channel_a >= 14}] [format "channel A %.2f um between the columns" $channel_a]
