@@ -1336,35 +1336,41 @@ Floorplan
               hdr_data, west to east   core_clk   match_data, west to east
      +--------------------------------------------------------------------+
      | host FIFO, |     | header register, hash, wildcard list            |
-     | ingress,   |     +-----+----+------+-------+------+----------------+
-     | update     | BIN |     | N1 |      |       |      | arbiter,       |
-     | engine     | N0  |  A  |    | RCV0 |   B   | RCV1 | match-out,     |
-     |            | N2  |     | N3 |      |       |      | payload        |
+     | ingress,   |     +-----+----+------+--------------------+---------+
+     | update     | BIN |     | N1 |      |                    | payload |
+     | engine     | N0  |  A  |    | RCV0 |         B          +---------+
+     |            | N2  |     | N3 |      |                    |  RCV1   |
      +--------------------------------------------------------------------+
                                   scan ports
 
-Every macro sits flush with the south edge of the core, in columns whose pin
-edges face a channel of standard cells. The bin table and node banks 0 and 2
-form the western column, mirrored (MY) with their pins east, and the bin table
-is at its north end next to the hash. Banks 1 and 3 form the next column,
-unmirrored with their pins west. Channel A between the two columns holds the
-descent logic. Receive bank 0 abuts the back of the second column, mirrored
-with its pins east, and receive bank 1 faces it with its pins west. Channel B
-between them holds the key compare. The payload macro sits beside the
-arbiter. Macros side by side either abut or leave at least 14 um between
-them, so that no short row loses its taps. Macros stacked in a column stand
-0.144 um apart, less than a row, because the lowest M4 pin of an upper macro
-lies closer to its bottom edge than M4's spacing allows against the
-obstruction of the macro below.
+Every macro other than the payload sits flush with the south edge of the
+core, in columns whose pin edges face a channel of standard cells. The bin
+table and node banks 0 and 2 form the western column, mirrored (MY) with their
+pins east, and the bin table is at its north end next to the hash. Banks 1 and
+3 form the next column, unmirrored with their pins west. Channel A between the
+two columns holds the descent logic. Receive bank 0 abuts the back of the
+second column, mirrored with its pins east. Receive bank 1 stands at the east
+edge of the core with its pins west, and the payload macro stands on it,
+flush with the same edge, with its pins west. Channel B between the receive
+banks holds the key compare, the arbiter and match-out. Macros side by side
+either abut or leave at least 14 um between them, so that no short row loses
+its taps. Macros stacked in a column stand 0.144 um apart, less than a row,
+because the lowest M4 pin of an upper macro lies closer to its bottom edge
+than M4's spacing allows against the obstruction of the macro below.
+
+No logic is placed behind receive bank 1. Over a macro only M6 runs
+horizontally, so every net between channel B and a region east of the bank
+would have to cross it on that one layer or go around the column.
 
 The host-domain logic, the ingress and the update engine fill the west region
 next to the host pins. The header register, hash and wildcard list sit in the
 band along the north edge, close to ``hdr_data``.
 
 The free core width of 147.77 um is the core width of 214.65 um less the four
-macro columns of 16.72 um. The floorplan script splits it in the shares of
-the first floorplan, each rounded to the 0.054 um site. The region sizes have
-not been derived from cell areas.
+macro columns of 16.72 um. The floorplan script gives the west region and
+channel A the shares of the first floorplan, each rounded to the 0.054 um
+site, and channel B the rest. The region sizes have not been derived from cell
+areas.
 
 .. list-table::
    :header-rows: 1
@@ -1395,17 +1401,13 @@ not been derived from cell areas.
      - 16.72
      -
    * - channel B
-     - 0.20
-     - 29.54
-     - key compare
+     - the rest (0.48)
+     - 70.93
+     - key compare, arbiter and match-out
    * - receive bank 1
      -
      - 16.72
-     -
-   * - east region
-     - the rest (0.28)
-     - 41.39
-     - payload memory (14.63 um wide), arbiter and match-out
+     - payload memory (14.63 um wide) on top, flush east
 
 The header pins start at 0.20 of the core width, 42.93 um east of the core's
 west edge.
