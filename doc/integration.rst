@@ -169,7 +169,7 @@ Clocks
      - 347.6 ps and 201.3 ps (least 203.9 ps and 126.2 ps)
    * - ``host_clk``
      - 600 MHz, asynchronous to ``core_clk``
-     - none, local tree in the west region
+     - none, local tree next to the host pins
      - 188.8 ps and 112.6 ps (least 143.3 ps and 86.0 ps)
 
 The insertion delay is the delay from the clock pin to the registers with the

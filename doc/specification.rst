@@ -1335,42 +1335,43 @@ Floorplan
 
               hdr_data, west to east   core_clk   match_data, west to east
      +--------------------------------------------------------------------+
-     | host FIFO, |     | header register, hash, wildcard list            |
-     | ingress,   |     +-----+----+------+--------------------+---------+
-     | update     | BIN |     | N1 |      |                    | payload |
-     | engine     | N0  |  A  |    | RCV0 |         B          +---------+
-     |            | N2  |     | N3 |      |                    |  RCV1   |
+     |     | header register, hash, wildcard list                         |
+     +-----+                         +----+------+              +---------+
+     | BIN |  host FIFO, ingress,    | N1 |      |              | payload |
+     | N0  |  update engine,         |    | RCV0 |      B       +---------+
+     | N2  |  descent (A)            | N3 |      |              |  RCV1   |
      +--------------------------------------------------------------------+
                                   scan ports
 
 Every macro other than the payload sits flush with the south edge of the
 core, in columns whose pin edges face a channel of standard cells. The bin
-table and node banks 0 and 2 form the western column, mirrored (MY) with their
-pins east, and the bin table is at its north end next to the hash. Banks 1 and
-3 form the next column, unmirrored with their pins west. Channel A between the
-two columns holds the descent logic. Receive bank 0 abuts the back of the
-second column, mirrored with its pins east. Receive bank 1 stands at the east
-edge of the core with its pins west, and the payload macro stands on it,
-flush with the same edge, with its pins west. Channel B between the receive
-banks holds the key compare, the arbiter and match-out. Macros side by side
-either abut or leave at least 14 um between them, so that no short row loses
-its taps. Macros stacked in a column stand 0.144 um apart, less than a row,
-because the lowest M4 pin of an upper macro lies closer to its bottom edge
-than M4's spacing allows against the obstruction of the macro below.
+table and node banks 0 and 2 form the western column at the west edge of the
+core, mirrored (MY) with their pins east, and the bin table is at its north
+end next to the hash. Banks 1 and 3 form the next column, unmirrored with
+their pins west. Channel A between the two columns holds the host-domain
+logic, the ingress, the update engine and the descent logic. Receive bank 0
+abuts the back of the second column, mirrored with its pins east. Receive
+bank 1 stands at the east edge of the core with its pins west, and the
+payload macro stands on it, flush with the same edge, with its pins west.
+Channel B between the receive banks holds the key compare, the arbiter and
+match-out. Macros side by side either abut or leave at least 14 um between
+them, so that no short row loses its taps. Macros stacked in a column stand
+0.144 um apart, less than a row, because the lowest M4 pin of an upper macro
+lies closer to its bottom edge than M4's spacing allows against the
+obstruction of the macro below.
 
-No logic is placed behind receive bank 1. Over a macro only M6 runs
-horizontally, so every net between channel B and a region east of the bank
-would have to cross it on that one layer or go around the column.
-
-The host-domain logic, the ingress and the update engine fill the west region
-next to the host pins. The header register, hash and wildcard list sit in the
-band along the north edge, close to ``hdr_data``.
+No logic is placed behind a column. Over a macro only M6 runs horizontally,
+so every net between logic behind a column and the channel that its pins
+face would have to cross the column on that one layer or go around it. The
+host pins on the west edge of the die are the only nets that cross the
+western column. The header register, hash and wildcard list sit in the band
+along the north edge, close to ``hdr_data``.
 
 The free core width of 147.77 um is the core width of 214.65 um less the four
-macro columns of 16.72 um. The floorplan script gives the west region and
-channel A the shares of the first floorplan, each rounded to the 0.054 um
-site, and channel B the rest. The region sizes have not been derived from cell
-areas.
+macro columns of 16.72 um. The floorplan script gives channel A 0.52 of it,
+rounded to the 0.054 um site, and channel B the rest. These are the shares
+of the first floorplan, whose host region of 0.22 now lies in channel A. The
+region sizes have not been derived from cell areas.
 
 .. list-table::
    :header-rows: 1
@@ -1380,18 +1381,14 @@ areas.
      - share of free width
      - width (um)
      - contents
-   * - west region
-     - 0.22
-     - 32.51
-     - host FIFO, ingress and update engine
    * - western column
      -
      - 16.72
      - bin table, node banks 0 and 2
    * - channel A
-     - 0.30
-     - 44.33
-     - descent logic
+     - 0.52
+     - 76.84
+     - host FIFO, ingress, update engine and descent logic
    * - second column
      -
      - 16.72
@@ -1493,8 +1490,8 @@ and 153 um down).
 The eight SRAM clock pins are balanced against the flops. The insertion delay
 target is 350 ps at SS, because the NIC balances the receive parser and the
 placement engine to it, and the clock transition limit is 50 ps. The host
-clock tree stays local to the west region, where every host-domain flop is
-placed.
+clock tree stays local to the host-domain flops, which are placed at the west
+end of channel A next to the host pins.
 
 The tree is built by the flow's clock tree step with buffers of one size
 (``BUFx12f``, LVT), and every net above the leaves gets the tree's

@@ -49,6 +49,21 @@ foreach clock [all_clocks] {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$root_master getHeight] / 2}]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+
+    # a pin behind a macro column gets its buffer just past the column's halo
+    set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x + [$root_master getWidth] > [$box xMin] - $halo && $x < [$box xMax] + $halo
+            && $y + [$root_master getHeight] > [$box yMin] && $y < [$box yMax]} {
+            if {$x < ([$box xMin] + [$box xMax]) / 2} {
+                set x [expr {[$box xMax] + $halo}]
+            } else {
+                set x [expr {[$box xMin] - $halo - [$root_master getWidth]}]
+            }
+        }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s drives %s at (%.2f, %.2f) um" $port_name [$buffer getName] \

@@ -45,20 +45,22 @@ proc height_of {inst} {
     return [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Column widths. The free width goes to the host region in the west, channel A
-# (descent) and channel B (key compare, arbiter and match-out). Receive bank 1
-# stands at the east core edge. With a region east of it (route-20), the
-# placer filled that region with logic tied to channel B, and 686 nets had to
-# cross the bank on M6, the only free horizontal layer over it. Global routing
-# then led one read-data bit 290 um around the column, and the repair on the
-# global routes stopped at -423 ps on it.
+# Column widths. The western column stands at the west core edge and the
+# east column at the east edge, so that no logic lies behind a column. Over a
+# macro only M6 runs horizontally, and every net between logic behind a
+# column and the channel that the column's pins face has to cross it there or
+# go around it. With a host region of 0.22 of the free width west of the
+# western column, about 1,000 nets of the update engine crossed that column,
+# and global routing led some of them 600 um round it (route-21). The rest of
+# the free width goes to channel A (host logic, update engine and descent)
+# and channel B (key compare, arbiter and match-out), in the shares of the
+# first floorplan.
 set column [width_of $macro(node0)]
 set free [expr {$core_width - 4 * $column}]
 set site 0.054
-set west_region [expr {$site * round(0.22 * $free / $site)}]
-set channel_a [expr {$site * round(0.30 * $free / $site)}]
-set channel_b [expr {$free - $west_region - $channel_a}]
-foreach {name gap} [list west $west_region "channel A" $channel_a "channel B" $channel_b] {
+set channel_a [expr {$site * round(0.52 * $free / $site)}]
+set channel_b [expr {$free - $channel_a}]
+foreach {name gap} [list "channel A" $channel_a "channel B" $channel_b] {
     if {$gap < 14.0} {
         error "floorplan: $name is $gap um wide, under the 14 um that keeps its rows tapped"
     }
@@ -70,8 +72,9 @@ foreach {name gap} [list west $west_region "channel A" $channel_a "channel B" $c
 # abutments (route-8). The gap is too narrow for a row (MACRO_ROWS_HALO_Y).
 set stack_gap 0.144
 
-# bin table and banks 0 and 2, mirrored with pins east into channel A
-set x [expr {$core_west + $west_region}]
+# bin table and banks 0 and 2 at the west core edge, mirrored with pins east
+# into channel A
+set x $core_west
 set y $core_south
 foreach role {node2 node0 bin} {
     place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation MY

@@ -112,6 +112,7 @@ if {[array size box] == 8} {
     check [expr {[west bin] == [west node0] && [west node0] == [west node2]}] "bin table and banks 0 and 2 in one column"
     check [expr {[stacked node1 node3] && [west node1] == [west node3]}] "bank 1 over bank 3 in one column"
     check [expr {[west receive0] == [east node1]}] "receive bank 0 abuts banks 1 and 3"
+    check [expr {[west node2] == [um [$core xMin]]}] "western column flush with the west core edge"
     set core_east [um [$core xMax]]
     check [expr {[east receive1] == $core_east && [east payload] == $core_east}] \
         "receive bank 1 and the payload flush with the east core edge"
