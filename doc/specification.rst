@@ -1377,22 +1377,25 @@ Floorplan
      +--------------------------------------------------------------------+
      |     | header register, hash, wildcard list                         |
      +-----+                         +----+------+              +---------+
-     | BIN |  host FIFO, ingress,    | N1 |      |              | payload |
-     | N0  |  update engine,         |    | RCV0 |      B       +---------+
-     | N2  |  descent (A)            | N3 |      |              |  RCV1   |
+     | BIN |  host FIFO, ingress,    | N1 |      |              |         |
+     | N0  |  update engine,         |    | RCV0 |      B       |  RCV1   |
+     | N2  |  descent (A)            | N3 |      |              +---------+
+     |     |                         |    |      |              | payload |
      +--------------------------------------------------------------------+
                                   scan ports
 
-Every macro other than the payload sits flush with the south edge of the
-core, in columns whose pin edges face a channel of standard cells. The bin
+The macros stand in columns from the south edge of the core, with pin edges
+that face a channel of standard cells. The bin
 table and node banks 0 and 2 form the western column at the west edge of the
 core, mirrored (MY) with their pins east, and the bin table is at its north
 end next to the hash. Banks 1 and 3 form the next column, unmirrored with
 their pins west. Channel A between the two columns holds the host-domain
 logic, the ingress, the update engine and the descent logic. Receive bank 0
-abuts the back of the second column, mirrored with its pins east. Receive
-bank 1 stands at the east edge of the core with its pins west, and the
-payload macro stands on it, flush with the same edge, with its pins west.
+abuts the back of the second column, mirrored with its pins east. The payload
+macro stands in the south-east corner of the core and receive bank 1 on top
+of it, both flush with the east edge and with their pins west. The payload's
+own power grid joins the M8 mesh only where straps of both supplies cross
+its 6 um height, which holds at the south edge of the core.
 Channel B between the receive banks holds the key compare, the arbiter and
 match-out. Macros side by side either abut or leave at least 14 um between
 them, so that no short row loses its taps. Macros stacked in a column stand
@@ -1444,7 +1447,7 @@ region sizes have not been derived from cell areas.
    * - receive bank 1
      -
      - 16.72
-     - payload memory (14.63 um wide) on top, flush east
+     - on the payload memory (14.63 um wide), both flush east
 
 The header pins start at 0.20 of the core width, 42.93 um east of the core's
 west edge.

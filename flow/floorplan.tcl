@@ -93,15 +93,18 @@ foreach role {node3 node1} {
 set x [expr {$x + $column}]
 place_macro -macro_name [$macro(receive0) getName] -location [list $x $core_south] -orientation MY
 
-# receive bank 1 at the east core edge with pins west into channel B
+# payload at the east core edge, pins west towards the arbiter
+# Its own grid reaches the M8 mesh only where straps of both rails cross its
+# 6 um height, which holds at the south edge of the core. Stood on receive
+# bank 1 at y = 86.3 um, between the straps, it had no supply (route-22).
 set core_east [expr {$core_west + $core_width}]
-set x [expr {$core_east - [width_of $macro(receive1)]}]
-place_macro -macro_name [$macro(receive1) getName] -location [list $x $core_south] -orientation R0
-
-# payload on receive bank 1, flush east, pins west towards the arbiter
 set x [expr {$core_east - [width_of $macro(payload)]}]
-set y [expr {$core_south + [height_of $macro(receive1)] + $stack_gap}]
-place_macro -macro_name [$macro(payload) getName] -location [list $x $y] -orientation R0
+place_macro -macro_name [$macro(payload) getName] -location [list $x $core_south] -orientation R0
+
+# receive bank 1 on the payload, flush east, pins west into channel B
+set x [expr {$core_east - [width_of $macro(receive1)]}]
+set y [expr {$core_south + [height_of $macro(payload)] + $stack_gap}]
+place_macro -macro_name [$macro(receive1) getName] -location [list $x $y] -orientation R0
 
 foreach inst $macros {
     $inst setPlacementStatus FIRM

@@ -105,7 +105,7 @@ proc stacked {upper lower} {
     return [expr {$gap >= 0 && $gap < $::row_height}]
 }
 if {[array size box] == 8} {
-    foreach role {node2 node3 receive0 receive1} {
+    foreach role {node2 node3 receive0 payload} {
         check [expr {[south $role] == $core_south}] "$role flush with the south core edge"
     }
     check [expr {[stacked node0 node2] && [stacked bin node0]}] "bin table over bank 0 over bank 2"
@@ -116,7 +116,7 @@ if {[array size box] == 8} {
     set core_east [um [$core xMax]]
     check [expr {[east receive1] == $core_east && [east payload] == $core_east}] \
         "receive bank 1 and the payload flush with the east core edge"
-    check [expr {[stacked payload receive1]}] "payload over receive bank 1"
+    check [expr {[stacked receive1 payload]}] "receive bank 1 over the payload"
     set channel_a [expr {[west node1] - [east node0]}]
     set channel_b [expr {[west receive1] - [east receive0]}]
     check [expr {$channel_a >= 14}] [format "channel A %.2f um between the columns" $channel_a]
