@@ -3287,6 +3287,79 @@ module tagmatch_tb;
     end
   endtask
 
+  // The unit holds a list of the key at level 3 or 4, and a walk on a list of another bin
+  // waits for room in match-out while a post of the key descends. Match-out is released as
+  // hdr_ready falls for the post's bin claim, and the walk's decision then makes the unit load
+  // the other list at the edge after the post's tail read lost its port. The post finds that
+  // the unit has let its tail go, and reads it from the bank. The removal of that decision
+  // writes the other list's tail, and that write takes the port of the tail read because
+  // rows of a list alternate between the banks: with six rows of the key and five of the
+  // other key both tails lie in one bank. The release follows the fall of hdr_ready by 0, 1
+  // or 2 cycles, and the load meets the lost read at 0 for level 3 and at 1 for level 4.
+  task automatic case_tail_copy_released();
+    begin_case("tail_copy_released");
+    for (int level = 3; level <= 4; level++)
+      for (int delay = 0; delay <= 2; delay++) begin
+        logic [15:0] hash;
+        logic [15:0] other_hash;
+        logic [67:0] key;
+        logic [67:0] other_key;
+        logic [67:0] neighbour;
+        logic [67:0] other_neighbour;
+        int neighbour_handle;
+        int other_neighbour_handle;
+        int rows[6];
+        int others[5];
+        int appended;
+        int start;
+        hash = free_hash(16'(random32()));
+        key = key_for_hash(hash);
+        neighbour = key_for_hash(hash ^ (16'h0001 << (8 - 2 * level)));
+        other_hash = free_hash(hash);
+        other_key = key_for_hash(other_hash);
+        other_neighbour = key_for_hash(other_hash ^ 16'h0001);
+        neighbour_handle = post_exact(neighbour);
+        other_neighbour_handle = post_exact(other_neighbour);
+        foreach (rows[i])
+          rows[i] = post_exact(key);
+        foreach (others[i])
+          others[i] = post_exact(other_key);
+        drain();
+        void'(send_header(key, 0, rows[0]));
+        void'(send_header(key, 0, rows[1]));
+        drain();
+
+        // four results fill match-out and its queue, so the walk waits with its candidate
+        stall_hold = 1;
+        for (int i = 0; i < 4; i++)
+          void'(send_header(key_for_hash({~hash[15:8], 8'(random32())}), 0, EXPECT_MISS));
+        void'(send_header(other_key, 0, others[0]));
+        void'(send_header(other_key, 0, others[1]));
+        wait_until_sent();
+        wait_cycles(20);
+        appended = post_exact(key);
+        start = cycle;
+        while (hdr_ready_seen && cycle - start < 60)
+          @(core_sampled);
+        if (hdr_ready_seen)
+          fail("hdr_ready did not fall for the bin claim of a post exact within 60 cycles");
+        wait_cycles(delay);
+        stall_hold = 0;
+        drain();
+
+        for (int i = 2; i < 6; i++)
+          void'(send_header(key, 0, rows[i]));
+        void'(send_header(key, 0, appended));
+        void'(send_header(key, 0, EXPECT_MISS));
+        for (int i = 2; i < 5; i++)
+          void'(send_header(other_key, 0, others[i]));
+        void'(send_header(other_key, 0, EXPECT_MISS));
+        void'(send_header(neighbour, 0, neighbour_handle));
+        void'(send_header(other_neighbour, 0, other_neighbour_handle));
+        drain();
+      end
+  endtask
+
   task automatic test_same_key();
     logic [67:0] key;
     start_up();
@@ -3313,6 +3386,8 @@ module tagmatch_tb;
       case_refill_race();
     if (case_wanted("twin_walk"))
       case_twin_walk();
+    if (case_wanted("tail_copy_released"))
+      case_tail_copy_released();
   endtask
 
   task automatic case_stream(logic [67:0] key);
