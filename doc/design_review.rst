@@ -444,4 +444,5 @@ testbench.
        post's tail read at level 3 or 4 that loses while the unit holds that
        tail takes the unit's copy in the next cycle. No ordering rule
        changes, since a post already takes that copy at its issue (rule 5).
-     - ``same_key/deep_list`` (deeplist-1)
+     - ``same_key/deep_list`` and ``same_key/tail_copy_released``
+       (deeplist-1)

@@ -1658,8 +1658,10 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        case ``short_list`` with a header every cycle on a short list, case
        ``deep_list`` with the same stream on a list at level 2, 3 or 4,
        and the busy-leaf unit's races: ``load_post_race``,
-       ``tail_taken_by_walk``, ``writeback_race``, ``refill_race`` and
-       ``twin_walk``
+       ``tail_taken_by_walk``, ``writeback_race``, ``refill_race``,
+       ``twin_walk`` and ``tail_copy_released``, in which the unit loads
+       another list at the edge after a post at level 3 or 4 lost its tail
+       read, and the post reads its tail from the bank
    * - ``workload``
      - the sustained workload below
 
