@@ -3289,17 +3289,16 @@ module tagmatch_tb;
 
   // The unit holds a list of the key at level 3 or 4, and a walk on a list of another bin
   // waits for room in match-out while a post of the key descends. Match-out is released as
-  // hdr_ready falls for the post's bin claim, and the walk's decision then makes the unit load
-  // the other list at the edge after the post's tail read lost its port. The post finds that
-  // the unit has let its tail go, and reads it from the bank. The removal of that decision
-  // writes the other list's tail, and that write takes the port of the tail read because
-  // rows of a list alternate between the banks: with six rows of the key and five of the
-  // other key both tails lie in one bank. The release follows the fall of hdr_ready by 0, 1
-  // or 2 cycles, and the load meets the lost read at 0 for level 3 and at 1 for level 4.
+  // hdr_ready falls for the post's bin claim, together with a third header on the other list
+  // whose tree reads hold both receive banks when the post asks for its tail. The walk's
+  // decision makes the unit load the other list at the edge after that lost read, and the
+  // post, finding its tail let go, reads it from the bank. The release follows the fall of
+  // hdr_ready by 0 cycles for level 3 and 1 cycle for level 4, and is also tried a cycle
+  // later.
   task automatic case_tail_copy_released();
     begin_case("tail_copy_released");
     for (int level = 3; level <= 4; level++)
-      for (int delay = 0; delay <= 2; delay++) begin
+      for (int delay = level - 3; delay <= level - 2; delay++) begin
         logic [15:0] hash;
         logic [15:0] other_hash;
         logic [67:0] key;
@@ -3345,13 +3344,14 @@ module tagmatch_tb;
           fail("hdr_ready did not fall for the bin claim of a post exact within 60 cycles");
         wait_cycles(delay);
         stall_hold = 0;
+        void'(send_header(other_key, 0, others[2]));
         drain();
 
         for (int i = 2; i < 6; i++)
           void'(send_header(key, 0, rows[i]));
         void'(send_header(key, 0, appended));
         void'(send_header(key, 0, EXPECT_MISS));
-        for (int i = 2; i < 5; i++)
+        for (int i = 3; i < 5; i++)
           void'(send_header(other_key, 0, others[i]));
         void'(send_header(other_key, 0, EXPECT_MISS));
         void'(send_header(neighbour, 0, neighbour_handle));
