@@ -183,22 +183,23 @@ rates-1, and ``same_key`` 7,626 posts with a least margin of 25.
     PASS  bench        15 of 15 items passed, 71 s
     figures: bench_matches_per_kcycle=581 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
 
-Case ``same_key/tail_copy_released`` (commit 84c1267) covers the branch in
+Case ``same_key/tail_copy_released`` (commit 7c89ce5) covers the branch in
 which a post at level 3 or 4 has lost its tail read while the unit held the
 tail, and the unit has let the tail go by the next cycle. The post then
 reads the tail from its bank (``PURPOSE_TAIL`` with ``tail_copy`` set and
 ``tail_from_leaf`` clear). In the case a walk on a list of another bin waits
-for room in match-out until ``hdr_ready`` falls for the post's bin claim.
-Its decision makes the unit load that list at the edge after the lost read,
-and its removal write takes the port of that read. The branch is taken once
-at level 3 and once at level 4, and both lists are then taken in posting
-order, the appended row last. The coverage stage, run with the case, no
-longer lists the branch (1,799 of 1,813 lines and 689 of 695 branches,
-against 1,798 and 688). In that cycle the unit's copy still equals the row
-in the bank, because the unit loads another list only while clean. Taking
-the copy anyway therefore changes no result, and the case does not catch
-it. A release read that lacks the bank and address of the lost read fails
-the case and no other run.
+for room in match-out until ``hdr_ready`` falls for the post's bin claim. A
+third header on that list is offered with the release, and its tree reads
+take the port of the post's tail read. The walk's decision makes the unit
+load that list at the next edge. The branch is taken once at level 3 and
+once at level 4, and both lists are then taken in posting order, the
+appended row last. The coverage stage, run with the case, no longer lists
+the branch (1,799 of 1,813 lines and 689 of 695 branches, against 1,798 and
+688). In that cycle the unit's copy still equals the row in the bank,
+because the unit loads another list only while clean. Taking the copy
+anyway therefore changes no result, and the case does not catch it. A
+release read that lacks the bank and address of the lost read fails the
+case and no other run.
 
 Timing
 ------
