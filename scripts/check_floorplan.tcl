@@ -126,12 +126,19 @@ if {[array size box] == 8} {
 # Keep-outs. Macros abut or leave 14 um between each other and to the west,
 # east and south core edges, or stand less than a row apart, where no row
 # fits. Rows above the columns run the full width, so the north edge has no
-# such limit.
+# such limit, and a macro stacked on another is judged by the one below.
 set gaps {}
 foreach inst $macros {
     set a [$inst getBBox]
-    foreach edge [list [expr {[$a xMin] - [$core xMin]}] [expr {[$core xMax] - [$a xMax]}] \
-                      [expr {[$a yMin] - [$core yMin]}]] {
+    set south [expr {[$a yMin] - [$core yMin]}]
+    foreach other $macros {
+        set b [$other getBBox]
+        if {$other ne $inst && [$b xMin] < [$a xMax] && [$a xMin] < [$b xMax]
+            && [$a yMin] - [$b yMax] >= 0 && [$a yMin] - [$b yMax] < $row_height * $dbu} {
+            set south 0
+        }
+    }
+    foreach edge [list [expr {[$a xMin] - [$core xMin]}] [expr {[$core xMax] - [$a xMax]}] $south] {
         if {$edge > 0 && $edge < 14 * $dbu} {
             lappend gaps "[$inst getName] [format %.2f [um $edge]] um from the core edge"
         }
