@@ -50,8 +50,9 @@ foreach clock [all_clocks] {
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
 
-    # a pin behind a macro column gets its buffer just past the column's halo
-    set halo [expr {round($::env(MACRO_ROWS_HALO_X) * [$block getDbUnitsPerMicron])}]
+    # a pin behind a macro column gets its buffer 1 um past the column, where
+    # the rows begin
+    set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
