@@ -77,12 +77,16 @@ report_global_routes "after the transition repair"
 
 # The transition round costs setup and does not look at it (38 ps in
 # route-13), so setup and hold are repaired once more. Their new routes
-# put a few pins back over the limit, and a last transition round mends
-# those.
+# can put a few pins back over the limit, and a last transition round mends
+# those. It runs only if a pin is over the limit itself, because with none
+# over, its margin alone cost 39 ps of setup in route-17 and 31 ps in
+# route-22.
 repair_timing -setup -repair_tns 100 -verbose
 repair_hold_with_scan_in $::env(HOLD_SLACK_MARGIN)
 route_again 4
 report_global_routes "after the setup and hold repair"
-repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
-route_again 5
-report_global_routes "after the last transition repair"
+if {[sta::max_slew_violation_count] > 0} {
+    repair_design -slew_margin $::slew_margin -cap_margin 10 -verbose
+    route_again 5
+    report_global_routes "after the last transition repair"
+}
