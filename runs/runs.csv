@@ -105,3 +105,8 @@ rates-1,2026-12-25,6be48cd,bench and commit window after merging post-rate-full 
 route-20,2026-12-25,dc32f91 with the flow of 06e762e,global route (make signoff on 14 threads; slow clock nets upsized or split at the tree stage; placement 5% longer than route-17's; stopped in the second repair round at -422.7 ps on a memory read-data net of 93.7 fF),-429.3,-25841,+7.0,0,n/a,n/a,n/a
 ci-15,2026-12-25,be0d47d,.ci/run on a clean clone with 4 threads beside a global-route trial on 12 (CI PASS in 29.9 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 deeplist-1,2026-12-25,0bd532c and f016c77,bench and commit window (RTL simulation; same_key/deep_list 115 and 103 -> 125 posts per 1000 cycles at levels 3 and 4 with 500 to 629 results at levels 2 to 4; short_list 750 and 125; workload 581 125 13 unchanged),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-21,2026-12-25,2e8ad69 with the flow of 6ab4178,global route (receive bank 1 at the east core edge; make route on 12 threads; -784.2 ps before the repair from detours across the western column; stopped in the setup and hold round),-93.1,-5787,+10.0,0,n/a,n/a,n/a
+route-22,2026-12-25,2e8ad69 with the flow of 0830921,global route (both outer macro columns at the core edges; make route on 6 threads; -177.3 ps before the repair; -13.5 ps after the setup and hold round and -44.1 ps after the last transition round; payload without supply; stopped before detailed routing),-44.1,-3115,+10.0,0,n/a,n/a,n/a
+route-23,2026-12-25,2e8ad69 with a west region of 14.04 um,clock tree (4 threads; -49.0 ps after the tree; stopped during the first global route),-49.0,-4368,n/a,n/a,n/a,n/a,n/a
+ci-16,2026-12-25,f5c40b3,.ci/run on a clean clone with 4 threads beside two flow runs (CI FAIL in 26.4 minutes: the flow's check_power_grid found the payload memory without supply),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-24,2026-12-25,769cad5 with the flow of 5084f9c,placement (every mend since release 1.0 on the floorplan of 7cddee8; 4 to 8 threads; unfinished),-42.3,-511,n/a,n/a,n/a,n/a,n/a

@@ -78,8 +78,8 @@ level 3 or 4. At commit 2e8ad69 it took 115 or 103 posts per 1,000 cycles,
 because each post lost its bin read and its tail read to the lookups of the
 stream. A post to the busy-leaf unit's list below level 1 now reads its bin
 row first, at levels 3 and 4 it takes a tail that the unit holds from the
-unit's copy, and every post is taken (deeplist-1). Release 1.0's RTL gives 174 to 474 results
-and 105 to 124 posts on the same case.
+unit's copy, and every post is taken (deeplist-1). Release 1.0's RTL gives
+174 to 474 results and 105 to 124 posts on the same case.
 
 The design review records the mends as rows V1 to V12. Row V11 arose where
 the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
@@ -104,13 +104,25 @@ This RTL is not laid out, and no layout since release 1.0 is signed off:
   85 ps. A net with a BUFx12f driver gets a BUFx16f, and a net still over
   gets a buffer for each half of its loads (flow/clock.tcl).
 - Route-20 laid out commit dc32f91 (route-18's RTL with the catch of
-  reset-3). No clock net was left over 85 ps at the tree, but the placement
-  came out 5% longer than route-17's, and a read-data net of receive bank 1,
-  whose only buffer the placement repair had put 75 um from the memory pin,
-  left setup 422.7 ps short through the repair on the global routes. The run
-  was stopped before detailed routing. A buffer at each memory output pin
-  did not help in a trial, since the cost lies in the global route of the
-  net itself (route-20).
+  reset-3). No clock net was left over 85 ps at the tree, but a read-data
+  net of receive bank 1, routed globally 290 um round the bank's column,
+  left setup 422.7 ps short through the repair on the global routes, and the
+  run was stopped (route-20).
+- The floorplan now leaves no logic behind a macro column, because only M6
+  crosses a macro east and west. Receive bank 1 stands at the east core edge
+  on the payload memory, and the western column at the west core edge, with
+  the former host region inside channel A (specification, Floorplan).
+  Route-21 moved receive bank 1 alone: its first repair on the global routes
+  ended at -38.4 ps against route-20's -429.3 ps, and the worst detours
+  moved to the 1,025 nets across the western column. Route-22 also moved
+  the western column: no net crosses it, and setup before the repair on the
+  global routes is -177.3 ps against -784.2 ps. Both were built on the RTL
+  of commit 2e8ad69 and stopped before detailed routing, and both stood the
+  payload on receive bank 1, where its grid met no M8 strap. The flow's own
+  supply check found that in CI, and commit 7cddee8 moved the payload to
+  the south-east corner. In route-22 the last transition round on the
+  global routes cost 30.6 ps of setup with no pin over the limit, and it now
+  runs only when one is (commit 5084f9c).
 
 The views in views/, the aged-slack table and the figures of the
 integration notes are still those of route-13, whose RTL is that of commit
@@ -165,14 +177,22 @@ record of each run.
 
 ## Open items
 
-- Layout of the RTL of this branch: not built. The last run, route-20 on
-  commit dc32f91, stopped on the global routes with setup 422.7 ps short on
-  a memory read-data net whose buffer lay 75 um from the pin. Whether the
-  clock nets handled at the tree stay under the transition limit as routed,
-  and whether the ECO stage's port skew swaps bring the port registers in,
-  has not been seen in a whole run. The kept markers (postrate-3), the
-  busy-leaf unit's tail decision (samekey-5) and their meeting (rates-1)
-  have been neither synthesized nor placed.
+- Layout of the RTL of this branch: not built. Route-24 took it through
+  placement on the floorplan of commit 7cddee8 with setup 42.3 ps short on
+  the spare row choice, and was not finished (route-24). The last layouts,
+  route-21 and route-22, were built on commit 2e8ad69 without the mend of
+  deeplist-1 and stopped before detailed routing. Whether the clock nets handled at the tree stay under the
+  transition limit as routed, whether the ECO stage's port skew swaps bring
+  the port registers in, and whether the host pins reach the logic across
+  the western column without a detailed-routing marker, has not been seen.
+- The stream of one key on a list below level 1 gives exactly 500 results
+  per 1,000 cycles with ten receives first, and a post at level 4 takes all
+  8 of its cycles, so both meet their goals with no margin (deeplist-1).
+- The post that finds its tail copy let go reads the row from its bank. The
+  case same_key/tail_copy_released takes that branch, but a post that takes
+  the copy anyway passes every run, because in that cycle the copy still
+  equals the bank row. The branch guards a case that the bench has not
+  shown to occur, and a mutant of its condition would survive (deeplist-1).
 - Latency of uncontended headers, 15 cycles against 11 (bench-1, signoff-10),
   and 13 cycles on the steady-state workload with the RTL of this branch
   (bench-4).
@@ -215,8 +235,6 @@ record of each run.
   through every net (route-12).
 - Routed hold inside the block is +8.7 ps at FF, so a NIC that times the
   block flat keeps little margin (integration notes, section Hold margin).
-- A narrower west region (place-15) cut the nets across the first macro
-  column to a third but ended worse at global routing, and was not kept.
 
 ## Building and testing
 
