@@ -34,8 +34,10 @@ Stages
        6.14 um from the south edge); the flow's checks pass
    * - clock tree
      - first stopped on the halo setting, which the tree stage does not
-       receive (fixed in a3355c8); in the second start the repair after
-       the tree stood at -64.8 ps on ``u_update.spare_row``
+       receive (fixed in a3355c8); in the second start no clock net was
+       over 85 ps on the placement estimate, and setup after the tree's
+       repair is -64.4 ps (TNS -2,883 ps) with 121,955 cells (route-22:
+       -32.5 ps)
 
 The spare row choice takes a node bank's read data through the marker
 bitmap select, and it is the path that the global-route stage gives a
