@@ -39,6 +39,11 @@ Stages
        repair is -64.4 ps (TNS -2,883 ps) with 121,955 cells (route-22:
        -32.5 ps)
 
+The first global route, on 8 threads, had dropped the wide rule of eight
+clock trunk nets after 45 minutes, one for each round of 30 extra
+iterations, and was still running when this record was written (route-21
+and route-22 dropped five).
+
 The spare row choice takes a node bank's read data through the marker
 bitmap select, and it is the path that the global-route stage gives a
 clock buffer of its own for about 35 ps of useful skew (route-17). The
