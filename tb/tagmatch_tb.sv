@@ -358,6 +358,9 @@ module tagmatch_tb;
   int stream_twin_every = 0;
   int stream_count = 0;
   bit key_posting = 0;
+  bit stream_two_keys = 0;
+  logic [67:0] stream_second_key = '0;
+  int stream_post_count = 0;
   int oldest_limit = 0;
   int oldest_index = -1;
   int oldest_since = 0;
@@ -681,10 +684,13 @@ module tagmatch_tb;
       return;
     end
     if (key_headers) begin
+      logic [67:0] key;
       stream_count++;
+      key = stream_twin_every > 0 && stream_count % stream_twin_every == 0 ? stream_twin : stream_one_key;
+      if (stream_two_keys && stream_count % 2 == 0)
+        key = stream_second_key;
       hdr_valid <= 1'b1;
-      hdr_data <= {28'(random32()), next_message(),
-                   stream_twin_every > 0 && stream_count % stream_twin_every == 0 ? stream_twin : stream_one_key};
+      hdr_data <= {28'(random32()), next_message(), key};
       header_presenting = 1;
       return;
     end
@@ -831,7 +837,8 @@ module tagmatch_tb;
   // workload posts
   function automatic void workload_post();
     if (key_posting) begin
-      void'(post_exact(stream_one_key));
+      stream_post_count++;
+      void'(post_exact(stream_two_keys && stream_post_count % 2 == 0 ? stream_second_key : stream_one_key));
       return;
     end
     if (workload_exact) begin
@@ -2899,11 +2906,20 @@ module tagmatch_tb;
     workload_posting = 1;
   endtask
 
+  // the same stream on two keys in turn, headers and posts alike
+  task automatic start_two_key_stream(logic [67:0] first, logic [67:0] second);
+    stream_two_keys = 1;
+    stream_second_key = second;
+    stream_post_count = 0;
+    start_key_stream(first, first, 0);
+  endtask
+
   task automatic stop_key_stream();
     key_headers = 0;
     key_posting = 0;
     workload_posting = 0;
     posts_due = 0;
+    stream_two_keys = 0;
   endtask
 
   function automatic logic [15:0] free_hash(logic [15:0] away_from);
@@ -3032,6 +3048,116 @@ module tagmatch_tb;
         drain();
         sweep();
       end
+  endtask
+
+  // level of a hash's leaf in the tree that posting the live exact receives would build
+  function automatic int built_level(logic [15:0] hash);
+    int level;
+    level = 1;
+    foreach (model.receives[i]) begin
+      logic [15:0] other;
+      int split;
+      if (model.receives[i].is_wildcard)
+        continue;
+      other = hash_of(model.receives[i].key);
+      if (other[15:8] != hash[15:8] || other == hash)
+        continue;
+      split = 1;
+      while (split < 4 && other[9 - 2 * split -: 2] == hash[9 - 2 * split -: 2])
+        split++;
+      if (split > level)
+        level = split;
+    end
+    return level;
+  endfunction
+
+  // Two keys in bins of their own, each with ten receives, and at levels 2 to 4 one
+  // receive beside each that is never matched and holds the key's list at that level.
+  // Headers of the two keys are offered in turn at every edge, and posts of them in turn
+  // at every eighth. Each level starts from reset, and the goals apply to the 4,800
+  // cycles after the first 200, in which 600 posts are offered.
+  task automatic case_two_lists();
+    string names[2] = '{"A", "B"};
+    begin_case("two_lists");
+    for (int level = 1; level <= 4; level++) begin
+      logic [15:0] hashes[2];
+      logic [67:0] keys[2];
+      int level_edges[2][5];
+      string spread;
+      int results;
+      int matched;
+      int posts;
+      int host_busy;
+      start_up();
+      hashes[0] = 16'(random32());
+      hashes[1] = free_hash(hashes[0]);
+      tm_reference::level_hash = hashes;
+      foreach (keys[k]) begin
+        keys[k] = key_for_hash(hashes[k]);
+        if (level > 1)
+          void'(post_exact(key_for_hash(hashes[k] ^ (16'h0001 << (8 - 2 * level)))));
+        for (int i = 0; i < 10; i++)
+          void'(post_exact(keys[k]));
+      end
+      drain();
+      foreach (keys[k])
+        if (built_level(hashes[k]) != level)
+          fail($sformatf("two lists at level %0d: the receives posted put the list of %s (hash %h) at level %0d",
+                         level, names[k], hashes[k], built_level(hashes[k])));
+
+      // traffic from an edge of a multiple of 8, so that every post due in the window is written in it
+      while (cycle % 8 != 0)
+        @(core_sampled);
+      start_two_key_stream(keys[0], keys[1]);
+      wait_cycles(200);
+      results = model.matched + model.missed;
+      matched = model.matched;
+      posts = model.exact_posts;
+      host_busy = 0;
+      foreach (level_edges[k, l])
+        level_edges[k][l] = 0;
+
+      // the window, with the leaf level of each key's path in the tables at every edge
+      repeat (4800) begin
+        @(core_sampled);
+        if (!host_cmd_ready_seen)
+          host_busy++;
+        if (tm_reference::levels_probed)
+          foreach (keys[k])
+            level_edges[k][tm_reference::level_seen[k]]++;
+      end
+      results = model.matched + model.missed - results;
+      matched = model.matched - matched;
+      posts = model.exact_posts - posts;
+      $display("two lists at level %0d: %0d header results (%0d matched) and %0d of 600 posts in 4800 cycles, %0.1f and %0.1f per 1000 cycles",
+               level, results, matched, posts, results / 4.8, posts / 4.8);
+      $display("two lists at level %0d: host_cmd_ready low at %0d edges, %0d posts owed by the host, %0d receives posted",
+               level, host_busy, posts_due + command_queue.size() + command_presenting, model.receives.size());
+      stop_key_stream();
+
+      // levels and goals
+      if (tm_reference::levels_probed) begin
+        foreach (keys[k]) begin
+          spread = "";
+          for (int l = 0; l <= 4; l++)
+            if (level_edges[k][l] > 0)
+              spread = {spread, $sformatf(" %0d:%0d", l, level_edges[k][l])};
+          $display("two lists at level %0d: tables put the list of %s (hash %h) at level:edges%s", level, names[k],
+                   hashes[k], spread);
+          if (level_edges[k][level] != 4800)
+            fail($sformatf("two lists at level %0d: the list of %s was at another level at %0d edges", level,
+                           names[k], 4800 - level_edges[k][level]));
+        end
+      end
+      if (results * 1000 < 500 * 4800)
+        fail($sformatf("two lists at level %0d: %0.1f header results per 1000 cycles, goal at least 500", level,
+                       results / 4.8));
+      if (posts * 1000 < 125 * 4800)
+        fail($sformatf("two lists at level %0d: %0.1f posts per 1000 cycles, goal at least 125", level,
+                       posts / 4.8));
+      drain();
+      sweep();
+    end
   endtask
 
   // A list of 96 receives of the key, with a header at every edge, one in twenty on a twin key
@@ -3388,6 +3514,11 @@ module tagmatch_tb;
       case_twin_walk();
     if (case_wanted("tail_copy_released"))
       case_tail_copy_released();
+
+    // Only by name, because the case fails on the current RTL, and the default run must
+    // pass on the netlists as well.
+    if (only_case == "two_lists")
+      case_two_lists();
   endtask
 
   task automatic case_stream(logic [67:0] key);

@@ -26,6 +26,11 @@ package tm_reference;
   logic [127:0] engine_data;
   bit engine_commit;
 
+  // leaf levels of two hashes in the tables, driven only where tests/two_lists binds its probe into tm_node_store
+  bit levels_probed = 0;
+  logic [15:0] level_hash[2];
+  int level_seen[2];
+
   localparam logic [3:0] KIND_POST_EXACT = 4'h1;
   localparam logic [3:0] KIND_POST_WILD = 4'h2;
   localparam logic [3:0] KIND_CONFIGURE = 4'h3;
