@@ -27,7 +27,7 @@ RECORD = $(STAMPS) record $(PROJECT_ROOT) $(WORK) "$(VERILOG_FILES)"
 .PHONY: synth floorplan place cts route final views signoff model picture \
 	ci ci-flow flow-checks check-floorplan early clean-flow scan-sim picture-route \
 	physical-checks views-settings views-check aged-slack readme-picture \
-	clock-subtrees
+	clock-subtrees two-lists
 
 synth:
 	$(PRUNE)
@@ -112,6 +112,7 @@ signoff:
 	signoff run signoff/tagmatch.toml -j $(NUM_CORES) -D work=$(WORK) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) physical-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
+	$(MAKE) two-lists || status=1; \
 	exit $$status
 
 model:
@@ -152,6 +153,10 @@ clock-subtrees:
 # scan shift through every chain of a database
 scan-sim:
 	tests/scan_shift/run.sh $(ODB) $(WORK)/scan_shift
+
+# two streams of one key in turn, with both lists at each tree level
+two-lists:
+	NUM_CORES=$(NUM_CORES) tests/two_lists/run.sh $(WORK)/two_lists
 
 # any stage of the flow by its own name, e.g. make orfs-do-cts WORK=...
 orfs-%:
