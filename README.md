@@ -277,8 +277,8 @@ the routed block, then `make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
 checks (`make physical-checks`, `make scan-sim`, `make two-lists`). A stage
-is redone only when the content of its inputs changes (flow/stamps.py). It ends with status
-1 while an own check fails.
+is redone only when the content of its inputs changes (flow/stamps.py). It
+ends with status 1 while an own check fails.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
 `views`, `model` (the Murphi models), `picture` (the placed DEF) and
