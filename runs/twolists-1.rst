@@ -147,9 +147,19 @@ nothing to compare for the lock in this clone)::
     PASS  bench        15 of 15 items passed, 69 s
     figures: bench_matches_per_kcycle=581 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
 
+The mutant stage, whose runs do not include the case, passes as well
+(``--only mutants -j 2``, 604 s)::
+
+    PASS  mutants      2 of 2 items passed, 604 s
+    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+The two survivors are in ``tm_busy_leaf``, line 446 (``read_granted``) and
+line 189 (``context_hash``).
+
 Not run
 -------
 
-Mutants, coverage and the gate-level runs were not run. The case is in no
+Coverage and the gate-level runs were not run. The case is in no
 sign-off run. A trace of the update engine and the decisions was not made,
 so the cause above rests on the RTL's conditions and on deeplist-1.
