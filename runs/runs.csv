@@ -109,6 +109,6 @@ route-21,2026-12-25,2e8ad69 with the flow of 6ab4178,global route (receive bank 
 route-22,2026-12-25,2e8ad69 with the flow of 0830921,global route (both outer macro columns at the core edges; make route on 6 threads; -177.3 ps before the repair; -13.5 ps after the setup and hold round and -44.1 ps after the last transition round; payload without supply; stopped before detailed routing),-44.1,-3115,+10.0,0,n/a,n/a,n/a
 route-23,2026-12-25,2e8ad69 with a west region of 14.04 um,clock tree (4 threads; -49.0 ps after the tree; stopped during the first global route),-49.0,-4368,n/a,n/a,n/a,n/a,n/a
 ci-16,2026-12-25,f5c40b3,.ci/run on a clean clone with 4 threads beside two flow runs (CI FAIL in 26.4 minutes: the flow's check_power_grid found the payload memory without supply),n/a,n/a,n/a,n/a,n/a,n/a,n/a
-route-24,2026-12-25,769cad5 with the flow of 5084f9c,placement (every mend since release 1.0 on the floorplan of 7cddee8; 4 to 8 threads; unfinished),-42.3,-511,n/a,n/a,n/a,n/a,n/a
+route-24,2026-12-25,769cad5 with the flow of 5084f9c,clock tree (every mend since release 1.0 on the floorplan of 7cddee8; 4 to 8 threads; -42.3 ps after placement; stopped during the first global route),-64.4,-2883,n/a,n/a,n/a,n/a,n/a
 ci-17,2026-12-25,a3cc19a,.ci/run on a clean clone with 4 threads beside two flow runs (CI PASS in 34.0 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 twolists-1,2026-12-26,6c7757a and 14a6891,bench (RTL simulation; same_key/two_lists at levels 1 to 4 gives 647.1 117.7 126.7 117.5 results and 125.0 118.8 125.0 119.0 posts per 1000 cycles and fails at levels 2 to 4; sign-off bench PASS 581 125 13),n/a,n/a,n/a,n/a,n/a,n/a,n/a
