@@ -1789,17 +1789,20 @@ with 500, and 125 posts in every pass (deeplist-1).
 The case ``same_key/two_lists`` runs the stream on two keys at once. Their
 hashes differ in ``h[15:8]``, so each key has a bin of its own. Headers of the
 two keys are offered in turn at every edge, and posts of them in turn at
-every eighth. Each of its four passes starts from a reset and posts ten
-receives of each key. At levels 2, 3 and 4 each key first gets one receive of
-a key whose hash differs from it in ``h[4]``, ``h[2]`` or ``h[0]``, which is
-never matched and holds the list at that level. The case counts the 4,800
+every eighth. Each of its eight passes starts from a reset. At levels 2, 3
+and 4 each key first gets one receive of a key whose hash differs from it in
+``h[4]``, ``h[2]`` or ``h[0]``, which is never matched and holds the list at
+that level. The first four passes then post ten receives of each key, and
+the other four start the stream on empty lists. The case counts the 4,800
 cycles after the first 200, in which 600 posts are offered. It fails on
-fewer than 500 results or 125 posts per 1,000 cycles at any level, and when
-a list is not at the level of its pass. The level is taken from the posted
+fewer than 500 results or 125 posts per 1,000 cycles in any pass, and when a
+list is not at the level of its pass. A list that starts empty is checked
+at the start only, because it is taken back to the bin row each time it
+empties and split again by the next post. The level is taken from the posted
 hashes and, in the build of ``tests/two_lists/run.sh``, at every edge of the
 window from copies of the bin table and node banks that a probe bound into
 the node store keeps from their writes. The case misses the goal at levels 2
-to 4 (twolists-1), so no sign-off run names it, and ``make two-lists`` runs
+to 4 (twolists-1, twolists-2), so no sign-off run names it, and ``make two-lists`` runs
 it among the own checks of ``make signoff``.
 
 In ``same_key/twin_walk`` one header in twenty carries a key of the same hash

@@ -3071,15 +3071,18 @@ module tagmatch_tb;
     return level;
   endfunction
 
-  // Two keys in bins of their own, each with ten receives, and at levels 2 to 4 one
-  // receive beside each that is never matched and holds the key's list at that level.
+  // Two keys in bins of their own, each with ten receives or none, and at levels 2 to 4
+  // one receive beside each that is never matched and holds the key's list at that level.
   // Headers of the two keys are offered in turn at every edge, and posts of them in turn
-  // at every eighth. Each level starts from reset, and the goals apply to the 4,800
+  // at every eighth. Each pass starts from reset, and the goals apply to the 4,800
   // cycles after the first 200, in which 600 posts are offered.
   task automatic case_two_lists();
     string names[2] = '{"A", "B"};
     begin_case("two_lists");
-    for (int level = 1; level <= 4; level++) begin
+    for (int pass = 0; pass < 8; pass++) begin
+      int level = pass % 4 + 1;
+      int first = pass < 4 ? 10 : 0;
+      string label;
       logic [15:0] hashes[2];
       logic [67:0] keys[2];
       int level_edges[2][5];
@@ -3088,6 +3091,9 @@ module tagmatch_tb;
       int matched;
       int posts;
       int host_busy;
+      label = $sformatf("level %0d", level);
+      if (first == 0)
+        label = {label, " from empty lists"};
       start_up();
       hashes[0] = 16'(random32());
       hashes[1] = free_hash(hashes[0]);
@@ -3096,14 +3102,14 @@ module tagmatch_tb;
         keys[k] = key_for_hash(hashes[k]);
         if (level > 1)
           void'(post_exact(key_for_hash(hashes[k] ^ (16'h0001 << (8 - 2 * level)))));
-        for (int i = 0; i < 10; i++)
+        for (int i = 0; i < first; i++)
           void'(post_exact(keys[k]));
       end
       drain();
       foreach (keys[k])
         if (built_level(hashes[k]) != level)
-          fail($sformatf("two lists at level %0d: the receives posted put the list of %s (hash %h) at level %0d",
-                         level, names[k], hashes[k], built_level(hashes[k])));
+          fail($sformatf("two lists at %s: the receives posted put the list of %s (hash %h) at level %0d",
+                         label, names[k], hashes[k], built_level(hashes[k])));
 
       // traffic from an edge of a multiple of 8, so that every post due in the window is written in it
       while (cycle % 8 != 0)
@@ -3129,10 +3135,10 @@ module tagmatch_tb;
       results = model.matched + model.missed - results;
       matched = model.matched - matched;
       posts = model.exact_posts - posts;
-      $display("two lists at level %0d: %0d header results (%0d matched) and %0d of 600 posts in 4800 cycles, %0.1f and %0.1f per 1000 cycles",
-               level, results, matched, posts, results / 4.8, posts / 4.8);
-      $display("two lists at level %0d: host_cmd_ready low at %0d edges, %0d posts owed by the host, %0d receives posted",
-               level, host_busy, posts_due + command_queue.size() + command_presenting, model.receives.size());
+      $display("two lists at %s: %0d header results (%0d matched) and %0d of 600 posts in 4800 cycles, %0.1f and %0.1f per 1000 cycles",
+               label, results, matched, posts, results / 4.8, posts / 4.8);
+      $display("two lists at %s: host_cmd_ready low at %0d edges, %0d posts owed by the host, %0d receives posted",
+               label, host_busy, posts_due + command_queue.size() + command_presenting, model.receives.size());
       stop_key_stream();
 
       // levels and goals
@@ -3142,18 +3148,19 @@ module tagmatch_tb;
           for (int l = 0; l <= 4; l++)
             if (level_edges[k][l] > 0)
               spread = {spread, $sformatf(" %0d:%0d", l, level_edges[k][l])};
-          $display("two lists at level %0d: tables put the list of %s (hash %h) at level:edges%s", level, names[k],
+          $display("two lists at %s: tables put the list of %s (hash %h) at level:edges%s", label, names[k],
                    hashes[k], spread);
-          if (level_edges[k][level] != 4800)
-            fail($sformatf("two lists at level %0d: the list of %s was at another level at %0d edges", level,
+          // Lists that start empty collapse and split again with each removal and post.
+          if (first > 0 && level_edges[k][level] != 4800)
+            fail($sformatf("two lists at %s: the list of %s was at another level at %0d edges", label,
                            names[k], 4800 - level_edges[k][level]));
         end
       end
       if (results * 1000 < 500 * 4800)
-        fail($sformatf("two lists at level %0d: %0.1f header results per 1000 cycles, goal at least 500", level,
+        fail($sformatf("two lists at %s: %0.1f header results per 1000 cycles, goal at least 500", label,
                        results / 4.8));
       if (posts * 1000 < 125 * 4800)
-        fail($sformatf("two lists at level %0d: %0.1f posts per 1000 cycles, goal at least 125", level,
+        fail($sformatf("two lists at %s: %0.1f posts per 1000 cycles, goal at least 125", label,
                        posts / 4.8));
       drain();
       sweep();

@@ -161,7 +161,7 @@ configuration.
 | results and posts on a mixed stream of one key (same_key/stream) | at least 500 and 125 | 123 results (samekey-3) | 123 results |
 | results and posts on a short list of one key (same_key/short_list) | at least 500 and 125 | 210 and 125 | 750 and 125 (rates-1) |
 | results and posts on a list of one key at level 2, 3 or 4 (same_key/deep_list) | at least 500 and 125 | 174 to 474 and 105 to 124 at levels 3 and 4 (deeplist-1) | 500 to 629 and 125 (deeplist-1) |
-| results and posts on two streams of one key in turn, both lists at level 1 to 4 (same_key/two_lists) | at least 500 and 125 | not run | 647.1 and 125.0 at level 1, 117.5 to 126.7 and 118.8 to 125.0 at levels 2 to 4 (twolists-1) |
+| results and posts on two streams of one key in turn, both lists at level 1 to 4 (same_key/two_lists) | at least 500 and 125 | not run | 647.1 and 125.0 at level 1, 117.5 to 126.7 and 118.8 to 125.0 at levels 2 to 4 with ten receives first (twolists-1), 273.1 to 337.9 and 86.0 to 92.7 from empty lists (twolists-2) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 4 (rates-1) |
 | posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 4 (rates-1) |
 | line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
@@ -220,11 +220,18 @@ record of each run.
   level 3 they give 126.7 results per 1,000 cycles, every one a match, and
   at levels 2 and 4 about 117.6 results with 570 and 571 of 600 posts
   taken, so the host's backlog grows for as long as the streams run. At
-  level 1 they give 647.1 results and every post. The busy-leaf unit holds
+  level 1 they give 647.1 results and every post. Started on empty lists
+  they give 273.1 to 337.9 results and 86.0 to 92.7 posts below level 1,
+  because each list is taken back to the bin row whenever it empties and
+  split again by the next post (twolists-2). The busy-leaf unit holds
   one list, and the post rules of deeplist-1 serve only a post with the key
   of the unit's tail, so the headers and posts of the other list are served
-  from the banks. The case runs only when named, by `make two-lists` among
-  the own checks of `make signoff`, and not in CI.
+  from the banks. A trial of read rules for posts to any list below level 1
+  (branch `two-lists-mend`, not in this RTL) took every post, but the
+  results stayed at the post rate, since the lists cannot drain without a
+  change of the tree structure below level 1 (twolists-2). The case runs
+  only when named, by `make two-lists` among the own checks of
+  `make signoff`, and not in CI.
 - Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
   the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
   whole tree sits late, with the gated lookup contexts holding the latest
