@@ -112,4 +112,4 @@ ci-16,2026-12-25,f5c40b3,.ci/run on a clean clone with 4 threads beside two flow
 route-24,2026-12-25,769cad5 with the flow of 5084f9c,clock tree (every mend since release 1.0 on the floorplan of 7cddee8; 4 to 8 threads; -42.3 ps after placement; stopped during the first global route),-64.4,-2883,n/a,n/a,n/a,n/a,n/a
 ci-17,2026-12-25,a3cc19a,.ci/run on a clean clone with 4 threads beside two flow runs (CI PASS in 34.0 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 twolists-1,2026-12-26,6c7757a and 14a6891,bench (RTL simulation; same_key/two_lists at levels 1 to 4 gives 647.1 117.7 126.7 117.5 results and 125.0 118.8 125.0 119.0 posts per 1000 cycles and fails at levels 2 to 4; sign-off bench PASS 581 125 13),n/a,n/a,n/a,n/a,n/a,n/a,n/a
-twolists-2,2026-12-26,uncommitted testbench on 163a008 and branch two-lists-mend,bench (RTL simulation; same_key/two_lists from empty lists gives 732.5 337.9 318.5 273.1 results and 125.0 92.7 87.3 86.0 posts at levels 1 to 4; the trial of post rules takes every post with ten receives first and leaves results at 124.8 to 125.8 below level 1),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+twolists-2,2026-12-26,9adbb0f and branch two-lists-mend,bench (RTL simulation; same_key/two_lists from empty lists gives 732.5 337.9 318.5 273.1 results and 125.0 92.7 87.3 86.0 posts at levels 1 to 4; the trial of post rules takes every post with ten receives first and leaves results at 124.8 to 125.8 below level 1),n/a,n/a,n/a,n/a,n/a,n/a,n/a
