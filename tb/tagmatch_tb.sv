@@ -1667,8 +1667,13 @@ module tagmatch_tb;
   // bank 3, beside the level-2 node that bank 0 cannot hold.
   task automatic case_node_refill();
     begin_case("node_refill");
+    pair_fill();
+  endtask
+
+  // two receives in every bin that differ in h[0] only, three pool nodes for each pair
+  task automatic pair_fill();
     if (model.receives.size() != 0)
-      fail($sformatf("node refill starts with %0d receives posted", model.receives.size()));
+      fail($sformatf("pair fill starts with %0d receives posted", model.receives.size()));
     for (int bin = 0; bin < 256; bin++) begin
       logic [15:0] hash;
       hash = {bin[7:0], 2'b00, 4'(random32()), 2'b00};
