@@ -2263,6 +2263,36 @@ module tagmatch_tb;
     end
   endtask
 
+  // Two keys of one level-1 slot differ in h[0], and one of them is posted while a header
+  // takes the other, the only receive of the slot. Where the post has read that tail and
+  // planned a split of three nodes, the removal leaves the tail as an empty marker and the
+  // post reuses it. The pair fill that follows needs every node of banks 1 and 2, so a
+  // node held by such a post makes its last pairs share a bank-3 row and lose receives.
+  localparam int NODE_LEAK_PASSES = 32;
+
+  task automatic case_node_leak();
+    logic [15:0] hash;
+    logic [67:0] keys[2];
+    int handles[2];
+    begin_case("node_leak");
+    hash = 16'(random32());
+    keys[0] = key_for_hash(hash);
+    keys[1] = key_for_hash(hash ^ 16'h0001);
+    handles[0] = post_exact(keys[0]);
+    drain();
+    for (int pass = 0; pass < NODE_LEAK_PASSES; pass++) begin
+      int lone;
+      lone = pass % 2;
+      handles[1 - lone] = post_exact(keys[1 - lone]);
+      wait_until_sent();
+      wait_cycles(pass / 2 % 4);
+      void'(send_header(keys[lone], 0, handles[lone]));
+      drain();
+    end
+    sweep();
+    pair_fill();
+  endtask
+
   task automatic test_full();
     start_up();
     if (case_wanted("full_list_race"))
@@ -2281,6 +2311,11 @@ module tagmatch_tb;
       case_posts_near_full();
     if (case_wanted("kept_tail_marker"))
       case_kept_tail_marker();
+
+    // Only by name, because the case fails on the current RTL, and the default run must
+    // pass on the netlists as well.
+    if (only_case == "node_leak")
+      case_node_leak();
   endtask
 
   // backpressure
