@@ -20,7 +20,7 @@ pair fill of ``directed/node_refill``, which needs 768 nodes and every row of
 banks 1 and 2 (Node capacity in the specification).
 
 On the RTL of commit 80bdbdf, unchanged on this branch, the case fails in
-the sweep after the pair fill (testbench of commit 915d4db)::
+the sweep after the pair fill (testbench of commit 3b2de58)::
 
     ERROR full/node_leak cycle 5801 (6450.156 ns): header 516 (message e7d148c4, key 77c0bdc0fd34ac79d, accepted at cycle 5786): expected handle 525d0c (command 516 entered at cycle 4131, surely visible from 4344), seen miss message e7d148c4 [073e8a4620000001]
     ERROR full/node_leak cycle 5803 (6452.380 ns): header 518 (message 24403c26, key 58faac6bd86cc987a, accepted at cycle 5792): expected handle 45c892 (command 518 entered at cycle 4140, surely visible from 4344), seen miss message 24403c26 [012201e130000001]
