@@ -89,10 +89,9 @@ row of bank 3, one row, since the choice expects the nodes of one post never
 to share a bank. The last 16 pairs are split into a single row written three
 times, and headers on them miss receives that the model holds as posted.
 
-The RTL of release 1.0 (commit 0e4a6ec) has no marker reuse, since its
-posts never keep an empty marker, and passes the case with seeds 1, 2, 3
-and 7 (the testbench of this record on that RTL). The fault came in with
-the kept markers of postrate-1.
+The update engine of release 1.0 (commit 0e4a6ec) has no marker reuse, and
+that RTL passes the case with seeds 1, 2, 3 and 7 (the testbench of this
+record). The fault came in with the kept markers of postrate-1.
 
 Either one-line mend makes the case pass. Neither is in this RTL. The case
 is left out of the default run of ``full`` and runs only by name, because
