@@ -446,3 +446,25 @@ testbench.
        changes, since a post already takes that copy at its issue (rule 5).
      - ``same_key/deep_list`` and ``same_key/tail_copy_released``
        (deeplist-1)
+   * - V13
+     - A post exact to a level-1 leaf of another hash plans a split, and a
+       header then takes the leaf's only receive before the post's write
+       group. The post reuses the marker (V10) and writes no tree row, but
+       its commit marks the planned nodes used. Each time up to three nodes
+       are lost until a core reset, and once banks 1 and 2 run short a
+       post's nodes share one row of bank 3 and headers miss posted
+       receives.
+     - high
+     - Open, not mended in this RTL. Gating ``node_clear`` with the split
+       case, or clearing ``new_node_needed`` when the marker is reused,
+       makes the case pass on a copy of the RTL (nodeleak-1).
+     - ``full/node_leak``, which runs only by name and fails
+   * - V14
+     - Two streams of one key in turn, with both lists below level 1, give
+       117.5 to 126.7 results per 1,000 cycles and at levels 2 and 4 take
+       only 570 of 600 posts. Started on empty lists they give 273.1 to
+       337.9 results and 86.0 to 92.7 posts (U15).
+     - medium
+     - Open. A trial of read rules for posts to any list below level 1 took
+       every post and left the results at the post rate (twolists-2).
+     - ``same_key/two_lists``, which runs only by name and fails

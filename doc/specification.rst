@@ -1621,7 +1621,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        workload's traffic on a near-full table, case ``posts_near_full``
        with posts exact on a table kept near full, and case
        ``kept_tail_marker``, in which the busy-leaf unit's tail is taken on a
-       near-full table
+       near-full table. Case ``node_leak`` runs only when it is named
+       (``+case=node_leak``)
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``
@@ -1743,6 +1744,14 @@ resolved hashes differ only in ``h[1:0]``. That shape needs 256 nodes at each
 of levels 2 to 4, so banks 1 and 2 are full and one level-2 node is in bank 3
 (see Node capacity). Every freed node must therefore be back in its bank, and
 all 512 receives must then be matched in posting order.
+
+The case ``full/node_leak`` posts, 32 times, a key that shares a level-1
+slot with a posted receive and differs from it only in ``h[0]``, and queues
+a header that takes that receive 0 to 3 cycles after the post is taken. A
+post that has planned its split and then reuses the emptied tail as a marker
+must leave every planned node free. The case then sweeps the table and runs
+the pair fill of ``node_refill``, which needs every node of banks 1 and 2.
+It fails on the current RTL (nodeleak-1), so no sign-off run names it.
 
 In ``directed/older_wildcard`` six keys each get a wildcard and an exact
 receive whose posting sequences agree above one 4-bit group of the age

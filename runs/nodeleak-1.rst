@@ -91,7 +91,7 @@ times, and headers on them miss receives that the model holds as posted.
 
 The update engine of release 1.0 (commit 0e4a6ec) has no marker reuse, and
 that RTL passes the case with seeds 1, 2, 3 and 7 (the testbench of this
-record). The fault came in with the kept markers of postrate-1.
+record). The fault came in with the marker reuse of samekey-5 (commit ee908c7).
 
 Either one-line mend makes the case pass. Neither is in this RTL. The case
 is left out of the default run of ``full`` and runs only by name, because

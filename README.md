@@ -178,6 +178,17 @@ record of each run.
 
 ## Open items
 
+- Node leak (serious, data loss). A post exact that plans a split of a
+  level-1 leaf of another hash and then reuses the leaf's tail, emptied by
+  a header before the post's write group, as a marker writes no tree row
+  but marks its planned nodes used. Up to three nodes are lost each time
+  until a core reset. Once banks 1 and 2 run short, the nodes of one post
+  share a row of bank 3, and headers miss receives that are posted
+  (full/node_leak, nodeleak-1). The fault came in with the marker reuse of
+  samekey-5, so the RTL of release 1.0 does not have it. Gating the node
+  clear with the split case mends it on a copy of the RTL, and the mend is
+  not in this RTL. The case runs only when named, by `make node-leak` among
+  the own checks of `make signoff`, and not in CI.
 - Layout of the RTL of this branch: not built. Route-24 took it through
   placement on the floorplan of commit 7cddee8 with setup 42.3 ps short on
   the spare row choice, and was not finished (route-24). The last layouts,
@@ -283,8 +294,8 @@ early port registers' clocks and repairs setup by threshold-voltage swaps on
 the routed block, then `make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
-checks (`make physical-checks`, `make scan-sim`, `make two-lists`). A stage
-is redone only when the content of its inputs changes (flow/stamps.py). It
+checks (`make physical-checks`, `make scan-sim`, `make two-lists`,
+`make node-leak`). A stage is redone only when the content of its inputs changes (flow/stamps.py). It
 ends with status 1 while an own check fails.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
@@ -313,4 +324,4 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
-| tests/ | four-state reset simulation, reset cone check, commit window runs, the two-list stream run with its level probe, scan shift simulation, view checks and their test cases |
+| tests/ | four-state reset simulation, reset cone check, commit window runs, the two-list stream run with its level probe, the node leak run, scan shift simulation, view checks and their test cases |
