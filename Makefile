@@ -27,7 +27,7 @@ RECORD = $(STAMPS) record $(PROJECT_ROOT) $(WORK) "$(VERILOG_FILES)"
 .PHONY: synth floorplan place cts route final views signoff model picture \
 	ci ci-flow flow-checks check-floorplan early clean-flow scan-sim picture-route \
 	physical-checks views-settings views-check aged-slack readme-picture \
-	clock-subtrees two-lists node-leak
+	clock-subtrees two-lists
 
 synth:
 	$(PRUNE)
@@ -113,7 +113,6 @@ signoff:
 	$(MAKE) physical-checks || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	$(MAKE) two-lists || status=1; \
-	$(MAKE) node-leak || status=1; \
 	exit $$status
 
 model:
@@ -158,10 +157,6 @@ scan-sim:
 # two streams of one key in turn, with both lists at each tree level
 two-lists:
 	NUM_CORES=$(NUM_CORES) tests/two_lists/run.sh $(WORK)/two_lists
-
-# a post that plans a split and reuses an emptied tail, then a full pair fill
-node-leak:
-	NUM_CORES=$(NUM_CORES) tests/node_leak/run.sh $(WORK)/node_leak
 
 # any stage of the flow by its own name, e.g. make orfs-do-cts WORK=...
 orfs-%:

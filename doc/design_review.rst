@@ -455,10 +455,9 @@ testbench.
        post's nodes share one row of bank 3 and headers miss posted
        receives.
      - high
-     - Open, not mended in this RTL. Gating ``node_clear`` with the split
-       case, or clearing ``new_node_needed`` when the marker is reused,
-       makes the case pass on a copy of the RTL (nodeleak-1).
-     - ``full/node_leak``, which runs only by name and fails
+     - The reuse of the marker clears ``new_node_needed``, so the commit
+       marks no node used.
+     - ``full/node_leak`` (nodeleak-1)
    * - V14
      - Two streams of one key in turn, with both lists below level 1, give
        117.5 to 126.7 results per 1,000 cycles and at levels 2 and 4 take

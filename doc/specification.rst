@@ -1621,8 +1621,8 @@ Each run is selected with ``+test=NAME``. A case inside a run is named
        workload's traffic on a near-full table, case ``posts_near_full``
        with posts exact on a table kept near full, and case
        ``kept_tail_marker``, in which the busy-leaf unit's tail is taken on a
-       near-full table. Case ``node_leak`` runs only when it is named
-       (``+case=node_leak``)
+       near-full table, and case ``node_leak``, in which a post that has
+       planned a split reuses the tail that a header empties
    * - ``backpressure``
      - ``match_ready`` held low for random stretches
    * - ``sequence``
@@ -1751,7 +1751,8 @@ a header that takes that receive 0 to 3 cycles after the post is taken. A
 post that has planned its split and then reuses the emptied tail as a marker
 must leave every planned node free. The case then sweeps the table and runs
 the pair fill of ``node_refill``, which needs every node of banks 1 and 2.
-It fails on the current RTL (nodeleak-1), so no sign-off run names it.
+A post that held nodes makes the last pairs share a row of bank 3, and
+their headers miss receives that are posted (nodeleak-1).
 
 In ``directed/older_wildcard`` six keys each get a wildcard and an exact
 receive whose posting sequences agree above one 4-bit group of the age

@@ -1762,10 +1762,12 @@ module tm_update
             job_hit_tree <= 1'b0;
             job_hit_tail <= 1'b0;
             tail_marked <= 1'b0;
+            // a split planned before the tail emptied takes no node
             if (marker_reuse) begin
               leaf_case <= LEAF_MARKER;
               new_row <= tail;
               new_row_found <= 1'b1;
+              new_node_needed <= '0;
             end
             else if (tail_reread) begin
               purpose <= PURPOSE_TAIL;

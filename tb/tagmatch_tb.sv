@@ -2311,10 +2311,7 @@ module tagmatch_tb;
       case_posts_near_full();
     if (case_wanted("kept_tail_marker"))
       case_kept_tail_marker();
-
-    // Only by name, because the case fails on the current RTL, and the default run must
-    // pass on the netlists as well.
-    if (only_case == "node_leak")
+    if (case_wanted("node_leak"))
       case_node_leak();
   endtask
 

@@ -49,7 +49,7 @@ It left 132 pins over the transition limit and is superseded.
 
 The RTL, testbench and documents on this branch mend seven faults of release
 1.0 that were found at the ports with legal input (bench-4, postrate-2), and
-one that the mend of the host reset brought in:
+two that mends brought in:
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -72,6 +72,12 @@ one that the mend of the host reset brought in:
   `host_clk` edges never reached the host side, and no command ran again. A
   reset synchronizer on `host_clk` now catches `core_rst_n`, and a core reset
   needs only two edges of its own clock (reset-3).
+- After the mend of the short list, a post that planned a split of a
+  level-1 leaf and then reused the leaf's tail, emptied by a header, as a
+  marker still marked its planned nodes used. Up to three nodes were lost
+  each time until a core reset, and once banks 1 and 2 ran short, headers
+  missed receives that were posted. The reuse now clears the planned node
+  count (nodeleak-1).
 
 The RTL also mends the post rate of a stream of one key whose list lies at
 level 3 or 4. At commit 2e8ad69 it took 115 or 103 posts per 1,000 cycles,
@@ -81,7 +87,7 @@ row first, at levels 3 and 4 it takes a tail that the unit holds from the
 unit's copy, and every post is taken (deeplist-1). Release 1.0's RTL gives
 174 to 474 results and 105 to 124 posts on the same case.
 
-The design review records the mends as rows V1 to V12. Row V11 arose where
+The design review records the mends as rows V1 to V13. Row V11 arose where
 the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
 (rates-1). The interface description, the specification and the port
 behaviour in the integration notes describe this RTL.
@@ -178,17 +184,6 @@ record of each run.
 
 ## Open items
 
-- Node leak (serious, data loss). A post exact that plans a split of a
-  level-1 leaf of another hash and then reuses the leaf's tail, emptied by
-  a header before the post's write group, as a marker writes no tree row
-  but marks its planned nodes used. Up to three nodes are lost each time
-  until a core reset. Once banks 1 and 2 run short, the nodes of one post
-  share a row of bank 3, and headers miss receives that are posted
-  (full/node_leak, nodeleak-1). The fault came in with the marker reuse of
-  samekey-5, so the RTL of release 1.0 does not have it. Gating the node
-  clear with the split case mends it on a copy of the RTL, and the mend is
-  not in this RTL. The case runs only when named, by `make node-leak` among
-  the own checks of `make signoff`, and not in CI.
 - Layout of the RTL of this branch: not built. Route-24 took it through
   placement on the floorplan of commit 7cddee8 with setup 42.3 ps short on
   the spare row choice, and was not finished (route-24). The last layouts,
@@ -294,8 +289,8 @@ early port registers' clocks and repairs setup by threshold-voltage swaps on
 the routed block, then `make final`), writes and reads back the hand-off views
 (`make views`, `make views-check`), writes the aged-slack table
 (`make aged-slack`), runs the whole `signoff run` and the project's own
-checks (`make physical-checks`, `make scan-sim`, `make two-lists`,
-`make node-leak`). A stage is redone only when the content of its inputs changes (flow/stamps.py). It
+checks (`make physical-checks`, `make scan-sim`, `make two-lists`). A
+stage is redone only when the content of its inputs changes (flow/stamps.py). It
 ends with status 1 while an own check fails.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`,
@@ -324,4 +319,4 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
-| tests/ | four-state reset simulation, reset cone check, commit window runs, the two-list stream run with its level probe, the node leak run, scan shift simulation, view checks and their test cases |
+| tests/ | four-state reset simulation, reset cone check, commit window runs, the two-list stream run with its level probe, scan shift simulation, view checks and their test cases |
