@@ -19,7 +19,7 @@ host port takes the post. The table is then swept empty and filled with the
 pair fill of ``directed/node_refill``, which needs 768 nodes and every row of
 banks 1 and 2 (Node capacity in the specification).
 
-On the RTL of commit 80bdbdf, unchanged on this branch, the case fails in
+On the RTL of commit 80bdbdf the case fails in
 the sweep after the pair fill (testbench of commit 3b2de58)::
 
     ERROR full/node_leak cycle 5801 (6450.156 ns): header 516 (message e7d148c4, key 77c0bdc0fd34ac79d, accepted at cycle 5786): expected handle 525d0c (command 516 entered at cycle 4131, surely visible from 4344), seen miss message e7d148c4 [073e8a4620000001]
@@ -93,9 +93,22 @@ The update engine of release 1.0 (commit 0e4a6ec) has no marker reuse, and
 that RTL passes the case with seeds 1, 2, 3 and 7 (the testbench of this
 record). The fault came in with the marker reuse of samekey-5 (commit ee908c7).
 
-Either one-line mend makes the case pass. Neither is in this RTL. The case
-is left out of the default run of ``full`` and runs only by name, because
-the sign-off bench, gate-level and mutant runs take the default runs.
+Either one-line mend makes the case pass. Commit 00012a6 takes the second:
+the reread branch of the reserve state clears ``new_node_needed`` when it
+takes ``marker_reuse``, so the commit marks no node used. The case then
+passes with seeds 1, 2 and 3, and it joins the default run of ``full``.
+
+The function part of sign-off on commit 00012a6 (``signoff run
+signoff/tagmatch.toml --only lock,design,bench,mutants,coverage -j 6``)::
+
+    PASS  bench        15 of 15 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 71 s
+    PASS  mutants      2 of 2 items passed, 304 s
+    figures: bench_matches_per_kcycle=581 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
+
+Coverage is 99.2% of lines and 99.1% of branches, and 28 of 30 mutants are
+caught over all modules and 20 of 20 over the control logic. The two
+survivors are those of rates-1, in ``tm_busy_leaf``.
 
 Checks
 ------
@@ -117,9 +130,9 @@ apart.
 Not run
 -------
 
-Mutants, coverage and the gate-level runs were not run. The node counts
-come from a probe that no committed script binds, so only the bench verdict
-can be reproduced from this branch. Only a level-1 leaf gives the sequence,
+The gate-level runs were not run, since no netlist of commit 00012a6
+was built in this record. The node counts come from a probe that no
+committed script binds, so only the bench verdict can be reproduced. Only a level-1 leaf gives the sequence,
 because a removal below level 1 collapses the path and the post reads its
 tree rows again. A marker made by a decision from the busy-leaf unit's tail
 was not tried.

@@ -114,3 +114,5 @@ ci-17,2026-12-25,a3cc19a,.ci/run on a clean clone with 4 threads beside two flow
 twolists-1,2026-12-26,6c7757a and 14a6891,bench (RTL simulation; same_key/two_lists at levels 1 to 4 gives 647.1 117.7 126.7 117.5 results and 125.0 118.8 125.0 119.0 posts per 1000 cycles and fails at levels 2 to 4; sign-off bench PASS 581 125 13),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 twolists-2,2026-12-26,9adbb0f and branch two-lists-mend,bench (RTL simulation; same_key/two_lists from empty lists gives 732.5 337.9 318.5 273.1 results and 125.0 92.7 87.3 86.0 posts at levels 1 to 4; the trial of post rules takes every post with ten receives first and leaves results at 124.8 to 125.8 below level 1),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 nodeleak-1,2026-12-26,3b2de58,bench (RTL simulation; full/node_leak holds 48 nodes in 16 of 32 passes and leaves 975 of 1023 free with the table empty; the pair fill then misses receives and the case fails; either one-line mend on a copy passes; sign-off bench PASS 581 125 13),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+nodeleak-2,2026-12-26,00012a6,bench (RTL simulation; the mend of full/node_leak: the case passes with seeds 1 to 3 and joins the default run; function sign-off PASS 581 125 13; coverage 99.2% and 99.1%; mutants 28 of 30 and 20 of 20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+ci-18,2026-12-26,70e79a5,.ci/run on a clean clone with 4 threads beside a global-route stage (CI PASS in 38.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
