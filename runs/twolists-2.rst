@@ -12,7 +12,9 @@ and the traffic of twolists-1 starts at once. On the RTL of commit 7aeeea4
     two lists at level 4 from empty lists: 1311 header results (412 matched) and 413 of 600 posts in 4800 cycles, 273.1 and 86.0 per 1000 cycles
     TWO_LISTS FAIL: BENCH FAIL test=same_key: 11 errors
 
-The passes with ten receives first give the figures of twolists-1 again.
+The passes with ten receives first give the figures of twolists-1 again,
+and the RTL of commit 00012a6, with the mend of nodeleak-1, gives every
+figure of the case unchanged.
 Below level 1 the host's backlog grows to 155 to 187 posts by the end of
 the window, and ``host_cmd_ready`` is low at 4,008 to 4,114 of its 4,800
 edges. The tables put each list at level 1 for 841 to 1,848 edges of the
