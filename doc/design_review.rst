@@ -455,8 +455,9 @@ testbench.
        post's nodes share one row of bank 3 and headers miss posted
        receives.
      - high
-     - The reuse of the marker clears ``new_node_needed``, so the commit
-       marks no node used.
+     - The commit marks the planned nodes used only for a split
+       (``leaf_case`` is ``LEAF_SPLIT``), a register term, so that no late
+       signal is added to the node count.
      - ``full/node_leak`` (nodeleak-1)
    * - V14
      - Two streams of one key in turn, with both lists below level 1, give

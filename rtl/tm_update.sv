@@ -1035,7 +1035,9 @@ module tm_update
     end
     for (int n = 0; n < 3; n++) begin
       node = new_node[n];
-      if (post_commit && 2'(n) < new_node_needed) begin
+      // A split planned before a removal emptied the tail keeps its node count when the
+      // post reuses the marker, so only a split takes its nodes.
+      if (post_commit && leaf_case == LEAF_SPLIT && 2'(n) < new_node_needed) begin
         node_clear[node[9:8]] = 1'b1;
         node_clear_row[node[9:8]] = node[7:0];
       end
@@ -1762,12 +1764,10 @@ module tm_update
             job_hit_tree <= 1'b0;
             job_hit_tail <= 1'b0;
             tail_marked <= 1'b0;
-            // a split planned before the tail emptied takes no node
             if (marker_reuse) begin
               leaf_case <= LEAF_MARKER;
               new_row <= tail;
               new_row_found <= 1'b1;
-              new_node_needed <= '0;
             end
             else if (tail_reread) begin
               purpose <= PURPOSE_TAIL;
