@@ -93,17 +93,23 @@ The update engine of release 1.0 (commit 0e4a6ec) has no marker reuse, and
 that RTL passes the case with seeds 1, 2, 3 and 7 (the testbench of this
 record). The fault came in with the marker reuse of samekey-5 (commit ee908c7).
 
-Either one-line mend makes the case pass. Commit 00012a6 takes the second:
-the reread branch of the reserve state clears ``new_node_needed`` when it
-takes ``marker_reuse``, so the commit marks no node used. The case then
-passes with seeds 1, 2 and 3, and it joins the default run of ``full``.
+Either one-line mend makes the case pass. Commit 00012a6 took the second:
+the reread branch of the reserve state cleared ``new_node_needed`` when it
+took ``marker_reuse``. The case passed with seeds 1, 2 and 3 and joined the
+default run of ``full``, and the function part of sign-off passed (581, 125
+and 13, mutants 28 of 30). Its placement (route-26) put the new load on the
+node count's registers: ``marker_reuse`` is formed from the removal of the
+same cycle, and ``u_update.new_node_needed[0]`` was the worst endpoint of
+the repair after the clock tree, at -47.0 ps. The first mend gates
+``node_clear`` with ``leaf_case == LEAF_SPLIT``, a register, so it replaces
+the second in commit 3393402. The case passes with seeds 1, 2 and 3 again.
 
-The function part of sign-off on commit 00012a6 (``signoff run
+The function part of sign-off on commit 3393402 (``signoff run
 signoff/tagmatch.toml --only lock,design,bench,mutants,coverage -j 6``)::
 
-    PASS  bench        15 of 15 items passed, 58 s
-    PASS  coverage     3 of 3 items passed, 71 s
-    PASS  mutants      2 of 2 items passed, 304 s
+    PASS  bench        15 of 15 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 103 s
+    PASS  mutants      2 of 2 items passed, 398 s
     figures: bench_matches_per_kcycle=581 bench_posts_per_kcycle=125 bench_latency_cycles=13 bench_window_start_ns=1795 bench_window_end_ns=8461
 
 Coverage is 99.2% of lines and 99.1% of branches, and 28 of 30 mutants are

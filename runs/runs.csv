@@ -116,3 +116,4 @@ twolists-2,2026-12-26,9adbb0f and branch two-lists-mend,bench (RTL simulation; s
 nodeleak-1,2026-12-26,3b2de58,bench (RTL simulation; full/node_leak holds 48 nodes in 16 of 32 passes and leaves 975 of 1023 free with the table empty; the pair fill then misses receives and the case fails; either one-line mend on a copy passes; sign-off bench PASS 581 125 13),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 nodeleak-2,2026-12-26,00012a6,bench (RTL simulation; the mend of full/node_leak: the case passes with seeds 1 to 3 and joins the default run; function sign-off PASS 581 125 13; coverage 99.2% and 99.1%; mutants 28 of 30 and 20 of 20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ci-18,2026-12-26,70e79a5,.ci/run on a clean clone with 4 threads beside a global-route stage (CI PASS in 38.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+nodeleak-3,2026-12-26,3393402,bench (RTL simulation; the node leak mend as a gate of the node clear with the split case; full/node_leak passes with seeds 1 to 3; function sign-off PASS 581 125 13; coverage 99.2% and 99.1%; mutants 28 of 30 and 20 of 20),n/a,n/a,n/a,n/a,n/a,n/a,n/a
