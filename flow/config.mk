@@ -87,6 +87,12 @@ export TNS_END_PERCENT = 100
 # (flow/global_route.tcl) in place of the stock repair, whose repair_design
 # took about 3.5 minutes for each 1,000 of the 97,600 nets (route-2).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/route_prepare.tcl
+# The router weighs each net's resistance and lifts critical nets to the upper
+# layers. Without it the first global route of route-25 kept 68% of M2 in use
+# against 3% of M7, and the age compare of the descent contexts, -22.8 ps on
+# placement parasitics, read -453.9 ps on its routes. With it that path reads
+# -22.3 ps and the worst setup -64.6 ps (grt-1).
+export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/global_route.tcl
 
