@@ -73,7 +73,7 @@ useful skew of about 35 ps::
     u_update.spare_valid$_SDFFCE_PP1P_/D (SDFHx1_ASAP7_75t_L) 1360.5 1425.0  -64.6 (VIOLATED)
     u_update.spare_row[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1373.1 1435.7  -62.7 (VIOLATED)
 
-The flow sets ``ENABLE_RESISTANCE_AWARE`` from commit GRT_COMMIT on, and the
+The flow sets ``ENABLE_RESISTANCE_AWARE`` from commit 2acdda9 on, and the
 stage prints ``-resistance_aware`` in its global route command.
 
 Not checked

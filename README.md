@@ -76,8 +76,8 @@ two that mends brought in:
   level-1 leaf and then reused the leaf's tail, emptied by a header, as a
   marker still marked its planned nodes used. Up to three nodes were lost
   each time until a core reset, and once banks 1 and 2 ran short, headers
-  missed receives that were posted. The reuse now clears the planned node
-  count (nodeleak-1).
+  missed receives that were posted. A post's commit now marks its planned
+  nodes used only when it splits the leaf (nodeleak-1).
 
 The RTL also mends the post rate of a stream of one key whose list lies at
 level 3 or 4. At commit 2e8ad69 it took 115 or 103 posts per 1,000 cycles,
@@ -92,7 +92,10 @@ the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
 (rates-1). The interface description, the specification and the port
 behaviour in the integration notes describe this RTL.
 
-This RTL is not laid out, and no layout since release 1.0 is signed off:
+This RTL is not laid out, and no layout since release 1.0 is finished or
+signed off. Release 1.0 (route-13, the RTL of commit 0e4a6ec) is the last
+finished layout, and its block has the first seven faults above. The
+layouts since then:
 
 - Route-17 and route-18 laid out commit a391fb1, which has neither the
   catch of reset-3 nor the mends of postrate-3 and samekey-5. The block
@@ -129,6 +132,21 @@ This RTL is not laid out, and no layout since release 1.0 is signed off:
   the south-east corner. In route-22 the last transition round on the
   global routes cost 30.6 ps of setup with no pin over the limit, and it now
   runs only when one is (commit 5084f9c).
+- Route-24 and route-25 laid out commit 7aeeea4, which has every mend
+  above but that of nodeleak-1, on the floorplan of commit 7cddee8.
+  Route-25, `make signoff` on a clean clone on 12 threads, gave route-24's
+  figures exactly through the clock tree: setup -42.3 ps after placement
+  and -64.4 ps (TNS -2,883 ps) after the tree, on the spare row choice. Its
+  first global route took 52 minutes, dropped the wide rule of nine clock
+  nets, and filled 68% of M2's tracks and 59% of M3's against 14% of M6
+  and 3% of M7. On those routes setup read -453.9 ps with 413 pins over the
+  transition limit. The transition repair inserted 4,523 buffers, and the
+  first repair round ended at -133.2 ps (TNS -36,412 ps) with 7 pins over.
+  The worst path ends at `u_descent.g_context[1].exact_older_q`, about 30
+  cells from `u_descent.second[1]`, and read -22.8 ps at the tree on
+  placement parasitics. ROUTE25_END (route-25).
+- Route-26 lays out commit 00012a6, with the mend of nodeleak-1, in the
+  same way. ROUTE26_END (route-26).
 
 The views in views/, the aged-slack table and the figures of the
 integration notes are still those of route-13, whose RTL is that of commit
@@ -184,14 +202,15 @@ record of each run.
 
 ## Open items
 
-- Layout of the RTL of this branch: not built. Route-24 took it through
-  placement on the floorplan of commit 7cddee8 with setup 42.3 ps short on
-  the spare row choice, and was not finished (route-24). The last layouts,
-  route-21 and route-22, were built on commit 2e8ad69 without the mend of
-  deeplist-1 and stopped before detailed routing. Whether the clock nets handled at the tree stay under the
-  transition limit as routed, whether the ECO stage's port skew swaps bring
-  the port registers in, and whether the host pins reach the logic across
-  the western column without a detailed-routing marker, has not been seen.
+- Layout of the RTL of this branch: not finished. Release 1.0 (route-13,
+  commit 0e4a6ec) is the last finished layout, and its block has the seven
+  faults of release 1.0 listed in section RTL after release 1.0. Route-25,
+  on commit 7aeeea4, OPEN_ROUTE25 (route-25). Route-26, on commit 00012a6,
+  OPEN_ROUTE26 (route-26). Whether the clock nets handled at the tree stay
+  under the transition limit as routed, whether the ECO stage's port skew
+  swaps bring the port registers in, and whether the host pins reach the
+  logic across the western column without a detailed-routing marker, has
+  not been seen.
 - The stream of one key on a list below level 1 gives exactly 500 results
   per 1,000 cycles with ten receives first, and a post at level 4 takes all
   8 of its cycles, so both meet their goals with no margin (deeplist-1).
