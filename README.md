@@ -144,9 +144,23 @@ layouts since then:
   first repair round ended at -133.2 ps (TNS -36,412 ps) with 7 pins over.
   The worst path ends at `u_descent.g_context[1].exact_older_q`, about 30
   cells from `u_descent.second[1]`, and read -22.8 ps at the tree on
-  placement parasitics. ROUTE25_END (route-25).
-- Route-26 lays out commit 00012a6, with the mend of nodeleak-1, in the
-  same way. ROUTE26_END (route-26).
+  placement parasitics. The repair rounds on the global routes ended at
+  -130.6 ps (TNS -3,380 ps) with 5 pins over the limit after 3 h 34 min.
+  The run was stopped at the start of detailed routing, because its RTL has
+  the node leak and grt-1 had found the cause of the worst path (route-25).
+- Grt-1 repeated route-25's first global route with the router's
+  resistance-aware mode, which lifts critical nets to the upper layers. The
+  age compare then read -22.3 ps and the worst setup -64.6 ps (TNS
+  -8,832 ps) before any repair, against -453.9 ps, and the flow now routes
+  that way (commit 2acdda9).
+- Route-26 laid out commit 00012a6, whose first form of the node leak mend
+  loaded the node count from the marker reuse. Setup after placement was
+  -18.4 ps, and in the repair after the clock tree
+  `u_update.new_node_needed[0]` was the worst endpoint at -47.0 ps, so the
+  run was stopped and the mend now gates the node clear instead (commit
+  3393402, nodeleak-1).
+- Route-27 lays out commit 5c492e7, with that mend and the resistance-aware
+  routing, by `make signoff` on a clean clone. ROUTE27_END
 
 The views in views/, the aged-slack table and the figures of the
 integration notes are still those of route-13, whose RTL is that of commit
@@ -205,8 +219,9 @@ record of each run.
 - Layout of the RTL of this branch: not finished. Release 1.0 (route-13,
   commit 0e4a6ec) is the last finished layout, and its block has the seven
   faults of release 1.0 listed in section RTL after release 1.0. Route-25,
-  on commit 7aeeea4, OPEN_ROUTE25 (route-25). Route-26, on commit 00012a6,
-  OPEN_ROUTE26 (route-26). Whether the clock nets handled at the tree stay
+  on commit 7aeeea4, was stopped at the start of detailed routing with
+  setup at -130.6 ps on the global routes (route-25), and route-27, on
+  commit 5c492e7, ROUTE27_OPEN. Whether the clock nets handled at the tree stay
   under the transition limit as routed, whether the ECO stage's port skew
   swaps bring the port registers in, and whether the host pins reach the
   logic across the western column without a detailed-routing marker, has
