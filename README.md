@@ -160,7 +160,9 @@ layouts since then:
   run was stopped and the mend now gates the node clear instead (commit
   3393402, nodeleak-1).
 - Route-27 lays out commit 5c492e7, with that mend and the resistance-aware
-  routing, by `make signoff` on a clean clone. ROUTE27_END
+  routing, by `make signoff` on a clean clone on 10 to 12 threads. Its
+  setup after placement is -34.8 ps (TNS -257 ps) on the spare row choice,
+  and nothing after placement is checked (route-27).
 
 The views in views/, the aged-slack table and the figures of the
 integration notes are still those of route-13, whose RTL is that of commit
@@ -221,11 +223,11 @@ record of each run.
   faults of release 1.0 listed in section RTL after release 1.0. Route-25,
   on commit 7aeeea4, was stopped at the start of detailed routing with
   setup at -130.6 ps on the global routes (route-25), and route-27, on
-  commit 5c492e7, ROUTE27_OPEN. Whether the clock nets handled at the tree stay
-  under the transition limit as routed, whether the ECO stage's port skew
-  swaps bring the port registers in, and whether the host pins reach the
-  logic across the western column without a detailed-routing marker, has
-  not been seen.
+  commit 5c492e7, is checked only through placement (route-27). Whether
+  the clock nets handled at the tree stay under the transition limit as
+  routed, whether the ECO stage's port skew swaps bring the port registers
+  in, and whether the host pins reach the logic across the western column
+  without a detailed-routing marker, has not been seen.
 - The stream of one key on a list below level 1 gives exactly 500 results
   per 1,000 cycles with ten receives first, and a post at level 4 takes all
   8 of its cycles, so both meet their goals with no margin (deeplist-1).
