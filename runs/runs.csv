@@ -121,3 +121,4 @@ grt-1,2026-12-26,7aeeea4 with the flow of 2acdda9,global route (route-25's first
 route-25,2026-12-26,7aeeea4,global route (make signoff on a clean clone on 12 threads; placement -42.3 ps and clock tree -64.4 ps as route-24; -453.9 ps on the first global route; -130.6 ps with 5 pins over the transition limit after the repair rounds on the age compare of the descent contexts; stopped at the start of detailed routing),-130.6,-3380,+10.0,0,n/a,n/a,n/a
 route-26,2026-12-26,00012a6,clock tree (the first form of the node leak mend; placement -18.4 ps; u_update.new_node_needed[0] the worst endpoint at -47.0 ps in the repair after the tree; stopped),-47.0,n/a,n/a,n/a,n/a,n/a,n/a
 route-27,2026-12-26,5c492e7,placement (make synth floorplan place cts on 10 threads in a clean clone; the node leak mend as a gate of the node clear and resistance-aware global routing; unfinished),-34.8,-257,n/a,n/a,n/a,n/a,n/a
+ci-19,2026-12-26,5c492e7,.ci/run on a clean clone with 4 threads beside a flow run on 10 (CI PASS in 43.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
