@@ -47,23 +47,42 @@ proc repair_on_global_routes {round} {
 # the second round's new routes again left a pin at 150.6 ps, on a net of
 # 11 pins across 117 um that reached 151.5 ps as routed, so a last round
 # repairs transition alone, which touches only the nets over the limit.
-# useful skew for the spare row choice
-# Its registers in the update engine take a node bank's read data through the
-# marker bitmap select, and after the tree they missed setup by 42 ps on 12
-# endpoints (route-17). They feed the post's write group one gate later, so
-# their clock pins get a buffer of their own on each leaf net, which moves
-# their edge about 35 ps later.
-set skew_loads [dict create]
-foreach pin [get_pins {u_update.spare_row*/CLK u_update.spare_slot*/CLK u_update.spare_valid*/CLK}] {
-    dict lappend skew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+
+# useful skew
+# Each named group of registers in the update engine gets its own chain of
+# buffers on each clock leaf net that reaches it, which moves its edge later.
+# The loads stay on the chain's last net.
+proc add_useful_skew {label patterns stages} {
+    set loads [dict create]
+    foreach pin [get_pins $patterns] {
+        dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set index 0
+    dict for {net pins} $loads {
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set suffix [expr {$stages > 1 ? "${index}_$stage" : $index}]
+            insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name ${label}_skew_$suffix -net_name ${label}_skew_net_$suffix
+            set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+        }
+        incr index
+    }
+    puts "useful skew, $label: [expr {$index * $stages}] buffers for [llength [concat {*}[dict values $loads]]] clock pins"
 }
-set skew_index 0
-dict for {net loads} $skew_loads {
-    insert_buffer -net [get_nets $net] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name spare_skew_$skew_index -net_name spare_skew_net_$skew_index
-    incr skew_index
-}
-puts "useful skew: $skew_index buffers for [llength [concat {*}[dict values $skew_loads]]] clock pins"
+
+# The spare row choice takes a node bank's read data through the marker
+# bitmap select. It feeds the post's write group one gate later, so one
+# buffer, about 35 ps, moves its edge.
+add_useful_skew spare {u_update.spare_row*/CLK u_update.spare_slot*/CLK u_update.spare_valid*/CLK} 1
+
+# The post's leaf decision (leaf case, split level and the count of new
+# nodes) takes the tail row from a receive bank's read data through the tail
+# hash and its compare with the post's hash: 261.9 ps of the macro's
+# clock-to-output at SS and 21 gates, the seven longest paths of the netlist
+# (111 to 139 ps to spare at synthesis, without wires). From these registers
+# the paths to the write group registers have 275 to 361 ps to spare at
+# synthesis, so three buffers in series, about 100 ps, move their edge.
+add_useful_skew decision {u_update.new_node_needed*/CLK u_update.split_level*/CLK u_update.leaf_case*/CLK} 3
 route_again 0
 
 report_global_routes "before the repair"
