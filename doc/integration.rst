@@ -161,16 +161,16 @@ Clocks
    * - clock
      - frequency
      - insertion delay target at SS
-     - views of route-13, SS greatest and FF greatest
+     - views of route-28, SS greatest and FF greatest
    * - ``core_clk``
      - 900 MHz
      - at most 350 ps, the target of the receive parser and the placement
        engine
-     - 347.6 ps and 201.3 ps (least 203.9 ps and 126.2 ps)
+     - 380.0 ps and 214.4 ps (least 211.7 ps and 132.5 ps)
    * - ``host_clk``
      - 600 MHz, asynchronous to ``core_clk``
      - none, local tree next to the host pins
-     - 188.8 ps and 112.6 ps (least 143.3 ps and 86.0 ps)
+     - 202.7 ps and 120.1 ps (least 146.5 ps and 88.3 ps)
 
 The insertion delay is the delay from the clock pin to the registers with the
 end-of-life derate, as the clock tree arcs of the SS model give it. The
@@ -340,23 +340,23 @@ registers inside a model and so moves every arc by the model's clock tree
 insertion. Each output has one clock-to-output arc, the greatest. The least
 clock-to-output, which the NIC's hold checks on the block's outputs need, is
 not in the model. ``make views-check`` lists it for each interface, and for
-the views of route-13 it is:
+the views of route-28 it is:
 
-.. list-table:: Least clock-to-output from the clock pin, route-13, ps
+.. list-table:: Least clock-to-output from the clock pin, route-28, ps
    :header-rows: 1
 
    * - outputs
      - SS
      - FF
    * - ``hdr_ready``
-     - 437.1
-     - 253.7
+     - 446.7
+     - 255.9
    * - ``match_valid``, ``match_data[58:0]``
-     - 367.9
-     - 214.9
+     - 344.2
+     - 203.8
    * - ``host_cmd_ready``
-     - 367.3
-     - 211.2
+     - 367.1
+     - 214.3
 
 The arcs of ``core_rst_n``, ``host_rst_n``, ``scan_en`` and the scan ports in
 mode ``func`` come from their one-period bounds and are not requirements for
@@ -397,11 +397,10 @@ delay. The tolerances are therefore:
   optimistic by this amount, so the NIC keeps it as margin on the block's
   outputs.
 
-On the views of route-13 the largest differences were 2.2 ps on an input
-(setup of ``hdr_valid`` at SS) and 1.7 ps on an output (``hdr_ready`` at
-FF). The models that route-6's own ``make views`` wrote, before the
-derates went into the delays, failed the comparison by up to 56 ps (setup of
-``hdr_valid`` at SS).
+On the views of route-28 the largest differences are 2.2 ps on an input
+(setup of ``host_cmd_valid`` at SS) and 5.4 ps on an output
+(clock-to-output of ``host_cmd_ready`` at FF, less in the model), each within its
+tolerance.
 
 Power
 -----

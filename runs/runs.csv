@@ -122,3 +122,4 @@ route-25,2026-12-26,7aeeea4,global route (make signoff on a clean clone on 12 th
 route-26,2026-12-26,00012a6,clock tree (the first form of the node leak mend; placement -18.4 ps; u_update.new_node_needed[0] the worst endpoint at -47.0 ps in the repair after the tree; stopped),-47.0,n/a,n/a,n/a,n/a,n/a,n/a
 route-27,2026-12-26,5c492e7,placement (make synth floorplan place cts on 10 threads in a clean clone; the node leak mend as a gate of the node clear and resistance-aware global routing; unfinished),-34.8,-257,n/a,n/a,n/a,n/a,n/a
 ci-19,2026-12-26,5c492e7,.ci/run on a clean clone with 4 threads beside a flow run on 10 (CI PASS in 43.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+ci-20,2026-12-27,1fb0845,.ci/run on a clean clone with 4 threads beside a flow run on 12 (CI PASS in 47.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
