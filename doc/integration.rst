@@ -173,9 +173,12 @@ Clocks
      - 202.7 ps and 120.1 ps (least 146.5 ps and 88.3 ps)
 
 The insertion delay is the delay from the clock pin to the registers with the
-end-of-life derate, as the clock tree arcs of the SS model give it. The
-views of route-13 meet the ``core_clk`` target by 2.4 ps, and the NIC
-balances its tree against the model's figure. The project's own insertion
+end-of-life derate, as the clock tree arcs of the SS model give it. In the
+views of route-28 the greatest ``core_clk`` figure, 380.0 ps, misses the
+target by 30.0 ps. It is that of the nine registers of the post's leaf
+decision in the update engine, whose clock the block delays by three buffers
+of useful skew; they have no path to or from a port. The NIC balances its
+tree against the model's figure. The project's own insertion
 check (``make physical-checks``) counts the port's ``BUFx2_ASAP7_75t_R``
 driver as well and so reads more. In mode ``shift`` the tester drives both
 clock ports at 100 MHz.
@@ -225,14 +228,16 @@ use the NIC must hold ``scan_en`` low. A chain never mixes the two clock
 domains, so the host chain shifts on ``host_clk`` and the others on
 ``core_clk``.
 
-Every flop is on a chain except the two flops of the core reset synchronizer
-(``u_core_reset``). They need an asynchronous reset, which no ASAP7 scan flop
-has, so they are plain ``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
+Every flop is on a chain except the four flops of the two synchronizers of
+``core_rst_n``: ``u_core_reset`` on ``core_clk`` and
+``u_host_ingress.u_core_reset_catch`` on ``host_clk``. They need an
+asynchronous reset, which no ASAP7 scan flop has, so they are plain
+``DFFASRHQNx1`` cells. The stitch cuts each domain into stripes of equal flop
 count, which gives the lengths below. They were counted along the scan inputs
-of the final netlist of route-13 by ``make scan-sim``, which also shifts a
+of the final netlist of route-28 by ``make scan-sim``, which also shifts a
 pattern through every chain of it.
 
-.. list-table:: Chains of the route-13 netlist
+.. list-table:: Chains of the route-28 netlist
    :header-rows: 1
 
    * - chain
@@ -240,10 +245,10 @@ pattern through every chain of it.
      - flops
    * - 0
      - ``host_clk``
-     - 809
+     - 811
    * - 1 to 7
      - ``core_clk``
-     - 1,736 each
+     - 1,787 each
 
 Hold margin
 -----------
@@ -251,11 +256,12 @@ Hold margin
 Hold repair after the clock tree and on the global routes aims at 10 ps of
 hold slack on every path inside the block (``HOLD_SLACK_MARGIN`` in
 ``flow/config.mk``), so that the block's hold does not rest on the last
-picoseconds of its own extraction. The routed block of route-13 meets hold
-with a worst slack of +8.7 ps at FF, +13.1 ps at SS and +13.7 ps at TT
-(signoff-10). Flat timing at the NIC top can read hold inside a block a few
-picoseconds worse than the block alone, so the NIC must keep at least 8 ps
-of hold margin on the block's internal paths when it times the block flat.
+picoseconds of its own extraction. The routed block of route-28 meets hold
+with a worst slack of +5.6 ps at FF, +13.4 ps at SS and +15.7 ps at TT
+(signoff-18), so at FF it keeps less than that aim. Flat timing at the NIC
+top can read hold inside a block a few picoseconds worse than the block
+alone, so a NIC that times the block flat may read hold misses inside it at
+FF; the block's own timing and the models are the reference.
 The hold requirement of each input port is the hold arc of the models.
 
 Views
@@ -266,14 +272,13 @@ Views
 are also committed in ``views/`` of the repository, each with a first comment
 line that names its generator, and the sign-off run holds a clean build to
 them (``[[rebuilt]]`` in ``signoff/tagmatch.toml``). The GDS, netlist and SPEF
-are built and not committed. The committed views are those of run route-13
-(release 1.0), written by its ``make views`` and passed by its
-``make views-check``. The block of route-13 is not signed off, and its open
-items (README, section Open items) bear on the views as follows. Its setup
-at SS with the derate is met (+0.4 ps) and its hold at FF by +8.7 ps, so
-the models serve for timing at the NIC top. Its insertion delay in the
-models is within the 350 ps target from the clock pin, while the project's
-own check, which counts the port's driver too, reads 364.5 ps (Clocks).
+are built and not committed. The committed views are those of run route-28,
+written by its ``make views`` and passed by its ``make views-check``. Its
+setup at SS with the derate is met (+0.1 ps) and its hold at FF by +5.6 ps,
+so the models serve for timing at the NIC top. The greatest insertion delay
+in the SS model, 380.0 ps, is that of the nine registers with useful skew
+(Clocks); the project's own check, which counts the port's driver too, reads
+396.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -470,16 +475,16 @@ NIC and in the block add, so the limit is shared between them:
      - 3.5 mV
      - from the bump through its pad and vias to the M9 straps
 
-On the sustained workload the block draws 65.7 mW at TT (signoff-10), about
-94 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
+On the sustained workload the block draws 65.3 mW at TT (signoff-18), about
+93 mA, so a bump carries 6.2 mA on ``VDD`` and 7.8 mA on ``VSS`` on average.
 The NIC's share therefore allows about 0.45 ohm from a ``VSS`` bump to the
 straps under its pad.
 
 The present grid (specification, section Power grid) joins every SRAM
 supply stripe, gives the payload memory a grid of its own and is fed through
-these pads. On route-13 sign-off measured 2.12% (14.9 mV) on ``VDD`` and
-2.11% (14.8 mV) on ``VSS`` (signoff-10), within the block's share, both at
-the payload memory. Route-6's grid had measured 4.3% and 5.4% (signoff-5).
+these pads. On route-28 sign-off measured 1.69% (11.8 mV) on ``VDD`` and
+2.47% (17.3 mV) on ``VSS`` (signoff-18), within the block's share, both at
+the payload memory.
 
 
 .. include:: aged_slack.rst

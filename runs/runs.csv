@@ -123,3 +123,7 @@ route-26,2026-12-26,00012a6,clock tree (the first form of the node leak mend; pl
 route-27,2026-12-26,5c492e7,placement (make synth floorplan place cts on 10 threads in a clean clone; the node leak mend as a gate of the node clear and resistance-aware global routing; unfinished),-34.8,-257,n/a,n/a,n/a,n/a,n/a
 ci-19,2026-12-26,5c492e7,.ci/run on a clean clone with 4 threads beside a flow run on 10 (CI PASS in 43.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 ci-20,2026-12-27,1fb0845,.ci/run on a clean clone with 4 threads beside a flow run on 12 (CI PASS in 47.6 minutes),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+route-28,2026-12-27,1fb0845,final (make signoff on a clean clone on 12 threads from an empty build in 365 minutes to the end of the own checks; placement -30.6 ps; clock tree -48.1 ps on the decision registers before their useful skew; global routes -102.8 ps before and -17.3 ps after the repair with no overflow; detailed route with no marker at -12.3 ps; ECO stage +0.1 ps by 30 swaps),+0.1,0,+5.6,0,0,16533,126075
+signoff-16,2026-12-27,1fb0845,make signoff's own sign-off run on route-28 (no verdict: killed by the kernel's out-of-memory killer at 17.7 GB after gatesim while signoff-17 ran beside it; rebuilt had failed against route-13's views; 16 checks passed before it),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff-17,2026-12-27,6add754,sign-off run of record on route-28 with its committed views (SIGNOFF FAIL; 26 pass; rtl could not run: its yosys read had not finished after 15 minutes on a machine loaded by signoff-16 and the flow's own checks; goals open on latency),+0.1,0,+5.6,0,pass,16533,126075
+signoff-18,2026-12-27,6add754,sign-off run of record on route-28 with its committed views repeated on an idle machine (SIGNOFF OPEN; 27 pass; open goals on latency; runs/signoff.csv written),+0.1,0,+5.6,0,pass,16533,126075

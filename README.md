@@ -10,46 +10,48 @@ block is one flat hard macro on ASAP7 with eight SRAM macros, designed for
 900 MHz at the slow corner (SS, 0.63 V, 100 C) with an end-of-life derate.
 The NIC carries two instances.
 
-![Routed layout of run route-13](runs/images/route-13.png)
+![Routed layout of run route-28](runs/images/route-28.png)
 
-Run route-13 (release 1.0, `make readme-picture RUN=route-13`): the bin
-table and node banks 0 and 2 in the west column, banks 1 and 3 beside
-receive bank 0 in the middle, receive bank 1 and the payload memory in the
-east, the host region along the west edge.
+Run route-28 (`make readme-picture RUN=route-28`): the bin table and node
+banks 0 and 2 in the column at the west core edge, banks 1 and 3 with
+receive bank 0 on their back in the middle, receive bank 1 on the payload
+memory at the east core edge, the host pins along the west edge.
+
+## The block
+
+The block of this branch is run route-28, `make signoff` on a clean clone of
+commit 1fb0845 on 12 threads, with its sign-off run signoff-18, the views in
+views/ and the integration notes written from it. It is not signed off:
+signoff-18 gives SIGNOFF OPEN with 27 checks passing and the latency goal
+open, and the project's own insertion-delay and trunk-layer checks and the
+two-list stream fail (section Open items, signoff/pending). Setup (+0.1 ps
+at SS with the derate), hold (+5.6 ps at FF), signal and clock transition,
+port skew, static drop, routing, DRC, LVS and the comparison with the
+committed views pass.
+
+The flow gives the clock pins of two register groups of the update engine
+buffers of their own on the global routes (flow/global_route.tcl): the
+spare row choice one buffer, and the post's leaf decision (leaf case,
+split level and node count) three in series. The leaf decision loads the
+tail row from a receive bank's read data through the tail hash and its
+compare with the post's hash, the longest logic of the block, while the
+paths that start at it have over 250 ps to spare at synthesis. The three
+buffers make those nine registers the latest clock pins of the block, up to
+396.8 ps from the port driver at SS.
 
 ## Release 1.0
 
-Release 1.0 is the block of run route-13 with its sign-off runs signoff-10
-(`make signoff`'s own run) and signoff-11 (the run of record, on the
-committed views), the views in views/ and the integration notes written from
-it. The block is not signed off. Setup, hold, signal and clock transition,
-port skew, static drop, routing, DRC, LVS and the comparison with the
-committed views pass. The latency goal fails in sign-off (signoff-11 gives
-SIGNOFF OPEN with 28 checks passing, and SIGNOFF FAIL on the same item under
-the release bars in signoff-12), and the project's own insertion-delay and
-trunk-layer checks fail. Every open item stands below and in signoff/pending
-with its figure and cause. Signoff-13 repeated the run of record on the same
-work folder at commit a336962 and gave the same result and figures.
+Release 1.0 is the block of run route-13 on the RTL of commit 0e4a6ec, with
+its sign-off runs signoff-10 and signoff-11 (SIGNOFF OPEN on the latency
+goal). Its block has the first seven faults listed below, which the RTL of
+this branch mends. The run records in runs/ hold every layout between the
+two blocks.
 
-Route-13 was made by `make signoff` on a clean clone of commit 8cf6369. Its
-ECO stage stopped on a flop name with escaped brackets in the swap list,
-was fixed in commit 0e4a6ec, and `make signoff` was started again in the
-same clone with the routed database kept (run record route-13). Route-14,
-`make signoff` on a clean clone of commit c4b783e with no stamp set by hand,
-reproduced its databases through the clock tree byte for byte and its
-global-route figures exactly, and was stopped before detailed routing.
-Route-15, `make signoff` on a clean clone of commit 3b886f7 on a new machine,
-ran through to the own checks in 315 minutes with no stop and gave the same
-block, views and figures (signoff-14: SIGNOFF OPEN on the latency goal).
-Route-12
-(commit 176f10a, signoff-8 and signoff-9) was the earlier release candidate.
-It left 132 pins over the transition limit and is superseded.
+## RTL since release 1.0
 
-## RTL after release 1.0
-
-The RTL, testbench and documents on this branch mend seven faults of release
-1.0 that were found at the ports with legal input (bench-4, postrate-2), and
-two that mends brought in:
+The RTL of this branch mends seven faults of release 1.0 that were found at
+the ports with legal input (bench-4, postrate-2), and two that mends
+brought in:
 
 - A walk took the row that the busy-leaf unit captured at the same edge, so a
   receive could be taken twice and a tail write was lost (walk-1).
@@ -92,106 +94,30 @@ the kept markers (V6) meet the tail decision of the busy-leaf unit (V10)
 (rates-1). The interface description, the specification and the port
 behaviour in the integration notes describe this RTL.
 
-This RTL is not laid out, and no layout since release 1.0 is finished or
-signed off. Release 1.0 (route-13, the RTL of commit 0e4a6ec) is the last
-finished layout, and its block has the first seven faults above. The
-layouts since then:
-
-- Route-17 and route-18 laid out commit a391fb1, which has neither the
-  catch of reset-3 nor the mends of postrate-3 and samekey-5. The block
-  routed with no marker, setup met by threshold-voltage swaps (+0.1 ps) and
-  hold +8.6 ps at FF. Sign-off (signoff-15) failed signal transition on one
-  clock trunk net of the east half, 13 pins up to 177.3 ps at SS against
-  100 ps, and the port skew of core_clk, 64.5 ps against 55.6 ps.
-- The ECO stage swaps the clock buffers above early port registers to a
-  slower flavor (flow/port_skew.tcl), which took route-18's 25 registers
-  over the port skew limit to none. Its split of clock nets over the
-  transition limit on the routed block (flow/eco_clock.tcl) did not finish
-  its detailed routing (route-18), and both repairs failed on the global
-  routes (route-19).
-- The tree stage now judges every clock net on the placement estimate from
-  85 ps. A net with a BUFx12f driver gets a BUFx16f, and a net still over
-  gets a buffer for each half of its loads (flow/clock.tcl).
-- Route-20 laid out commit dc32f91 (route-18's RTL with the catch of
-  reset-3). No clock net was left over 85 ps at the tree, but a read-data
-  net of receive bank 1, routed globally 290 um round the bank's column,
-  left setup 422.7 ps short through the repair on the global routes, and the
-  run was stopped (route-20).
-- The floorplan now leaves no logic behind a macro column, because only M6
-  crosses a macro east and west. Receive bank 1 stands at the east core edge
-  on the payload memory, and the western column at the west core edge, with
-  the former host region inside channel A (specification, Floorplan).
-  Route-21 moved receive bank 1 alone: its first repair on the global routes
-  ended at -38.4 ps against route-20's -429.3 ps, and the worst detours
-  moved to the 1,025 nets across the western column. Route-22 also moved
-  the western column: no net crosses it, and setup before the repair on the
-  global routes is -177.3 ps against -784.2 ps. Both were built on the RTL
-  of commit 2e8ad69 and stopped before detailed routing, and both stood the
-  payload on receive bank 1, where its grid met no M8 strap. The flow's own
-  supply check found that in CI, and commit 7cddee8 moved the payload to
-  the south-east corner. In route-22 the last transition round on the
-  global routes cost 30.6 ps of setup with no pin over the limit, and it now
-  runs only when one is (commit 5084f9c).
-- Route-24 and route-25 laid out commit 7aeeea4, which has every mend
-  above but that of nodeleak-1, on the floorplan of commit 7cddee8.
-  Route-25, `make signoff` on a clean clone on 12 threads, gave route-24's
-  figures exactly through the clock tree: setup -42.3 ps after placement
-  and -64.4 ps (TNS -2,883 ps) after the tree, on the spare row choice. Its
-  first global route took 52 minutes, dropped the wide rule of nine clock
-  nets, and filled 68% of M2's tracks and 59% of M3's against 14% of M6
-  and 3% of M7. On those routes setup read -453.9 ps with 413 pins over the
-  transition limit. The transition repair inserted 4,523 buffers, and the
-  first repair round ended at -133.2 ps (TNS -36,412 ps) with 7 pins over.
-  The worst path ends at `u_descent.g_context[1].exact_older_q`, about 30
-  cells from `u_descent.second[1]`, and read -22.8 ps at the tree on
-  placement parasitics. The repair rounds on the global routes ended at
-  -130.6 ps (TNS -3,380 ps) with 5 pins over the limit after 3 h 34 min.
-  The run was stopped at the start of detailed routing, because its RTL has
-  the node leak and grt-1 had found the cause of the worst path (route-25).
-- Grt-1 repeated route-25's first global route with the router's
-  resistance-aware mode, which lifts critical nets to the upper layers. The
-  age compare then read -22.3 ps and the worst setup -64.6 ps (TNS
-  -8,832 ps) before any repair, against -453.9 ps, and the flow now routes
-  that way (commit 2acdda9).
-- Route-26 laid out commit 00012a6, whose first form of the node leak mend
-  loaded the node count from the marker reuse. Setup after placement was
-  -18.4 ps, and in the repair after the clock tree
-  `u_update.new_node_needed[0]` was the worst endpoint at -47.0 ps, so the
-  run was stopped and the mend now gates the node clear instead (commit
-  3393402, nodeleak-1).
-- Route-27 lays out commit 5c492e7, with that mend and the resistance-aware
-  routing, by `make signoff` on a clean clone on 10 to 12 threads. Its
-  setup after placement is -34.8 ps (TNS -257 ps) on the spare row choice,
-  and nothing after placement is checked (route-27).
-
-The views in views/, the aged-slack table and the figures of the
-integration notes are still those of route-13, whose RTL is that of commit
-0e4a6ec.
-
 ## Targets
 
-Figures come from route-13 and signoff-10 unless a run is named. Timing
+Figures come from route-28 and signoff-18 unless a run is named. Timing
 figures rest on the typical-only timing views of the SRAM macros, with the
 derate that the specification sets for them, and are estimates in that
 respect. The limits are those of the specification and of the sign-off
 configuration.
 
-| target | limit | release 1.0 (route-13, signoff-10) | route-12, signoff-8 |
+| target | limit | this block (route-28, signoff-18) | release 1.0 (route-13, signoff-10) |
 |---|---|---|---|
-| placed cells | about 110,000 | 117,339 | 113,168 |
-| SLVT share of cells | at most 25% | 11.3% | 11.9% |
-| outline | the frozen core, 214.65 x 153.09 um, 1.4:1 | met, 57.0% starting utilization | met, 57.0% |
-| routed setup at SS with the derate, both modes | no miss | +0.4 ps | +0.1 ps |
-| routed hold at SS and FF, both modes | no miss | +8.7 ps at FF, +13.1 ps at SS | +8.0 ps at FF, +13.9 ps at SS |
-| signal transition at SS, TT and FF | at most 100 ps | no pin over, worst 90.2 ps at SS | 132 pins over, worst 156.8 ps |
-| clock transition at TT | at most 50 ps | 47.7 ps | 47.3 ps |
-| core_clk port skew at SS | at most 55.6 ps | 32.3 ps | 35.2 ps |
-| core_clk insertion delay at SS, derated | at most 350 ps | 364.5 ps max, 328.8 ps mean; 347.6 ps in the SS model | 368.0 ps max, 329.2 ps mean; 351.4 ps in the SS model |
-| clock trunk wire on M6 and M7 | at least 90% | 86.1% core_clk, 86.4% host_clk | 86.4%, 85.9% |
-| static IR drop, block's share | at most 2.5% per rail | 2.12% VDD, 2.11% VSS | 2.12% VDD, 2.11% VSS |
-| routing | no open, short or rule marker | pass; the router's one M2 spacing marker is not found by sign-off's routing check | pass, with the same marker |
-| DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too | both pass |
-| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-11), 28 checks pass; open goals | SIGNOFF OPEN (signoff-9), 27 checks pass |
+| placed cells | about 110,000 | 126,075 | 117,339 |
+| SLVT share of cells | at most 25% | 10.9% | 11.3% |
+| outline | the frozen core, 214.65 x 153.09 um, 1.4:1 | met, 59.3% starting utilization | met, 57.0% starting utilization |
+| routed setup at SS with the derate, both modes | no miss | +0.1 ps, after threshold-voltage swaps of 30 cells (-12.3 ps as routed) | +0.4 ps |
+| routed hold at SS and FF, both modes | no miss | +5.6 ps at FF, +13.4 ps at SS | +8.7 ps at FF, +13.1 ps at SS |
+| signal transition at SS, TT and FF | at most 100 ps | no pin over, worst 93.0 ps at SS | no pin over, worst 90.2 ps at SS |
+| clock transition at TT | at most 50 ps | 46.7 ps | 47.7 ps |
+| core_clk port skew at SS | at most 55.6 ps | 52.2 ps | 32.3 ps |
+| core_clk insertion delay at SS, derated | at most 350 ps | 396.8 ps max, 312.3 ps mean; 380.0 ps in the SS model, on the nine registers with useful skew | 364.5 ps max, 328.8 ps mean; 347.6 ps in the SS model |
+| clock trunk wire on M6 and M7 | at least 90% | 85.8% core_clk, 83.5% host_clk | 86.1% core_clk, 86.4% host_clk |
+| static IR drop, block's share | at most 2.5% per rail | 1.69% VDD, 2.47% VSS | 2.12% VDD, 2.11% VSS |
+| routing | no open, short or rule marker | pass, no marker | pass; the router's one M2 spacing marker is not found by sign-off's routing check |
+| DRC and LVS | no error class beyond a stock block's, LVS clean | both pass; DRC read 71 of 352 windows, and its 45,846 markers lie in 18 rules that stock blocks break too | both pass; DRC read 71 of 352 windows, and its 36,102 markers lie in 19 rules that stock blocks break too |
+| sign-off in every mode | SIGNOFF PASS | SIGNOFF OPEN (signoff-18), 27 checks pass; open goals | SIGNOFF OPEN (signoff-11), 28 checks pass; open goals |
 
 | function target | limit | release 1.0 (signoff-10) | RTL of this branch (bench-4, rates-1) |
 |---|---|---|---|
@@ -204,8 +130,8 @@ configuration.
 | results and posts on two streams of one key in turn, both lists at level 1 to 4 (same_key/two_lists) | at least 500 and 125 | not run | 647.1 and 125.0 at level 1, 117.5 to 126.7 and 118.8 to 125.0 at levels 2 to 4 with ten receives first (twolists-1), 273.1 to 337.9 and 86.0 to 92.7 from empty lists (twolists-2) |
 | posts on a near-full table (full/sustained_full) | at least 125 | 106 to 109 (postrate-2) | 125 on seeds 1 to 4 (rates-1) |
 | posts exact on a table kept near full (full/posts_near_full) | at least 125 | 97 to 103 (postrate-3) | 125 on seeds 1 to 4 (rates-1) |
-| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (rates-1) |
-| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (rates-1) |
+| line and branch coverage over all runs | at least 90% each | 98.7%, 99.1% | 99.2%, 99.1% (signoff-18) |
+| mutants caught, all modules and control | at least 85%, 70% | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (signoff-18) |
 
 Release 1.0's workload measured 2,000 cycles from a table filled with 496
 receives. The workload of this branch measures 6,000 cycles in the steady
@@ -218,16 +144,14 @@ record of each run.
 
 ## Open items
 
-- Layout of the RTL of this branch: not finished. Release 1.0 (route-13,
-  commit 0e4a6ec) is the last finished layout, and its block has the seven
-  faults of release 1.0 listed in section RTL after release 1.0. Route-25,
-  on commit 7aeeea4, was stopped at the start of detailed routing with
-  setup at -130.6 ps on the global routes (route-25), and route-27, on
-  commit 5c492e7, is checked only through placement (route-27). Whether
-  the clock nets handled at the tree stay under the transition limit as
-  routed, whether the ECO stage's port skew swaps bring the port registers
-  in, and whether the host pins reach the logic across the western column
-  without a detailed-routing marker, has not been seen.
+- Setup at SS with the derate is met with no margin. On the routed
+  parasitics it read -12.3 ps on 37 endpoints (the address of receive bank
+  1, and removal and look-ahead data registers of the update engine), and
+  the ECO stage's threshold-voltage swaps of 30 cells brought it to
+  +0.1 ps (route-28).
+- Port skew and static drop also pass with little margin: core_clk port
+  skew 52.2 ps against 55.6 ps, and the drop on VSS 2.47% against the
+  block's share of 2.5%, at the payload memory (route-28, signoff-18).
 - The stream of one key on a list below level 1 gives exactly 500 results
   per 1,000 cycles with ten receives first, and a post at level 4 takes all
   8 of its cycles, so both meet their goals with no margin (deeplist-1).
@@ -274,8 +198,11 @@ record of each run.
   change of the tree structure below level 1 (twolists-2). The case runs
   only when named, by `make two-lists` among the own checks of
   `make signoff`, and not in CI.
-- Insertion delay of core_clk, 364.5 ps max against 350 ps (own check, from
-  the port driver), and trunk wire on M6 and M7, 86.1% against 90%. The
+- Insertion delay of core_clk, 396.8 ps max against 350 ps (own check, from
+  the port driver; 380.0 ps in the SS model), and trunk wire on M6 and M7,
+  85.8% for core_clk and 83.5% for host_clk against 90% (route-28). The
+  nine latest pins are the post's leaf decision registers behind their
+  useful-skew buffers. Without them the latest is 369.2 ps, and the
   whole tree sits late, with the gated lookup contexts holding the latest
   pins (clock-5). Smaller clock-gate groups made it worse (clock-4), and SLVT
   clock cells left 168 pins over 350 ps and lost about 140 ps of setup at the
@@ -289,12 +216,10 @@ record of each run.
 - Not checked: antenna rules (the kit has none), fault coverage (no fault
   list is given), the RTL freeze (the sign-off configuration freezes
   nothing), and DRC outside the 71 windows read.
-- Detailed routing leaves one M2 spacing marker between VDD and the gated
-  clock of wildcard entry 2, in route-10, route-12 and route-13 alike. The
-  ECO stage leaves it in place, since routing it again took the router
-  through every net (route-12).
-- Routed hold inside the block is +8.7 ps at FF, so a NIC that times the
-  block flat keeps little margin (integration notes, section Hold margin).
+- Routed hold inside the block is +5.6 ps at FF, under the flow's aim of
+  10 ps, so a NIC that times the block flat, where hold inside a block can
+  read a few picoseconds worse, may see misses (integration notes, section
+  Hold margin).
 
 ## Building and testing
 
@@ -352,7 +277,7 @@ read_slang, Verilator 5, Icarus Verilog, KLayout's Python module
 | constraints/ | SDC for modes func and shift, end-of-life grade |
 | flow/ | flow settings, hook scripts and the ECO stage |
 | scripts/ | own checks of the placed and routed design |
-| views/ | hand-off views of route-13: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
+| views/ | hand-off views of route-28: LEF abstract, Liberty models at SS and FF, SDC of each mode, derates (generated) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records and pictures |
 | tests/ | four-state reset simulation, reset cone check, commit window runs, the two-list stream run with its level probe, scan shift simulation, view checks and their test cases |
